@@ -1,0 +1,22 @@
+// ------------------------------------------------------------------
+// ICGx1_ASAP7_75t_R.v: behavioural clock gate for RTL simulation
+// ------------------------------------------------------------------
+
+// Stands in for the kit cell in the project's own simulations only.
+// Sign-off supplies its own model from the cell's Liberty.
+module ICGx1_ASAP7_75t_R (
+  output GCLK,
+  input  ENA,
+  input  SE,
+  input  CLK
+);
+
+  reg enable_latch;
+
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enable_latch = ENA | SE;
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
