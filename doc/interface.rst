@@ -26,8 +26,8 @@ both.
 
 A complex element is 32 bits wide. Bits 15 to 0 hold the real part I and bits
 31 to 16 hold the imaginary part Q, both in two's complement. A vector is eight
-elements in positions 0 to 7. In every 256-bit word (a bundle's vector, a
-vector-memory word, a constant row, an AXI4 beat) position m lies in bits
+elements in positions 0 to 7. In every 256-bit word (a vector-memory word across the
+four slices, a constant row, an AXI4 beat) position m lies in bits
 32m+31 to 32m. Lane m of the unit works on position m, and lane m lies in slice
 m/2 (integer division), so slice k holds positions 2k and 2k+1, which are bits
 64k+63 to 64k.
@@ -435,7 +435,8 @@ register ``SCALE`` that the op carried from issue.
 
 rnd16(x, n) and rnd32(x, n) are applied to the real and imaginary parts
 separately. They add 2^(n-1) when n > 0, shift right arithmetically by n bits
-(rounding half up), and saturate to the signed 16-bit or 32-bit range.
+(rounding half up), and saturate to the signed 16-bit or 32-bit range. The
+addition is exact, so it needs 44 bits for a 43-bit sum.
 
 6. Issue and ordering
 =====================
@@ -456,9 +457,10 @@ E0.
    * - Edge
      - Event
    * - E0
-     - bundle leaves the queue (decoded and checked in the cycle before)
+     - part leaves the queue (decoded and checked in the cycle before) and
+       takes the ``SCALE`` fields and active buffer in force at this edge
    * - E1
-     - issue register loaded; configuration fields and buffer select attached
+     - issue register loaded
    * - E2
      - issue fields registered at the slice inputs
    * - E3
@@ -481,8 +483,9 @@ E0.
      - result row written; scalar result enters the result queue
 
 Every register-matrix and result-row read therefore takes place at E3, and
-every write at E8 (register matrix) or E14 (result rows). A bundle that is not
-held reads its operands at E5, five cycles after E0.
+every write at E8 (register matrix) or E14 (result rows). A bundle enters the
+pipeline at E0, and the queue ahead of E0 only absorbs backpressure. Its operands
+reach the lane operand registers at E5, five cycles after it enters.
 
 6.2 Order of effects
 --------------------
@@ -496,9 +499,8 @@ returns the stored vector.
 
 The intake holds a bundle at the head of the queue while any register-matrix
 element or result row that it reads is still to be written by an older bundle.
-An element written by a bundle with E0 at edge t can be read by a bundle with
-E0 at edge t+6 or later, and a result row by a bundle with E0 at edge t+12 or
-later. Register-matrix hazards are tracked per element, so a read that does not
+An element written by a part with E0 at edge t can be read by a part with E0 at
+edge t+6 or later, and a result row by a part with E0 at edge t+12 or later. Register-matrix hazards are tracked per element, so a read that does not
 meet an older write is not held. Result-row hazards are tracked per row. There
 is no forwarding.
 
@@ -512,23 +514,33 @@ and the result-row read port (``MOVR``). A load/store op uses its bank, W
 need one resource twice leaves the queue in parts on consecutive cycles. Parts
 are formed in slot order: an op joins the current part unless it needs a
 resource that the part already uses, in which case it starts the next part.
-Each part has its own E0. The hazard check of section 6.2 is made once, for
-the whole bundle, before its first part leaves, and a later part is never held
-by an earlier part of its own bundle.
+Each part has its own E0. The hazard check of section 6.2 and the holds of
+section 6.4 apply once, to the whole bundle, before its first part leaves.
+The later parts then leave on the following cycles without any hold, so a
+later part is never held by an earlier part of its own bundle or by a reset
+of the configuration domain. The matrix op is always in the first part.
 
 6.4 Further holds
 -----------------
 
-* A part with a ``MAC`` whose ``wr`` is 3 leaves only while the free entries
-  of the result queue (eight entries) exceed the scalar results in flight, so
-  no result is lost while ``result_ready`` is low.
+* A bundle with a ``MAC`` whose ``wr`` is 3 leaves only while the free
+  entries of the result queue exceed the scalar results in flight, so no
+  result is lost while ``result_ready`` is low. The result queue has 16
+  entries. The free entries are counted from the occupancy at the start of
+  the cycle, and the results in flight are the scalar ``MAC`` parts that left
+  before this cycle and whose result has not yet entered the queue. A result
+  takes 14 cycles from E0 to the queue, so with ``result_ready`` high one
+  scalar ``MAC`` can leave every cycle.
 * When ``MULTS_PER_LANE`` is 2, a lane takes two cycles for a ``MAC``, so a
   part with a ``MAC`` does not leave in the cycle after another part with a
-  ``MAC``. The delivered unit has ``MULTS_PER_LANE`` = 4.
-* While the configuration domain is in reset, no part leaves the queue.
+  ``MAC``. ``MULTS_PER_LANE`` is chosen from 3 and 4, which both sustain one
+  ``MAC`` a cycle.
+* While the configuration domain is in reset, no bundle starts to leave the
+  queue.
 * When an AXI4 access to vector memory has waited 16 cycles for a free bank,
-  the intake lets no part leave for one cycle, so every bank is free four
-  cycles later and the access takes that cycle.
+  the intake lets no bundle start to leave for one cycle (a bundle in the
+  middle of its parts finishes first), so every bank is free at E4 of that
+  empty cycle and the access takes it.
 
 6.5 Latency
 -----------
@@ -542,9 +554,10 @@ of their bundles.
 6.6 Idle state
 --------------
 
-The unit is idle when the queue is empty and no op is in flight. ``STATUS.IDLE``
-shows it. Every write of every op accepted before a read of ``STATUS`` that
-returns ``IDLE`` = 1 has taken effect by then.
+The unit is idle when the queue is empty and no op is in flight, and
+``STATUS.IDLE`` shows it at the edge at which the register read is accepted.
+Every write of every op whose bundle was accepted before that edge has then
+taken effect.
 
 7. Memories on AXI4
 ===================
@@ -571,12 +584,14 @@ Addresses are byte addresses. Bits 4 to 0 select a byte within a 256-bit word.
 ----------
 
 The slave takes one write burst and one read burst at a time, and the two run
-independently. Bursts of type ``INCR`` are supported, with ``AWSIZE`` or
+independently. When a read beat and a write beat wait for memory together,
+they take turns. Bursts of type ``INCR`` are supported, with ``AWSIZE`` or
 ``ARSIZE`` from 0 to 5. Beat i of a burst addresses the 256-bit word that holds
 byte address A_i, where A_0 is the burst's address and A_i for i > 0 is A_0
 aligned down to the transfer size plus i times the transfer size. A burst with
-type ``FIXED`` or ``WRAP`` gets ``SLVERR`` for every beat, and nothing is
-written. ``BID`` and ``RID`` return the burst's ID, and ``RLAST`` marks the
+type ``FIXED``, ``WRAP`` or the reserved code 3, or with a size of 6 or 7,
+gets ``SLVERR`` for every beat. Nothing of such a write burst is written, and
+every read beat of such a burst returns zero data. ``BID`` and ``RID`` return the burst's ID, and ``RLAST`` marks the
 last read beat.
 
 7.3 Writes and strobes
@@ -598,8 +613,9 @@ slice set writes that slice's word alone.
 ---------
 
 A read beat returns the whole 256-bit word at its address, whatever the
-transfer size, with ``RRESP`` = ``OKAY``. A beat to an unmapped address returns
-zero data and ``SLVERR``.
+transfer size, with ``RRESP`` = ``OKAY``. A beat to an unmapped address, and
+every beat of a burst that section 7.2 rejects, returns zero data and
+``SLVERR``.
 
 7.5 Sharing the banks with ops
 ------------------------------
@@ -617,13 +633,18 @@ outcome.
 
    * - Case
      - Outcome
-   * - AXI4 write, then a bundle accepted after its B response
+   * - AXI4 write to vector memory, then a bundle accepted after its B
+       response
      - Every op of the bundle sees the write.
+   * - AXI4 write to the constant memory, then a swap whose register write
+       is accepted after the B response, then a bundle accepted after the
+       swap's B response
+     - The bundle's ops read the written row.
    * - Ops accepted, then an AXI4 read or write whose address handshake
        follows a read of ``STATUS`` with ``IDLE`` = 1
      - The AXI4 access sees every op's writes, and ops see nothing of it.
-   * - AXI4 access and a load or store op on one address, overlapping in time
-       otherwise
+   * - AXI4 access and a load or store op on one address, in any case that
+       the rows above do not cover
      - The order is free. Each beat is atomic: a load sees a beat's word
        whole or not at all.
    * - AXI4 read and write bursts in progress together on one address
@@ -636,7 +657,8 @@ outcome.
 -----------------------------------
 
 Each op carries the active buffer of the edge at which it leaves the queue,
-and reads that buffer at E3. Writing 1 to ``CBUF.SWAP`` makes the other buffer
+and reads that buffer at E3. The active-buffer bit belongs to the core domain:
+a core reset clears it, and a configuration reset leaves it unchanged. Writing 1 to ``CBUF.SWAP`` makes the other buffer
 active. The swap takes effect at one clock edge between the register write's W
 handshake and its B response. Ops leave the queue in order, so every op that
 leaves before that edge reads the old buffer and every later op reads the new
@@ -645,7 +667,9 @@ accesses to the constant memory always reach the inactive buffer, so no AXI4
 access ever writes the active buffer. After a swap, AXI4 accesses to the
 constant memory wait four cycles, until every op that carried the old buffer
 has read it. A swap while an AXI4 burst to the constant memory is in progress
-moves the rest of the burst to the new inactive buffer.
+moves the rest of the burst to the new inactive buffer. Ops and AXI4 beats that
+meet within the four cycles after a swap follow these rules, and no other
+order is possible.
 
 8. Registers
 ============
@@ -678,12 +702,12 @@ offsets, and the slave decodes ``s_axil_awaddr[11:2]`` and
      - ``CBUF``
      - RW
      - 0
-     - [0] ``ACTIVE``, active constant buffer, read only. [1] ``SWAP``, write
-       1 to swap, reads 0.
+     - [0] ``ACTIVE``, active constant buffer, read only, reset by the core
+       reset. [1] ``SWAP``, write 1 to swap, reads 0.
    * - 0x00C
      - ``STATUS``
      - RO
-     - 1
+     - (live)
      - [0] ``IDLE`` (section 6.6).
 
 A write takes effect only in the bytes whose strobes are set. A write to a
@@ -692,8 +716,16 @@ an unmapped offset returns zero with ``SLVERR``. The slave accepts a write when
 both ``s_axil_awvalid`` and ``s_axil_wvalid`` are high and no response is
 pending, and then raises ``s_axil_awready`` and ``s_axil_wready`` together. It
 accepts a read when no read response is pending. A response follows on the
-next edge of ``cfg_clk``. Each op takes the ``SCALE`` fields of the edge at
-which it leaves the queue.
+next edge of ``cfg_clk``. A read accepted at the same edge as a write returns
+the value from before the write.
+
+A register write (including a swap) takes effect at one clock edge e between
+its W handshake and its B response. Ops that leave the queue at e or later use
+the new value, and ops that leave before e the old one. The testbench cannot
+see e, so it accepts any e in that interval. Each op takes the ``SCALE`` fields and active
+buffer in force at the edge at which it leaves the queue, so every bundle
+accepted after the B response uses the new value, and ops that leave the queue
+in order switch from the old value to the new one exactly once.
 
 9. Resets
 =========
@@ -702,7 +734,9 @@ which it leaves the queue.
 -----------
 
 ``rst_n`` resets the core domain: intake, pipeline, slices, AXI4 slave,
-constant memory control and result queue. ``cfg_rst_n`` resets the
+constant memory control and result queue. It is the AXI4 interface's
+``ARESETn``, and ``cfg_rst_n`` is the AXI4-Lite interface's, so the master
+of each interface must be reset with it. ``cfg_rst_n`` resets the
 configuration domain: the AXI4-Lite slave and the registers. Each reset is
 asserted asynchronously and released through a two-stage synchronizer on its
 own clock. The divider that makes ``cfg_clk`` stops only while both reset pins
@@ -726,15 +760,16 @@ stopped.
      - low
      - low
    * - intake queue and ops in flight
-     - dropped. Their writes to the register matrix, result rows and memories
-       may have taken place in part.
+     - dropped. Their writes to the register matrix, result rows,
+       accumulators and memories may have taken place in part.
      - kept. Ops in flight finish with the fields they carried. Queued
        bundles wait and leave after the release.
    * - ``result_valid``, result queue
      - low, emptied
      - unaffected
    * - AXI4 readies and valids
-     - low. Bursts in progress are dropped without a response.
+     - low. Bursts in progress are dropped without a response, and their
+       beats already accepted may or may not have been written.
      - unaffected
    * - AXI4-Lite readies
      - low
@@ -743,8 +778,8 @@ stopped.
      - unaffected; a pending response is still given
      - low. Pending transactions are dropped.
    * - Registers
-     - kept
-     - reset values. A reset of ``CBUF.ACTIVE`` from 1 to 0 acts as a swap.
+     - kept, except ``CBUF.ACTIVE``, which is cleared
+     - reset values, except ``CBUF.ACTIVE``, which is kept
    * - Matrix, result rows, accumulators, memories
      - kept, apart from the writes of dropped ops
      - kept
@@ -754,15 +789,17 @@ stopped.
 
 After both reset pins are high, ``bundle_ready`` rises within 8 cycles of
 ``clk``, the AXI4 ``awready`` and ``arready`` within 4 cycles of ``clk`` after
-``rst_n`` rises, and the AXI4-Lite ``awready``, ``wready`` and ``arready``
-accept a request within 6 cycles of ``cfg_clk`` after both pins are high.
-Each port accepts a transfer in the first cycle in which its ready is high.
+``rst_n`` rises, and the AXI4-Lite slave accepts a request within 12 cycles of
+``clk`` after both pins are high. Each port accepts a transfer in the first
+cycle in which its ready is high. ``cfg_phase`` is low while the divider is
+stopped, and after the divider is released it is high in the cycle before
+every rising edge of ``cfg_clk``.
 
 10. Sustained workload
 ======================
 
 The stated throughput is two 4x4 complex matrix products every 16 cycles,
-C = A*B and C' = A'*B' with 4x4 operands, which is one ``MAC`` of eight lanes a
+C = A B and C' = A' B' with 4x4 operands, which is one ``MAC`` of eight lanes a
 cycle, or 8 complex MACs a cycle. The operands fill the register matrix at
 grain 2: A in rows 0 to 3 and columns 0 to 3, A' in rows 0 to 3 and columns 4
 to 7, B in rows 4 to 7 and columns 0 to 3, B' in rows 4 to 7 and columns 4 to 7.
@@ -907,6 +944,11 @@ element it replaces, and at least six cycles before the first read of its own
 data. Each store reads its result row exactly 12 cycles after the row's last
 write, and in the cycle before the row is written again. W is used once a
 cycle in 8 cycles of 16, R0 and R1 in every cycle, each bank at most once a
-cycle, and no bundle needs a resource twice, so no bundle is split. Before the
-first window, a prologue loads the first window's operands. After the last
-window, an epilogue stores RR1, RR2 and RR3 of the last window.
+cycle, and no bundle needs a resource twice, so no bundle is split.
+
+Before the first window, a prologue loads rows 0 to 3 and B columns 0 to 2 of
+window 0 (cycle 0 of window 0 loads column 3 as the table says). In window 0
+the three stores of the previous window are ``NOP``, and in the last window
+the loads of the next window are ``NOP``. After the last window, an epilogue
+of ``NOP`` matrix ops stores RR1, RR2 and RR3 of the last window in its cycles
+3, 7 and 11.

@@ -14,7 +14,7 @@ package mvu_pkg;
   localparam int SUM4_BITS      = 42;
   localparam int SUM8_BITS      = 43;
   localparam int RESULT_ROWS    = 4;
-  localparam int RESULT_DEPTH   = 8;
+  localparam int RESULT_DEPTH   = 16;
 
   // Matrix op codes
   localparam logic [3:0] MOP_NOP  = 4'd0;
@@ -38,6 +38,19 @@ package mvu_pkg;
   localparam logic [1:0] WSRC_BANK = 2'd0;
   localparam logic [1:0] WSRC_R1   = 2'd1;
   localparam logic [1:0] WSRC_RR   = 2'd2;
+
+  // Top level
+  localparam logic [31:0] ID_VALUE     = 32'h4D56_5501;
+  localparam int          MREG_HOLD    = 5;
+  localparam int          RROW_HOLD    = 11;
+  localparam int          LAST_STAGE   = 14;
+  localparam int          SWAP_WAIT    = 4;
+  localparam int          BANK_WAIT    = 16;
+
+  // AXI responses and burst type
+  localparam logic [1:0]  RESP_OKAY    = 2'b00;
+  localparam logic [1:0]  RESP_SLVERR  = 2'b10;
+  localparam logic [1:0]  BURST_INCR   = 2'b01;
 
   // Sub-matrix size from a grain code (code 3 acts as code 0)
   function automatic int unsigned grain_size(input logic [1:0] grain);

@@ -1,0 +1,221 @@
+.. ------------------------------------------------------------------
+.. design_review.rst: review findings and their fixes
+.. ------------------------------------------------------------------
+
+===========================
+Uluru-MVU design review
+===========================
+
+1. Review of the plan
+=====================
+
+The plan was reviewed before design work, against the requirements alone.
+The reviews tried to break it by working concrete cases through it step by
+step (ordinary operation, limits with errors and mode changes, and budgets)
+and reported only faults that they could show. The plan was then fixed, and
+the result is recorded here. Later changes to the architecture are reviewed
+in the same way.
+
+Section numbers in the tables refer to the Uluru-MVU design specification
+unless another document is named. Testbench runs are given by their run name
+and flow runs by their stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 33 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-1
+     - With one intake register and ``bundle_ready`` low while it is full,
+       bundle n+1 is taken two cycles after bundle n. A pair of 4x4 products
+       then takes 32 cycles, and the unit reaches at most 4.0 complex MACs a
+       cycle.
+     - serious
+     - A two-entry intake queue whose registered ready stays high while an
+       entry is free (section 5).
+     - workload, holding ``bundle_valid`` high and checking one acceptance
+       every cycle
+   * - DR-2
+     - With results written back through W, a 16-cycle window needs 24 W
+       writes (8 operand loads and 16 results), and the four operand
+       matrices leave no rows for the results. The bound is 5.3 MACs a
+       cycle.
+     - serious
+     - Results collect in result rows in each slice and leave by store ops
+       as whole 64-bit words, so W carries only the operand loads. The
+       16-cycle table is in the Uluru-MVU interface specification,
+       section 10.
+     - workload
+   * - DR-3
+     - Ops used W and the banks at different stages. A result written at
+       about E13 met the load of a bundle nine cycles younger on W, a load
+       of row r just after an op writing row r was overwritten by the older
+       result, and a store at E4 met the next bundle's load on a single-port
+       bank.
+     - serious
+     - Every op uses each shared resource at one fixed stage, so writes land
+       in issue order and only the ops of one bundle can compete
+       (section 5).
+     - hazards
+   * - DR-4
+     - A bundle held by the hazard check inside the issue stage read its
+       operands about 14 cycles after it entered, against a bound of five.
+     - moderate
+     - E0 is the edge at which a bundle leaves the intake queue, and every
+       hold acts at the head of the queue (section 5).
+     - latency, checking that every operand read reaches the lane operand
+       registers exactly five cycles after E0
+   * - DR-5
+     - A buffer swap that waits for the ops reading the active buffer can
+       wait forever under continuous constant reads, and the next fill stays
+       blocked.
+     - moderate
+     - Each op carries its buffer select from issue, and a swap applies to
+       the ops issued after it (section 6).
+     - swap, checking which buffer every op used
+   * - DR-6
+     - Holding the divider in reset kept ``cfg_clk`` stopped when the
+       configuration domain had to leave reset. After ``cfg_rst_n`` was
+       released first, its synchronizer got no edge until ``rst_n`` rose, and
+       the configuration flops, which reset synchronously, were never reset
+       while both pins were low.
+     - serious
+     - The divider has a synchronizer of its own on ``clk``, asserted only
+       while both pins are low, and every ready and valid output is gated by
+       its synchronized reset (section 4.2).
+     - cfg_reset, releasing ``cfg_rst_n`` first and then writing a
+       register, and the four-state reset simulation with both release
+       orders
+   * - DR-7
+     - Scalar results reach the result queue many cycles after issue, so a
+       hold only when the queue is full loses the results in flight while
+       ``result_ready`` is low.
+     - serious
+     - A credit count in the intake (Uluru-MVU interface specification,
+       section 6.4).
+     - backpressure, holding ``result_ready`` low for 100 cycles under one
+       result-producing op a cycle
+   * - DR-8
+     - No write-after-write or cross-bundle check existed. A load issued one
+       cycle after an op writing the same row landed first and was then
+       overwritten.
+     - serious
+     - Fixed resource stages as in DR-3, and a hazard check covering every
+       read of the register matrix and the result rows (section 5).
+     - hazards
+   * - DR-9
+     - During a core reset the AXI4-Lite port accepted a buffer swap that the
+       core could not perform. During a configuration reset, ops in flight
+       lost their configuration while ``bundle_ready`` stayed high.
+     - serious
+     - ``bundle_ready`` and the AXI4-Lite readies are low while either
+       domain is in reset, the AXI4 readies while the core is in reset, and
+       ops carry their configuration fields from issue (Uluru-MVU interface
+       specification, section 9.2).
+     - core_reset and cfg_reset, each reset alone in mid-traffic and an
+       access on every port in the first cycle after release
+   * - DR-10
+     - The SRAMs have no write mask, so a fill starting inside a beat
+       overwrote the other slices' words with stale data.
+     - serious
+     - A slice's word is written only with all eight of its strobes set, a
+       constant row only with all 32, and any other pattern gets ``SLVERR``
+       with nothing written (Uluru-MVU interface specification,
+       section 7.3).
+     - axi, with partial and narrow strobes, checking contents and responses
+   * - DR-11
+     - Four 42 um banks along the outer edge need 168 um of a 121 um edge,
+       and turning them puts their M4 supply stripes parallel to the M5
+       straps.
+     - serious
+     - Two columns of two unrotated banks with a pin channel between them,
+       and the slice width derived again (section 7.3).
+     - slice floorplan, with its picture
+   * - DR-12
+     - An IR-drop split of 1.5% for the top and 0.5% for the slice does not
+       hold at the block's power density with one point source a rail every
+       50 um, and a slice run fed along its whole M5 pins hides the drop
+       between via stacks.
+     - serious
+     - 1.6% for the top and 0.4% for the slice, the top fed on the M9 straps
+       under each bump pad, and the slice fed at the via-stack landings
+       (section 8).
+     - first sign-off of each level, reporting ``ir_drop_pct`` for each rail
+   * - DR-13
+     - The 1,180 nets over the inner slice take 62% of its 1,890 M6 tracks,
+       and wide via-stack landings of the grid would take 16 to 33% more.
+     - moderate
+     - Narrow M6 and M7 landings of about six tracks a row of stacks, and M6
+       over a slice held under 75% (section 7.5).
+     - top global route, reporting the M6 usage over each inner slice
+   * - DR-14
+     - Hold repair was missing from the cell budget. The SRAM inputs need
+       about 50 ps of hold, and a slice clocked late against the top would
+       need thousands of hold buffers.
+     - moderate
+     - The top's tree clocks each slice pin early by the slice's insertion
+       delay, the SRAM clock pins hang on the register tree, and hold
+       buffers are counted apart (sections 1 and 9).
+     - first full pass, reporting hold buffers at each level
+   * - DR-15
+     - With two multipliers a lane, a complex MAC takes two cycles and the
+       workload gives 4.0 complex MACs a cycle.
+     - serious
+     - ``MULTS_PER_LANE`` is chosen from 3 and 4 only (section 1.1).
+     - workload at the chosen value
+
+2. Review of the interface specification
+========================================
+
+The Uluru-MVU interface specification was reviewed in the same way once it
+was written. Its findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 33 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-16
+     - With a single result row, a store must read the row 12 cycles after
+       its last write, while the writes of the next product start sooner.
+       The throughput falls to about 5 MACs a cycle.
+     - serious
+     - Four result rows, with stores and moves naming their row, and the
+       workload table of the Uluru-MVU interface specification, section 10.
+     - workload
+   * - DR-17
+     - A ``MOV`` whose R1 column data arrives at E5 could not feed a W write
+       at E8 through a separate row path.
+     - moderate
+     - All W data passes the top's broadcast register at E6, and W writes
+       at E8 for rows and columns alike (section 5).
+     - access
+   * - DR-18
+     - The result row could not be written at E13, because the rounding of a
+       full sum needs a stage of its own at the top.
+     - moderate
+     - The result row is written at E14 (section 5).
+     - latency and workload
+   * - DR-19
+     - Lowering ``bundle_ready`` for one cycle does not free a bank while the
+       queue holds a bundle, because the queue keeps issuing from its
+       entries.
+     - minor
+     - The intake lets no part leave for one cycle, so every bank is free
+       four cycles later (Uluru-MVU interface specification, section 6.4).
+     - axi, the workload with AXI4 traffic
+   * - DR-20
+     - A store from the register matrix by column cannot meet the bank at
+       E4, because column data arrives at E5.
+     - minor
+     - ``STM`` stores rows only, and a column is stored after a transposing
+       ``MOV`` (Uluru-MVU interface specification, section 4.2).
+     - access

@@ -1,0 +1,742 @@
+.. ------------------------------------------------------------------
+.. specification.rst: design plan of the MVU, floorplan and clocking
+.. ------------------------------------------------------------------
+
+=================================
+Uluru-MVU design specification
+=================================
+
+1. Design
+=========
+
+The MVU is the matrix vector unit of a baseband DSP core. It is built in ASAP7
+and closed at 800 MHz at the SS corner (0.63 V, 100 C). Eight complex lanes
+(16-bit I and Q) execute the decoded bundles of the scalar core. The lanes are
+grouped in pairs into a lane slice (``mvu_slice``), which is hardened once and
+placed four times. The top (``mvu``) holds the operation intake, the transpose
+and reduction paths between slices, the configuration registers and the
+constant memory. What is seen at the ports is specified in the Uluru-MVU
+interface specification. This document gives the plan that implements it.
+
+The register matrix holds 8x8 complex elements and is spread over the lanes by
+column, so lane i holds column i. A row access is then local to every lane,
+and a column access moves data between the slices. Access by row or by column
+at one, two or four grains follows the multi-grained matrix register file
+described in "Customized MMRF: Efficient Matrix Operations on SIMD
+Processors".
+
+The planned size is 25,000 cells in each slice and 13,000 in the top's own
+logic, 113,000 cells in all, with 18 SRAMs (four in each slice and two at the
+top). Hold buffers and clock tree cells are counted apart from the logic. The
+size table of section 10 is corrected from the measured counts. It is never
+met by adding or removing logic.
+
+1.1 Multipliers per lane
+------------------------
+
+The sizing parameter is ``MULTS_PER_LANE`` in ``mvu_pkg``, the number of real
+multipliers in each lane. The following table gives its effect on the
+sustained workload.
+
+==================  =============================  ============  ====================
+``MULTS_PER_LANE``  Complex product                ``MAC`` rate  Complex MACs a cycle
+==================  =============================  ============  ====================
+4                   four products, direct form     one a cycle   8.0
+3                   three-multiplier form          one a cycle   8.0
+2                   four products over two cycles  one in two    4.0
+==================  =============================  ============  ====================
+
+The three-multiplier form adds a pre-addition ahead of the multipliers, which
+then take 17-bit operands, and a post-addition in the complex combine stage,
+so the stage table of section 5 holds for 3 and 4 alike. At 2 a lane is busy
+for two cycles with every ``MAC``, so the workload of 8.0 complex MACs a cycle
+cannot be met. The value 2 stays in the RTL but is not chosen. The planned
+value is 4, and the choice between 3 and 4 is made once the first synthesis
+has counted the cells.
+
+2. Levels and units
+===================
+
+The design has two levels, named as their sign-off configurations name them.
+Their units are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Level
+     - Instances
+     - Units
+   * - ``mvu_slice``
+     - ``u_slice0`` to ``u_slice3``
+     - ``u_lane0``, ``u_lane1`` (``mvu_lane``: complex MAC with 40-bit I and
+       Q accumulators), ``u_regcol`` (the slice's two columns of the register
+       matrix with ports R0, R1 and W, and its positions of the four result
+       rows), ``u_vmem`` (four 256x64 banks ``u_bank0`` to ``u_bank3`` with
+       their access control), ``u_ctl`` (issue decode, two-lane sum and
+       write-back rounding)
+   * - ``mvu``
+     - top
+     - ``u_intake`` (bundle queue, decode, hazard check, result queue),
+       ``u_xpose`` (column read merge and write broadcast), ``u_reduce``
+       (pair and full sums, rounding), ``u_const`` (constant buffers
+       ``u_buf0`` and ``u_buf1``), ``u_axi`` (AXI4 slave), ``u_cfg``
+       (AXI4-Lite slave and registers), ``u_clkrst`` (clock divider, the
+       three reset synchronizers, test controls)
+
+SRAMs, clock gates and synchronizers are instantiated only through the
+wrappers ``mvu_sram_256x64``, ``mvu_sram_256x256``, ``mvu_icg`` and
+``mvu_sync``. The slices take no parameter override at the top. Each slice
+learns its position from the strap ``slice_id``, so the four instances remain
+one hardened block.
+
+3. Slice boundary
+=================
+
+Every slice input is registered at the slice pins and every slice output
+leaves a register. Each wire between a slice and the top area then has a
+whole cycle, the slice's timing model runs from pin to register and from
+register to pin, and flat and hierarchical timing agree closely. The stages
+below are the edges of the stage table in the Uluru-MVU interface
+specification, section 6.1, which section 5 repeats with the level of each
+event.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 7 17 54
+
+   * - Port
+     - Dir
+     - Width
+     - Registered
+     - Reason
+   * - ``slice_id``
+     - in
+     - 2
+     - not registered
+     - Tied to k in ``u_slicek``. Slice k holds lanes 2k and 2k+1, which
+       are bits 64k+63 to 64k of every 256-bit vector.
+   * - ``op_*``
+     - in
+     - 66
+     - E2, from the top's E1 issue register
+     - The wire to an outer slice crosses the inner slice and a channel, so
+       it gets a cycle of its own. Fields in the next table.
+   * - ``col_rd_out``
+     - out
+     - 256
+     - E3
+     - This slice's elements of an R1 column read, at every position whose
+       source lane is its own, zero elsewhere. The 256 wires reach the top's
+       merge at E4.
+   * - ``col_rd_in``
+     - in
+     - 64
+     - E5, from the top's E4 merge register
+     - Positions 2k and 2k+1 of the merged column, loaded into the lane
+       operand b registers or the W data register.
+   * - ``const_row``
+     - in
+     - 64
+     - E5, from the top's E4 register
+     - Positions 2k and 2k+1 of the constant row, loaded into the lane
+       operand b registers when ``bsel`` is 1.
+   * - ``col_wr_out``
+     - out
+     - 64
+     - E5
+     - The slice's part of the vector that W will write: bank read data
+       (``LD``), R1 data (``MOV``) or result row (``MOVR``).
+   * - ``col_wr_in``
+     - in
+     - 256
+     - E7, from the top's E6 broadcast register
+     - The whole vector for W, so that W writes at E8 for rows and columns
+       alike. A row write takes position i for lane i.
+   * - ``red_out``
+     - out
+     - 82
+     - E10
+     - Two-lane sum, real part in bits 40 to 0 and imaginary part in bits
+       81 to 41. The pair and full sums are formed at the top.
+   * - ``red_in``
+     - in
+     - 32
+     - E14, into the result row, from the top's E13 register
+     - The rounded result of this slice's reduction group, written at
+       position q*s + (rpos mod s) when that position is the slice's own.
+   * - ``vm_en``, ``vm_we``, ``vm_bank``, ``vm_addr``, ``vm_wdata``
+     - in
+     - 76
+     - edge X
+     - AXI4 fill and drain. The bank is accessed at X+1, which the top keeps
+       clear of the E4 of every op on that bank.
+   * - ``vm_rdata``
+     - out
+     - 64
+     - edge X+2
+     - Word read at X+1, held until the next read.
+   * - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``
+     - in
+     - 4
+     - none
+     - ``rst_n`` is the top's synchronized core reset, used as a
+       synchronous reset.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - none
+     - Sixteen chains. ``scan_out`` is tied low in the RTL and connected
+       when the chains are stitched.
+
+The issue fields are driven by the top's E1 register and decoded for each
+part of a bundle. They are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 8 60
+
+   * - Field
+     - Width
+     - Use
+   * - ``op_mac``, ``op_clr``, ``op_conj``
+     - 3
+     - ``MAC`` in this part, with its flags. The accumulators update at E9.
+   * - ``op_ra``, ``op_bsel``
+     - 4
+     - R0 row, and operand b from R1 (0) or ``const_row`` (1)
+   * - ``op_r1_en``, ``op_r1_acc``
+     - 7
+     - R1 read at E3 and its access field (for ``STM`` a row)
+   * - ``op_w_en``, ``op_w_acc``, ``op_w_src``
+     - 9
+     - W write at E8, its access field, and its source (0 bank, 1 R1, 2
+       result row)
+   * - ``op_rr_rd_en``, ``op_rr_rd_sel``
+     - 3
+     - result-row read at E3 (``ST``, ``MOVR``)
+   * - ``op_ls0_en``, ``_we``, ``_bank``, ``_addr``, ``_wsrc``
+     - 13
+     - first bank access of the part, at E4. ``wsrc`` is 0 for a result row
+       (``ST``) and 1 for an R1 row (``STM``).
+   * - ``op_ls1_en``, ``_we``, ``_bank``, ``_addr``, ``_wsrc``
+     - 13
+     - second bank access, always to another bank
+   * - ``op_wr``, ``op_rgrain``, ``op_rpos``, ``op_rr_wr_sel``
+     - 9
+     - ``MAC`` write-back mode, reduction grain and position, result row
+       written
+   * - ``op_elem_shift``
+     - 5
+     - ``SCALE.ELEM`` carried from issue, for write-back rounding in the
+       slice
+
+A part holds at most one ``LD``, because W is used once, so the bank read data
+for W comes from whichever channel reads. The signal pins listed come to
+1,026. The floorplan keeps its budget of 1,180 signal pins, which leaves
+about 150 pins of margin on the inner edge and on the M6 tracks of section 7.
+
+4. Clocks, resets and modes
+===========================
+
+4.1 Clocks
+----------
+
+The two clocks are named as follows in every SDC.
+
+===========  ===================================  ========  ===========  ========================================
+Clock        Source                               ``func``  ``shift``    Waveform
+===========  ===================================  ========  ===========  ========================================
+``clk``      port ``clk``                         1.25 ns   10 ns        50% duty
+``cfg_clk``  ``u_clkrst/u_cfg_div/u_cell/GCLK``   2.5 ns    as ``clk``   high for 0.625 ns from every second rise
+===========  ===================================  ========  ===========  ========================================
+
+The divider is an ``ICGx1_ASAP7_75t_R`` clock gate whose enable is a register
+on ``clk`` that toggles every cycle. The gate passes every second pulse of
+``clk``, so ``cfg_clk`` rises with ``clk`` and is high for half a ``clk``
+period, not half its own. The generated clock must therefore be declared with
+edges rather than a division ratio, because a division by two would place its
+falling edge 0.625 ns late:
+
+.. code-block:: tcl
+
+   create_generated_clock -name cfg_clk -source [get_ports clk] \
+       -edges {1 2 5} [get_pins u_clkrst/u_cfg_div/u_cell/GCLK]
+
+The enable register also drives ``cfg_phase``, which is high in the ``clk``
+cycle that ends on a ``cfg_clk`` rising edge. Paths between ``cfg_clk`` and
+``clk`` are single-cycle core paths of 1.25 ns. They are timed and never cut,
+and the clock tree balances the two clocks as one group. In shift mode
+``test_mode`` holds the divider gate open and every flop shifts on ``clk``.
+
+The timing settings below apply in every mode.
+
+=============================  =====================================
+Setting                        Value
+=============================  =====================================
+setup uncertainty              30 ps
+hold uncertainty               8 ps
+on-chip variation              5%, SS for setup, SS and FF for hold
+SRAM derate                    10% on the macro arcs (section 6)
+=============================  =====================================
+
+4.2 Resets
+----------
+
+The core domain (intake, pipeline, slices, AXI4 slave, constant memory control
+and result queue) is reset by ``rst_n``. The configuration domain (AXI4-Lite
+slave and registers) is reset by ``cfg_rst_n``. Both pins are asserted
+asynchronously and released through two-stage synchronizers. The three
+synchronizers are listed below.
+
+====================  ===========  =====================================  ==============================
+Instance              Clock        Asserted while                          Resets
+====================  ===========  =====================================  ==============================
+``u_rst_sync``        ``clk``      ``rst_n`` is low                        core domain and slice ``rst_n``
+``u_cfg_rst_sync``    ``cfg_clk``  ``cfg_rst_n`` is low                    configuration domain
+``u_div_rst_sync``    ``clk``      ``rst_n`` and ``cfg_rst_n`` are low      divider enable register
+====================  ===========  =====================================  ==============================
+
+Flops take a synchronous reset from the synchronizer output, because no ASAP7
+scan flop has an asynchronous reset. The divider stops only while both pins
+are low, so a core reset alone never stops ``cfg_clk``, and the configuration
+synchronizer always gets the edges that it needs to release. Every ready and
+valid output is gated by its synchronized reset, which asserts without a clock
+edge, so these outputs fall as soon as a reset is asserted and are never
+unknown while ``cfg_clk`` is stopped. The effect of each reset alone is
+specified in the Uluru-MVU interface specification, section 9.2.
+
+Either pin may be released first. The three release orders proceed as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Release
+     - Sequence
+   * - ``rst_n`` first
+     - The divider starts two ``clk`` edges later. The configuration flops
+       take their reset values at the first ``cfg_clk`` edges, while
+       ``u_cfg_rst_sync`` is still asserted. The AXI4 readies rise, and
+       ``bundle_ready`` and the AXI4-Lite readies stay low until the
+       configuration domain is released.
+   * - ``cfg_rst_n`` first
+     - The divider starts two ``clk`` edges later, and ``u_cfg_rst_sync``
+       releases on the second ``cfg_clk`` edge after that, with the
+       configuration flops reset on the edges before. Every ready stays low
+       until ``rst_n`` is released, because the core is still in reset.
+   * - both together
+     - The divider and the core domain release two ``clk`` edges later, and
+       the configuration domain two ``cfg_clk`` edges after the divider
+       starts. The release times are those of the Uluru-MVU interface
+       specification, section 9.3.
+
+4.3 Modes
+---------
+
+The two modes are defined by the test pins as follows. Each has its own SDC at
+each level.
+
+=========  ===========  =============  ========  ===========================================
+Mode       ``scan_en``  ``test_mode``  ``clk``   Port budgets
+=========  ===========  =============  ========  ===========================================
+``func``   0            0              800 MHz   by interface
+``shift``  1            1              100 MHz   4 ns each way
+=========  ===========  =============  ========  ===========================================
+
+The functional budgets of each interface are listed in the Uluru-MVU
+integration notes, section 2.
+
+5. Pipeline
+===========
+
+The intake is a queue of two bundles whose registered ``bundle_ready`` stays
+high while an entry is free, so a bundle is taken in every cycle. A bundle
+leaves the head of the queue at edge E0, whole or in parts. The edges after E0
+are listed below with the level at which each event takes place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - Edge
+     - Level
+     - Event
+   * - E0
+     - top
+     - Part leaves the queue, decoded and checked for hazards in the cycle
+       before.
+   * - E1
+     - top
+     - Issue register loaded, with the ``SCALE`` fields and the constant
+       buffer select. It drives ``op_*``.
+   * - E2
+     - slice
+     - Issue fields registered at the slice pins.
+   * - E3
+     - slice, top
+     - R0, R1 and the result rows read. Row operands registered in the
+       slice, column elements registered at ``col_rd_out``. Constant macro
+       accessed at the top.
+   * - E4
+     - top, slice
+     - Four column contributions merged (an OR of disjoint positions) and
+       registered, constant row registered. Banks accessed in the slice.
+   * - E5
+     - slice
+     - Lane operand registers loaded, row operands having been delayed two
+       stages to match. Bank read data captured. W data register
+       (``col_wr_out``) loaded.
+   * - E6, E7
+     - lane
+     - Multiplier, two stages. The top registers the W vector at E6 and the
+       slice registers it at E7.
+   * - E8
+     - lane, slice
+     - Complex combine. W writes the register matrix.
+   * - E9
+     - lane
+     - 40-bit accumulate.
+   * - E10
+     - slice
+     - Two-lane sum registered at ``red_out``. Rounding of the lane's own
+       accumulator starts for ``wr`` = 1.
+   * - E11
+     - top
+     - Pair sum (slices 0 and 1, slices 2 and 3).
+   * - E12
+     - top
+     - Full sum.
+   * - E13
+     - top
+     - Rounding and saturation, registered at ``red_in``.
+   * - E14
+     - slice, top
+     - Result row written. Scalar result enters the result queue.
+
+A row or column read therefore reaches the lane operand registers at E5, five
+cycles after E0. A row is local to each lane, while a column needs three
+register stages (the slice's read register, the top's merge and the lane
+operand register), so rows are delayed two stages to arrive with columns. The
+queue ahead of E0 only absorbs backpressure, and the hazard holds act at its
+head, so a held bundle meets the same bound once it leaves. A bundle accepted
+into an empty queue leaves at the next edge.
+
+Every op uses each shared resource at one fixed edge: R0, R1 and the result
+rows are read at E3, the banks are accessed at E4, W writes at E8 and the
+result rows are written at E14. Ops of different parts can never meet on a
+resource, because they would need the same E0. Writes land in issue order and
+after the reads of every older part, so only read-after-write hazards remain.
+A read at E3 of a part with E0 at t' sees the state after edge t'+2. A W write
+of a part with E0 at t lands at t+8, so a later part may read it from t' = t+6,
+and a result-row write lands at t+14, so it may be read from t' = t+12. The
+hazard check holds a bundle at the head of the queue until these distances
+are met. There is no forwarding, which saves bypass multiplexers on the
+256-bit column paths. Only the ops of one bundle can compete for a resource,
+and such a bundle leaves in parts on consecutive cycles (Uluru-MVU interface
+specification, section 6.3).
+
+W writes at E8 because every source of W data is ready at E5: the bank word
+is captured at E5, a column from R1 arrives through the top's merge at E5, and
+the result row was read at E3. The slice's part goes out at ``col_wr_out``, the
+top joins the four parts into its E6 register, and every slice registers the
+whole vector at E7. A row write takes the same path, so rows and columns land
+at one stage. The result rows are written at E14, because the full sum of a
+one-grain reduction is formed at E12 and its rounding needs a stage of its
+own.
+
+The accumulate at E9 is a one-cycle loop. The product is registered before it
+at E8, and the loop holds only the 40-bit adder and the clear select.
+
+The sustained workload issues one ``MAC`` of eight lanes every cycle, which is
+8 complex MACs a cycle. It is given cycle by cycle in the Uluru-MVU interface
+specification, section 10. Four result rows let a store read a row exactly 12
+cycles after its last write while the next product already writes another
+row. The other holds (result queue credit, reset, the AXI4 free cycle) are
+listed in the interface specification, section 6.4.
+
+6. Memories
+===========
+
+The 18 SRAMs are the kit's fakeram views, each behind its wrapper. They are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 14 9 10 12 21
+
+   * - Memory
+     - Macro
+     - Size (um)
+     - Area (um2)
+     - Count
+     - Power for IR
+     - Wrapper and instance
+   * - vector memory
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 702
+     - 4 a slice, 16
+     - 5 mW each
+     - ``mvu_sram_256x64`` ``u_vmem.u_bank0`` to ``u_bank3``
+   * - constant memory
+     - ``fakeram7_256x256``
+     - 33.25 x 84.0
+     - 2,793
+     - 2
+     - 14 mW each
+     - ``mvu_sram_256x256`` ``u_const.u_buf0``, ``u_buf1``
+
+The macros have one port and no write mask, and their read data is valid
+only in the cycle after an access. Ops access a bank at E4 with address and
+data from E3 registers and capture the read data at E5. An AXI4 beat to vector
+memory writes one 64-bit word in the same bank and address of every slice and
+waits for a cycle in which no op uses that bank at E4. After 16 cycles of
+waiting the intake lets no part leave for one cycle, which frees every bank
+four cycles later. The per-word strobe rule and its errors are given in the
+Uluru-MVU interface specification, section 7.3.
+
+The constant memory has an active buffer, read by ops at E3, and an inactive
+one, reached by AXI4. Each op carries its buffer select from issue, so a swap
+never waits for the ops in flight. AXI4 accesses to the constant memory wait
+four cycles after a swap, until the last op that carried the old buffer has
+read it.
+
+The Liberty views of the macros are typical only. Their arcs carry a 10%
+derate at every corner, and every figure that rests on them (macro timing,
+macro power, and the IR drop and power density of section 8) is an estimate.
+The kit's behavioural models OR each write into the old word, so the
+testbench uses its own models of the same ports with plain writes.
+
+7. Floorplan
+============
+
+7.1 Outline
+-----------
+
+The outline is 5:1, between the scalar core to the north and the data-memory
+fabric to the south. It is sized from the cell and macro area at 52%
+utilization, taking 0.15 um2 a cell and 20% growth for scan and repair. The
+outline is sized again at RTL freeze from the slice's placed area.
+
+A slice holds 25,000 cells, 3,750 um2, which grow to 4,500 um2, and four banks
+of 2,810 um2. Its 7,310 um2 at 52% need about 14,060 um2. The top area holds
+13,000 cells, 1,950 um2 grown to 2,340 um2, and two constant macros of
+5,590 um2. Its 7,930 um2 at 52% need about 15,250 um2. With four slices, the
+top area and two 10 um channels in a row at 5:1, the height h satisfies
+5h^2 = 71,500 um2 + 20 um x h, which gives h of about 121 um. At that height
+the slice needs 116 um and the top area 126 um. The floorplan takes 115 um and
+127 um, which keeps the die at 607 um (5.0:1) and both regions within one
+point of the target utilization, as listed below.
+
+=============  ==================================================  ============  ==============
+Region         Content                                             Size (um)     Utilization
+=============  ==================================================  ============  ==============
+slice          4,500 um2 of cells, 2,810 um2 of SRAM               115 x 121     52.5%
+top area       2,340 um2 of cells, 5,590 um2 of SRAM               127 x 121     51.6%
+channel        repeaters of the outer slice's nets                 10 x 121      
+die            4 slices, 2 channels, top area                      607 x 121     5.0:1
+=============  ==================================================  ============  ==============
+
+These sizes are estimates until the first floorplan of each level.
+
+7.2 Placement of the slices
+---------------------------
+
+From west to east the die holds slice 0, a channel, slice 1, the top area,
+slice 2, a channel and slice 3. Slices 2 and 3 are mirrored (MY), so the inner
+edge of every slice faces the top area. The top area is in the centre because
+the transpose and reduction paths then span two slices on each side, not
+four. Each channel is 10 um wide and never more than 12 um.
+
+In the top area the two constant macros stand side by side in the middle, the
+west one mirrored (MY), so that both pin sides face a central spine holding the
+read multiplexer and the AXI4 write path. They take 66.5 um of the 127 um
+width and 84 um of the height. The logic serving slices 0 and 1 lies west of
+them, and that serving slices 2 and 3 east of them. Intake, decode and the
+AXI4-Lite slave lie along the north edge, and the AXI4 slave along the south
+edge, in the 37 um of height that the macros leave, under their pins.
+
+7.3 Inside a slice
+------------------
+
+The four banks stand at the slice's outer edge in two columns of two, which
+take 84 um of the 121 um height. Four banks in one column would need 168 um,
+and turning them would put their M4 supply stripes parallel to the slice's M5
+straps. The banks are not rotated. They are mirrored (MY) in the slice's own
+frame, because the kit puts their pins on the west side and the pins must face
+the lanes. The outer column is flush with the slice boundary.
+
+Across the slice the width is used as follows, from the outer edge.
+
+========================================  ===========
+Item                                      Width (um)
+========================================  ===========
+outer bank column                         16.72
+pin channel for the outer column          10.0
+inner bank column                         16.72
+halo                                      2.0
+lanes, register matrix and control        69.56
+**slice**                                 **115.0**
+========================================  ===========
+
+Halos of 2 um are kept free of standard cells on every bank side that faces
+them, and the macros sit on the placement grid. The 10 um pin channel
+includes the halos of both columns, which leaves 6 um of rows for the access
+registers of the outer column. Their nets reach the lanes through the 37 um of
+height that the banks leave above and below them, because inside a slice only
+M5 crosses a bank. The register matrix and the lanes lie between the banks
+and the inner edge.
+
+7.4 Pins
+--------
+
+The slice's signal pins stand on its inner edge on M4, two tracks (0.096 um)
+apart. The budget of 1,180 pins takes 113 um of the 121 um edge. Clock, reset
+and scan pins stand on the north and south edges on M5.
+
+The top's pins stand on the edges listed below. The north and south pins
+stand over the top area, under which their logic lies.
+
+==============  ==========================================================  =====
+Edge            Interfaces                                                  Pins
+==============  ==========================================================  =====
+north           ``bundle_``, ``result_``, ``cfg_phase``, ``s_axil_``,       306
+                ``clk``, ``rst_n``, ``cfg_rst_n``
+south           ``s_axi_``                                                  634
+west and east   ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``       154
+==============  ==========================================================  =====
+
+The 634 AXI4 pins on the 127 um of the top area's south edge stand about
+0.2 um apart on average.
+
+7.5 Routing over the slices
+---------------------------
+
+Slices route on M1 to M5 and the top on M1 to M7. M8 and M9 carry power.
+Nothing but the top's M6 and M7 routing and the M8 and M9 grid lies over a
+slice.
+
+The outer slice's nets cross the inner slice on M6, which runs horizontally at
+a 0.064 um pitch and so gives 1,890 tracks over the 121 um height. The budget
+of 1,180 nets takes 62% of them, and their repeaters stand in the channel. With
+the top area at one end of the die instead, the nets of three slices (about
+3,500) would cross the nearest slice, which is not possible on 1,890 tracks.
+
+The grid's via stacks from M8 to the slice's M5 straps use narrow M6 and M7
+landings, so a row of stacks takes about six M6 tracks. M6 over a slice is
+held under 75%, which is 1,418 tracks, so up to 39 rows of stacks fit beside
+the 1,180 nets.
+
+8. Power
+========
+
+Both supplies run on M1 and M2 rails under the cells. Each slice adds M5
+straps, which also reach the M4 supply pins of its banks, and has its power
+pins on M5. The top adds M5 straps in its own area and M8 and M9 straps over
+the whole die, with via stacks from M8 to the slices' M5 straps.
+
+The static IR-drop limit of 2% per rail is shared out between the levels,
+since their drops add. The shares are listed below.
+
+=========  ==========  ==============
+Level      Share       At 0.63 V
+=========  ==========  ==============
+``mvu``    1.6%        10.1 mV
+slice      0.4%        2.5 mV
+total      2.0%        12.6 mV
+=========  ==========  ==============
+
+The top is fed at its bumps, one for each rail every 50 um, on the M9 straps
+under each 16 um bump pad. Its M8 and M9 straps are sized for its share. The
+slice's own run is fed at the points where the top's via stacks land on its
+M5 straps, so the drop along M5 between stacks is counted once.
+
+The SRAMs take 108 mW (16 at 5 mW and 2 at 14 mW) and the logic about 60 mW.
+The 168 mW on the 0.073 mm2 die give about 2.3 W/mm2, which is the grid's main
+sizing case. These figures are estimates
+until the workload run gives the activity. SLVT cells are at most 35% of the
+cells at each level.
+
+9. Test and clock gating
+========================
+
+Full scan uses 16 chains in each slice and 12 at the top, none longer than
+350 flops. The flop ceilings follow below.
+
+=========  ======  =================  ==============
+Level      Chains  Flops a chain      Flop ceiling
+=========  ======  =================  ==============
+slice      16      at most 350        5,600
+``mvu``    12      at most 350        4,200
+=========  ======  =================  ==============
+
+The scan ports stand in the RTL with their outputs tied low. Flops are
+swapped for ``SDFH`` scan flops after synthesis, and the chains are stitched
+in placement order. No chain ends on the first stage of a synchronizer. The
+chain numbering at the ports is given in the Uluru-MVU integration notes,
+section 5.
+
+Registers with an enable are clock gated through ``mvu_icg``, whose test
+enable is ``scan_en`` or ``test_mode``.
+
+The top's clock tree reaches each slice's clock pin early by the slice's own
+insertion delay, as its Liberty view gives it, so slice and top registers are
+balanced. The SRAM clock pins hang on the register tree, not on a tree of
+their own. The SRAM inputs need about 50 ps of hold, so hold buffers in front
+of them are expected. They are counted and reported apart from the logic. The
+flat timing script keeps a few picoseconds of hold margin inside the slice for
+the difference between flat and hierarchical timing.
+
+10. Size table
+==============
+
+The planned figures are corrected from the measured counts, level by level.
+The table below holds both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 30 32
+
+   * - Item
+     - Planned
+     - Measured
+   * - cells in each slice
+     - 25,000
+     - not yet measured
+   * - cells in the top's own logic
+     - 13,000
+     - not yet measured
+   * - cells in all
+     - 113,000
+     - not yet measured
+   * - SRAMs
+     - 18
+     - not yet measured
+   * - ``MULTS_PER_LANE``
+     - 4 (3 accepted)
+     - not yet chosen
+   * - flops in each slice
+     - at most 5,600
+     - not yet measured
+   * - flops at the top
+     - at most 4,200
+     - not yet measured
+   * - hold buffers at each level
+     - counted apart
+     - not yet measured
+   * - clock tree cells at each level
+     - counted apart
+     - not yet measured
+   * - SLVT share at each level
+     - at most 35%
+     - not yet measured
+   * - slice outline
+     - 115 x 121 um (estimate)
+     - not yet measured
+   * - die outline
+     - 607 x 121 um (estimate)
+     - not yet measured
+   * - slice signal pins
+     - 1,180 budget (1,026 listed)
+     - not yet measured
