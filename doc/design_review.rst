@@ -219,3 +219,76 @@ was written. Its findings are listed below.
      - ``STM`` stores rows only, and a column is stored after a transposing
        ``MOV`` (Uluru-MVU interface specification, section 4.2).
      - access
+   * - DR-21
+     - A bundle split on R1 (``MOV`` writing row 5, then ``STM`` of row 5)
+       whose second part is held by a configuration reset for more than five
+       cycles reads row 5 after the first part wrote it, so the store takes
+       the new row instead of the state before the bundle.
+     - moderate
+     - Holds apply only before a bundle's first part leaves. Later parts
+       leave on the following cycles without any hold (Uluru-MVU interface
+       specification, sections 6.3 and 6.4).
+     - hazards, cfg_reset
+   * - DR-22
+     - With ``CBUF.ACTIVE`` = 1 and an 8-beat constant fill in progress, a
+       configuration reset cleared ``ACTIVE`` and moved the rest of the
+       burst to the other buffer with an ``OKAY`` response.
+     - moderate
+     - The active-buffer bit belongs to the core domain. A configuration
+       reset leaves it unchanged, and a core reset, which also drops AXI4
+       bursts, clears it (Uluru-MVU interface specification, section 7.6).
+     - cfg_reset
+   * - DR-23
+     - A bundle accepted at edge n reaches the lane operands at n+6, not
+       within five cycles of acceptance.
+     - moderate
+     - None in the design. The five-cycle bound counts from E0, where the
+       bundle enters the pipeline, as the plan states. The queue ahead of E0
+       only absorbs backpressure (Uluru-MVU interface specification,
+       section 6.1).
+     - latency
+   * - DR-24
+     - A ``SCALE`` write had no defined point of effect, so no bundle had a
+       derivable rounding shift.
+     - moderate
+     - Every register write takes effect at one edge between its W
+       handshake and its B response. Bundles accepted after the B response
+       use the new value (Uluru-MVU interface specification, section 8).
+     - smoke, swap
+   * - DR-25
+     - An AXI4-Lite read and write of one register accepted at the same
+       edge had no stated outcome.
+     - minor
+     - The read returns the value from before the write (Uluru-MVU
+       interface specification, section 8).
+     - not covered by a directed test
+   * - DR-26
+     - "Every op sees an AXI4 write after its B response" is false for the
+       constant memory, whose AXI4 writes reach the inactive buffer.
+     - minor
+     - The rule is limited to vector memory, and a separate rule covers a
+       constant write followed by a swap (Uluru-MVU interface
+       specification, section 7.5).
+     - swap
+   * - DR-27
+     - Eight accumulators at 2^39-1 summed with ``SCAL`` = 31 give 2048
+       exactly, but a 43-bit rounding adder wraps to -2048.
+     - minor
+     - The rounding addition is exact (44 bits) (Uluru-MVU interface
+       specification, section 5.2).
+     - arith
+   * - DR-28
+     - A reset of one domain dropped AXI4 bursts and AXI4-Lite responses
+       without an answer, which hangs a master that is not reset with it.
+     - minor
+     - ``rst_n`` is the AXI4 interface's ``ARESETn`` and ``cfg_rst_n`` the
+       AXI4-Lite interface's, so each master is reset with its interface
+       (Uluru-MVU interface specification, section 9.1).
+     - core_reset, cfg_reset
+   * - DR-29
+     - With eight result-queue entries and 14 cycles from E0 to the queue,
+       scalar-result MACs could leave only about once every two cycles.
+     - minor
+     - The result queue has 16 entries, so one scalar-result MAC can leave
+       every cycle (Uluru-MVU interface specification, section 6.4).
+     - backpressure
