@@ -1,0 +1,251 @@
+// ------------------------------------------------------------------
+// mvu_tb_axi.sv: AXI4 master for memory fills and drains
+// ------------------------------------------------------------------
+
+module mvu_tb_axi (
+  input  logic         clk,
+  input  longint       cycle,
+
+  output logic [3:0]   s_axi_awid,
+  output logic [15:0]  s_axi_awaddr,
+  output logic [7:0]   s_axi_awlen,
+  output logic [2:0]   s_axi_awsize,
+  output logic [1:0]   s_axi_awburst,
+  output logic         s_axi_awvalid,
+  input  logic         s_axi_awready,
+  output logic [255:0] s_axi_wdata,
+  output logic [31:0]  s_axi_wstrb,
+  output logic         s_axi_wlast,
+  output logic         s_axi_wvalid,
+  input  logic         s_axi_wready,
+  input  logic [3:0]   s_axi_bid,
+  input  logic [1:0]   s_axi_bresp,
+  input  logic         s_axi_bvalid,
+  output logic         s_axi_bready,
+  output logic [3:0]   s_axi_arid,
+  output logic [15:0]  s_axi_araddr,
+  output logic [7:0]   s_axi_arlen,
+  output logic [2:0]   s_axi_arsize,
+  output logic [1:0]   s_axi_arburst,
+  output logic         s_axi_arvalid,
+  input  logic         s_axi_arready,
+  input  logic [3:0]   s_axi_rid,
+  input  logic [255:0] s_axi_rdata,
+  input  logic [1:0]   s_axi_rresp,
+  input  logic         s_axi_rlast,
+  input  logic         s_axi_rvalid,
+  output logic         s_axi_rready
+);
+
+  import mvu_tb_pkg::*;
+
+  // Stall mode inserts write-data gaps and drops bready and rready in a fixed pseudo-random pattern.
+  bit          stall        = 1'b0;
+  int          epoch        = 0;
+  bit          write_busy   = 1'b0;
+  bit          read_busy    = 1'b0;
+  longint      aw_edge      = 0;
+  longint      ar_edge      = 0;
+  longint      b_edge       = 0;
+  logic [15:0] lfsr_w       = 16'h1D0F;
+  logic [15:0] lfsr_b       = 16'h6A31;
+  logic [15:0] lfsr_r       = 16'hC3E7;
+  real         sample_delay = 0.5;
+
+  initial begin
+    s_axi_awid    = '0;
+    s_axi_awaddr  = '0;
+    s_axi_awlen   = '0;
+    s_axi_awsize  = '0;
+    s_axi_awburst = '0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wdata   = '0;
+    s_axi_wstrb   = '0;
+    s_axi_wlast   = 1'b0;
+    s_axi_wvalid  = 1'b0;
+    s_axi_bready  = 1'b0;
+    s_axi_arid    = '0;
+    s_axi_araddr  = '0;
+    s_axi_arlen   = '0;
+    s_axi_arsize  = '0;
+    s_axi_arburst = '0;
+    s_axi_arvalid = 1'b0;
+    s_axi_rready  = 1'b0;
+    sample_delay  = 0.4 * period_ns();
+  end
+
+  function automatic logic [15:0] step(input logic [15:0] value);
+    return {value[14:0], value[15] ^ value[13] ^ value[12] ^ value[10]};
+  endfunction
+
+  // Called right after a core reset is asserted: bursts in progress are dropped.
+  task automatic drop();
+    epoch++;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid  = 1'b0;
+    s_axi_bready  = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_rready  = 1'b0;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Write burst
+  // ------------------------------------------------------------------
+
+  task automatic write_burst(input logic [3:0] id, input logic [15:0] addr, input logic [7:0] len,
+                             input logic [2:0] size, input logic [1:0] burst,
+                             input logic [255:0] data[$], input logic [31:0] strb[$],
+                             output logic [1:0] resp, output bit done);
+    int  start;
+    int  beat;
+    bit  aw_done;
+    bit  w_hs;
+    bit  b_hs;
+
+    start   = epoch;
+    beat    = 0;
+    aw_done = 1'b0;
+    w_hs    = 1'b0;
+    b_hs    = 1'b0;
+    resp    = 2'b00;
+    done    = 1'b0;
+    if (data.size() != int'(len) + 1 || strb.size() != int'(len) + 1)
+      fail("AXI4 write burst with a wrong number of beats");
+    if (write_busy)
+      fail("bench: two AXI4 write bursts started together");
+    write_busy = 1'b1;
+
+    @(negedge clk);
+    if (epoch != start) begin
+      write_busy = 1'b0;
+      return;
+    end
+    s_axi_awid    = id;
+    s_axi_awaddr  = addr;
+    s_axi_awlen   = len;
+    s_axi_awsize  = size;
+    s_axi_awburst = burst;
+    s_axi_awvalid = 1'b1;
+
+    // address and data
+    while (!aw_done || beat <= int'(len)) begin
+      if (beat <= int'(len) && !s_axi_wvalid) begin
+        lfsr_w = step(lfsr_w);
+        if (!stall || lfsr_w[2:0] != 3'b000) begin
+          s_axi_wdata  = data[beat];
+          s_axi_wstrb  = strb[beat];
+          s_axi_wlast  = beat == int'(len);
+          s_axi_wvalid = 1'b1;
+        end
+      end
+      #(sample_delay);
+      if (epoch != start) begin
+        write_busy = 1'b0;
+        return;
+      end
+      w_hs = s_axi_wvalid && s_axi_wready;
+      if (s_axi_awvalid && s_axi_awready) begin
+        aw_done = 1'b1;
+        aw_edge = cycle + 1;
+      end
+      @(negedge clk);
+      if (epoch != start) begin
+        write_busy = 1'b0;
+        return;
+      end
+      if (aw_done)
+        s_axi_awvalid = 1'b0;
+      if (w_hs) begin
+        beat++;
+        s_axi_wvalid = 1'b0;
+      end
+    end
+
+    // response
+    while (!b_hs) begin
+      lfsr_b = step(lfsr_b);
+      s_axi_bready = !stall || lfsr_b[1:0] != 2'b00;
+      #(sample_delay);
+      if (epoch != start) begin
+        write_busy = 1'b0;
+        return;
+      end
+      if (s_axi_bvalid && s_axi_bready) begin
+        b_hs   = 1'b1;
+        b_edge = cycle + 1;
+        resp   = s_axi_bresp;
+        if (s_axi_bid !== id)
+          fail($sformatf("AXI4 BID %0h for a burst with ID %0h", s_axi_bid, id));
+      end
+      @(negedge clk);
+    end
+    s_axi_bready = 1'b0;
+    done         = 1'b1;
+    write_busy   = 1'b0;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Read burst
+  // ------------------------------------------------------------------
+
+  task automatic read_burst(input logic [3:0] id, input logic [15:0] addr, input logic [7:0] len,
+                            input logic [2:0] size, input logic [1:0] burst,
+                            output logic [255:0] data[$], output logic [1:0] resp[$], output bit done);
+    int start;
+    bit ar_done;
+
+    start   = epoch;
+    ar_done = 1'b0;
+    done    = 1'b0;
+    data.delete();
+    resp.delete();
+    if (read_busy)
+      fail("bench: two AXI4 read bursts started together");
+    read_busy = 1'b1;
+
+    @(negedge clk);
+    if (epoch != start) begin
+      read_busy = 1'b0;
+      return;
+    end
+    s_axi_arid    = id;
+    s_axi_araddr  = addr;
+    s_axi_arlen   = len;
+    s_axi_arsize  = size;
+    s_axi_arburst = burst;
+    s_axi_arvalid = 1'b1;
+
+    while (data.size() <= int'(len)) begin
+      lfsr_r = step(lfsr_r);
+      s_axi_rready = ar_done && (!stall || lfsr_r[1:0] != 2'b00);
+      #(sample_delay);
+      if (epoch != start) begin
+        read_busy = 1'b0;
+        return;
+      end
+      if (s_axi_arvalid && s_axi_arready) begin
+        ar_done = 1'b1;
+        ar_edge = cycle + 1;
+      end
+      if (s_axi_rvalid && s_axi_rready) begin
+        if (s_axi_rid !== id)
+          fail($sformatf("AXI4 RID %0h for a burst with ID %0h", s_axi_rid, id));
+        if (s_axi_rlast !== (data.size() == int'(len)))
+          fail($sformatf("AXI4 RLAST %0b on beat %0d of a burst of %0d", s_axi_rlast, data.size(), int'(len) + 1));
+        data.push_back(s_axi_rdata);
+        resp.push_back(s_axi_rresp);
+      end
+      @(negedge clk);
+      if (epoch != start) begin
+        read_busy = 1'b0;
+        return;
+      end
+      if (ar_done)
+        s_axi_arvalid = 1'b0;
+    end
+    s_axi_rready = 1'b0;
+    done         = 1'b1;
+    read_busy    = 1'b0;
+  endtask
+
+endmodule

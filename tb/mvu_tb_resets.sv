@@ -1,0 +1,471 @@
+// ------------------------------------------------------------------
+// mvu_tb_resets.sv: runs of each reset alone and of release orders
+// ------------------------------------------------------------------
+
+module mvu_tb_resets (
+  input logic clk
+);
+
+  import mvu_tb_pkg::*;
+
+  logic [255:0] vector_a;
+  logic [255:0] vector_b;
+  bit           traffic = 1'b0;
+  longint       first_request = 0;
+  int           pending       = 0;
+
+  initial begin
+    vector_a = ramp(-9, 2, 4, -1);
+    vector_b = ramp(60, -5, 33, 3);
+  end
+
+  function automatic logic [5:0] row(input int index);
+    return access_field(1'b0, 2'd0, index);
+  endfunction
+
+  function automatic logic [127:0] mac_rows01();
+    return bundle(mac_op(1'b1, 1'b0, 0, 1'b0, row(1), 0, 3));
+  endfunction
+
+  // Waits for the forked requests of a run.
+  task automatic join_all();
+    for (int i = 0; pending > 0; i++) begin
+      @(negedge clk);
+      if (i > 4000)
+        fail($sformatf("%0d forked requests never finished", pending));
+    end
+  endtask
+
+  task automatic sample_point();
+    @(negedge clk);
+    #(0.4 * mvu_tb.period);
+  endtask
+
+  // AXI4 bursts to bank 2 and their read-back, until traffic is cleared.
+  // Bursts cut by a core reset come back unfinished and end the loop.
+  task automatic axi_traffic(input bit expect_complete);
+    logic [255:0] words[$];
+    logic [255:0] back[$];
+    logic [31:0]  strobes[$];
+    logic [1:0]   resps[$];
+    logic [1:0]   resp;
+    bit           done;
+    int           round;
+
+    round = 0;
+    while (traffic) begin
+      words.delete();
+      strobes.delete();
+      for (int i = 0; i < 16; i++) begin
+        words.push_back(ramp(round * 16 + i, 3, -i, round + 1));
+        strobes.push_back('1);
+      end
+      mvu_tb.u_axi.write_burst(4'(round), vm_address(2, 16), 8'd15, 3'd5, BURST_INCR, words, strobes, resp, done);
+      if (!done) begin
+        if (expect_complete)
+          fail("AXI4 write burst dropped");
+        return;
+      end
+      if (resp !== RESP_OKAY)
+        fail("AXI4 write burst beside a reset got SLVERR");
+      if (!traffic && !expect_complete)
+        return;
+      mvu_tb.u_axi.read_burst(4'(round + 1), vm_address(2, 16), 8'd15, 3'd5, BURST_INCR, back, resps, done);
+      if (!done) begin
+        if (expect_complete)
+          fail("AXI4 read burst dropped");
+        return;
+      end
+      for (int i = 0; i < 16; i++)
+        if (back[i] !== words[i] || resps[i] !== RESP_OKAY)
+          fail($sformatf("AXI4 read-back beat %0d beside a reset gave %064h", i, back[i]));
+      round++;
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Core reset alone
+  // ------------------------------------------------------------------
+
+  task automatic run_core();
+    logic [63:0]  value;
+    logic [31:0]  id_data;
+    logic [1:0]   id_resp;
+    logic [255:0] fresh;
+    logic [255:0] words[$];
+    logic [255:0] read_words[$];
+    logic [31:0]  strobes[$];
+    logic [1:0]   resps[$];
+    logic [1:0]   resp;
+    bit           id_done;
+    bit           write_done;
+    bit           read_done;
+    longint       asserted;
+    longint       released;
+    int           base;
+
+    fresh = ramp(71, -3, -8, 5);
+    mvu_tb.u_player.reg_write(REG_SCALE, 32'h0000_0200);
+    mvu_tb.u_player.load_rows(vector_a, vector_b);
+    mvu_tb.u_player.vector_write(vm_address(0, 20), fresh);
+    mvu_tb.u_player.wait_idle("reset_core");
+    value = dot_result(vector_a, vector_b, 1'b0, 2);
+
+    // traffic on every port, then an AXI4-Lite read whose response is held back
+    mvu_tb.u_axi.stall = 1'b1;
+    for (int k = 0; k < 200; k++) begin
+      mvu_tb.u_bundle.push(mac_rows01());
+      mvu_tb.u_result.expect_result(value);
+    end
+    traffic = 1'b1;
+    pending += 1;
+    fork
+      begin
+        axi_traffic(1'b0);
+        pending--;
+      end
+    join_none
+    while (!(mvu_tb.u_result.checked >= 5 && mvu_tb.u_axi.write_busy))
+      sample_point();
+    mvu_tb.u_axil.response_delay = 20;
+    pending += 1;
+    fork
+      begin
+        mvu_tb.u_axil.read(REG_ID, id_data, id_resp, id_done);
+        pending--;
+      end
+    join_none
+    while (!mvu_tb.s_axil_rvalid)
+      sample_point();
+
+    // assert mid-traffic; the protocol checks see every ready and valid low at the next sample
+    mvu_tb.set_resets(1'b0, 1'b1, asserted);
+    traffic = 1'b0;
+    mvu_tb.u_bundle.flush();
+    mvu_tb.u_result.flush();
+    mvu_tb.u_axi.drop();
+    sample_point();
+    if (!mvu_tb.s_axil_rvalid)
+      fail("reset_core: the pending AXI4-Lite read response fell with the core reset");
+    mvu_tb.u_axi.stall = 1'b0;
+    repeat (2) @(negedge clk);
+
+    // requests on every port, waiting for the release
+    // a conjugated MAC, so a stale result of the dropped stream cannot pass for it
+    base = mvu_tb.u_bundle.sent_count();
+    mvu_tb.u_bundle.push(bundle(mac_op(1'b1, 1'b1, 0, 1'b0, row(1), 0, 3)));
+    mvu_tb.u_result.expect_result(dot_result(vector_a, vector_b, 1'b1, 2));
+    words.push_back(ramp(1, 1, 1, 1));
+    strobes.push_back('1);
+    pending += 2;
+    fork
+      begin
+        mvu_tb.u_axi.write_burst(4'h9, vm_address(1, 40), 8'd0, 3'd5, BURST_INCR, words, strobes, resp, write_done);
+        pending--;
+      end
+      begin
+        mvu_tb.u_axi.read_burst(4'hA, vm_address(0, 20), 8'd0, 3'd5, BURST_INCR, read_words, resps, read_done);
+        pending--;
+      end
+    join_none
+    for (int i = 0; mvu_tb.u_axil.busy; i++) begin
+      @(negedge clk);
+      if (i > 100)
+        fail("reset_core: the held AXI4-Lite read response was not given during the core reset");
+    end
+    if (!id_done || id_data !== ID_VALUE || id_resp !== RESP_OKAY)
+      fail($sformatf("reset_core: AXI4-Lite read across the core reset gave %08h RRESP %0d", id_data, id_resp));
+    mvu_tb.u_axil.response_delay = 0;
+    pending += 1;
+    fork
+      begin
+        mvu_tb.u_player.reg_check(REG_SCALE, 32'h0000_0200);
+        pending--;
+      end
+    join_none
+    repeat (12) @(negedge clk);
+
+    // release: each port takes its request at the first ready
+    mvu_tb.set_resets(1'b1, 1'b1, released);
+    join_all();
+    $display("[%0t] reset_core: asserted after edge %0d, released after edge %0d; bundle +%0d, AW +%0d, AR +%0d, AXI4-Lite +%0d",
+             $time, asserted, released, mvu_tb.u_bundle.sent_edge[base] - released, mvu_tb.u_axi.aw_edge - released,
+             mvu_tb.u_axi.ar_edge - released, mvu_tb.u_axil.request_edge - released);
+    if (mvu_tb.u_bundle.sent_edge[base] > released + 9)
+      fail($sformatf("reset_core: bundle accepted %0d edges after the release, over 8 cycles", mvu_tb.u_bundle.sent_edge[base] - released));
+    if (mvu_tb.u_axi.aw_edge > released + 5 || mvu_tb.u_axi.ar_edge > released + 5)
+      fail($sformatf("reset_core: AXI4 AW accepted %0d and AR %0d edges after the release, over 4 cycles",
+                     mvu_tb.u_axi.aw_edge - released, mvu_tb.u_axi.ar_edge - released));
+    if (mvu_tb.u_axil.request_edge > released + 12)
+      fail($sformatf("reset_core: AXI4-Lite read accepted %0d edges after the release, over 6 cfg_clk cycles",
+                     mvu_tb.u_axil.request_edge - released));
+    if (!write_done || resp !== RESP_OKAY || !read_done || resps[0] !== RESP_OKAY || read_words[0] !== fresh)
+      fail("reset_core: AXI4 requests waiting on the reset did not complete correctly");
+
+    // a fresh sequence
+    mvu_tb.u_player.reg_write(REG_SCALE, 32'h0000_0300);
+    mvu_tb.u_player.reg_check(REG_SCALE, 32'h0000_0300);
+    for (int k = 0; k < 6; k++) begin
+      mvu_tb.u_bundle.push(mac_rows01());
+      mvu_tb.u_result.expect_result(dot_result(vector_a, vector_b, 1'b0, 3));
+    end
+    mvu_tb.u_player.vector_check(vm_address(1, 40), words[0]);
+    mvu_tb.u_player.drain("reset_core");
+    mvu_tb.u_player.wait_idle("reset_core");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Configuration reset alone
+  // ------------------------------------------------------------------
+
+  task automatic run_config();
+    localparam int OPS = 120;
+    logic [255:0] const_0;
+    logic [255:0] const_1;
+    logic [63:0]  old_value;
+    logic [63:0]  new_value;
+    logic [63:0]  value;
+    logic [31:0]  status;
+    logic [1:0]   status_resp;
+    bit           status_done;
+    longint       asserted;
+    longint       released;
+    longint       leave;
+    longint       taken;
+    int           base;
+    int           seen;
+    int           finished;
+    int           resumed;
+
+    const_0 = ramp(2, 3, -1, 1);
+    const_1 = ramp(-12, 1, 9, -2);
+    old_value = dot_result(vector_a, vector_b, 1'b0, 3);
+    new_value = dot_result(vector_a, vector_b, 1'b0, 0);
+    mvu_tb.u_player.load_rows(vector_a, vector_b);
+    mvu_tb.u_player.vector_write(const_address(7), const_1);
+    mvu_tb.u_player.reg_write(REG_CBUF, 32'h2);
+    mvu_tb.u_player.vector_write(const_address(7), const_0);
+    mvu_tb.u_player.reg_write(REG_SCALE, 32'h0000_0300);
+    mvu_tb.u_player.reg_check(REG_CBUF, 32'h1);
+    mvu_tb.u_player.wait_idle("reset_cfg");
+
+    // MAC stream, AXI4 bursts and a held AXI4-Lite read
+    base = mvu_tb.u_bundle.sent_count();
+    seen = mvu_tb.u_result.seen_data.size();
+    mvu_tb.u_result.capture = 1'b1;
+    for (int k = 0; k < OPS; k++)
+      mvu_tb.u_bundle.push(mac_rows01());
+    mvu_tb.u_axi.stall = 1'b1;
+    traffic = 1'b1;
+    mvu_tb.u_axil.response_delay = 40;
+    pending += 2;
+    fork
+      begin
+        axi_traffic(1'b1);
+        pending--;
+      end
+      begin
+        mvu_tb.u_axil.read(REG_STATUS, status, status_resp, status_done);
+        pending--;
+      end
+    join_none
+    while (!(mvu_tb.s_axil_rvalid && mvu_tb.u_result.seen_data.size() >= seen + 5 && mvu_tb.u_axi.write_busy))
+      sample_point();
+
+    // assert mid-traffic
+    mvu_tb.set_resets(1'b1, 1'b0, asserted);
+    mvu_tb.u_axil.drop();
+    mvu_tb.u_axil.response_delay = 0;
+    repeat (2) @(negedge clk);
+
+    // requests that wait for the release
+    pending += 1;
+    fork
+      begin
+        mvu_tb.u_player.reg_check(REG_CBUF, 32'h0);
+        first_request = mvu_tb.u_axil.request_edge;
+        mvu_tb.u_player.reg_write(REG_SCALE, 32'h0000_0005);
+        mvu_tb.u_player.reg_check(REG_SCALE, 32'h0000_0005);
+        pending--;
+      end
+    join_none
+    repeat (30) @(negedge clk);
+    if (status_done)
+      fail("reset_cfg: a dropped AXI4-Lite read still got its response");
+
+    // release; the AXI4 bursts run on
+    mvu_tb.set_resets(1'b1, 1'b1, released);
+    repeat (40) @(negedge clk);
+    traffic = 1'b0;
+    join_all();
+    if (first_request <= released || first_request > released + 12)
+      fail($sformatf("reset_cfg: AXI4-Lite read accepted %0d edges after the release, expected within 6 cfg_clk cycles",
+                     first_request - released));
+    collect_all(seen + OPS);
+    mvu_tb.u_result.capture = 1'b0;
+    mvu_tb.u_axi.stall = 1'b0;
+
+    // ops in flight finish with the old SCAL, queued ones leave after the release with the reset value
+    finished = 0;
+    resumed  = 0;
+    for (int k = 0; k < OPS; k++) begin
+      value = mvu_tb.u_result.seen_data[seen + k];
+      taken = mvu_tb.u_result.seen_edge[seen + k];
+      leave = taken - 15;
+      if (taken > asserted && taken <= released)
+        finished++;
+      if (leave > asserted && leave <= released)
+        fail($sformatf("reset_cfg: op %0d left the queue at edge %0d, during the configuration reset", k, leave));
+      if (leave <= asserted && value !== old_value)
+        fail($sformatf("reset_cfg: op %0d in flight at the reset gave %016h, expected %016h", k, value, old_value));
+      if (leave > released && value !== new_value)
+        fail($sformatf("reset_cfg: op %0d issued after the release gave %016h, expected %016h", k, value, new_value));
+      if (mvu_tb.u_bundle.sent_edge[base + k] > released)
+        resumed++;
+    end
+    $display("[%0t] reset_cfg: asserted after edge %0d, released after edge %0d; %0d results during the reset, %0d bundles after, AXI4-Lite +%0d",
+             $time, asserted, released, finished, resumed, first_request - released);
+    if (finished == 0)
+      fail("reset_cfg: no op in flight finished during the configuration reset");
+    if (resumed == 0)
+      fail("reset_cfg: no bundle accepted after the release");
+    if (mvu_tb.u_bundle.sent_edge[mvu_tb.u_bundle.sent_count() - resumed] > released + 9)
+      fail("reset_cfg: bundle_ready not high within 8 cycles of the release");
+
+    // the reset of ACTIVE from 1 to 0 acted as a swap
+    mvu_tb.u_bundle.push(bundle(mac_op(1'b1, 1'b0, 0, 1'b1, '0, 7, 3)));
+    mvu_tb.u_result.expect_result(dot_result(vector_a, const_0, 1'b0, 0));
+    mvu_tb.u_player.drain("reset_cfg");
+    mvu_tb.u_player.vector_check(const_address(7), const_1);
+    mvu_tb.u_player.wait_idle("reset_cfg");
+  endtask
+
+  task automatic collect_all(input int count);
+    int waited;
+    waited = 0;
+    while (mvu_tb.u_result.seen_data.size() < count) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 4000)
+        fail($sformatf("reset_cfg: %0d of %0d results arrived", mvu_tb.u_result.seen_data.size(), count));
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Release orders
+  // ------------------------------------------------------------------
+
+  // Presents a request on every port while the resets are held, releases them in
+  // the given order, and checks that each port takes its request in time.
+  task automatic release_in_order(input bit config_first, input logic [31:0] scale, input logic [63:0] expected,
+                                  input bit known, input string where);
+    logic [255:0] words[$];
+    logic [255:0] read_words[$];
+    logic [31:0]  strobes[$];
+    logic [1:0]   resps[$];
+    logic [1:0]   resp;
+    bit           write_done;
+    bit           read_done;
+    longint       first_release;
+    longint       released;
+    int           base;
+    int           seen;
+
+    base = mvu_tb.u_bundle.sent_count();
+    seen = mvu_tb.u_result.seen_data.size();
+    mvu_tb.u_result.capture = !known;
+    mvu_tb.u_bundle.push(mac_rows01());
+    if (known)
+      mvu_tb.u_result.expect_result(expected);
+    words.push_back(ramp(17, 1, -17, 2));
+    strobes.push_back('1);
+    pending += 3;
+    fork
+      begin
+        mvu_tb.u_axi.write_burst(4'h1, vm_address(3, 0), 8'd0, 3'd5, BURST_INCR, words, strobes, resp, write_done);
+        pending--;
+      end
+      begin
+        mvu_tb.u_axi.read_burst(4'h2, vm_address(3, 1), 8'd0, 3'd5, BURST_INCR, read_words, resps, read_done);
+        pending--;
+      end
+      begin
+        mvu_tb.u_player.reg_write(REG_SCALE, scale);
+        pending--;
+      end
+    join_none
+    repeat (10) @(negedge clk);
+
+    // first release, 20 cycles before the second
+    if (config_first)
+      mvu_tb.set_resets(1'b0, 1'b1, first_release);
+    else
+      mvu_tb.set_resets(1'b1, 1'b0, first_release);
+    repeat (20) @(negedge clk);
+    if (mvu_tb.u_bundle.sent_count() != base)
+      fail({where, ": bundle accepted with one domain still in reset"});
+    if (!config_first && (mvu_tb.u_axi.aw_edge <= first_release || mvu_tb.u_axi.aw_edge > first_release + 5 ||
+                          mvu_tb.u_axi.ar_edge <= first_release || mvu_tb.u_axi.ar_edge > first_release + 5))
+      fail({where, ": AXI4 requests not accepted within 4 cycles of the core reset release"});
+    mvu_tb.set_resets(1'b1, 1'b1, released);
+    join_all();
+    $display("[%0t] %s: first release after edge %0d, second after %0d; bundle +%0d, AW +%0d, AR +%0d, AXI4-Lite +%0d",
+             $time, where, first_release, released, mvu_tb.u_bundle.sent_edge[base] - released,
+             mvu_tb.u_axi.aw_edge - released, mvu_tb.u_axi.ar_edge - released, mvu_tb.u_axil.request_edge - released);
+
+    if (mvu_tb.u_bundle.sent_edge[base] <= released || mvu_tb.u_bundle.sent_edge[base] > released + 9)
+      fail($sformatf("%s: bundle accepted %0d edges after both resets were released", where,
+                     mvu_tb.u_bundle.sent_edge[base] - released));
+    if (mvu_tb.u_axil.request_edge <= released || mvu_tb.u_axil.request_edge > released + 12)
+      fail($sformatf("%s: AXI4-Lite write accepted %0d edges after both resets were released", where,
+                     mvu_tb.u_axil.request_edge - released));
+    if (config_first && (mvu_tb.u_axi.aw_edge > released + 5 || mvu_tb.u_axi.ar_edge > released + 5))
+      fail({where, ": AXI4 requests not accepted within 4 cycles of the core reset release"});
+    if (!write_done || resp !== RESP_OKAY || !read_done || resps[0] !== RESP_OKAY)
+      fail({where, ": AXI4 requests waiting on the reset did not complete"});
+    if (known && read_words[0] !== vector_b)
+      fail({where, ": AXI4 read waiting on the reset returned the wrong word"});
+    if (!known) begin
+      while (mvu_tb.u_result.seen_data.size() < seen + 1)
+        @(negedge clk);
+      mvu_tb.u_result.capture = 1'b0;
+    end
+    mvu_tb.u_player.drain(where);
+  endtask
+
+  task automatic run_order();
+    longint edge_number;
+
+    // power-up with cfg_rst_n released first, then a register write
+    mvu_tb.u_result.armed = 1'b1;
+    release_in_order(1'b1, 32'hFFFF_FFFF, '0, 1'b0, "reset_order, configuration first");
+    mvu_tb.u_player.reg_check(REG_SCALE, 32'h0000_1F1F);
+    mvu_tb.u_player.reg_check(REG_CBUF, 32'h0);
+    mvu_tb.u_player.reg_check(REG_ID, ID_VALUE);
+
+    // known operands, buffer 1 active
+    mvu_tb.u_player.load_rows(vector_a, vector_b);
+    mvu_tb.u_player.reg_write(REG_CBUF, 32'h2);
+    mvu_tb.u_player.reg_check(REG_CBUF, 32'h1);
+    mvu_tb.u_player.reg_write(REG_SCALE, 32'h0000_0102);
+    for (int k = 0; k < 20; k++) begin
+      mvu_tb.u_bundle.push(mac_rows01());
+      mvu_tb.u_result.expect_result(dot_result(vector_a, vector_b, 1'b0, 1));
+    end
+    repeat (24) @(negedge clk);
+
+    // both resets together, then the core released first
+    mvu_tb.set_resets(1'b0, 1'b0, edge_number);
+    mvu_tb.u_bundle.flush();
+    mvu_tb.u_result.flush();
+    mvu_tb.u_axi.drop();
+    mvu_tb.u_axil.drop();
+    repeat (16) @(negedge clk);
+    release_in_order(1'b0, 32'h0000_0005, dot_result(vector_a, vector_b, 1'b0, 0), 1'b1,
+                     "reset_order, core first");
+    mvu_tb.u_player.reg_check(REG_SCALE, 32'h0000_0005);
+    mvu_tb.u_player.reg_check(REG_CBUF, 32'h0);
+    mvu_tb.u_player.wait_idle("reset_order");
+  endtask
+
+endmodule
