@@ -1,0 +1,65 @@
+// ------------------------------------------------------------------
+// mvu_clkrst.sv: clock divider, reset synchronizers, test enable
+// ------------------------------------------------------------------
+
+module mvu_clkrst (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic cfg_rst_n,
+  input  logic test_mode,
+  input  logic scan_en,
+  output logic cfg_clk,
+  output logic core_rst_n,
+  output logic cfg_sync_rst_n,
+  output logic cfg_phase,
+  output logic test_en
+);
+
+  logic div_rst_n;
+  logic div_arst_n;
+  logic phase;
+
+  assign test_en = scan_en | test_mode;
+
+  // Divider
+  // The divider stops only while both reset pins are low, so a core reset
+  // alone keeps cfg_clk running and the configuration synchronizer can release.
+  assign div_arst_n = rst_n | cfg_rst_n;
+
+  mvu_sync u_div_rst_sync (
+    .clk        (clk),
+    .arst_n     (div_arst_n),
+    .sync_rst_n (div_rst_n)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!div_rst_n) begin
+      phase <= 1'b0;
+    end else begin
+      phase <= !phase;
+    end
+  end
+
+  mvu_icg u_cfg_div (
+    .clk     (clk),
+    .en      (phase),
+    .test_en (test_en),
+    .gclk    (cfg_clk)
+  );
+
+  assign cfg_phase = phase;
+
+  // Domain resets
+  mvu_sync u_rst_sync (
+    .clk        (clk),
+    .arst_n     (rst_n),
+    .sync_rst_n (core_rst_n)
+  );
+
+  mvu_sync u_cfg_rst_sync (
+    .clk        (cfg_clk),
+    .arst_n     (cfg_rst_n),
+    .sync_rst_n (cfg_sync_rst_n)
+  );
+
+endmodule

@@ -1,0 +1,150 @@
+// ------------------------------------------------------------------
+// mvu_const.sv: double-buffered constant memory
+// ------------------------------------------------------------------
+
+module mvu_const
+  import mvu_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             test_en,
+
+  // Op read from the issue register (E1)
+  input  logic             issue_cread,
+  input  logic             issue_cbuf,
+  input  logic [7:0]       issue_caddr,
+  output logic [3:0][63:0] const_row,
+
+  // Active buffer (configuration domain)
+  input  logic             cbuf_active,
+
+  // AXI4 access to the inactive buffer
+  input  logic             axi_en,
+  input  logic             axi_we,
+  input  logic [7:0]       axi_addr,
+  input  logic [255:0]     axi_wdata,
+  output logic             axi_wait,
+  output logic             axi_go,
+  output logic [255:0]     axi_rdata
+);
+
+  // ------------------------------------------------------------------
+  // Op read, E2 to E4
+  // ------------------------------------------------------------------
+
+  logic       read_e2;
+  logic       buffer_e2;
+  logic [7:0] addr_e2;
+  logic       read_e3;
+  logic       buffer_e3;
+  logic       read_clk;
+  logic       row_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_e2 <= 1'b0;
+      read_e3 <= 1'b0;
+    end else begin
+      read_e2 <= issue_cread;
+      read_e3 <= read_e2;
+    end
+  end
+
+  mvu_icg u_read_gate (
+    .clk     (clk),
+    .en      (issue_cread),
+    .test_en (test_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    buffer_e2 <= issue_cbuf;
+    addr_e2   <= issue_caddr;
+  end
+
+  always_ff @(posedge clk) begin
+    buffer_e3 <= buffer_e2;
+  end
+
+  // ------------------------------------------------------------------
+  // Swap wait
+  // ------------------------------------------------------------------
+
+  // An op that left before a swap reads the old buffer at E3, at most three
+  // edges after the swap, so AXI4 waits four edges before it reaches the
+  // newly inactive buffer.
+  logic       active_last;
+  logic [1:0] swap_count;
+
+  always_ff @(posedge clk) begin
+    active_last <= cbuf_active;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      swap_count <= 2'd0;
+    end else begin
+      if (cbuf_active != active_last) begin
+        swap_count <= 2'(SWAP_WAIT - 1);
+      end else if (swap_count != 2'd0) begin
+        swap_count <= swap_count - 2'd1;
+      end
+    end
+  end
+
+  assign axi_wait = (cbuf_active != active_last) || (swap_count != 2'd0);
+  assign axi_go   = axi_en && !axi_wait;
+
+  // ------------------------------------------------------------------
+  // Buffers
+  // ------------------------------------------------------------------
+
+  logic [1:0]        op_sel;
+  logic [1:0]        axi_sel;
+  logic [1:0][255:0] rd_data;
+  logic              axi_buffer;
+
+  // AXI4 reaches the inactive buffer, which no op reads outside the wait
+  assign op_sel[0]  = read_e2 && !buffer_e2;
+  assign op_sel[1]  = read_e2 && buffer_e2;
+  assign axi_sel[0] = axi_go && cbuf_active;
+  assign axi_sel[1] = axi_go && !cbuf_active;
+
+  mvu_sram_256x256 u_buf0 (
+    .clk     (clk),
+    .ce_in   (op_sel[0] || axi_sel[0]),
+    .we_in   (!op_sel[0] && axi_we),
+    .addr_in (op_sel[0] ? addr_e2 : axi_addr),
+    .wd_in   (axi_wdata),
+    .rd_out  (rd_data[0])
+  );
+
+  mvu_sram_256x256 u_buf1 (
+    .clk     (clk),
+    .ce_in   (op_sel[1] || axi_sel[1]),
+    .we_in   (!op_sel[1] && axi_we),
+    .addr_in (op_sel[1] ? addr_e2 : axi_addr),
+    .wd_in   (axi_wdata),
+    .rd_out  (rd_data[1])
+  );
+
+  // E4 constant row
+  mvu_icg u_row_gate (
+    .clk     (clk),
+    .en      (read_e3),
+    .test_en (test_en),
+    .gclk    (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    const_row <= rd_data[buffer_e3];
+  end
+
+  // AXI4 read data, valid in the cycle after the access
+  always_ff @(posedge clk) begin
+    axi_buffer <= !cbuf_active;
+  end
+
+  assign axi_rdata = rd_data[axi_buffer];
+
+endmodule
