@@ -81,6 +81,7 @@ module mvu (
   logic cfg_clk;
   logic core_rst_n;
   logic cfg_sync_rst_n;
+  logic core_cfg_rst_n;
   logic test_en;
 
   mvu_clkrst u_clkrst (
@@ -92,6 +93,7 @@ module mvu (
     .cfg_clk        (cfg_clk),
     .core_rst_n     (core_rst_n),
     .cfg_sync_rst_n (cfg_sync_rst_n),
+    .core_cfg_rst_n (core_cfg_rst_n),
     .cfg_phase      (cfg_phase),
     .test_en        (test_en)
   );
@@ -105,13 +107,14 @@ module mvu (
 
   logic [4:0] elem_shift;
   logic [4:0] scal_shift;
+  logic       swap_request;
   logic       cbuf_active;
   logic       idle;
 
   mvu_cfg u_cfg (
     .cfg_clk        (cfg_clk),
     .cfg_rst_n      (cfg_sync_rst_n),
-    .core_rst_n     (core_rst_n),
+    .core_cfg_rst_n (core_cfg_rst_n),
     .test_en        (test_en),
     .s_axil_awaddr  (s_axil_awaddr),
     .s_axil_awvalid (s_axil_awvalid),
@@ -132,6 +135,7 @@ module mvu (
     .s_axil_rready  (s_axil_rready),
     .elem_shift     (elem_shift),
     .scal_shift     (scal_shift),
+    .swap_request   (swap_request),
     .cbuf_active    (cbuf_active),
     .idle           (idle)
   );
@@ -283,21 +287,23 @@ module mvu (
   logic [255:0] mem_wdata;
 
   mvu_const u_const (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .test_en     (test_en),
-    .issue_cread (issue_cread),
-    .issue_cbuf  (issue_cbuf),
-    .issue_caddr (issue_caddr),
-    .const_row   (const_row),
-    .cbuf_active (cbuf_active),
-    .axi_en      (cm_en),
-    .axi_we      (cm_we),
-    .axi_addr    (cm_addr),
-    .axi_wdata   (mem_wdata),
-    .axi_wait    (cm_wait),
-    .axi_go      (cm_go),
-    .axi_rdata   (cm_rdata)
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .test_en      (test_en),
+    .issue_cread  (issue_cread),
+    .issue_cbuf   (issue_cbuf),
+    .issue_caddr  (issue_caddr),
+    .const_row    (const_row),
+    .swap_request (swap_request),
+    .cfg_phase    (cfg_phase),
+    .cbuf_active  (cbuf_active),
+    .axi_en       (cm_en),
+    .axi_we       (cm_we),
+    .axi_addr     (cm_addr),
+    .axi_wdata    (mem_wdata),
+    .axi_wait     (cm_wait),
+    .axi_go       (cm_go),
+    .axi_rdata    (cm_rdata)
   );
 
   mvu_axi u_axi (

@@ -460,8 +460,8 @@ module mvu_axi
   // Bank bubble
   // ------------------------------------------------------------------
 
-  // A vector beat that has waited BANK_WAIT cycles asks the intake to hold
-  // for one cycle, which leaves every bank free four edges later.
+  // A vector beat that has waited BANK_WAIT cycles asks the intake for one
+  // cycle in which no bundle starts, so every bank is free at E4 of it.
   logic       vm_blocked;
   logic [3:0] wait_count;
 

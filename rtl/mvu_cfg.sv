@@ -7,7 +7,7 @@ module mvu_cfg
 (
   input  logic        cfg_clk,
   input  logic        cfg_rst_n,
-  input  logic        core_rst_n,
+  input  logic        core_cfg_rst_n,
   input  logic        test_en,
 
   // AXI4-Lite
@@ -37,7 +37,8 @@ module mvu_cfg
   // Register fields
   output logic [4:0]  elem_shift,
   output logic [4:0]  scal_shift,
-  output logic        cbuf_active,
+  output logic        swap_request,
+  input  logic        cbuf_active,
   input  logic        idle
 );
 
@@ -45,9 +46,7 @@ module mvu_cfg
   // Handshakes
   // ------------------------------------------------------------------
 
-  // Both domains must be out of reset, because CBUF acts on the core. The
-  // core reset releases the readies on a cfg_clk edge but asserts at once.
-  logic core_out;
+  // Both domains must be out of reset, because CBUF acts on the core
   logic both_out;
   logic write_ready;
   logic b_valid_q;
@@ -55,11 +54,7 @@ module mvu_cfg
   logic write_hs;
   logic read_hs;
 
-  always_ff @(posedge cfg_clk) begin
-    core_out <= core_rst_n;
-  end
-
-  assign both_out = cfg_rst_n && core_rst_n && core_out;
+  assign both_out = cfg_rst_n && core_cfg_rst_n;
 
   assign s_axil_awready = write_ready && both_out;
   assign s_axil_wready  = write_ready && both_out;
@@ -138,11 +133,13 @@ module mvu_cfg
     end
   end
 
+  // ACTIVE lies in the core domain. A swap is requested for one cfg_clk
+  // cycle after the write handshake and taken on the clk edge inside it.
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
-      cbuf_active <= 1'b0;
-    end else if (write_cbuf && s_axil_wstrb[0] && s_axil_wdata[1]) begin
-      cbuf_active <= !cbuf_active;
+      swap_request <= 1'b0;
+    end else begin
+      swap_request <= write_cbuf && s_axil_wstrb[0] && s_axil_wdata[1];
     end
   end
 

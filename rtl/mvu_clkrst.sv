@@ -11,6 +11,7 @@ module mvu_clkrst (
   output logic cfg_clk,
   output logic core_rst_n,
   output logic cfg_sync_rst_n,
+  output logic core_cfg_rst_n,
   output logic cfg_phase,
   output logic test_en
 );
@@ -60,6 +61,15 @@ module mvu_clkrst (
     .clk        (cfg_clk),
     .arst_n     (cfg_rst_n),
     .sync_rst_n (cfg_sync_rst_n)
+  );
+
+  // Core reset as the AXI4-Lite port sees it
+  // The port is timed on cfg_clk, so the core reset is passed through a
+  // cfg_clk synchronizer before it gates the readies. It still asserts at once.
+  mvu_sync u_core_cfg_sync (
+    .clk        (cfg_clk),
+    .arst_n     (core_rst_n),
+    .sync_rst_n (core_cfg_rst_n)
   );
 
 endmodule

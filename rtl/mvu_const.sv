@@ -15,8 +15,10 @@ module mvu_const
   input  logic [7:0]       issue_caddr,
   output logic [3:0][63:0] const_row,
 
-  // Active buffer (configuration domain)
-  input  logic             cbuf_active,
+  // Active buffer
+  input  logic             swap_request,
+  input  logic             cfg_phase,
+  output logic             cbuf_active,
 
   // AXI4 access to the inactive buffer
   input  logic             axi_en,
@@ -67,32 +69,32 @@ module mvu_const
   end
 
   // ------------------------------------------------------------------
-  // Swap wait
+  // Active buffer and swap wait
   // ------------------------------------------------------------------
 
-  // An op that left before a swap reads the old buffer at E3, at most three
-  // edges after the swap, so AXI4 waits four edges before it reaches the
-  // newly inactive buffer.
-  logic       active_last;
-  logic [1:0] swap_count;
+  // The request spans one cfg_clk cycle, and the swap is taken at its first
+  // clk edge, which lies between the W handshake and the B response. An op
+  // that left before the swap reads the old buffer at E3, at most two edges
+  // after the swap, so AXI4 waits four cycles before it reaches the newly
+  // inactive buffer.
+  logic       swap_take;
+  logic [2:0] swap_count;
 
-  always_ff @(posedge clk) begin
-    active_last <= cbuf_active;
-  end
+  assign swap_take = swap_request && !cfg_phase;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      swap_count <= 2'd0;
-    end else begin
-      if (cbuf_active != active_last) begin
-        swap_count <= 2'(SWAP_WAIT - 1);
-      end else if (swap_count != 2'd0) begin
-        swap_count <= swap_count - 2'd1;
-      end
+      cbuf_active <= 1'b0;
+      swap_count  <= 3'd0;
+    end else if (swap_take) begin
+      cbuf_active <= !cbuf_active;
+      swap_count  <= 3'(SWAP_WAIT);
+    end else if (swap_count != 3'd0) begin
+      swap_count <= swap_count - 3'd1;
     end
   end
 
-  assign axi_wait = (cbuf_active != active_last) || (swap_count != 2'd0);
+  assign axi_wait = swap_count != 3'd0;
   assign axi_go   = axi_en && !axi_wait;
 
   // ------------------------------------------------------------------

@@ -457,6 +457,8 @@ module mvu_intake
 
   logic credit_ok;
   logic mac_gap;
+  logic bubble;
+  logic bubble_wait;
   logic hold;
 
   if (MULTS_PER_LANE == 2) begin : g_mac_gap
@@ -475,10 +477,23 @@ module mvu_intake
     assign mac_gap = 1'b0;
   end
 
-  // The hazard check and the configuration reset act before the first part
-  // only. Holding a later part could let it read what an earlier part of the
-  // same bundle writes.
-  assign hold  = bank_bubble || (first && (hazard || !cfg_rst_n)) || (scalar_part && !credit_ok) || mac_gap;
+  // An AXI4 bubble that arrives between the parts of a bundle waits until the
+  // bundle has left, and then takes the next cycle.
+  assign bubble = bank_bubble || bubble_wait;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bubble_wait <= 1'b0;
+    end else begin
+      bubble_wait <= bubble && !first;
+    end
+  end
+
+  // Every hold acts before the first part only. Holding a later part could
+  // let it read what an earlier part of the same bundle writes. The credit
+  // and the MAC spacing concern the matrix op, which is always in the first
+  // part.
+  assign hold  = first && (hazard || !cfg_rst_n || bubble || (scalar_part && !credit_ok) || mac_gap);
   assign leave = head_valid && !hold;
 
   // ------------------------------------------------------------------
@@ -579,7 +594,8 @@ module mvu_intake
     part_fields <= fields_next;
   end
 
-  // Configuration fields are attached at E1
+  // The configuration in force at E0 is the one held during the cycle after
+  // it, so the fields are attached at E1.
   assign part_any = |part_control;
 
   mvu_icg u_issue_gate (
@@ -629,16 +645,19 @@ module mvu_intake
   // Result queue and credit
   // ------------------------------------------------------------------
 
+  localparam int PTR_BITS   = $clog2(RESULT_DEPTH);
+  localparam int COUNT_BITS = $clog2(RESULT_DEPTH + 1);
+
   logic [RESULT_DEPTH-1:0][63:0] result_mem;
-  logic [2:0]  write_ptr;
-  logic [2:0]  read_ptr;
-  logic [3:0]  credit;
-  logic [3:0]  credit_next;
-  logic        result_q;
-  logic [3:0]  result_count;
-  logic [3:0]  result_count_next;
-  logic        push;
-  logic        pop;
+  logic [PTR_BITS-1:0]   write_ptr;
+  logic [PTR_BITS-1:0]   read_ptr;
+  logic [COUNT_BITS-1:0] credit;
+  logic [COUNT_BITS-1:0] credit_next;
+  logic                  result_q;
+  logic [COUNT_BITS-1:0] result_count;
+  logic [COUNT_BITS-1:0] result_count_next;
+  logic                  push;
+  logic                  pop;
 
   assign push = scalar_valid;
   assign pop  = result_valid && result_ready;
@@ -646,25 +665,27 @@ module mvu_intake
   assign result_valid = result_q && rst_n;
   assign result_data  = result_mem[read_ptr];
 
-  // Free entries less the scalar results in flight
-  assign credit_next       = credit - {3'd0, leave && scalar_part} + {3'd0, pop};
-  assign result_count_next = result_count + {3'd0, push} - {3'd0, pop};
+  // The credit is the free entries at the start of the cycle less the scalar
+  // parts that have left and whose result has not entered the queue yet. A
+  // scalar part leaves while it is above zero.
+  assign credit_next       = credit - COUNT_BITS'(leave && scalar_part) + COUNT_BITS'(pop);
+  assign result_count_next = result_count + COUNT_BITS'(push) - COUNT_BITS'(pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_ptr    <= 3'd0;
-      read_ptr     <= 3'd0;
-      result_count <= 4'd0;
+      write_ptr    <= '0;
+      read_ptr     <= '0;
+      result_count <= '0;
       result_q     <= 1'b0;
-      credit       <= 4'(RESULT_DEPTH);
+      credit       <= COUNT_BITS'(RESULT_DEPTH);
       credit_ok    <= 1'b1;
     end else begin
-      write_ptr    <= write_ptr + {2'd0, push};
-      read_ptr     <= read_ptr + {2'd0, pop};
+      write_ptr    <= write_ptr + PTR_BITS'(push);
+      read_ptr     <= read_ptr + PTR_BITS'(pop);
       result_count <= result_count_next;
-      result_q     <= result_count_next != 4'd0;
+      result_q     <= result_count_next != '0;
       credit       <= credit_next;
-      credit_ok    <= credit_next != 4'd0;
+      credit_ok    <= credit_next != '0;
     end
   end
 
@@ -674,7 +695,7 @@ module mvu_intake
 
     mvu_icg u_gate (
       .clk     (clk),
-      .en      (push && (write_ptr == 3'(i))),
+      .en      (push && (write_ptr == PTR_BITS'(i))),
       .test_en (test_en),
       .gclk    (entry_clk)
     );

@@ -4,6 +4,9 @@
 
 package mvu_pkg;
 
+  // The encodings are listed whole, so not every code is used.
+  /* verilator lint_off UNUSEDPARAM */
+
   // Sizing
   localparam int MULTS_PER_LANE = 4;
   localparam int LANES          = 8;
@@ -14,7 +17,7 @@ package mvu_pkg;
   localparam int SUM4_BITS      = 42;
   localparam int SUM8_BITS      = 43;
   localparam int RESULT_ROWS    = 4;
-  localparam int RESULT_DEPTH   = 8;
+  localparam int RESULT_DEPTH   = 16;
 
   // Matrix op codes
   localparam logic [3:0] MOP_NOP  = 4'd0;
@@ -51,6 +54,8 @@ package mvu_pkg;
   localparam logic [1:0]  RESP_OKAY    = 2'b00;
   localparam logic [1:0]  RESP_SLVERR  = 2'b10;
   localparam logic [1:0]  BURST_INCR   = 2'b01;
+
+  /* verilator lint_on UNUSEDPARAM */
 
   // Sub-matrix size from a grain code (code 3 acts as code 0)
   function automatic int unsigned grain_size(input logic [1:0] grain);

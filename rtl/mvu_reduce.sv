@@ -31,7 +31,7 @@ module mvu_reduce
   logic [12:2]      reduce_at;
   logic [12:2]      scalar_at;
   logic [11:2][1:0] grain_at;
-  logic [12:2][4:0] shift_at;
+  logic [11:2][4:0] shift_at;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -48,7 +48,7 @@ module mvu_reduce
   // A scalar result always sums all eight lanes
   always_ff @(posedge clk) begin
     grain_at <= {grain_at[10:2], (issue_wr == WR_SCALAR) ? 2'd0 : issue_rgrain};
-    shift_at <= {shift_at[11:2], issue_rshift};
+    shift_at <= {shift_at[10:2], issue_rshift};
   end
 
   // ------------------------------------------------------------------
@@ -136,6 +136,31 @@ module mvu_reduce
   assign group_im_next[2] = e12_whole ? full_im : SUM8_BITS'(pair_im.v2);
   assign group_im_next[3] = e12_quad ? SUM8_BITS'(pair_im.v3) : group_im_next[2];
 
+  // The shift n is decoded here, so that E13 only adds, shifts and
+  // saturates. below marks the bits under the rounding bit n-1, and limit[j]
+  // is set when n <= j.
+  logic [4:0]  shift_next;
+  logic        round_next;
+  logic [29:0] below_next;
+  logic [28:0] limit_next;
+
+  assign shift_next = shift_at[11];
+  assign round_next = shift_next != 5'd0;
+
+  always_comb begin
+    for (int j = 0; j < 30; j++) begin
+      below_next[j] = shift_next > 5'(j + 1);
+    end
+    for (int j = 0; j < 29; j++) begin
+      limit_next[j] = shift_next <= 5'(j);
+    end
+  end
+
+  logic [4:0]  shift;
+  logic        round;
+  logic [29:0] below;
+  logic [28:0] limit;
+
   mvu_icg u_group_gate (
     .clk     (clk),
     .en      (reduce_at[11]),
@@ -146,117 +171,83 @@ module mvu_reduce
   always_ff @(posedge group_clk) begin
     group_re <= group_re_next;
     group_im <= group_im_next;
+    shift    <= shift_next;
+    round    <= round_next;
+    below    <= below_next;
+    limit    <= limit_next;
   end
 
   // ------------------------------------------------------------------
   // E13: rounding and saturation
   // ------------------------------------------------------------------
 
-  // (x + 2^(n-1)) >> n equals (x >> n) plus bit n-1 of x, so one shifter
-  // gives both the quotient and the rounding bit. The quotient fits in W bits
-  // when bits 42 down to W-1+n of x all equal the sign, which is found from x
-  // in parallel with the shifter. A quotient just below the range that rounds
-  // up lands on the limit anyway.
-  typedef struct packed {
-    logic signed [SUM8_BITS-1:0] quotient;
-    logic               round_up;
-  } shifted_t;
+  // 2^(n-1) is added in 44 bits and the sum is then shifted. The bits below
+  // n-1 are set to ones first, so the constant becomes a carry into the
+  // bottom and the add an increment. Those bits are shifted out, and every
+  // bit that is kept equals that of the exact sum. The shifted value fits in
+  // W bits when bits 43 down to W-1+n of the sum all equal its sign, which the
+  // mask finds beside the shifter.
+  localparam int ROUND_BITS = SUM8_BITS + 1;
 
-  function automatic shifted_t round_shift(input logic signed [SUM8_BITS-1:0] x, input logic [4:0] n);
-    logic signed [43:0] shifted;
-    shifted_t           result;
-    shifted         = $signed({x, 1'b0}) >>> n;
-    result.quotient = shifted[43:1];
-    result.round_up = shifted[0];
-    return result;
+  function automatic logic [ROUND_BITS-1:0] round_add(input logic [SUM8_BITS-1:0] x, input logic [29:0] ones,
+                                                      input logic carry);
+    return ({x[SUM8_BITS-1], x} | {14'd0, ones}) + ROUND_BITS'(carry);
   endfunction
 
-  function automatic logic quotient_fits(input logic signed [SUM8_BITS-1:0] x, input logic [4:0] n, input logic [5:0] width);
-    logic [42:0] ones_from;
-    logic [42:0] zeros_from;
-    logic [42:0] sign_run;
-    logic [5:0]  top;
-    ones_from[42]  = x[42];
-    zeros_from[42] = !x[42];
-    for (int j = 41; j >= 0; j--) begin
-      ones_from[j]  = ones_from[j+1] && x[j];
-      zeros_from[j] = zeros_from[j+1] && !x[j];
-    end
-    sign_run = ones_from | zeros_from;
-    top      = width - 6'd1 + 6'(n);
-    return (top > 6'd42) || sign_run[top];
+  function automatic logic fits16(input logic [28:0] upper, input logic [28:0] mask);
+    return (&(upper | ~mask)) || !(|(upper & mask));
   endfunction
 
-  // Bit i flips when the carry and every lower bit are set
-  function automatic logic [15:0] increment16(input logic [15:0] value, input logic carry);
-    logic [15:0] result;
-    for (int i = 0; i < 16; i++) begin
-      result[i] = value[i] ^ (carry && (&(value | ~((16'd1 << i) - 16'd1))));
-    end
-    return result;
+  function automatic logic fits32(input logic [12:0] upper, input logic [12:0] mask);
+    return (&(upper | ~mask)) || !(|(upper & mask));
   endfunction
 
-  function automatic logic [31:0] increment32(input logic [31:0] value, input logic carry);
-    logic [31:0] result;
-    for (int i = 0; i < 32; i++) begin
-      result[i] = value[i] ^ (carry && (&(value | ~((32'd1 << i) - 32'd1))));
-    end
-    return result;
-  endfunction
-
-  function automatic logic [15:0] saturate16(input logic negative, input logic fits, input logic [15:0] low,
-                                             input logic round_up);
-    logic [15:0] value;
-    if (negative && !fits) begin
-      value = 16'h8000;
-    end else if (!negative && (!fits || (&low[14:0]))) begin
-      value = 16'h7FFF;
-    end else begin
-      value = increment16(low, round_up);
-    end
-    return value;
-  endfunction
-
-  function automatic logic [31:0] saturate32(input logic negative, input logic fits, input logic [31:0] low,
-                                             input logic round_up);
-    logic [31:0] value;
-    if (negative && !fits) begin
-      value = 32'h8000_0000;
-    end else if (!negative && (!fits || (&low[30:0]))) begin
-      value = 32'h7FFF_FFFF;
-    end else begin
-      value = increment32(low, round_up);
-    end
-    return value;
-  endfunction
-
-  logic [4:0]       shift;
-  logic [3:0][31:0] red_in_next;
-  shifted_t         scalar_re;
-  shifted_t         scalar_im;
-  logic             scalar_re_fits;
-  logic             scalar_im_fits;
-  logic             red_clk;
-  logic             scalar_clk;
-
-  assign shift          = shift_at[12];
-  assign scalar_re      = round_shift($signed(group_re[0]), shift);
-  assign scalar_im      = round_shift($signed(group_im[0]), shift);
-  assign scalar_re_fits = quotient_fits($signed(group_re[0]), shift, 6'd32);
-  assign scalar_im_fits = quotient_fits($signed(group_im[0]), shift, 6'd32);
+  logic [3:0][ROUND_BITS-1:0] rounded_re;
+  logic [3:0][ROUND_BITS-1:0] rounded_im;
+  logic [3:0][ROUND_BITS-1:0] shifted_re;
+  logic [3:0][ROUND_BITS-1:0] shifted_im;
+  logic [3:0][31:0]           red_in_next;
+  logic [63:0]                scalar_next;
+  logic                       red_clk;
+  logic                       scalar_clk;
 
   for (genvar k = 0; k < 4; k++) begin : g_round
-    shifted_t re;
-    shifted_t im;
-    logic     re_fits;
-    logic     im_fits;
+    logic [15:0] re;
+    logic [15:0] im;
 
-    assign re             = round_shift($signed(group_re[k]), shift);
-    assign im             = round_shift($signed(group_im[k]), shift);
-    assign re_fits        = quotient_fits($signed(group_re[k]), shift, 6'd16);
-    assign im_fits        = quotient_fits($signed(group_im[k]), shift, 6'd16);
-    assign red_in_next[k] = {saturate16(im.quotient[42], im_fits, im.quotient[15:0], im.round_up),
-                             saturate16(re.quotient[42], re_fits, re.quotient[15:0], re.round_up)};
+    assign rounded_re[k] = round_add(group_re[k], below, round);
+    assign rounded_im[k] = round_add(group_im[k], below, round);
+    assign shifted_re[k] = $signed(rounded_re[k]) >>> shift;
+    assign shifted_im[k] = $signed(rounded_im[k]) >>> shift;
+
+    always_comb begin
+      if (fits16(rounded_re[k][43:15], limit)) begin
+        re = shifted_re[k][15:0];
+      end else begin
+        re = rounded_re[k][43] ? 16'h8000 : 16'h7FFF;
+      end
+      if (fits16(rounded_im[k][43:15], limit)) begin
+        im = shifted_im[k][15:0];
+      end else begin
+        im = rounded_im[k][43] ? 16'h8000 : 16'h7FFF;
+      end
+    end
+
+    assign red_in_next[k] = {im, re};
+  end
+
+  // A scalar result is the sum in group 0, rounded to 32 bits
+  always_comb begin
+    if (fits32(rounded_re[0][43:31], limit[12:0])) begin
+      scalar_next[31:0] = shifted_re[0][31:0];
+    end else begin
+      scalar_next[31:0] = rounded_re[0][43] ? 32'h8000_0000 : 32'h7FFF_FFFF;
+    end
+    if (fits32(rounded_im[0][43:31], limit[12:0])) begin
+      scalar_next[63:32] = shifted_im[0][31:0];
+    end else begin
+      scalar_next[63:32] = rounded_im[0][43] ? 32'h8000_0000 : 32'h7FFF_FFFF;
+    end
   end
 
   mvu_icg u_red_gate (
@@ -278,8 +269,7 @@ module mvu_reduce
   );
 
   always_ff @(posedge scalar_clk) begin
-    scalar_data <= {saturate32(scalar_im.quotient[42], scalar_im_fits, scalar_im.quotient[31:0], scalar_im.round_up),
-                    saturate32(scalar_re.quotient[42], scalar_re_fits, scalar_re.quotient[31:0], scalar_re.round_up)};
+    scalar_data <= scalar_next;
   end
 
 endmodule
