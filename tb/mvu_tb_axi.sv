@@ -47,6 +47,8 @@ module mvu_tb_axi (
   longint      aw_edge      = 0;
   longint      ar_edge      = 0;
   longint      b_edge       = 0;
+  longint      beat_edge[$];
+  int          beat_gap     = 0;
   logic [15:0] lfsr_w       = 16'h1D0F;
   logic [15:0] lfsr_b       = 16'h6A31;
   logic [15:0] lfsr_r       = 16'hC3E7;
@@ -98,13 +100,15 @@ module mvu_tb_axi (
                              output logic [1:0] resp, output bit done);
     int  start;
     int  beat;
+    int  gap_left;
     bit  aw_done;
     bit  w_hs;
     bit  b_hs;
 
-    start   = epoch;
-    beat    = 0;
-    aw_done = 1'b0;
+    start    = epoch;
+    beat     = 0;
+    gap_left = 0;
+    aw_done  = 1'b0;
     w_hs    = 1'b0;
     b_hs    = 1'b0;
     resp    = 2'b00;
@@ -114,6 +118,7 @@ module mvu_tb_axi (
     if (write_busy)
       fail("bench: two AXI4 write bursts started together");
     write_busy = 1'b1;
+    beat_edge.delete();
 
     @(negedge clk);
     if (epoch != start) begin
@@ -129,7 +134,9 @@ module mvu_tb_axi (
 
     // address and data
     while (!aw_done || beat <= int'(len)) begin
-      if (beat <= int'(len) && !s_axi_wvalid) begin
+      if (beat <= int'(len) && !s_axi_wvalid && gap_left > 0) begin
+        gap_left--;
+      end else if (beat <= int'(len) && !s_axi_wvalid) begin
         lfsr_w = step(lfsr_w);
         if (!stall || lfsr_w[2:0] != 3'b000) begin
           s_axi_wdata  = data[beat];
@@ -157,7 +164,9 @@ module mvu_tb_axi (
         s_axi_awvalid = 1'b0;
       if (w_hs) begin
         beat++;
+        gap_left     = beat_gap;
         s_axi_wvalid = 1'b0;
+        beat_edge.push_back(cycle);
       end
     end
 

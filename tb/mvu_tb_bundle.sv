@@ -16,6 +16,7 @@ module mvu_tb_bundle (
   logic [128:0] waiting[$];
   logic [127:0] sent_data[$];
   longint       sent_edge[$];
+  logic         ready_at[longint];
   int           pushed       = 0;
   int           idle_cycles  = 1;
   bit           accepted     = 1'b0;
@@ -73,6 +74,7 @@ module mvu_tb_bundle (
     bundle_data  = next_data;
 
     #(sample_delay);
+    ready_at[cycle + 1] = bundle_ready;
     if (bundle_valid && bundle_ready) begin
       accepted = 1'b1;
       sent_data.push_back(bundle_data);

@@ -13,10 +13,14 @@ module mvu_tb_directed (
 
   logic [255:0] vector_a;
   logic [255:0] vector_b;
+  logic [255:0] vector_c;
+  logic [255:0] vector_d;
 
   initial begin
     vector_a = ramp(3, 1, -2, 1);
     vector_b = ramp(100, 7, -60, 5);
+    vector_c = ramp(-40, 9, 12, -3);
+    vector_d = ramp(5, -2, 8, 4);
   end
 
   function automatic logic [5:0] row(input int index);
@@ -39,6 +43,49 @@ module mvu_tb_directed (
     while (mvu_tb.u_bundle.sent_count() < count)
       @(negedge clk);
   endtask
+
+  // Checks the intake over a stream that started on an empty queue and has
+  // ended. leave[i] is the edge at which bundle first+i left the queue (its
+  // last part). bundle_ready must be high after every edge that leaves an
+  // entry free, and the queue never holds more than two bundles.
+  task automatic check_intake(input int first, input longint leave[$], input string where);
+    longint start;
+    longint stop;
+    int     occupancy;
+
+    if (mvu_tb.u_bundle.sent_count() != first + leave.size())
+      fail($sformatf("%s: %0d bundles accepted during the intake check, expected %0d", where,
+                     mvu_tb.u_bundle.sent_count() - first, leave.size()));
+    start = mvu_tb.u_bundle.sent_edge[first];
+    stop  = start;
+    foreach (leave[i]) begin
+      if (leave[i] <= mvu_tb.u_bundle.sent_edge[first + i])
+        fail($sformatf("%s: bundle %0d accepted at edge %0d left the queue at edge %0d", where, i,
+                       mvu_tb.u_bundle.sent_edge[first + i], leave[i]));
+      if (leave[i] > stop)
+        stop = leave[i];
+    end
+    for (longint t = start; t <= stop; t++) begin
+      occupancy = 0;
+      foreach (leave[i]) begin
+        if (mvu_tb.u_bundle.sent_edge[first + i] <= t)
+          occupancy++;
+        if (leave[i] <= t)
+          occupancy--;
+      end
+      if (occupancy > 2)
+        fail($sformatf("%s: %0d bundles in the intake queue after edge %0d", where, occupancy, t));
+      if (occupancy < 2 && mvu_tb.u_bundle.ready_at[t + 1] !== 1'b1)
+        fail($sformatf("%s: bundle_ready low in the cycle after edge %0d, with %0d of 2 entries taken",
+                       where, t, occupancy));
+    end
+  endtask
+
+  // With result_ready high and one result a cycle at most, a scalar result
+  // taken at edge t came from a part that left the queue at edge t-15.
+  function automatic longint scalar_leave(input int result);
+    return mvu_tb.u_result.seen_edge[result] - 15;
+  endfunction
 
   // ------------------------------------------------------------------
   // Sustained workload
@@ -105,8 +152,6 @@ module mvu_tb_directed (
   endtask
 
   task automatic run_latency();
-    logic [255:0] vector_c;
-    logic [255:0] vector_d;
     logic [255:0] row0;
     logic [255:0] row1;
     logic [127:0] mac_rows01;
@@ -114,8 +159,6 @@ module mvu_tb_directed (
     longint       accept_second;
     longint       transfer;
 
-    vector_c   = ramp(-40, 9, 12, -3);
-    vector_d   = ramp(5, -2, 8, 4);
     mac_rows01 = bundle(mac_op(1'b1, 1'b0, 0, 1'b0, row(1), 0, 3));
     mvu_tb.u_player.load_rows(vector_a, vector_b);
     mvu_tb.u_player.vector_write(vm_address(3, 2), vector_c);
@@ -153,90 +196,340 @@ module mvu_tb_directed (
     if (transfer != accept_first + 1 + 6 + 15)
       fail($sformatf("latency: MAC held behind a column load gave its result at edge n+%0d after the load at n, expected n+22",
                      transfer - accept_first));
+
+    // rows 0 and 1 again after the column load
+    mvu_tb.u_player.load_rows(vector_a, vector_b);
+    split_stream();
+    row_hazard();
+  endtask
+
+  // Scalar MACs back to back, with bundles split on W and on R1 and one held
+  // behind a load of its row. Every bundle carries a scalar MAC, so each part's
+  // E0 follows from its result.
+  task automatic split_stream();
+    localparam int COUNT = 16;
+    logic [127:0] stream[COUNT];
+    logic [47:0]  mac;
+    longint       leave[$];
+    longint       e0[COUNT];
+    int           parts[COUNT];
+    int           gap;
+    int           extra;
+    int           base;
+    int           seen;
+
+    mac = mac_op(1'b1, 1'b0, 0, 1'b0, row(1), 0, 3);
+    for (int k = 0; k < COUNT; k++)
+      stream[k] = bundle(mac);
+    stream[4]  = bundle(mac, load_op(0, 50, row(6)), load_op(1, 50, row(7)));
+    stream[8]  = bundle(mac, store_matrix_op(2, 40, 0));
+    stream[10] = bundle(mac, load_op(3, 2, row(2)));
+    stream[11] = bundle(mac_op(1'b1, 1'b0, 2, 1'b0, row(1), 0, 3));
+    mvu_tb.u_player.vector_write(vm_address(0, 50), vector_a);
+    mvu_tb.u_player.vector_write(vm_address(1, 50), vector_b);
+    mvu_tb.u_player.wait_idle("latency");
+
+    base = mvu_tb.u_bundle.sent_count();
+    seen = mvu_tb.u_result.seen_edge.size();
+    for (int k = 0; k < COUNT; k++) begin
+      mvu_tb.u_bundle.push(stream[k]);
+      mvu_tb.u_result.expect_result(k == 11 ? dot_result(vector_c, vector_b, 1'b0, 0)
+                                            : dot_result(vector_a, vector_b, 1'b0, 0));
+    end
+    mvu_tb.u_player.drain("latency");
+
+    for (int k = 0; k < COUNT; k++) begin
+      parts[k] = bundle_parts(stream[k]);
+      e0[k]    = scalar_leave(seen + k);
+      leave.push_back(e0[k] + parts[k] - 1);
+    end
+    if (parts[4] != 2 || parts[8] != 2 || parts[10] != 1)
+      fail("latency: the bench splits the stream's bundles wrongly");
+
+    // each split takes one more edge, and the held MAC leaves six edges after the load
+    for (int k = 0; k + 1 < COUNT; k++) begin
+      gap = k == 10 ? 6 : parts[k];
+      if (e0[k + 1] - e0[k] != gap)
+        fail($sformatf("latency: bundle %0d of the split stream left %0d edges after bundle %0d, expected %0d",
+                       k + 1, e0[k + 1] - e0[k], k, gap));
+    end
+
+    // in the acceptance stream up to the held MAC, one extra cycle for each split
+    extra = mvu_tb.u_bundle.sent_edge[base + 10] - mvu_tb.u_bundle.sent_edge[base] - 10;
+    if (extra != 2)
+      fail($sformatf("latency: ten bundles with two splits took %0d extra cycles to be accepted, expected 2", extra));
+    check_intake(base, leave, "latency, split stream");
+    $display("[%0t] latency: split stream accepted over %0d edges, held MAC left %0d edges after the load", $time,
+             mvu_tb.u_bundle.sent_edge[base + COUNT - 1] - mvu_tb.u_bundle.sent_edge[base], e0[11] - e0[10]);
+  endtask
+
+  // A store of a result row right behind the MAC that writes it leaves at E0+12
+  // of the MAC and stores the new row.
+  task automatic row_hazard();
+    logic [255:0] stale;
+    logic [255:0] fresh;
+    logic [63:0]  value;
+    longint       leave[$];
+    longint       accept_mac;
+    longint       store_e0;
+    int           base;
+    int           seen;
+
+    stale = lane_result(vector_a, vector_b, 1'b1, 0);
+    fresh = lane_result(vector_a, vector_b, 1'b0, 0);
+    value = dot_result(vector_a, vector_b, 1'b0, 0);
+    if (stale == fresh)
+      fail("latency: the two result rows are equal");
+
+    // RR2 holds the stale row first
+    mvu_tb.u_player.wait_idle("latency");
+    mvu_tb.u_bundle.push(bundle(mac_op(1'b1, 1'b1, 0, 1'b0, row(1), 0, 1, 0, 0, 2)));
+    mvu_tb.u_bundle.push(bundle('0, store_result_op(2, 30, 2)));
+    mvu_tb.u_player.drain("latency");
+    mvu_tb.u_player.wait_idle("latency");
+    mvu_tb.u_player.vector_check(vm_address(2, 30), stale);
+
+    // MAC writing RR2, store of RR2, then two scalar MACs that show the store's E0
+    base = mvu_tb.u_bundle.sent_count();
+    seen = mvu_tb.u_result.seen_edge.size();
+    mvu_tb.u_bundle.push(bundle(mac_op(1'b1, 1'b0, 0, 1'b0, row(1), 0, 1, 0, 0, 2)));
+    mvu_tb.u_bundle.push(bundle('0, store_result_op(2, 31, 2)));
+    mvu_tb.u_bundle.push(bundle(mac_op(1'b1, 1'b0, 0, 1'b0, row(1), 0, 3)));
+    mvu_tb.u_bundle.push(bundle(mac_op(1'b1, 1'b0, 0, 1'b0, row(1), 0, 3)));
+    mvu_tb.u_result.expect_result(value);
+    mvu_tb.u_result.expect_result(value);
+    mvu_tb.u_player.drain("latency");
+
+    accept_mac = mvu_tb.u_bundle.sent_edge[base];
+    store_e0   = scalar_leave(seen) - 1;
+    $display("[%0t] latency: MAC on RR2 accepted at edge %0d, store of RR2 left at %0d, next bundle accepted at %0d",
+             $time, accept_mac, store_e0, mvu_tb.u_bundle.sent_edge[base + 3]);
+    if (store_e0 != accept_mac + 1 + 12)
+      fail($sformatf("latency: store of RR2 left the queue at E0+%0d of the MAC that writes RR2, expected E0+12",
+                     store_e0 - accept_mac - 1));
+    if (mvu_tb.u_bundle.sent_edge[base + 3] != store_e0 + 1)
+      fail($sformatf("latency: bundle accepted %0d edges after the held store left the queue, expected 1",
+                     mvu_tb.u_bundle.sent_edge[base + 3] - store_e0));
+    leave.push_back(accept_mac + 1);
+    leave.push_back(store_e0);
+    leave.push_back(scalar_leave(seen));
+    leave.push_back(scalar_leave(seen + 1));
+    check_intake(base, leave, "latency, result-row hazard");
+    mvu_tb.u_player.wait_idle("latency");
+    mvu_tb.u_player.vector_check(vm_address(2, 31), fresh);
   endtask
 
   // ------------------------------------------------------------------
-  // Constant buffer swap
+  // Register writes under traffic
   // ------------------------------------------------------------------
 
-  // Swaps the buffers under a stream of constant-row MACs. Results leave the queue
-  // one edge after they enter it while result_ready is high, so a result taken at
-  // edge t came from an op that left the intake queue at edge t-15.
-  task automatic swap_under_traffic(input logic [255:0] old_row, input logic [255:0] new_row,
-                                    input logic [31:0] active_after);
+  // Plays a stream of one scalar MAC bundle and writes a register after the
+  // first twelve are accepted. Every op that left before the W handshake must
+  // give old_value and every op that left at or after the B response a new
+  // value, and the stream switches once. With axi_delay >= 0 an AXI4 write of
+  // axi_word to axi_addr starts that many cycles after AWVALID rises on the
+  // AXI4-Lite port. The new ops then all give new_value or all give
+  // alternate_value, and alternate tells which.
+  task automatic switch_under_traffic(input logic [11:0] addr, input logic [31:0] data, input logic [127:0] op,
+                                      input logic [63:0] old_value, input logic [63:0] new_value,
+                                      input logic [63:0] alternate_value, input int axi_delay,
+                                      input logic [15:0] axi_addr, input logic [255:0] axi_word,
+                                      input string where, output bit alternate);
     localparam int OPS = 48;
-    logic [63:0] old_value;
-    logic [63:0] new_value;
     logic [63:0] value;
+    longint      leave[$];
     longint      w_edge;
     longint      b_edge;
-    longint      leave;
     longint      accept;
+    bit          is_old;
+    bit          is_new;
+    bit          is_alternate;
     int          base;
     int          seen;
     int          olds;
     int          news;
+    string       note;
 
-    old_value = dot_result(vector_a, old_row, 1'b0, 0);
-    new_value = dot_result(vector_a, new_row, 1'b0, 0);
-    if (old_value == new_value)
-      fail("swap: the two constant rows give one result");
-    mvu_tb.u_player.wait_idle("swap");
+    if (old_value == new_value || (axi_delay >= 0 && (alternate_value == old_value || alternate_value == new_value)))
+      fail($sformatf("%s: the stream's results do not tell the cases apart", where));
+    mvu_tb.u_player.wait_idle(where);
     base = mvu_tb.u_bundle.sent_count();
     seen = mvu_tb.u_result.seen_data.size();
     mvu_tb.u_result.capture = 1'b1;
     for (int k = 0; k < OPS; k++)
-      mvu_tb.u_bundle.push(bundle(mac_op(1'b1, 1'b0, 0, 1'b1, '0, 5, 3)));
+      mvu_tb.u_bundle.push(op);
 
     wait_accepted(base + 12);
-    mvu_tb.u_player.reg_write(REG_CBUF, 32'h2);
+    fork
+      mvu_tb.u_player.reg_write(addr, data);
+      if (axi_delay >= 0) begin
+        do begin
+          @(negedge clk);
+          #(0.4 * mvu_tb.period);
+        end while (!mvu_tb.s_axil_awvalid);
+        repeat (axi_delay) @(negedge clk);
+        mvu_tb.u_player.vector_write(axi_addr, axi_word);
+      end
+    join
     w_edge = mvu_tb.u_axil.request_edge;
     b_edge = mvu_tb.u_axil.response_edge;
     if (mvu_tb.u_bundle.sent_count() >= base + OPS)
-      fail("swap: the stream ended before the B response");
-    collect(seen + OPS, "swap");
+      fail($sformatf("%s: the stream ended before the B response", where));
+    collect(seen + OPS, where);
     mvu_tb.u_result.capture = 1'b0;
 
-    olds = 0;
-    news = 0;
+    olds      = 0;
+    news      = 0;
+    alternate = 1'b0;
     for (int k = 0; k < OPS; k++) begin
-      value  = mvu_tb.u_result.seen_data[seen + k];
-      leave  = mvu_tb.u_result.seen_edge[seen + k] - 15;
-      accept = mvu_tb.u_bundle.sent_edge[base + k];
-      if (value != old_value && value != new_value)
-        fail($sformatf("swap: op %0d gave %016h, which neither buffer gives (%016h, %016h)", k, value, old_value, new_value));
-      if (leave <= accept)
-        fail($sformatf("swap: op %0d accepted at edge %0d gave its result at edge %0d, under 16 edges later",
-                       k, accept, leave + 15));
-      if (value == old_value && news > 0)
-        fail($sformatf("swap: op %0d read the old buffer after an earlier op read the new one", k));
-      if (value == new_value && leave < w_edge)
-        fail($sformatf("swap: op %0d left at edge %0d, before the W handshake at %0d, and read the new buffer",
-                       k, leave, w_edge));
-      if (value == old_value && leave > b_edge)
-        fail($sformatf("swap: op %0d left at edge %0d, after the B response at %0d, and read the old buffer",
-                       k, leave, b_edge));
-      if (value == old_value && accept > b_edge)
-        fail($sformatf("swap: bundle %0d accepted at edge %0d, after the B response at %0d, read the old buffer",
-                       k, accept, b_edge));
-      if (value == old_value)
+      value        = mvu_tb.u_result.seen_data[seen + k];
+      leave.push_back(scalar_leave(seen + k));
+      accept       = mvu_tb.u_bundle.sent_edge[base + k];
+      is_old       = value == old_value;
+      is_new       = value == new_value;
+      is_alternate = axi_delay >= 0 && value == alternate_value;
+      if (!is_old && !is_new && !is_alternate)
+        fail($sformatf("%s: op %0d gave %016h, expected the old %016h or a new %016h or %016h", where, k, value,
+                       old_value, new_value, axi_delay >= 0 ? alternate_value : new_value));
+      if (is_old && news > 0)
+        fail($sformatf("%s: op %0d gave the old result after an earlier op gave a new one", where, k));
+      if (!is_old && news == 0)
+        alternate = is_alternate;
+      if (!is_old && is_alternate != alternate)
+        fail($sformatf("%s: op %0d gave %016h, but earlier new ops gave the other new result", where, k, value));
+      if (!is_old && leave[k] < w_edge)
+        fail($sformatf("%s: op %0d left at edge %0d, before the W handshake at %0d, and gave the new result",
+                       where, k, leave[k], w_edge));
+      if (is_old && leave[k] >= b_edge)
+        fail($sformatf("%s: op %0d left at edge %0d, not before the B response at %0d, and gave the old result",
+                       where, k, leave[k], b_edge));
+      if (is_old && accept > b_edge)
+        fail($sformatf("%s: bundle %0d accepted at edge %0d, after the B response at %0d, gave the old result",
+                       where, k, accept, b_edge));
+      if (is_old)
         olds++;
       else
         news++;
     end
     if (olds == 0 || news == 0)
-      fail($sformatf("swap: %0d ops read the old buffer and %0d the new one", olds, news));
-    $display("[%0t] swap: W at edge %0d, B at edge %0d, %0d ops on the old buffer, %0d on the new", $time,
-             w_edge, b_edge, olds, news);
+      fail($sformatf("%s: %0d ops gave the old result and %0d a new one", where, olds, news));
+    check_intake(base, leave, where);
+    note = "";
+    if (axi_delay >= 0)
+      note = alternate ? ", AXI4 write before the swap" : ", AXI4 write after the swap";
+    $display("[%0t] %s: W at edge %0d, B at edge %0d, %0d ops old, %0d new%s", $time, where, w_edge, b_edge, olds,
+             news, note);
+  endtask
+
+  // An eight-beat fill of constant rows 60 to 67, paced so that a swap lands
+  // in its middle. The beats before the swap go to the buffer that becomes
+  // active, the rest to the new inactive one.
+  task automatic swap_during_fill(input logic [31:0] active_after, input int shift);
+    logic [255:0] first_words[$];
+    logic [255:0] second_words[$];
+    logic [255:0] fill_words[$];
+    logic [255:0] read_word;
+    logic [31:0]  strobes[$];
+    logic [63:0]  value;
+    logic [1:0]   resp;
+    bit           done;
+    bit           in_active[8];
+    bit           in_inactive[8];
+    longint       w_edge;
+    longint       b_edge;
+    int           boundary;
+    int           late;
+    int           seen;
+
+    for (int i = 0; i < 8; i++) begin
+      first_words.push_back(ramp(3 * i + 1, 2, -5, i + 1));
+      second_words.push_back(ramp(-4 * i, 1, 11, -i));
+      fill_words.push_back(ramp(7, i + 3, 2 * i, -2));
+      strobes.push_back('1);
+    end
+
+    // first words in the buffer that is active during the fill, second words in the other
+    mvu_tb.u_axi.write_burst(4'h6, const_address(60), 8'd7, 3'd5, BURST_INCR, first_words, strobes, resp, done);
+    if (!done || resp !== RESP_OKAY)
+      fail("swap: constant prefill burst failed");
+    mvu_tb.u_player.reg_write(REG_CBUF, 32'h2);
+    mvu_tb.u_axi.write_burst(4'h6, const_address(60), 8'd7, 3'd5, BURST_INCR, second_words, strobes, resp, done);
+    if (!done || resp !== RESP_OKAY)
+      fail("swap: constant prefill burst failed");
+
+    // swap after the third beat
+    mvu_tb.u_axi.beat_gap = 6;
+    fork
+      mvu_tb.u_axi.write_burst(4'h7, const_address(60), 8'd7, 3'd5, BURST_INCR, fill_words, strobes, resp, done);
+      begin
+        while (mvu_tb.u_axi.beat_edge.size() < 3)
+          @(negedge clk);
+        mvu_tb.u_player.reg_write(REG_CBUF, 32'h2);
+        w_edge = mvu_tb.u_axil.request_edge;
+        b_edge = mvu_tb.u_axil.response_edge;
+      end
+    join
+    mvu_tb.u_axi.beat_gap = 0;
+    if (!done || resp !== RESP_OKAY)
+      fail($sformatf("swap: fill burst across a swap ended with done %0b BRESP %0d", done, resp));
+    late = 0;
+    foreach (mvu_tb.u_axi.beat_edge[i])
+      if (mvu_tb.u_axi.beat_edge[i] > b_edge)
+        late++;
+    if (late == 0)
+      fail("swap: the fill burst ended before the swap's B response");
     mvu_tb.u_player.reg_check(REG_CBUF, active_after);
+
+    // where each beat landed, seen by AXI4 in the inactive buffer and by ops in the active one
+    seen = mvu_tb.u_result.seen_data.size();
+    mvu_tb.u_result.capture = 1'b1;
+    for (int i = 0; i < 8; i++)
+      mvu_tb.u_bundle.push(bundle(mac_op(1'b1, 1'b0, 0, 1'b1, '0, 60 + i, 3)));
+    collect(seen + 8, "swap");
+    mvu_tb.u_result.capture = 1'b0;
+    boundary = -1;
+    for (int i = 0; i < 8; i++) begin
+      mvu_tb.u_player.vector_read(const_address(60 + i), read_word);
+      value = mvu_tb.u_result.seen_data[seen + i];
+      if (dot_result(vector_a, fill_words[i], 1'b0, shift) == dot_result(vector_a, second_words[i], 1'b0, shift))
+        fail("swap: fill and prefill rows give one result");
+      in_active[i]   = value == dot_result(vector_a, fill_words[i], 1'b0, shift);
+      in_inactive[i] = read_word == fill_words[i];
+      if (!in_active[i] && value != dot_result(vector_a, second_words[i], 1'b0, shift))
+        fail($sformatf("swap: op on constant row %0d gave %016h, from neither the fill nor the old row", 60 + i, value));
+      if (!in_inactive[i] && read_word != first_words[i])
+        fail($sformatf("swap: constant row %0d of the inactive buffer reads %064h, neither the fill nor the old row",
+                       60 + i, read_word));
+      if (in_active[i] == in_inactive[i])
+        fail($sformatf("swap: beat %0d of the fill landed in %s buffer", i, in_active[i] ? "both" : "neither"));
+      if (in_inactive[i] && boundary < 0)
+        boundary = i;
+      if (in_active[i] && boundary >= 0)
+        fail($sformatf("swap: beat %0d of the fill reached the old inactive buffer after beat %0d went to the new one",
+                       i, boundary));
+      if (in_active[i] && mvu_tb.u_axi.beat_edge[i] > b_edge)
+        fail($sformatf("swap: beat %0d, taken at edge %0d after the swap's B response at %0d, reached the active buffer",
+                       i, mvu_tb.u_axi.beat_edge[i], b_edge));
+    end
+    $display("[%0t] swap: fill burst across a swap (W at edge %0d, B at %0d), beats %0d to 7 in the new inactive buffer",
+             $time, w_edge, b_edge, boundary);
   endtask
 
   task automatic run_swap();
     logic [255:0] row_0;
     logic [255:0] row_1;
+    logic [255:0] active_row;
+    logic [255:0] inactive_row;
+    logic [255:0] written;
+    logic [127:0] const_mac;
+    logic [127:0] row_mac;
+    logic [31:0]  active;
+    bit           alternate;
 
-    row_0 = ramp(10, 1, 20, 1);
-    row_1 = ramp(-30, -1, 0, 7);
+    row_0     = ramp(10, 1, 20, 1);
+    row_1     = ramp(-30, -1, 0, 7);
+    const_mac = bundle(mac_op(1'b1, 1'b0, 0, 1'b1, '0, 5, 3));
+    row_mac   = bundle(mac_op(1'b1, 1'b0, 0, 1'b0, row(1), 0, 3));
     mvu_tb.u_player.load_rows(vector_a, vector_b);
 
     // fill both buffers through the inactive one
@@ -248,10 +541,43 @@ module mvu_tb_directed (
     mvu_tb.u_player.vector_check(const_address(5), row_0);
 
     // buffer 1 active, then 0, then 1 again
-    swap_under_traffic(row_1, row_0, 32'h0);
+    switch_under_traffic(REG_CBUF, 32'h2, const_mac, dot_result(vector_a, row_1, 1'b0, 0),
+                         dot_result(vector_a, row_0, 1'b0, 0), '0, -1, '0, '0, "swap", alternate);
+    mvu_tb.u_player.reg_check(REG_CBUF, 32'h0);
     mvu_tb.u_player.vector_check(const_address(5), row_1);
-    swap_under_traffic(row_0, row_1, 32'h1);
+    switch_under_traffic(REG_CBUF, 32'h2, const_mac, dot_result(vector_a, row_0, 1'b0, 0),
+                         dot_result(vector_a, row_1, 1'b0, 0), '0, -1, '0, '0, "swap", alternate);
+    mvu_tb.u_player.reg_check(REG_CBUF, 32'h1);
     mvu_tb.u_player.vector_check(const_address(5), row_0);
+
+    // SCAL from 0 to 3 under scalar MACs
+    switch_under_traffic(REG_SCALE, 32'h0000_0300, row_mac, dot_result(vector_a, vector_b, 1'b0, 0),
+                         dot_result(vector_a, vector_b, 1'b0, 3), '0, -1, '0, '0, "swap, SCALE", alternate);
+    mvu_tb.u_player.reg_check(REG_SCALE, 32'h0000_0300);
+
+    // an AXI4 write of the constant row at four offsets around a swap
+    active       = 32'h1;
+    active_row   = row_1;
+    inactive_row = row_0;
+    for (int delay = 0; delay < 4; delay++) begin
+      written = ramp(50 + 9 * delay, -3, -20, delay + 2);
+      switch_under_traffic(REG_CBUF, 32'h2, const_mac, dot_result(vector_a, active_row, 1'b0, 3),
+                           dot_result(vector_a, inactive_row, 1'b0, 3), dot_result(vector_a, written, 1'b0, 3),
+                           delay, const_address(5), written, $sformatf("swap, AXI4 write %0d cycles after AWVALID", delay),
+                           alternate);
+      active = active ^ 32'h1;
+      mvu_tb.u_player.reg_check(REG_CBUF, active);
+      if (alternate) begin
+        inactive_row = active_row;
+        active_row   = written;
+      end else begin
+        active_row   = inactive_row;
+        inactive_row = written;
+      end
+      mvu_tb.u_player.vector_check(const_address(5), inactive_row);
+    end
+
+    swap_during_fill(active, 3);
   endtask
 
   // ------------------------------------------------------------------
@@ -259,7 +585,10 @@ module mvu_tb_directed (
   // ------------------------------------------------------------------
 
   task automatic run_backpressure();
-    localparam int OPS = 120;
+    localparam int OPS            = 120;
+    localparam int RESULT_ENTRIES = 16;
+    localparam int QUEUE_ENTRIES  = 2;
+    localparam int SUSTAINED      = 40;
     logic [255:0] old_words[4];
     logic [255:0] new_words[4];
     logic [255:0] read_words[$];
@@ -272,6 +601,7 @@ module mvu_tb_directed (
     bit           write_done;
     bit           read_done;
     longint       first;
+    longint       leave[$];
     int           base;
     int           seen;
 
@@ -300,9 +630,12 @@ module mvu_tb_directed (
       @(negedge clk);
     $display("[%0t] backpressure: %0d bundles accepted in the 100 cycles without result_ready", $time,
              mvu_tb.u_bundle.sent_count() - base);
-    if (mvu_tb.u_bundle.sent_count() - base > 10)
-      fail($sformatf("backpressure: %0d bundles accepted while result_ready was low, more than 8 result entries and 2 queue entries",
-                     mvu_tb.u_bundle.sent_count() - base));
+
+    // The credit lets a scalar MAC leave while the MACs that left before it number
+    // fewer than the result entries, so RESULT_ENTRIES leave and QUEUE_ENTRIES wait.
+    if (mvu_tb.u_bundle.sent_count() - base != RESULT_ENTRIES + QUEUE_ENTRIES)
+      fail($sformatf("backpressure: %0d bundles accepted while result_ready was low, expected %0d result entries and %0d queue entries",
+                     mvu_tb.u_bundle.sent_count() - base, RESULT_ENTRIES, QUEUE_ENTRIES));
     if (!mvu_tb.result_valid)
       fail("backpressure: no result presented while result_ready was low");
     mvu_tb.u_result.ready_mode = 0;
@@ -316,6 +649,29 @@ module mvu_tb_directed (
     end
     mvu_tb.u_player.drain("backpressure");
     mvu_tb.u_result.ready_mode = 0;
+
+    // one scalar MAC a cycle with result_ready high
+    mvu_tb.u_player.wait_idle("backpressure");
+    base = mvu_tb.u_bundle.sent_count();
+    seen = mvu_tb.u_result.seen_edge.size();
+    for (int k = 0; k < SUSTAINED; k++) begin
+      mvu_tb.u_bundle.push(bundle(mac_op(k == 0, 1'b0, 0, 1'b0, row(1), 0, 3)));
+      mvu_tb.u_result.expect_result(dot_result(vector_a, vector_b, 1'b0, 1, k + 1));
+    end
+    mvu_tb.u_player.drain("backpressure");
+    leave.delete();
+    for (int k = 0; k < SUSTAINED; k++) begin
+      leave.push_back(scalar_leave(seen + k));
+      if (k > 0 && mvu_tb.u_bundle.sent_edge[base + k] != mvu_tb.u_bundle.sent_edge[base + k - 1] + 1)
+        fail($sformatf("backpressure: scalar MAC %0d accepted %0d cycles after the one before, with result_ready high",
+                       k, mvu_tb.u_bundle.sent_edge[base + k] - mvu_tb.u_bundle.sent_edge[base + k - 1]));
+      if (k > 0 && leave[k] != leave[k - 1] + 1)
+        fail($sformatf("backpressure: scalar MAC %0d left the queue %0d cycles after the one before, with result_ready high",
+                       k, leave[k] - leave[k - 1]));
+    end
+    check_intake(base, leave, "backpressure, sustained scalar MACs");
+    $display("[%0t] backpressure: %0d scalar MACs accepted on consecutive edges from %0d", $time, SUSTAINED,
+             mvu_tb.u_bundle.sent_edge[base]);
 
     // AXI4 beside a load on its bank in every cycle: the intake frees the bank within 16 cycles
     base = mvu_tb.u_bundle.sent_count();

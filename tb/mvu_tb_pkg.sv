@@ -101,9 +101,62 @@ package mvu_tb_pkg;
     return op;
   endfunction
 
+  function automatic logic [39:0] store_result_op(input int bank, input int addr, input int rr);
+    logic [39:0] op;
+    op        = '0;
+    op[2:0]   = 3'd2;
+    op[4:3]   = bank[1:0];
+    op[12:5]  = addr[7:0];
+    op[20:19] = rr[1:0];
+    return op;
+  endfunction
+
   function automatic logic [127:0] bundle(input logic [47:0] matrix, input logic [39:0] slot0 = '0,
                                           input logic [39:0] slot1 = '0);
     return {slot1, slot0, matrix};
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Bundle parts
+  // ------------------------------------------------------------------
+
+  // Shared resources in bit order: R1, W, result-row read port, banks 0 to 3.
+  function automatic logic [6:0] slot_resources(input logic [39:0] op);
+    logic [6:0] used;
+    used = '0;
+    case (op[2:0])
+      3'd1: used = 7'b0000010;
+      3'd2: used = 7'b0000100;
+      3'd3: used = 7'b0000001;
+      default: return '0;
+    endcase
+    used[3 + op[4:3]] = 1'b1;
+    return used;
+  endfunction
+
+  // Number of parts in which a bundle leaves the queue.
+  function automatic int bundle_parts(input logic [127:0] data);
+    logic [6:0] used;
+    logic [6:0] need;
+    int         parts;
+    used = '0;
+    case (data[3:0])
+      4'd1: used = data[9] ? 7'b0000000 : 7'b0000001;
+      4'd2: used = 7'b0000011;
+      4'd3: used = 7'b0000110;
+      default: used = '0;
+    endcase
+    parts = 1;
+    for (int slot = 0; slot < 2; slot++) begin
+      need = slot_resources(data[48 + 40 * slot +: 40]);
+      if ((need & used) != '0) begin
+        parts++;
+        used = need;
+      end else begin
+        used |= need;
+      end
+    end
+    return parts;
   endfunction
 
   function automatic logic [15:0] vm_address(input int bank, input int row);
@@ -150,6 +203,40 @@ package mvu_tb_pkg;
     if (shifted < -64'sd2147483648)
       shifted = -64'sd2147483648;
     return shifted[31:0];
+  endfunction
+
+  // Rounds half up and saturates to 16 bits.
+  function automatic logic [15:0] round16(input longint value, input int shift);
+    longint shifted;
+    shifted = value;
+    if (shift > 0)
+      shifted = (shifted + (longint'(1) << (shift - 1))) >>> shift;
+    if (shifted > 64'sd32767)
+      shifted = 64'sd32767;
+    if (shifted < -64'sd32768)
+      shifted = -64'sd32768;
+    return shifted[15:0];
+  endfunction
+
+  // Lane write-back of a MAC with clr set: RR[m] is the rounded a[m]*b[m].
+  function automatic logic [255:0] lane_result(input logic [255:0] a, input logic [255:0] b,
+                                               input bit conj, input int shift);
+    logic [255:0] row;
+    longint       ar;
+    longint       aq;
+    longint       br;
+    longint       bq;
+    for (int m = 0; m < 8; m++) begin
+      ar = part_real(a[32*m +: 32]);
+      aq = part_imag(a[32*m +: 32]);
+      br = part_real(b[32*m +: 32]);
+      bq = part_imag(b[32*m +: 32]);
+      if (conj)
+        row[32*m +: 32] = {round16(ar * bq - aq * br, shift), round16(ar * br + aq * bq, shift)};
+      else
+        row[32*m +: 32] = {round16(ar * bq + aq * br, shift), round16(ar * br - aq * bq, shift)};
+    end
+    return row;
   endfunction
 
   // Scalar write-back of a MAC with clr set: the rounded sum over all lanes of a[m]*b[m].

@@ -88,6 +88,8 @@ module mvu_tb_resets (
   // ------------------------------------------------------------------
 
   task automatic run_core();
+    logic [255:0] const_0;
+    logic [255:0] const_1;
     logic [63:0]  value;
     logic [31:0]  id_data;
     logic [1:0]   id_resp;
@@ -104,10 +106,19 @@ module mvu_tb_resets (
     longint       released;
     int           base;
 
-    fresh = ramp(71, -3, -8, 5);
+    fresh   = ramp(71, -3, -8, 5);
+    const_0 = ramp(-6, 4, 13, -1);
+    const_1 = ramp(25, -2, -9, 3);
     mvu_tb.u_player.reg_write(REG_SCALE, 32'h0000_0200);
     mvu_tb.u_player.load_rows(vector_a, vector_b);
     mvu_tb.u_player.vector_write(vm_address(0, 20), fresh);
+
+    // buffer 1 active when the reset comes, constant row 9 different in each buffer
+    mvu_tb.u_player.reg_check(REG_CBUF, 32'h0);
+    mvu_tb.u_player.vector_write(const_address(9), const_1);
+    mvu_tb.u_player.reg_write(REG_CBUF, 32'h2);
+    mvu_tb.u_player.reg_check(REG_CBUF, 32'h1);
+    mvu_tb.u_player.vector_write(const_address(9), const_0);
     mvu_tb.u_player.wait_idle("reset_core");
     value = dot_result(vector_a, vector_b, 1'b0, 2);
 
@@ -197,10 +208,13 @@ module mvu_tb_resets (
       fail($sformatf("reset_core: AXI4 AW accepted %0d and AR %0d edges after the release, over 4 cycles",
                      mvu_tb.u_axi.aw_edge - released, mvu_tb.u_axi.ar_edge - released));
     if (mvu_tb.u_axil.request_edge > released + 12)
-      fail($sformatf("reset_core: AXI4-Lite read accepted %0d edges after the release, over 6 cfg_clk cycles",
+      fail($sformatf("reset_core: AXI4-Lite read accepted %0d edges after the release, over 12 cycles",
                      mvu_tb.u_axil.request_edge - released));
     if (!write_done || resp !== RESP_OKAY || !read_done || resps[0] !== RESP_OKAY || read_words[0] !== fresh)
       fail("reset_core: AXI4 requests waiting on the reset did not complete correctly");
+
+    // the core reset cleared ACTIVE, so ops read buffer 0 and AXI4 reaches buffer 1
+    mvu_tb.u_player.reg_check(REG_CBUF, 32'h0);
 
     // a fresh sequence
     mvu_tb.u_player.reg_write(REG_SCALE, 32'h0000_0300);
@@ -209,7 +223,10 @@ module mvu_tb_resets (
       mvu_tb.u_bundle.push(mac_rows01());
       mvu_tb.u_result.expect_result(dot_result(vector_a, vector_b, 1'b0, 3));
     end
+    mvu_tb.u_bundle.push(bundle(mac_op(1'b1, 1'b0, 0, 1'b1, '0, 9, 3)));
+    mvu_tb.u_result.expect_result(dot_result(vector_a, const_0, 1'b0, 3));
     mvu_tb.u_player.vector_check(vm_address(1, 40), words[0]);
+    mvu_tb.u_player.vector_check(const_address(9), const_1);
     mvu_tb.u_player.drain("reset_core");
     mvu_tb.u_player.wait_idle("reset_core");
   endtask
@@ -222,6 +239,15 @@ module mvu_tb_resets (
     localparam int OPS = 120;
     logic [255:0] const_0;
     logic [255:0] const_1;
+    logic [255:0] kept_words[$];
+    logic [255:0] old_words[$];
+    logic [255:0] fill_words[$];
+    logic [255:0] read_words[$];
+    logic [31:0]  fill_strobes[$];
+    logic [1:0]   fill_resp;
+    bit           fill_done;
+    int           beats_before;
+    int           beats_after;
     logic [63:0]  old_value;
     logic [63:0]  new_value;
     logic [63:0]  value;
@@ -241,27 +267,49 @@ module mvu_tb_resets (
     const_1 = ramp(-12, 1, 9, -2);
     old_value = dot_result(vector_a, vector_b, 1'b0, 3);
     new_value = dot_result(vector_a, vector_b, 1'b0, 0);
+    for (int i = 0; i < 16; i++) begin
+      read_words.push_back(ramp(5 * i, -1, i - 7, 2));
+    end
+    for (int i = 0; i < 8; i++) begin
+      kept_words.push_back(ramp(-3 * i, 2, 40, -i));
+      old_words.push_back(ramp(i, 5, -2 * i, 1));
+      fill_words.push_back(ramp(60 - i, -4, 3 * i, 3));
+      fill_strobes.push_back('1);
+      if (dot_result(vector_a, kept_words[i], 1'b0, 0) == dot_result(vector_a, fill_words[i], 1'b0, 0))
+        fail("reset_cfg: fill and kept constant rows give one result");
+    end
     mvu_tb.u_player.load_rows(vector_a, vector_b);
+    write_words(vm_address(2, 16), read_words);
+
+    // buffer 1 active; rows 40 to 47 of each buffer known before the fill
     mvu_tb.u_player.vector_write(const_address(7), const_1);
+    write_words(const_address(40), kept_words);
     mvu_tb.u_player.reg_write(REG_CBUF, 32'h2);
     mvu_tb.u_player.vector_write(const_address(7), const_0);
+    write_words(const_address(40), old_words);
     mvu_tb.u_player.reg_write(REG_SCALE, 32'h0000_0300);
     mvu_tb.u_player.reg_check(REG_CBUF, 32'h1);
     mvu_tb.u_player.wait_idle("reset_cfg");
 
-    // MAC stream, AXI4 bursts and a held AXI4-Lite read
+    // MAC stream, a slow constant fill, AXI4 reads and a held AXI4-Lite read
     base = mvu_tb.u_bundle.sent_count();
     seen = mvu_tb.u_result.seen_data.size();
     mvu_tb.u_result.capture = 1'b1;
     for (int k = 0; k < OPS; k++)
       mvu_tb.u_bundle.push(mac_rows01());
-    mvu_tb.u_axi.stall = 1'b1;
+    mvu_tb.u_axi.stall    = 1'b1;
+    mvu_tb.u_axi.beat_gap = 12;
     traffic = 1'b1;
     mvu_tb.u_axil.response_delay = 40;
-    pending += 2;
+    pending += 3;
     fork
       begin
-        axi_traffic(1'b1);
+        mvu_tb.u_axi.write_burst(4'hC, const_address(40), 8'd7, 3'd5, BURST_INCR, fill_words, fill_strobes,
+                                 fill_resp, fill_done);
+        pending--;
+      end
+      begin
+        axi_read_traffic(read_words);
         pending--;
       end
       begin
@@ -269,7 +317,8 @@ module mvu_tb_resets (
         pending--;
       end
     join_none
-    while (!(mvu_tb.s_axil_rvalid && mvu_tb.u_result.seen_data.size() >= seen + 5 && mvu_tb.u_axi.write_busy))
+    while (!(mvu_tb.s_axil_rvalid && mvu_tb.u_result.seen_data.size() >= seen + 5 &&
+             mvu_tb.u_axi.beat_edge.size() >= 2 && mvu_tb.u_axi.write_busy))
       sample_point();
 
     // assert mid-traffic
@@ -278,12 +327,13 @@ module mvu_tb_resets (
     mvu_tb.u_axil.response_delay = 0;
     repeat (2) @(negedge clk);
 
-    // requests that wait for the release
+    // requests that wait for the release; ACTIVE is kept and SCALE returns to 0
     pending += 1;
     fork
       begin
-        mvu_tb.u_player.reg_check(REG_CBUF, 32'h0);
+        mvu_tb.u_player.reg_check(REG_CBUF, 32'h1);
         first_request = mvu_tb.u_axil.request_edge;
+        mvu_tb.u_player.reg_check(REG_SCALE, 32'h0000_0000);
         mvu_tb.u_player.reg_write(REG_SCALE, 32'h0000_0005);
         mvu_tb.u_player.reg_check(REG_SCALE, 32'h0000_0005);
         pending--;
@@ -299,11 +349,26 @@ module mvu_tb_resets (
     traffic = 1'b0;
     join_all();
     if (first_request <= released || first_request > released + 12)
-      fail($sformatf("reset_cfg: AXI4-Lite read accepted %0d edges after the release, expected within 6 cfg_clk cycles",
+      fail($sformatf("reset_cfg: AXI4-Lite read accepted %0d edges after the release, expected within 12 cycles",
                      first_request - released));
     collect_all(seen + OPS);
     mvu_tb.u_result.capture = 1'b0;
-    mvu_tb.u_axi.stall = 1'b0;
+    mvu_tb.u_axi.stall    = 1'b0;
+    mvu_tb.u_axi.beat_gap = 0;
+
+    // the constant fill ran across the reset and was answered OKAY
+    beats_before = 0;
+    beats_after  = 0;
+    foreach (mvu_tb.u_axi.beat_edge[i]) begin
+      if (mvu_tb.u_axi.beat_edge[i] <= asserted)
+        beats_before++;
+      if (mvu_tb.u_axi.beat_edge[i] > released)
+        beats_after++;
+    end
+    if (!fill_done || fill_resp !== RESP_OKAY)
+      fail($sformatf("reset_cfg: constant fill across the reset ended with done %0b BRESP %0d", fill_done, fill_resp));
+    if (beats_before == 0 || beats_after == 0)
+      fail($sformatf("reset_cfg: constant fill did not span the reset (%0d beats before it, %0d after)", beats_before, beats_after));
 
     // ops in flight finish with the old SCAL, queued ones leave after the release with the reset value
     finished = 0;
@@ -332,12 +397,102 @@ module mvu_tb_resets (
     if (mvu_tb.u_bundle.sent_edge[mvu_tb.u_bundle.sent_count() - resumed] > released + 9)
       fail("reset_cfg: bundle_ready not high within 8 cycles of the release");
 
-    // the reset of ACTIVE from 1 to 0 acted as a swap
+    // ACTIVE kept, so ops still read buffer 1 and AXI4 still reaches buffer 0
     mvu_tb.u_bundle.push(bundle(mac_op(1'b1, 1'b0, 0, 1'b1, '0, 7, 3)));
-    mvu_tb.u_result.expect_result(dot_result(vector_a, const_0, 1'b0, 0));
+    mvu_tb.u_result.expect_result(dot_result(vector_a, const_1, 1'b0, 0));
     mvu_tb.u_player.drain("reset_cfg");
-    mvu_tb.u_player.vector_check(const_address(7), const_1);
+    mvu_tb.u_player.vector_check(const_address(7), const_0);
+
+    // the whole fill in buffer 0, and buffer 1 untouched
+    for (int i = 0; i < 8; i++) begin
+      mvu_tb.u_player.vector_check(const_address(40 + i), fill_words[i]);
+      mvu_tb.u_bundle.push(bundle(mac_op(1'b1, 1'b0, 0, 1'b1, '0, 40 + i, 3)));
+      mvu_tb.u_result.expect_result(dot_result(vector_a, kept_words[i], 1'b0, 0));
+    end
+    mvu_tb.u_player.drain("reset_cfg");
+    $display("[%0t] reset_cfg: constant fill of 8 beats, %0d before the reset and %0d after, all in the inactive buffer",
+             $time, beats_before, beats_after);
     mvu_tb.u_player.wait_idle("reset_cfg");
+
+    split_across_reset();
+  endtask
+
+  // A bundle split on R1 whose first part leaves at the edge before a
+  // configuration reset. Its second part leaves on the next edge all the same,
+  // so the store in it takes row 5 as it was before the bundle.
+  task automatic split_across_reset();
+    logic [255:0] old_row;
+    logic [255:0] new_row;
+    logic [127:0] split;
+    longint       asserted;
+    longint       released;
+    longint       first_part;
+    int           base;
+    int           seen;
+
+    old_row = ramp(14, -2, 6, 3);
+    new_row = ramp(-8, 5, -30, 1);
+    split   = bundle(mac_op(1'b1, 1'b0, 0, 1'b0, row(1), 0, 3), load_op(3, 61, row(5)), store_matrix_op(2, 70, 5));
+    if (bundle_parts(split) != 2)
+      fail("reset_cfg: the bench splits the bundle wrongly");
+    mvu_tb.u_player.vector_write(vm_address(3, 60), old_row);
+    mvu_tb.u_player.vector_write(vm_address(3, 61), new_row);
+    mvu_tb.u_bundle.push(bundle('0, load_op(3, 60, row(5))));
+    mvu_tb.u_player.drain("reset_cfg");
+    mvu_tb.u_player.wait_idle("reset_cfg");
+    repeat (4) @(negedge clk);
+
+    // the reset falls a quarter cycle after the first part's E0
+    base = mvu_tb.u_bundle.sent_count();
+    seen = mvu_tb.u_result.seen_edge.size();
+    mvu_tb.u_bundle.push(split);
+    mvu_tb.u_result.expect_result(dot_result(vector_a, vector_b, 1'b0, 0));
+    while (mvu_tb.u_bundle.sent_count() == base)
+      @(negedge clk);
+    mvu_tb.set_resets(1'b1, 1'b0, asserted);
+    mvu_tb.u_axil.drop();
+    repeat (16) @(negedge clk);
+    mvu_tb.set_resets(1'b1, 1'b1, released);
+    mvu_tb.u_player.drain("reset_cfg");
+    mvu_tb.u_player.wait_idle("reset_cfg");
+
+    first_part = mvu_tb.u_result.seen_edge[seen] - 15;
+    $display("[%0t] reset_cfg: split bundle accepted at edge %0d, first part left at %0d, reset after edge %0d",
+             $time, mvu_tb.u_bundle.sent_edge[base], first_part, asserted);
+    if (first_part != asserted)
+      fail($sformatf("reset_cfg: the split bundle's first part left at edge %0d, not at the edge %0d before the reset",
+                     first_part, asserted));
+    mvu_tb.u_player.vector_check(vm_address(2, 70), old_row);
+  endtask
+
+  task automatic write_words(input logic [15:0] addr, input logic [255:0] words[$]);
+    logic [31:0] strobes[$];
+    logic [1:0]  resp;
+    bit          done;
+    foreach (words[i])
+      strobes.push_back('1);
+    mvu_tb.u_axi.write_burst(4'h4, addr, 8'(words.size() - 1), 3'd5, BURST_INCR, words, strobes, resp, done);
+    if (!done || resp !== RESP_OKAY)
+      fail($sformatf("AXI4 write burst to %04h: done %0b BRESP %0d", addr, done, resp));
+  endtask
+
+  // AXI4 read bursts of bank 2 rows 16 to 31, each checked, until traffic is cleared.
+  task automatic axi_read_traffic(input logic [255:0] words[$]);
+    logic [255:0] back[$];
+    logic [1:0]   resps[$];
+    bit           done;
+    int           round;
+
+    round = 0;
+    while (traffic) begin
+      mvu_tb.u_axi.read_burst(4'(round), vm_address(2, 16), 8'd15, 3'd5, BURST_INCR, back, resps, done);
+      if (!done)
+        fail("AXI4 read burst dropped beside a configuration reset");
+      for (int i = 0; i < 16; i++)
+        if (back[i] !== words[i] || resps[i] !== RESP_OKAY)
+          fail($sformatf("AXI4 read beat %0d beside a configuration reset gave %064h RRESP %0d", i, back[i], resps[i]));
+      round++;
+    end
   endtask
 
   task automatic collect_all(input int count);
