@@ -87,7 +87,7 @@ and flow runs by their stage.
      - The divider has a synchronizer of its own on ``clk``, asserted only
        while both pins are low, and every ready and valid output is gated by
        its synchronized reset (section 4.2).
-     - cfg_reset, releasing ``cfg_rst_n`` first and then writing a
+     - reset_order, releasing ``cfg_rst_n`` first and then writing a
        register, and the four-state reset simulation with both release
        orders
    * - DR-7
@@ -116,7 +116,7 @@ and flow runs by their stage.
        domain is in reset, the AXI4 readies while the core is in reset, and
        ops carry their configuration fields from issue (Uluru-MVU interface
        specification, section 9.2).
-     - core_reset and cfg_reset, each reset alone in mid-traffic and an
+     - reset_core and reset_cfg, each reset alone in mid-traffic and an
        access on every port in the first cycle after release
    * - DR-10
      - The SRAMs have no write mask, so a fill starting inside a beat
@@ -228,7 +228,7 @@ was written. Its findings are listed below.
      - Holds apply only before a bundle's first part leaves. Later parts
        leave on the following cycles without any hold (Uluru-MVU interface
        specification, sections 6.3 and 6.4).
-     - hazards, cfg_reset
+     - hazards, reset_cfg
    * - DR-22
      - With ``CBUF.ACTIVE`` = 1 and an 8-beat constant fill in progress, a
        configuration reset cleared ``ACTIVE`` and moved the rest of the
@@ -237,7 +237,7 @@ was written. Its findings are listed below.
      - The active-buffer bit belongs to the core domain. A configuration
        reset leaves it unchanged, and a core reset, which also drops AXI4
        bursts, clears it (Uluru-MVU interface specification, section 7.6).
-     - cfg_reset
+     - reset_cfg
    * - DR-23
      - A bundle accepted at edge n reaches the lane operands at n+6, not
        within five cycles of acceptance.
@@ -284,11 +284,14 @@ was written. Its findings are listed below.
      - ``rst_n`` is the AXI4 interface's ``ARESETn`` and ``cfg_rst_n`` the
        AXI4-Lite interface's, so each master is reset with its interface
        (Uluru-MVU interface specification, section 9.1).
-     - core_reset, cfg_reset
+     - reset_core, reset_cfg
    * - DR-29
      - With eight result-queue entries and 14 cycles from E0 to the queue,
        scalar-result MACs could leave only about once every two cycles.
      - minor
-     - The result queue has 16 entries, so one scalar-result MAC can leave
-       every cycle (Uluru-MVU interface specification, section 6.4).
+     - None in the design. The limit is stated instead (Uluru-MVU
+       interface specification, section 6.4). Sixteen entries were built and
+       measured: they add 512 flops and take the top to 4,185 flops against
+       its scan ceiling of 4,200 (12 chains of at most 350), and the stated
+       throughput does not use scalar results.
      - backpressure

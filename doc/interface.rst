@@ -525,12 +525,14 @@ of the configuration domain. The matrix op is always in the first part.
 
 * A bundle with a ``MAC`` whose ``wr`` is 3 leaves only while the free
   entries of the result queue exceed the scalar results in flight, so no
-  result is lost while ``result_ready`` is low. The result queue has 16
+  result is lost while ``result_ready`` is low. The result queue has eight
   entries. The free entries are counted from the occupancy at the start of
   the cycle, and the results in flight are the scalar ``MAC`` parts that left
   before this cycle and whose result has not yet entered the queue. A result
-  takes 14 cycles from E0 to the queue, so with ``result_ready`` high one
-  scalar ``MAC`` can leave every cycle.
+  takes 14 cycles from E0 to the queue, so at most eight scalar results are
+  in flight and, even with ``result_ready`` high, scalar ``MAC`` ops leave at
+  about one in two cycles. The stated throughput rests on result rows, not
+  on scalar results.
 * When ``MULTS_PER_LANE`` is 2, a lane takes two cycles for a ``MAC``, so a
   part with a ``MAC`` does not leave in the cycle after another part with a
   ``MAC``. ``MULTS_PER_LANE`` is chosen from 3 and 4, which both sustain one

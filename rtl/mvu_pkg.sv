@@ -17,7 +17,7 @@ package mvu_pkg;
   localparam int SUM4_BITS      = 42;
   localparam int SUM8_BITS      = 43;
   localparam int RESULT_ROWS    = 4;
-  localparam int RESULT_DEPTH   = 16;
+  localparam int RESULT_DEPTH   = 8;
 
   // Matrix op codes
   localparam logic [3:0] MOP_NOP  = 4'd0;
