@@ -1,0 +1,133 @@
+# ------------------------------------------------------------------
+# Makefile: MVU implementation flow
+# ------------------------------------------------------------------
+
+LEVEL       ?= mvu_slice
+BUILD_DIR   ?= build/$(LEVEL)
+DESIGN_JSON ?= designs/$(LEVEL).json
+THREADS     ?= 8
+PERIOD_PS   ?= 1250
+KIT_DIR     ?= $(FLOW_HOME)/platforms/asap7
+
+export LEVEL BUILD_DIR DESIGN_JSON THREADS PERIOD_PS
+export TMPDIR := /tmp
+
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+STAMP    := flow/stamp.sh
+STAMPS   := $(BUILD_DIR)/stamps
+PLATFORM := build/platform/platform.tcl
+
+RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+
+FLOW_COMMON = flow/common.tcl flow/scan.tcl flow/$(LEVEL)/setup.tcl $(PLATFORM)
+FUNC_SDC    = constraints/$(LEVEL).func.sdc
+
+.PHONY: all platform synth floorplan global_place place clock route finish eco \
+        timing ci early check-floorplan test-check-floorplan image clean-level FORCE
+
+all: place
+
+# ------------------------------------------------------------------
+# Technology set-up
+# ------------------------------------------------------------------
+
+platform: $(PLATFORM)
+
+build/platform/stamp: FORCE
+	@$(STAMP) $@ flow/platform.tcl KIT_DIR=$(KIT_DIR)
+
+$(PLATFORM): build/platform/stamp
+	tclsh flow/platform.tcl $(KIT_DIR) build/platform
+
+# ------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------
+
+STAGE ?= place
+
+synth: $(BUILD_DIR)/synth.v
+floorplan: $(BUILD_DIR)/floorplan.odb
+global_place: $(BUILD_DIR)/global_place.odb
+place: $(BUILD_DIR)/place.odb
+
+$(STAMPS)/synth: FORCE | $(PLATFORM)
+	@$(STAMP) $@ flow/synth.tcl flow/$(LEVEL)/setup.tcl $(PLATFORM) $(DESIGN_JSON) $(RTL) \
+	    LEVEL=$(LEVEL) PERIOD_PS=$(PERIOD_PS)
+
+$(BUILD_DIR)/synth.v: $(STAMPS)/synth
+	yosys -c flow/synth.tcl > $(BUILD_DIR)/synth.log 2>&1 || (tail -20 $(BUILD_DIR)/synth.log; false)
+	@cat $(BUILD_DIR)/synth_cells.txt
+
+$(STAMPS)/floorplan: $(BUILD_DIR)/synth.v FORCE
+	@$(STAMP) $@ flow/floorplan.tcl flow/$(LEVEL)/floorplan.tcl $(FLOW_COMMON) $(FUNC_SDC) $<
+
+$(BUILD_DIR)/floorplan.odb: $(STAMPS)/floorplan
+	$(OPENROAD) flow/floorplan.tcl > $(BUILD_DIR)/floorplan.log 2>&1 || (tail -20 $(BUILD_DIR)/floorplan.log; false)
+
+$(STAMPS)/global_place: $(BUILD_DIR)/floorplan.odb FORCE
+	@$(STAMP) $@ flow/global_place.tcl $(FLOW_COMMON) $(FUNC_SDC) $<
+
+$(BUILD_DIR)/global_place.odb: $(STAMPS)/global_place
+	$(OPENROAD) flow/global_place.tcl > $(BUILD_DIR)/global_place.log 2>&1 || (tail -20 $(BUILD_DIR)/global_place.log; false)
+
+$(STAMPS)/place: $(BUILD_DIR)/global_place.odb FORCE
+	@$(STAMP) $@ flow/place.tcl $(FLOW_COMMON) $(FUNC_SDC) $<
+
+$(BUILD_DIR)/place.odb: $(STAMPS)/place
+	$(OPENROAD) flow/place.tcl > $(BUILD_DIR)/place.log 2>&1 || (tail -20 $(BUILD_DIR)/place.log; false)
+	@cat $(BUILD_DIR)/reports/place.summary.txt
+
+# Timing of a stage's database in each mode, with the mode's own SDC
+timing: $(BUILD_DIR)/$(STAGE).odb
+	for mode in func shift; do \
+	    MODE=$$mode STAGE=$(STAGE) $(OPENROAD) flow/timing.tcl > $(BUILD_DIR)/timing.$$mode.log 2>&1 \
+	        || { tail -20 $(BUILD_DIR)/timing.$$mode.log; exit 1; }; \
+	    cat $(BUILD_DIR)/reports/$(STAGE).$$mode.summary.txt; \
+	done
+
+# Later stages are not written yet and stop here.
+clock route finish eco: place
+	$(OPENROAD) flow/$@.tcl
+
+# ------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------
+
+# Landing checks: the slice's flow through global placement and legalization,
+# which fails on an unconstrained endpoint, an unmatched constraint, an illegal
+# macro or an open supply, then the early sign-off of both levels and the
+# floorplan check. Keep-outs are judged on legalized cells.
+SLICE = LEVEL=mvu_slice BUILD_DIR=build/mvu_slice DESIGN_JSON=designs/mvu_slice.json
+TOP   = LEVEL=mvu BUILD_DIR=build/mvu DESIGN_JSON=designs/mvu.json
+
+ci:
+	$(MAKE) place $(SLICE)
+	$(MAKE) early $(SLICE)
+	$(MAKE) check-floorplan test-check-floorplan $(SLICE) STAGE=place
+	$(MAKE) early $(TOP)
+
+EARLY_mvu_slice = $(BUILD_DIR)/place.odb
+EARLY_mvu       = $(BUILD_DIR)/synth.v
+
+early: $(EARLY_$(LEVEL))
+	signoff run signoff/$(LEVEL).toml --early $(EARLY_$(LEVEL))
+
+check-floorplan: $(BUILD_DIR)/$(STAGE).odb
+	CHECK_DB=$< $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD_DIR)/check_floorplan.log 2>&1 \
+	    || (grep "check_floorplan\|Error" $(BUILD_DIR)/check_floorplan.log; false)
+	@grep "^check_floorplan" $(BUILD_DIR)/check_floorplan.log
+
+# The check must pass on the placed slice and fail on the recorded bad case.
+test-check-floorplan: $(BUILD_DIR)/$(STAGE).odb
+	tests/check_floorplan.sh $<
+
+# Picture of a stage: cells, flops, banks with their halos, straps and pins
+image: $(BUILD_DIR)/$(STAGE).odb
+	IMAGE_DB=$< IMAGE_BOXES=$(BUILD_DIR)/reports/$(STAGE).boxes $(OPENROAD) scripts/layout_boxes.tcl \
+	    > $(BUILD_DIR)/image.log 2>&1 || (tail -20 $(BUILD_DIR)/image.log; false)
+	python3 scripts/layout_image.py $(BUILD_DIR)/reports/$(STAGE).boxes $(BUILD_DIR)/reports/$(STAGE).png
+
+FORCE:
+
+clean-level:
+	rm -rf $(BUILD_DIR)

@@ -1,0 +1,73 @@
+# ------------------------------------------------------------------
+# mvu.shift.sdc: MVU top level, scan shift mode
+# ------------------------------------------------------------------
+
+# ------------------------------------------------------------------
+# Clock
+# ------------------------------------------------------------------
+
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# ------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------
+
+# Shift mode: every scan flop takes its scan input and test_mode holds every
+# clock gate open, the divider's too, so all registers shift on clk.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# ------------------------------------------------------------------
+# Variation
+# ------------------------------------------------------------------
+
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late  -cell_delay -net_delay 1.05
+
+# The constant-memory macros have a typical view only, so they carry 10%.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x256]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram7_256x256]
+
+# ------------------------------------------------------------------
+# Drivers and loads
+# ------------------------------------------------------------------
+
+set north_outputs [get_ports {bundle_ready result_valid result_data[*] cfg_phase s_axil_*ready s_axil_*valid s_axil_*resp[*] s_axil_rdata[*]} -filter "direction == output"]
+set south_outputs [get_ports -filter "direction == output" {s_axi_*}]
+set side_outputs  [get_ports {scan_out[*]}]
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5  $north_outputs
+set_load 10 $south_outputs
+set_load 5  $side_outputs
+
+# ------------------------------------------------------------------
+# Ports on clk
+# ------------------------------------------------------------------
+
+# The tester's budget is 4 ns each way at 100 MHz.
+set shift_budget 4000
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+set data_inputs [get_ports -filter "direction == input" {bundle_* result_* s_axi_* s_axil_* scan_in[*]}]
+set data_outputs [all_outputs]
+
+set_input_delay  {*}$core -max $shift_budget $data_inputs
+set_input_delay  {*}$core -min 0 $data_inputs
+set_output_delay {*}$core -max $shift_budget $data_outputs
+set_output_delay {*}$core -min 0 $data_outputs
+
+# ------------------------------------------------------------------
+# Resets
+# ------------------------------------------------------------------
+
+# rst_n and cfg_rst_n are asynchronous. They reach the reset synchronizers'
+# clear pins and, through those clears, the ready and valid outputs that the
+# synchronized resets gate. Assertion is bounded to one core period and
+# removal is not checked, because release is synchronized in the clock domain.
+set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]

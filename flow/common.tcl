@@ -1,0 +1,171 @@
+# ------------------------------------------------------------------
+# common.tcl: views, constraints and checks for every stage
+# ------------------------------------------------------------------
+
+source build/platform/platform.tcl
+
+set level   $::env(LEVEL)
+set build   $::env(BUILD_DIR)
+set reports $build/reports
+file mkdir $reports
+
+# Runs repeat only with a fixed thread count.
+set_thread_count $::env(THREADS)
+
+# ------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------
+
+# Standard cells come first, so the session works in ps and fF.
+proc read_views {} {
+    global platform
+    read_lef $platform(tech_lef)
+    foreach lef [concat $platform(cell_lefs) $platform(macro_lefs)] { read_lef $lef }
+
+    # The kit's timing groups on output pins (1212), and its RVT FF SIMPLE
+    # view, which is a newer release whose XOR arcs differ from SS (1111).
+    suppress_message STA 1212
+    suppress_message STA 1111
+
+    define_corners ss ff
+    foreach corner {ss ff} {
+        foreach lib [concat $platform(libs,$corner) $platform(macro_libs,$corner)] {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+proc apply_cell_lists {} {
+    global platform
+    set_dont_use $platform(dont_use)
+    source $platform(setrc)
+}
+
+proc apply_routing_layers {} {
+    global platform level
+    set layers [dict get $platform(routing) $level]
+    set_routing_layers -signal [join [dict get $layers signal] -] -clock [join [dict get $layers clock] -]
+}
+
+# ------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------
+
+# Any warning while the SDC is read, such as a name that matches nothing,
+# stops the stage.
+proc read_constraints {sdc} {
+    rename ::sta::sta_warn ::sta::sta_warn_reported
+    set ::constraint_warnings {}
+    proc ::sta::sta_warn {id message} {
+        lappend ::constraint_warnings "STA-$id $message"
+        ::sta::sta_warn_reported $id $message
+    }
+    set failed [catch {read_sdc $sdc} result]
+    rename ::sta::sta_warn {}
+    rename ::sta::sta_warn_reported ::sta::sta_warn
+    if {$failed} { error "constraints: $sdc: $result" }
+    if {[llength $::constraint_warnings]} {
+        error "constraints: $sdc gave [llength $::constraint_warnings] warnings: [join $::constraint_warnings {; }]"
+    }
+}
+
+# The flow times and repairs with the test inputs free, so that the scan
+# enable tree is buffered and shift paths are timed along with functional
+# ones. The freed inputs get the level's functional input budget, which is
+# tighter than shift needs. Sign-off holds each mode's values by case analysis.
+proc free_test_inputs {budget} {
+    set inputs [get_ports {scan_en test_mode}]
+    unset_case_analysis $inputs
+    set_input_delay {*}[at_mean_arrival clk] -max $budget $inputs
+    set_input_delay {*}[at_mean_arrival clk] -min 0 $inputs
+}
+
+# Every endpoint must have a required time in the main mode.
+proc check_constraints {report} {
+    set clean [check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock \
+                   -loops -generated_clocks > $report]
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    if {!$clean || [string trim $text] ne ""} {
+        error "constraints: check_setup is not clean, see $report"
+    }
+}
+
+# ------------------------------------------------------------------
+# Physical checks
+# ------------------------------------------------------------------
+
+# Every macro is placed, fixed, on the row grid, inside the core and clear of
+# the others.
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set row [lindex [$block getRows] 0]
+    set site_width [[$row getSite] getWidth]
+    set row_height [[$row getSite] getHeight]
+    set origin_y [lindex [$row getOrigin] 1]
+    set boxes {}
+    set faults {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        set box [$inst getBBox]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { lappend faults "$name is not fixed" }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend faults "$name lies outside the core"
+        }
+        if {[$box xMin] % $site_width || ([$box yMin] - $origin_y) % $row_height} {
+            lappend faults "$name is off the placement grid"
+        }
+        foreach {other other_box} $boxes {
+            if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+                [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+                lappend faults "$name overlaps $other"
+            }
+        }
+        lappend boxes $name $box
+    }
+    if {[llength $faults]} { error "macros: [join $faults {; }]" }
+}
+
+# Every supply pin is on its net, and each net passes the grid check.
+proc check_supplies {} {
+    set block [ord::get_db_block]
+    set open {}
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne $type} {
+                lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $open]} {
+        error "supplies: [llength $open] supply pins unconnected, first [lrange $open 0 9]"
+    }
+    foreach net {VDD VSS} { check_power_grid -net $net }
+}
+
+# ------------------------------------------------------------------
+# Timing reports
+# ------------------------------------------------------------------
+
+proc report_stage_timing {stage} {
+    global reports
+    set file $reports/$stage.timing.rpt
+    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 1 -corner ss > $file
+    report_checks -path_delay min -group_path_count 3 -digits 1 -corner ff >> $file
+    set wns  [worst_slack -corner ss -max]
+    set tns  [total_negative_slack -corner ss -max]
+    set hold [worst_slack -corner ff -min]
+    set summary [format "%-14s setup slack %7.1f ps  TNS %9.1f ps (ss)  hold slack %7.1f ps (ff)" \
+                     $stage $wns $tns $hold]
+    set handle [open $reports/$stage.summary.txt w]
+    puts $handle $summary
+    close $handle
+    puts $summary
+}

@@ -1,0 +1,11 @@
+# ------------------------------------------------------------------
+# clock.tcl: top-level clock tree settings
+# ------------------------------------------------------------------
+
+# Each slice's clock pin is reached early by the slice's own insertion delay,
+# as its Liberty view gives it, so that slice and top registers are balanced.
+# The constant-memory clock pins hang on the register tree.
+set clock(root_buffer) $platform(cts_root)
+set clock(buffers)     $platform(cts_buffers)
+set clock(wire_layer)  M5
+set clock(macro_pins)  {clk}

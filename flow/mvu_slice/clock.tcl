@@ -1,0 +1,11 @@
+# ------------------------------------------------------------------
+# clock.tcl: lane slice clock tree settings
+# ------------------------------------------------------------------
+
+# The tree is estimated on M5 and built of LVT buffers. The banks' clock pins
+# hang on the register tree rather than on a macro tree of their own, so that
+# their hold repair stays small.
+set clock(root_buffer) $platform(cts_root)
+set clock(buffers)     $platform(cts_buffers)
+set clock(wire_layer)  M5
+set clock(macro_pins)  {clk}

@@ -1,0 +1,35 @@
+# ------------------------------------------------------------------
+# place.tcl: design repair and legalization after global placement
+# ------------------------------------------------------------------
+
+source flow/common.tcl
+source flow/$level/setup.tcl
+
+read_views
+read_db $build/global_place.odb
+apply_cell_lists
+apply_routing_layers
+read_constraints constraints/$level.func.sdc
+free_test_inputs $place(test_input_budget)
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_macros
+check_supplies
+
+# ------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------
+
+estimate_parasitics -placement
+check_constraints $reports/place.check_setup.rpt
+report_stage_timing place
+tee -quiet -file $reports/place.area.rpt {report_design_area}
+report_cell_usage -verbose -file $reports/place.cells.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place.electrical.rpt
+
+write_db $build/place.odb
