@@ -23,7 +23,7 @@ FLOW_COMMON = flow/common.tcl flow/scan.tcl flow/$(LEVEL)/setup.tcl $(PLATFORM)
 FUNC_SDC    = constraints/$(LEVEL).func.sdc
 
 .PHONY: all platform synth floorplan global_place place clock route finish eco \
-        timing ci early check-floorplan test-check-floorplan image clean-level FORCE
+        timing ci ci-function ci-flow early check-floorplan test-check-floorplan image clean-level FORCE
 
 all: place
 
@@ -100,7 +100,17 @@ clock route finish eco: place
 SLICE = LEVEL=mvu_slice BUILD_DIR=build/mvu_slice DESIGN_JSON=designs/mvu_slice.json
 TOP   = LEVEL=mvu BUILD_DIR=build/mvu DESIGN_JSON=designs/mvu.json
 
+# The function checks and the slice's flow run side by side.
 ci:
+	$(MAKE) -j2 ci-function ci-flow
+
+ci-function:
+	python3 -m pytest -q model/test_model.py
+	scripts/reset_xcheck.sh
+	signoff run signoff/mvu.toml --only lock,design,bench,mutants
+	signoff run signoff/mvu_slice.toml --only lock,design,bench,mutants
+
+ci-flow:
 	$(MAKE) place $(SLICE)
 	$(MAKE) early $(SLICE)
 	$(MAKE) check-floorplan test-check-floorplan $(SLICE) STAGE=place

@@ -400,10 +400,10 @@ module mvu_slice_ctl
   // Shift (E10): keep the low 17 bits of the shifted value, the bit below
   // them for rounding, and whether the rest lies beyond 17 bits
   logic        shift_clk;
-  logic [16:0] shifted_low [4];
-  logic        round_bit   [4];
-  logic        over_pos    [4];
-  logic        over_neg    [4];
+  logic [3:0][16:0] shifted_low;
+  logic [3:0]       round_bit;
+  logic [3:0]       over_pos;
+  logic [3:0]       over_neg;
 
   mvu_icg u_shift_gate (
     .clk     (clk),
@@ -412,10 +412,10 @@ module mvu_slice_ctl
     .gclk    (shift_clk)
   );
 
-  logic [16:0] shifted_low_next [4];
-  logic        round_bit_next   [4];
-  logic        over_pos_next    [4];
-  logic        over_neg_next    [4];
+  logic [3:0][16:0] shifted_low_next;
+  logic [3:0]       round_bit_next;
+  logic [3:0]       over_pos_next;
+  logic [3:0]       over_neg_next;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
@@ -439,7 +439,7 @@ module mvu_slice_ctl
 
   // Round and saturate to 16 bits (E11)
   logic        saturate_clk;
-  logic [15:0] rounded [4];
+  logic [3:0][15:0] rounded;
 
   mvu_icg u_saturate_gate (
     .clk     (clk),
@@ -448,7 +448,7 @@ module mvu_slice_ctl
     .gclk    (saturate_clk)
   );
 
-  logic [15:0] rounded_next [4];
+  logic [3:0][15:0] rounded_next;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin

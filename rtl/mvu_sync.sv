@@ -13,6 +13,9 @@ module mvu_sync (
   logic stage1;
   logic stage2;
 
+  // The input may itself be a synchronized reset of another domain, which
+  // the linter reports as a net used both ways.
+  /* verilator lint_off SYNCASYNCNET */
   always_ff @(posedge clk or negedge arst_n) begin
     if (!arst_n) begin
       stage1 <= 1'b0;
@@ -22,6 +25,8 @@ module mvu_sync (
       stage2 <= stage1;
     end
   end
+
+  /* verilator lint_on SYNCASYNCNET */
 
   assign sync_rst_n = stage2;
 

@@ -13,9 +13,12 @@ module ICGx1_ASAP7_75t_R (
 
   reg enable_latch;
 
+  // The enable latch is the cell's function.
+  /* verilator lint_off LATCH */
   always @(CLK or ENA or SE)
     if (!CLK)
       enable_latch = ENA | SE;
+  /* verilator lint_on LATCH */
 
   assign GCLK = CLK & enable_latch;
 
