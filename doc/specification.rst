@@ -51,8 +51,13 @@ then take 17-bit operands, and a post-addition in the complex combine stage,
 so the stage table of section 5 holds for 3 and 4 alike. At 2 a lane is busy
 for two cycles with every ``MAC``, so the workload of 8.0 complex MACs a cycle
 cannot be met. The value 2 stays in the RTL but is not chosen. The planned
-value is 4, and the choice between 3 and 4 is made once the first synthesis
-has counted the cells.
+value was 4, with the choice between 3 and 4 left to the first synthesis. That
+synthesis counted 34,608 cells a slice with four multipliers a lane and 32,794
+with three (the slice flow's own synthesis, mapped to ASAP7 for delay at
+1,250 ps), so ``MULTS_PER_LANE`` is 3, the nearer to the planned 25,000. Both
+forms met 1,250 ps after synthesis with ideal clocks (+328 ps with four, +347
+ps with three, worst path outside the lanes), and the testbench passes in both
+with ``cmac_per_cycle`` 8.0.
 
 2. Levels and units
 ===================
@@ -515,30 +520,35 @@ testbench uses its own models of the same ports with plain writes.
 -----------
 
 The outline is 5:1, between the scalar core to the north and the data-memory
-fabric to the south. It is sized from the cell and macro area at 52%
-utilization, taking 0.15 um2 a cell and 20% growth for scan and repair. The
-outline is sized again at RTL freeze from the slice's placed area.
+fabric to the south. Each region is sized from its measured area after the
+scan swap, grown by 15% for repair, the clock tree and hold buffers, with its
+macros at 52% utilization. The figures below are those of the top-level
+placement run (``top_placement`` in the run table).
 
-A slice holds 25,000 cells, 3,750 um2, which grow to 4,500 um2, and four banks
-of 2,810 um2. Its 7,310 um2 at 52% need about 14,060 um2. The top area holds
-13,000 cells, 1,950 um2 grown to 2,340 um2, and two constant macros of
-5,590 um2. Its 7,930 um2 at 52% need about 15,250 um2. With four slices, the
-top area and two 10 um channels in a row at 5:1, the height h satisfies
-5h^2 = 71,500 um2 + 20 um x h, which gives h of about 121 um. At that height
-the slice needs 116 um and the top area 126 um. The floorplan takes 115 um and
-127 um, which keeps the die at 607 um (5.0:1) and both regions within one
-point of the target utilization, as listed below.
+A slice holds 4,439 um2 of cells after the scan swap, which grow to
+5,105 um2, and four banks of 2,809 um2. Its 7,914 um2 at 52% need
+15,220 um2. The top area holds 2,704 um2 of cells, grown to 3,110 um2, and
+two constant macros of 5,586 um2. Its 8,696 um2 at 52% need 16,722 um2. With
+four slices, the top area and two 10 um channels in a row at 5:1, the height
+h satisfies 5h^2 = 77,602 um2 + 20 um x h, which gives h = 126.60 um. The
+height is rounded up to 469 rows of 0.27 um, 126.63 um, which is also the
+slice's height. Each width is then rounded up to eight placement sites
+(0.432 um), as listed below.
 
-=============  ==================================================  ============  ==============
-Region         Content                                             Size (um)     Utilization
-=============  ==================================================  ============  ==============
-slice          4,500 um2 of cells, 2,810 um2 of SRAM               115 x 121     52.5%
-top area       2,340 um2 of cells, 5,590 um2 of SRAM               127 x 121     51.6%
-channel        repeaters of the outer slice's nets                 10 x 121      
-die            4 slices, 2 channels, top area                      607 x 121     5.0:1
-=============  ==================================================  ============  ==============
+=============  ==================================================  ===============  ==============
+Region         Content                                             Size (um)        Utilization
+=============  ==================================================  ===============  ==============
+slice          5,105 um2 of cells, 2,809 um2 of SRAM               120.528 x 126.63 51.9%
+top area       3,110 um2 of cells, 5,586 um2 of SRAM               132.192 x 126.63 51.9%
+channel        repeaters of the outer slice's nets                 9.990 x 126.63
+die            4 slices, 2 channels, top area                      634.284 x 126.63 5.01:1
+=============  ==================================================  ===============  ==============
 
-These sizes are estimates until the first floorplan of each level.
+The plan's estimate was 121 um of height. The scan netlists are larger than
+the 0.15 um2 a cell that it assumed (the slice's 4,439 um2 against 3,750 um2,
+the top's 2,704 um2 against 1,950 um2), so a die at 121 um would be 5.45:1.
+The slice is therefore floorplanned at 126.63 um, and its width is derived
+from that height.
 
 7.2 Placement of the slices
 ---------------------------
@@ -551,17 +561,17 @@ four. Each channel is 10 um wide and never more than 12 um.
 
 In the top area the two constant macros stand side by side in the middle, the
 west one mirrored (MY), so that both pin sides face a central spine holding the
-read multiplexer and the AXI4 write path. They take 66.5 um of the 127 um
+read multiplexer and the AXI4 write path, 12 um wide. They take 66.5 um of the 132.2 um
 width and 84 um of the height. The logic serving slices 0 and 1 lies west of
 them, and that serving slices 2 and 3 east of them. Intake, decode and the
 AXI4-Lite slave lie along the north edge, and the AXI4 slave along the south
-edge, in the 37 um of height that the macros leave, under their pins.
+edge, in the 42.6 um of height that the macros leave, under their pins.
 
 7.3 Inside a slice
 ------------------
 
 The four banks stand at the slice's outer edge in two columns of two, which
-take 84 um of the 121 um height. Four banks in one column would need 168 um,
+take 84 um of the 126.63 um height. Four banks in one column would need 168 um,
 and turning them would put their M4 supply stripes parallel to the slice's M5
 straps. The banks are not rotated. They are mirrored (MY) in the slice's own
 frame, because the kit puts their pins on the west side and the pins must face
@@ -573,11 +583,11 @@ Across the slice the width is used as follows, from the outer edge.
 Item                                      Width (um)
 ========================================  ===========
 outer bank column                         16.72
-pin channel for the outer column          10.0
+pin channel for the outer column          10.01
 inner bank column                         16.72
 halo                                      2.0
-lanes, register matrix and control        69.56
-**slice**                                 **115.0**
+lanes, register matrix and control        75.08
+**slice**                                 **120.528**
 ========================================  ===========
 
 Halos of 2 um are kept free of standard cells on every bank side that faces
@@ -592,7 +602,7 @@ and the inner edge.
 --------
 
 The slice's signal pins stand on its inner edge on M4, two tracks (0.096 um)
-apart. The budget of 1,180 pins takes 113 um of the 121 um edge. Clock, reset
+apart. Its 1,026 pins take 98.5 um of the 126.63 um edge. Clock, reset
 and scan pins stand on the north and south edges on M5.
 
 The top's pins stand on the edges listed below. The north and south pins
@@ -607,8 +617,12 @@ south           ``s_axi_``                                                  634
 west and east   ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``       154
 ==============  ==========================================================  =====
 
-The 634 AXI4 pins on the 127 um of the top area's south edge stand about
-0.2 um apart on average.
+The 634 AXI4 pins on the 128.2 um of the top area's south edge between its
+halos stand about 0.2 um apart. North and south pins are on M5, clear of the
+top area's M5 straps. West and east pins are on M6, because M1 to M5 over a
+slice belong to the slice, and they keep clear of the via rows under the M8
+straps. Each scan input stands in the north half of its side, where the
+chains begin, and each scan output in the south half.
 
 7.5 Routing over the slices
 ---------------------------
@@ -618,15 +632,17 @@ Nothing but the top's M6 and M7 routing and the M8 and M9 grid lies over a
 slice.
 
 The outer slice's nets cross the inner slice on M6, which runs horizontally at
-a 0.064 um pitch and so gives 1,890 tracks over the 121 um height. The budget
-of 1,180 nets takes 62% of them, and their repeaters stand in the channel. With
-the top area at one end of the die instead, the nets of three slices (about
-3,500) would cross the nearest slice, which is not possible on 1,890 tracks.
+a 0.064 um pitch and so gives 1,978 tracks over the 126.63 um height. The
+slice's 1,026 signal pins take 52% of them, and their repeaters stand in the
+channel. With the top area at one end of the die instead, the nets of three
+slices (about 3,100) would cross the nearest slice, which is not possible on
+1,978 tracks.
 
 The grid's via stacks from M8 to the slice's M5 straps use narrow M6 and M7
-landings, so a row of stacks takes about six M6 tracks. M6 over a slice is
-held under 75%, which is 1,418 tracks, so up to 39 rows of stacks fit beside
-the 1,180 nets.
+landings of 0.32 um, under M8 straps of the same width, so a row of stacks
+takes five M6 tracks. The M8 straps stand every 5.4 um, alternating between
+the rails, so 23 rows take 115 tracks. Together with the 1,026 nets that is
+58% of M6 over a slice, against the ceiling of 75% (1,483 tracks).
 
 8. Power
 ========
@@ -647,13 +663,23 @@ slice      0.4%        2.5 mV
 total      2.0%        12.6 mV
 =========  ==========  ==============
 
+The top's straps are listed below. The M9 straps are the top's power pins.
+
+=========  ===========  =============================  =============================
+Layer      Width (um)   Pitch of one rail (um)         Extent
+=========  ===========  =============================  =============================
+M5         0.216        2.88                           top area and channels
+M8         0.32         10.8 (rails alternate at 5.4)  whole die
+M9         1.6          10.0 (rails alternate at 5.0)  whole die
+=========  ===========  =============================  =============================
+
 The top is fed at its bumps, one for each rail every 50 um, on the M9 straps
 under each 16 um bump pad. Its M8 and M9 straps are sized for its share. The
 slice's own run is fed at the points where the top's via stacks land on its
 M5 straps, so the drop along M5 between stacks is counted once.
 
 The SRAMs take 108 mW (16 at 5 mW and 2 at 14 mW) and the logic about 60 mW.
-The 168 mW on the 0.073 mm2 die give about 2.3 W/mm2, which is the grid's main
+The 168 mW on the 0.080 mm2 die give about 2.1 W/mm2, which is the grid's main
 sizing case. These figures are estimates
 until the workload run gives the activity. SLVT cells are at most 35% of the
 cells at each level.

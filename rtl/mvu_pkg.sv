@@ -8,7 +8,7 @@ package mvu_pkg;
   /* verilator lint_off UNUSEDPARAM */
 
   // Sizing
-  localparam int MULTS_PER_LANE = 4;
+  localparam int MULTS_PER_LANE = 3;
   localparam int LANES          = 8;
   localparam int SLICES         = 4;
   localparam int ELEM_BITS      = 32;
