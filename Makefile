@@ -19,10 +19,14 @@ PLATFORM := build/platform/platform.tcl
 
 RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
-FLOW_COMMON = flow/common.tcl flow/scan.tcl flow/$(LEVEL)/setup.tcl $(PLATFORM)
+# The top is built on the slice's views.
+BLOCK_VIEWS_mvu = build/mvu_slice/views/mvu_slice.lef build/mvu_slice/views/mvu_slice_slow.lib \
+                  build/mvu_slice/views/mvu_slice_fast.lib
+
+FLOW_COMMON = flow/common.tcl flow/scan.tcl flow/$(LEVEL)/setup.tcl $(PLATFORM) $(BLOCK_VIEWS_$(LEVEL))
 FUNC_SDC    = constraints/$(LEVEL).func.sdc
 
-.PHONY: all platform synth floorplan global_place place clock route finish eco \
+.PHONY: all platform synth floorplan global_place place views clock route finish eco \
         timing ci ci-function ci-flow early check-floorplan test-check-floorplan image clean-level FORCE
 
 all: place
@@ -58,7 +62,7 @@ $(BUILD_DIR)/synth.v: $(STAMPS)/synth
 	yosys -c flow/synth.tcl > $(BUILD_DIR)/synth.log 2>&1 || (tail -20 $(BUILD_DIR)/synth.log; false)
 	@cat $(BUILD_DIR)/synth_cells.txt
 
-$(STAMPS)/floorplan: $(BUILD_DIR)/synth.v FORCE
+$(STAMPS)/floorplan: $(BUILD_DIR)/synth.v $(BLOCK_VIEWS_$(LEVEL)) FORCE
 	@$(STAMP) $@ flow/floorplan.tcl flow/$(LEVEL)/floorplan.tcl $(FLOW_COMMON) $(FUNC_SDC) $<
 
 $(BUILD_DIR)/floorplan.odb: $(STAMPS)/floorplan
@@ -85,8 +89,65 @@ timing: $(BUILD_DIR)/$(STAGE).odb
 	    cat $(BUILD_DIR)/reports/$(STAGE).$$mode.summary.txt; \
 	done
 
-# Later stages are not written yet and stop here.
-clock route finish eco: place
+# ------------------------------------------------------------------
+# Views of a hardened level
+# ------------------------------------------------------------------
+
+# Abstract and timing models for the level above, from the placed database
+# until the level is routed. Each corner's model is written in a session of
+# its own.
+VIEW_STAGE ?= place
+VIEWS_DIR  := $(BUILD_DIR)/views
+
+views: $(VIEWS_DIR)/$(LEVEL).lef $(VIEWS_DIR)/$(LEVEL)_slow.lib $(VIEWS_DIR)/$(LEVEL)_typical.lib \
+       $(VIEWS_DIR)/$(LEVEL)_fast.lib
+
+$(STAMPS)/views: $(BUILD_DIR)/$(VIEW_STAGE).odb FORCE
+	@$(STAMP) $@ flow/views.tcl flow/common.tcl flow/$(LEVEL)/setup.tcl $(FUNC_SDC) $< VIEW_STAGE=$(VIEW_STAGE)
+
+$(VIEWS_DIR)/$(LEVEL).lef $(VIEWS_DIR)/$(LEVEL)_slow.lib &: $(STAMPS)/views
+	@mkdir -p $(VIEWS_DIR)
+	VIEW_CORNER=ss VIEW_NAME=slow VIEW_STAGE=$(VIEW_STAGE) $(OPENROAD) flow/views.tcl > $(VIEWS_DIR)/views.slow.log 2>&1 \
+	    || (tail -20 $(VIEWS_DIR)/views.slow.log; false)
+
+$(VIEWS_DIR)/$(LEVEL)_typical.lib: $(STAMPS)/views
+	@mkdir -p $(VIEWS_DIR)
+	VIEW_CORNER=tt VIEW_NAME=typical VIEW_STAGE=$(VIEW_STAGE) $(OPENROAD) flow/views.tcl > $(VIEWS_DIR)/views.typical.log 2>&1 \
+	    || (tail -20 $(VIEWS_DIR)/views.typical.log; false)
+
+$(VIEWS_DIR)/$(LEVEL)_fast.lib: $(STAMPS)/views
+	@mkdir -p $(VIEWS_DIR)
+	VIEW_CORNER=ff VIEW_NAME=fast VIEW_STAGE=$(VIEW_STAGE) $(OPENROAD) flow/views.tcl > $(VIEWS_DIR)/views.fast.log 2>&1 \
+	    || (tail -20 $(VIEWS_DIR)/views.fast.log; false)
+
+clock: $(BUILD_DIR)/clock.odb
+route: $(BUILD_DIR)/route.odb
+finish: $(BUILD_DIR)/final.odb
+
+$(STAMPS)/clock: $(BUILD_DIR)/place.odb FORCE
+	@$(STAMP) $@ flow/clock.tcl flow/$(LEVEL)/clock.tcl $(FLOW_COMMON) $(FUNC_SDC) $<
+
+$(BUILD_DIR)/clock.odb: $(STAMPS)/clock
+	$(OPENROAD) flow/clock.tcl > $(BUILD_DIR)/clock.log 2>&1 || (tail -20 $(BUILD_DIR)/clock.log; false)
+	@cat $(BUILD_DIR)/reports/clock.summary.txt $(BUILD_DIR)/reports/clock.tree.txt
+
+$(STAMPS)/route: $(BUILD_DIR)/clock.odb FORCE
+	@$(STAMP) $@ flow/route.tcl flow/$(LEVEL)/clock.tcl $(FLOW_COMMON) $(FUNC_SDC) $<
+
+$(BUILD_DIR)/route.odb: $(STAMPS)/route
+	$(OPENROAD) flow/route.tcl > $(BUILD_DIR)/route.log 2>&1 || (tail -20 $(BUILD_DIR)/route.log; false)
+	@cat $(BUILD_DIR)/reports/global_route.summary.txt $(BUILD_DIR)/reports/route.summary.txt
+
+# The final database, DEF, netlist and GDS are written together.
+$(STAMPS)/finish: $(BUILD_DIR)/route.odb FORCE
+	@$(STAMP) $@ flow/finish.tcl $(FLOW_COMMON) $<
+
+$(BUILD_DIR)/final.odb: $(STAMPS)/finish
+	$(OPENROAD) flow/finish.tcl > $(BUILD_DIR)/finish.log 2>&1 || (tail -20 $(BUILD_DIR)/finish.log; false)
+	@cat $(BUILD_DIR)/reports/final.area.rpt
+
+# The ECO stage is not written yet and stops here.
+eco: place
 	$(OPENROAD) flow/$@.tcl
 
 # ------------------------------------------------------------------
@@ -114,6 +175,7 @@ ci-flow:
 	$(MAKE) place $(SLICE)
 	$(MAKE) early $(SLICE)
 	$(MAKE) check-floorplan test-check-floorplan $(SLICE) STAGE=place
+	$(MAKE) views $(SLICE)
 	$(MAKE) early $(TOP)
 
 EARLY_mvu_slice = $(BUILD_DIR)/place.odb

@@ -535,20 +535,20 @@ height is rounded up to 469 rows of 0.27 um, 126.63 um, which is also the
 slice's height. Each width is then rounded up to eight placement sites
 (0.432 um), as listed below.
 
-=============  ==================================================  ===============  ==============
-Region         Content                                             Size (um)        Utilization
-=============  ==================================================  ===============  ==============
-slice          5,105 um2 of cells, 2,809 um2 of SRAM               120.528 x 126.63 51.9%
-top area       3,110 um2 of cells, 5,586 um2 of SRAM               132.192 x 126.63 51.9%
+=============  ==================================================  ==================  ===========
+Region         Content                                             Size (um)           Utilization
+=============  ==================================================  ==================  ===========
+slice          5,105 um2 of cells, 2,809 um2 of SRAM               120.528 x 126.63    51.9%
+top area       3,110 um2 of cells, 5,586 um2 of SRAM               132.192 x 126.63    51.9%
 channel        repeaters of the outer slice's nets                 9.990 x 126.63
-die            4 slices, 2 channels, top area                      634.284 x 126.63 5.01:1
-=============  ==================================================  ===============  ==============
+die            4 slices, 2 channels, top area                      634.284 x 126.63    5.01:1
+=============  ==================================================  ==================  ===========
 
 The plan's estimate was 121 um of height. The scan netlists are larger than
-the 0.15 um2 a cell that it assumed (the slice's 4,439 um2 against 3,750 um2,
-the top's 2,704 um2 against 1,950 um2), so a die at 121 um would be 5.45:1.
-The slice is therefore floorplanned at 126.63 um, and its width is derived
-from that height.
+the 0.15 um2 a cell that it assumed (the slice's 4,439 um2 against
+3,750 um2, the top's 2,704 um2 against 1,950 um2), so a die at 121 um would
+be 5.48:1 (662.8 x 121 um). The slice is therefore floorplanned at
+126.63 um, and its width is derived from that height.
 
 7.2 Placement of the slices
 ---------------------------
@@ -560,9 +560,9 @@ the transpose and reduction paths then span two slices on each side, not
 four. Each channel is 10 um wide and never more than 12 um.
 
 In the top area the two constant macros stand side by side in the middle, the
-west one mirrored (MY), so that both pin sides face a central spine holding the
-read multiplexer and the AXI4 write path, 12 um wide. They take 66.5 um of the 132.2 um
-width and 84 um of the height. The logic serving slices 0 and 1 lies west of
+west one mirrored (MY), so that both pin sides face a central spine, 12 um
+wide, holding the read multiplexer and the AXI4 write path. They take 66.5 um
+of the 132.2 um width and 84 um of the height. The logic serving slices 0 and 1 lies west of
 them, and that serving slices 2 and 3 east of them. Intake, decode and the
 AXI4-Lite slave lie along the north edge, and the AXI4 slave along the south
 edge, in the 42.6 um of height that the macros leave, under their pins.
@@ -718,7 +718,11 @@ the difference between flat and hierarchical timing.
 ==============
 
 The planned figures are corrected from the measured counts, level by level.
-The table below holds both.
+The table below holds both. Synthesis counts come from the flow's synthesis
+(``make synth``, mapped to ASAP7 for delay at 1,250 ps, before the scan swap),
+so they include the buffers that synthesis inserts but no clock tree or hold
+buffer. The slice's placed figures come from the slice placement run
+(``runs/slice_placement.rst``), which had four multipliers a lane.
 
 .. list-table::
    :header-rows: 1
@@ -729,40 +733,47 @@ The table below holds both.
      - Measured
    * - cells in each slice
      - 25,000
-     - not yet measured
+     - 32,794 (34,608 with four multipliers)
    * - cells in the top's own logic
      - 13,000
-     - not yet measured
+     - 18,442
    * - cells in all
      - 113,000
-     - not yet measured
+     - 149,618
    * - SRAMs
      - 18
-     - not yet measured
+     - 18
    * - ``MULTS_PER_LANE``
      - 4 (3 accepted)
-     - not yet chosen
+     - 3
    * - flops in each slice
      - at most 5,600
-     - not yet measured
+     - 3,504 (3,646 with four multipliers)
    * - flops at the top
      - at most 4,200
-     - not yet measured
+     - 3,669
    * - hold buffers at each level
      - counted apart
-     - not yet measured
+     - not yet measured (no clock tree yet)
    * - clock tree cells at each level
      - counted apart
-     - not yet measured
+     - not yet measured (no clock tree yet)
    * - SLVT share at each level
      - at most 35%
-     - not yet measured
+     - slice 15.0%, top 13.9% after synthesis
    * - slice outline
      - 115 x 121 um (estimate)
-     - not yet measured
+     - 126.1 x 121.0 um (four multipliers)
    * - die outline
      - 607 x 121 um (estimate)
      - not yet measured
    * - slice signal pins
      - 1,180 budget (1,026 listed)
-     - not yet measured
+     - 1,026
+
+The slice has about a third more cells than planned, and the top about 40%
+more. About 2,400 of the slice's cells and 1,000 of the top's are buffers that
+synthesis inserts for fanout. The cells are smaller than the plan assumed
+(4,439 um2 for the slice's scan netlist, about 0.13 um2 a cell against 0.15),
+so the slice's area grew less than its count. No breakdown by unit has been
+made yet. Nothing was added or removed to reach a figure.

@@ -2,6 +2,172 @@
 # clock.tcl: clock tree synthesis and timing repair
 # ------------------------------------------------------------------
 
-# This stage is not written yet, so the flow stops here rather than hand on
-# a database that did not pass through it.
-error "clock: stage not implemented; the flow ends at place"
+source flow/common.tcl
+source flow/$level/setup.tcl
+source flow/$level/clock.tcl
+
+read_views
+read_db $build/place.odb
+apply_cell_lists
+apply_routing_layers
+read_constraints constraints/$level.func.sdc
+free_test_inputs $place(test_input_budget)
+set_wire_rc -clock -layer $clock(wire_layer)
+
+# ------------------------------------------------------------------
+# Macro clock pins off the tree
+# ------------------------------------------------------------------
+
+# The tree builder clusters macros on a branch of their own, which arrives
+# far from the registers and costs hold buffers at every macro input. Their
+# clock pins leave the net for the build, and each later joins the leaf net
+# of the nearest register that shared its clock.
+set block [ord::get_db_block]
+set registers {}
+foreach cell [all_registers -edge_triggered -cells] {
+    dict set registers [get_full_name $cell] 1
+}
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin $clock(macro_pins) {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set sinks {}
+        foreach other [[$iterm getNet] getITerms] {
+            set name [[$other getInst] getName]
+            if {[dict exists $registers $name] && ![[[$other getInst] getMaster] isBlock]} {
+                lappend sinks $other
+            }
+        }
+        if {![llength $sinks]} { error "clock: [$inst getName]/$pin shares its clock with no register" }
+        lappend macro_clocks $iterm $sinks
+        $iterm disconnect
+    }
+}
+puts "clock: [expr {[llength $macro_clocks] / 2}] macro clock pins taken off the tree"
+
+# ------------------------------------------------------------------
+# Tree
+# ------------------------------------------------------------------
+
+set cells_before [llength [$block getInsts]]
+repair_clock_inverters
+clock_tree_synthesis -root_buf $clock(root_buffer) -buf_list $clock(buffers) \
+    -sink_clustering_enable -repair_clock_nets
+
+# ------------------------------------------------------------------
+# Macro clock pins on the register tree
+# ------------------------------------------------------------------
+
+# Each macro gets a leaf buffer of its own beside its clock pin, driven from
+# the net above the leaf buffer of the nearest register that shared its
+# clock, so it is clocked with the registers. A macro clock pin is about
+# 25 fF, and hung straight on a register leaf tens of microns away it was
+# clocked 60 ps later than the registers at FF, which doubled the hold
+# buffers at its inputs.
+set dbu [$block getDbUnitsPerMicron]
+set macro_buffer [[ord::get_db] findMaster [lindex $clock(buffers) 0]]
+set handle [open $reports/clock.macros.txt w]
+foreach {iterm sinks} $macro_clocks {
+    lassign [$iterm getAvgXY] found x y
+    set nearest {}
+    set best inf
+    foreach sink $sinks {
+        lassign [$sink getAvgXY] found sink_x sink_y
+        set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $sink
+        }
+    }
+    set leaf [$nearest getNet]
+    set parent $leaf
+    foreach driver [$leaf getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set driver_inst [$driver getInst]
+        if {[[$driver_inst getMaster] getName] in [concat $clock(buffers) $clock(root_buffer)]} {
+            foreach input [$driver_inst getITerms] {
+                if {[$input isInputSignal]} { set parent [$input getNet] }
+            }
+        }
+    }
+
+    set name [string map {. _ / _} [[$iterm getInst] getName]]
+    set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$name]
+    set net [odb::dbNet_create $block clknet_macro_$name]
+    $net setSigType CLOCK
+    foreach pin [$buffer getITerms] {
+        if {[$pin isInputSignal]} { $pin connect $parent }
+        if {[$pin isOutputSignal]} { $pin connect $net }
+    }
+    $iterm connect $net
+
+    # Placed just outside the macro's halo, level with its clock pin
+    set box [[$iterm getInst] getBBox]
+    set halo [expr {round($floorplan(halo) * $dbu)}]
+    set buffer_x [expr {$x > ([$box xMin] + [$box xMax]) / 2 ? [$box xMax] + $halo : [$box xMin] - $halo - [$macro_buffer getWidth]}]
+    $buffer setLocation $buffer_x $y
+    $buffer setPlacementStatus PLACED
+    puts $handle [format "%-32s buffer %-36s on %-28s nearest register %-40s %6.1f um" \
+                      "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [$buffer getName] \
+                      [$parent getName] [[$nearest getInst] getName] [expr {$best / double($dbu)}]]
+}
+close $handle
+set tree_cells [expr {[llength [$block getInsts]] - $cells_before}]
+
+# ------------------------------------------------------------------
+# Constraints after the tree
+# ------------------------------------------------------------------
+
+# Port budgets count from the mean clock arrival at the registers, so the
+# SDC is read again once that arrival exists.
+set ::clock_tree_built 1
+read_constraints constraints/$level.func.sdc
+free_test_inputs $place(test_input_budget)
+estimate_parasitics -placement
+report_stage_timing clock_tree
+
+# ------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------
+
+repair_timing -setup -verbose
+
+# Hold buffers come from their own list alone, and every other buffer is
+# barred while they are placed.
+set cells_before [llength [$block getInsts]]
+set_dont_use [get_lib_cells {BUF* HB*}]
+unset_dont_use [get_lib_cells $clock(hold_buffers)]
+repair_timing -hold -hold_margin $clock(hold_margin) -verbose
+unset_dont_use [get_lib_cells {BUF* HB*}]
+set_dont_use $platform(dont_use)
+set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
+
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+
+# ------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------
+
+estimate_parasitics -placement
+check_constraints $reports/clock.check_setup.rpt
+report_stage_timing clock
+tee -quiet -file $reports/clock.skew.rpt {report_clock_skew -setup -digits 1}
+tee -quiet -append -file $reports/clock.skew.rpt {report_clock_skew -hold -digits 1}
+tee -quiet -file $reports/clock.latency.rpt {report_clock_latency -digits 1}
+tee -quiet -file $reports/clock.area.rpt {report_design_area}
+report_cell_usage -verbose -file $reports/clock.cells.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/clock.electrical.rpt
+
+set handle [open $reports/clock.tree.txt w]
+puts $handle [format "%-28s %6d" "tree buffers and inverters" $tree_cells]
+puts $handle [format "%-28s %6d" "hold buffers" $hold_cells]
+puts $handle [format "%-28s %6.1f ps" "hold margin" $clock(hold_margin)]
+close $handle
+puts "clock: $tree_cells tree cells, $hold_cells hold buffers"
+
+write_db $build/clock.odb

@@ -18,9 +18,14 @@ set_thread_count $::env(THREADS)
 
 # Standard cells come first, so the session works in ps and fF.
 proc read_views {} {
-    global platform
+    global platform block_views
     read_lef $platform(tech_lef)
     foreach lef [concat $platform(cell_lefs) $platform(macro_lefs)] { read_lef $lef }
+
+    # Hardened blocks of the level, as their own runs wrote them
+    if {[info exists block_views(lefs)]} {
+        foreach lef $block_views(lefs) { read_lef $lef }
+    }
 
     # The kit's timing groups on output pins (1212), and its RVT FF SIMPLE
     # view, which is a newer release whose XOR arcs differ from SS (1111).
@@ -29,7 +34,9 @@ proc read_views {} {
 
     define_corners ss ff
     foreach corner {ss ff} {
-        foreach lib [concat $platform(libs,$corner) $platform(macro_libs,$corner)] {
+        set libs [concat $platform(libs,$corner) $platform(macro_libs,$corner)]
+        if {[info exists block_views(libs,$corner)]} { lappend libs {*}$block_views(libs,$corner) }
+        foreach lib $libs {
             read_liberty -corner $corner $lib
         }
     }

@@ -6,6 +6,7 @@
 # SDC is read as sign-off reads it, with its case analysis in force.
 
 source flow/common.tcl
+source flow/$level/setup.tcl
 
 set mode  $::env(MODE)
 set stage $::env(STAGE)

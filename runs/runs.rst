@@ -33,5 +33,24 @@ Overflow and DRC come from routing, which no run has reached yet.
      - not run
      - not run
      - 15122
+   * - `top_placement`_
+     - mvu_slice
+     - place
+     - +119.8 (func), +5632.8 (shift)
+     - 0
+     - -12.0 (func), -9.7 (shift)
+     - not run
+     - not run
+     - 15100
+   * - `top_placement`_
+     - mvu
+     - place
+     - +11.5 (func), +1214.2 (shift)
+     - 0
+     - -9.6 (func), +13.5 (shift)
+     - not run
+     - not run
+     - 80319
 
 .. _slice_placement: slice_placement.rst
+.. _top_placement: top_placement.rst

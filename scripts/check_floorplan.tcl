@@ -2,7 +2,7 @@
 # check_floorplan.tcl: placed design against floorplan and scan targets
 # ------------------------------------------------------------------
 #
-# Run as: CHECK_DB=build/mvu_slice/place.odb LEVEL=mvu_slice openroad -exit scripts/check_floorplan.tcl
+# Run as: CHECK_DB=build/LEVEL/place.odb LEVEL=LEVEL openroad -exit scripts/check_floorplan.tcl
 # CHECK_EDIT may name a Tcl file that changes the database first (a test case).
 # Prints one line per rule and exits non-zero on any failure.
 
@@ -43,20 +43,45 @@ foreach inst [$block getInsts] {
 # Utilization
 # ------------------------------------------------------------------
 
-set area 0.0
-foreach inst [concat $macros $cells] {
-    set master [$inst getMaster]
-    if {[$master getType] in {CORE_SPACER}} continue
-    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+if {$level eq "mvu_slice"} {
+    set area 0.0
+    foreach inst [concat $macros $cells] {
+        set master [$inst getMaster]
+        if {[$master getType] in {CORE_SPACER}} continue
+        set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+    set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+    set utilization [expr {$area / $core_area}]
+    # The outline is sized so that the final design, after its planned growth,
+    # reaches the target, so a placed design may lie below it but not above.
+    result utilization [expr {$utilization <= $floorplan(utilization) + 0.02}] \
+        [format "%.1f%% of %.0f um2, target %.0f%%" [expr {100 * $utilization}] $core_area [expr {100 * $floorplan(utilization)}]]
+    result height [expr {abs([um [$die dy]] - $floorplan(height)) < 0.01}] \
+        [format "die %.3f x %.3f um, planned height %.1f um" [um [$die dx]] [um [$die dy]] $floorplan(height)]
+} else {
+    # The top's own area is the die less the slices, and it holds the top's
+    # cells and the constant macros. The outline is 5:1 with the slices' height.
+    set area 0.0
+    set slice_area 0.0
+    foreach inst [concat $macros $cells] {
+        set master [$inst getMaster]
+        if {[$master getType] in {CORE_SPACER}} continue
+        set box_area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+        if {[$master getName] eq $floorplan(slice_master)} {
+            set slice_area [expr {$slice_area + $box_area}]
+        } else {
+            set area [expr {$area + $box_area}]
+        }
+    }
+    set own_area [expr {[um [$die dx]] * [um [$die dy]] - $slice_area}]
+    set utilization [expr {$area / $own_area}]
+    result utilization [expr {$utilization <= $floorplan(utilization) + 0.02}] \
+        [format "%.1f%% of the top's own %.0f um2, target %.0f%%" [expr {100 * $utilization}] $own_area [expr {100 * $floorplan(utilization)}]]
+    set slice_height [um [[[ord::get_db] findMaster $floorplan(slice_master)] getHeight]]
+    set aspect [expr {[um [$die dx]] / [um [$die dy]]}]
+    result outline [expr {abs([um [$die dy]] - $slice_height) < 0.01 && abs($aspect - $floorplan(aspect)) <= 0.05}] \
+        [format "die %.3f x %.3f um (%.2f:1), slice height %.3f um" [um [$die dx]] [um [$die dy]] $aspect $slice_height]
 }
-set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set utilization [expr {$area / $core_area}]
-# The outline is sized so that the final design, after its planned growth,
-# reaches the target, so a placed design may lie below it but not above.
-result utilization [expr {$utilization <= $floorplan(utilization) + 0.02}] \
-    [format "%.1f%% of %.0f um2, target %.0f%%" [expr {100 * $utilization}] $core_area [expr {100 * $floorplan(utilization)}]]
-result height [expr {abs([um [$die dy]] - $floorplan(height)) < 0.01}] \
-    [format "die %.3f x %.3f um, planned height %.1f um" [um [$die dx]] [um [$die dy]] $floorplan(height)]
 
 # SLVT is at most 35% of the cells, fill and taps aside.
 set counted 0
@@ -74,25 +99,85 @@ result flavours [expr {$share <= 35.0}] [format "SLVT %d of %d cells (%.1f%%), l
 # Macros
 # ------------------------------------------------------------------
 
-set columns {}
-set ok 1
-set faults {}
-foreach inst $macros {
-    set name [$inst getName]
-    if {[[$inst getMaster] getName] ne $floorplan(bank_master)} { set ok 0; lappend faults "$name is not a bank" }
-    if {[$inst getOrient] ne "MY"} { set ok 0; lappend faults "$name is [$inst getOrient], pins must face east (MY)" }
-    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} { set ok 0; lappend faults "$name is not fixed" }
-    dict lappend columns [[$inst getBBox] xMin] $name
-}
-result orientation $ok [expr {$ok ? "[llength $macros] banks MY, fixed" : [join $faults "; "]}]
+if {$level eq "mvu_slice"} {
+    set columns {}
+    set ok 1
+    set faults {}
+    foreach inst $macros {
+        set name [$inst getName]
+        if {[[$inst getMaster] getName] ne $floorplan(bank_master)} { set ok 0; lappend faults "$name is not a bank" }
+        if {[$inst getOrient] ne "MY"} { set ok 0; lappend faults "$name is [$inst getOrient], pins must face east (MY)" }
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} { set ok 0; lappend faults "$name is not fixed" }
+        dict lappend columns [[$inst getBBox] xMin] $name
+    }
+    result orientation $ok [expr {$ok ? "[llength $macros] banks MY, fixed" : [join $faults "; "]}]
 
-set xs [lsort -integer [dict keys $columns]]
-set ok [expr {[llength $macros] == 4 && [llength $xs] == 2 &&
-              [llength [dict get $columns [lindex $xs 0]]] == 2 && [lindex $xs 0] == [$die xMin]}]
-set gap [expr {[llength $xs] == 2 ? [um [expr {[lindex $xs 1] - [lindex $xs 0]}]] - [um [[[lindex $macros 0] getMaster] getWidth]] : -1}]
-set ok [expr {$ok && abs($gap - $floorplan(bank_gap)) < 0.2}]
-result columns $ok [format "%d columns at x = %s um, gap %.2f um (planned %.1f), outer column flush west" \
-    [llength $xs] [lmap x $xs {um $x}] $gap $floorplan(bank_gap)]
+    set xs [lsort -integer [dict keys $columns]]
+    set ok [expr {[llength $macros] == 4 && [llength $xs] == 2 &&
+                  [llength [dict get $columns [lindex $xs 0]]] == 2 && [lindex $xs 0] == [$die xMin]}]
+    set gap [expr {[llength $xs] == 2 ? [um [expr {[lindex $xs 1] - [lindex $xs 0]}]] - [um [[[lindex $macros 0] getMaster] getWidth]] : -1}]
+    set ok [expr {$ok && abs($gap - $floorplan(bank_gap)) < 0.2}]
+    result columns $ok [format "%d columns at x = %s um, gap %.2f um (planned %.1f), outer column flush west" \
+        [llength $xs] [lmap x $xs {um $x}] $gap $floorplan(bank_gap)]
+} else {
+    # Slices west to east as slice 0 to 3, the east pair mirrored so that
+    # every inner edge faces the top area, and channels of at most 12 um inside
+    # each pair. The constant macros stand in the top area, pins to the spine.
+    set slice_list {}
+    set const_list {}
+    set faults {}
+    foreach inst $macros {
+        set master [[$inst getMaster] getName]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} { lappend faults "[$inst getName] is not fixed" }
+        if {$master eq $floorplan(slice_master)} {
+            lappend slice_list [list [[$inst getBBox] xMin] $inst]
+        } elseif {$master eq $floorplan(const_master)} {
+            lappend const_list [list [[$inst getBBox] xMin] $inst]
+        } else {
+            lappend faults "[$inst getName] is an unexpected macro"
+        }
+    }
+    set slice_list [lmap entry [lsort -integer -index 0 $slice_list] { lindex $entry 1 }]
+    set const_list [lmap entry [lsort -integer -index 0 $const_list] { lindex $entry 1 }]
+    if {[llength $slice_list] != 4 || [llength $const_list] != 2} {
+        lappend faults "[llength $slice_list] slices and [llength $const_list] constant macros"
+    } else {
+        foreach inst $slice_list index {0 1 2 3} orient {R0 R0 MY MY} {
+            if {[$inst getName] ne "u_slice$index"} { lappend faults "[$inst getName] stands in place $index" }
+            if {[$inst getOrient] ne $orient} { lappend faults "[$inst getName] is [$inst getOrient], wanted $orient" }
+        }
+        foreach inst $const_list orient {MY R0} {
+            if {[$inst getOrient] ne $orient} { lappend faults "[$inst getName] is [$inst getOrient], wanted $orient" }
+        }
+    }
+    result orientation [expr {[llength $faults] == 0}] \
+        [expr {[llength $faults] ? [join [lrange $faults 0 4] "; "] : "slices R0 R0 MY MY, constant macros MY R0 facing the spine, all fixed"}]
+
+    set faults {}
+    set widths {}
+    if {[llength $slice_list] == 4 && [llength $const_list] == 2} {
+        lassign [lmap inst $slice_list { $inst getBBox }] box0 box1 box2 box3
+        foreach {west east} [list $box0 $box1 $box2 $box3] {
+            set channel [um [expr {[$east xMin] - [$west xMax]}]]
+            lappend widths [format %.2f $channel]
+            if {$channel > $floorplan(slice_max_gap) || $channel < 0} { lappend faults "channel of $channel um" }
+        }
+        if {[$box0 xMin] != [$die xMin] || [$box3 xMax] != [$die xMax]} { lappend faults "outer slices not flush with the die" }
+        foreach inst $const_list {
+            set box [$inst getBBox]
+            if {[$box xMin] < [$box1 xMax] || [$box xMax] > [$box2 xMin]} { lappend faults "[$inst getName] lies outside the top area" }
+        }
+        lassign [lmap inst $const_list { $inst getBBox }] west east
+        set spine [um [expr {[$east xMin] - [$west xMax]}]]
+        set middle [expr {([$box1 xMax] + [$box2 xMin]) / 2.0}]
+        if {abs(([$east xMin] + [$west xMax]) / 2.0 - $middle) > $dbu} { lappend faults "spine is off the middle of the top area" }
+    } else {
+        set spine 0
+        lappend faults "cannot measure channels"
+    }
+    result channels [expr {[llength $faults] == 0}] \
+        [expr {[llength $faults] ? [join [lrange $faults 0 4] "; "] : [format "channels %s um (at most %.0f), spine %.2f um in the middle" [join $widths " and "] $floorplan(slice_max_gap) $spine]}]
+}
 
 # ------------------------------------------------------------------
 # Keep-outs
@@ -111,7 +196,7 @@ foreach macro $macros {
     }
 }
 result keepouts [expr {[llength $intruders] == 0}] \
-    [expr {[llength $intruders] ? "[llength $intruders] cells in a halo: [lrange $intruders 0 4]" : "no cell within $floorplan(halo) um of a bank"}]
+    [expr {[llength $intruders] ? "[llength $intruders] cells in a halo: [lrange $intruders 0 4]" : "no cell within $floorplan(halo) um of a macro"}]
 
 # ------------------------------------------------------------------
 # Pins
@@ -126,11 +211,30 @@ proc edge_of {box} {
     return inside
 }
 
+# Side and layer wanted for each port, as patterns in order
+if {$level eq "mvu_slice"} {
+    set sides [list east $floorplan(inner_groups) $floorplan(inner_layer) \
+                   north $floorplan(north_pins) $floorplan(edge_layer) \
+                   south $floorplan(south_pins) $floorplan(edge_layer)]
+} else {
+    # Scan bits of the top's chains 0 to 5 and of slices 0 and 1 go west.
+    set west_ports {scan_en}
+    set east_ports {test_mode}
+    for {set bit 0} {$bit < 76} {incr bit} {
+        set west [expr {$bit < $scan(chains) ? $bit < $scan(chains) / 2 : $bit < $scan(slice_base) + 2 * $scan(slice_bits)}]
+        foreach name [list "scan_in\\\[$bit\\\]" "scan_out\\\[$bit\\\]"] {
+            if {$west} { lappend west_ports $name } else { lappend east_ports $name }
+        }
+    }
+    set sides [list north $floorplan(north_groups) $floorplan(edge_layer) \
+                   south $floorplan(south_groups) $floorplan(edge_layer) \
+                   west $west_ports $floorplan(side_layer) \
+                   east $east_ports $floorplan(side_layer)]
+}
+
 proc wanted_side {name} {
-    global floorplan
-    foreach {side patterns layer} [list east $floorplan(inner_groups) $floorplan(inner_layer) \
-                                        north $floorplan(north_pins) $floorplan(edge_layer) \
-                                        south $floorplan(south_pins) $floorplan(edge_layer)] {
+    global sides
+    foreach {side patterns layer} $sides {
         foreach pattern $patterns {
             if {[string match $pattern $name]} { return [list $side $layer] }
         }
@@ -155,14 +259,20 @@ foreach bterm [$block getBTerms] {
     }
     if {$side eq "east"} { lappend inner_ys [expr {([$box yMin] + [$box yMax]) / 2}] }
     if {$side in {north south}} { lappend edge_boxes $name $box }
+    if {$level eq "mvu" && $side in {north south} && [info exists box1] &&
+        ([$box xMin] < [$box1 xMax] || [$box xMax] > [$box2 xMin])} {
+        lappend faults "$name is not over the top area"
+    }
 }
-set inner_ys [lsort -integer $inner_ys]
-set pitch [expr {round(0.048 * $floorplan(inner_tracks) * $dbu)}]
-set close 0
-for {set i 1} {$i < [llength $inner_ys]} {incr i} {
-    if {[lindex $inner_ys $i] - [lindex $inner_ys [expr {$i - 1}]] < $pitch} { incr close }
+if {$level eq "mvu_slice"} {
+    set inner_ys [lsort -integer $inner_ys]
+    set pitch [expr {round(0.048 * $floorplan(inner_tracks) * $dbu)}]
+    set close 0
+    for {set i 1} {$i < [llength $inner_ys]} {incr i} {
+        if {[lindex $inner_ys $i] - [lindex $inner_ys [expr {$i - 1}]] < $pitch} { incr close }
+    }
+    if {$close} { lappend faults "$close inner pins closer than $floorplan(inner_tracks) tracks" }
 }
-if {$close} { lappend faults "$close inner pins closer than $floorplan(inner_tracks) tracks" }
 
 # Edge pins must stay clear of the M5 straps.
 foreach net [list [$block findNet VDD] [$block findNet VSS]] {
@@ -179,8 +289,7 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
     }
 }
 result pins [expr {[llength $faults] == 0}] \
-    [expr {[llength $faults] ? "[llength $faults] faults: [lrange $faults 0 4]" : "[llength $inner_ys] inner pins on $floorplan(inner_layer), [expr {[llength $edge_boxes] / 2}] edge pins on $floorplan(edge_layer)"}]
-
+    [expr {[llength $faults] ? "[llength $faults] faults: [lrange $faults 0 4]" : "[llength $inner_ys] east pins, [expr {[llength $edge_boxes] / 2}] north and south pins on $floorplan(edge_layer), all on their sides"}]
 # ------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------
@@ -250,6 +359,44 @@ foreach inst $cells {
     if {[string match SDFH* [[$inst getMaster] getName]] && [$inst getName] ni $seen} { incr unchained }
 }
 if {$unchained} { lappend faults "$unchained scan flops in no chain" }
+# At the top, slice k's chains run from scan_in[16k+12+j] to its own
+# scan_in[j], and from its scan_out[j] to scan_out[16k+12+j].
+proc reaches {net target} {
+    set nets [list $net]
+    set seen {}
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL" || [$net getName] in $seen} continue
+        lappend seen [$net getName]
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq $target} { return 1 }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {"[$inst getName]/[[$iterm getMTerm] getName]" eq $target} { return 1 }
+            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal]} { lappend nets [$out getNet] }
+                }
+            }
+        }
+    }
+    return 0
+}
+if {$level eq "mvu"} {
+    for {set k 0} {$k < 4} {incr k} {
+        set slice [$block findInst u_slice$k]
+        for {set j 0} {$j < $scan(slice_bits)} {incr j} {
+            set bit [expr {$scan(slice_base) + $k * $scan(slice_bits) + $j}]
+            set input [[$block findBTerm "scan_in\[$bit\]"] getNet]
+            set output [[$slice findITerm "scan_out\[$j\]"] getNet]
+            if {![reaches $input "u_slice$k/scan_in\[$j\]"]} { lappend faults "scan_in\[$bit\] misses u_slice$k" }
+            if {![reaches $output "scan_out\[$bit\]"]} { lappend faults "u_slice$k scan_out\[$j\] misses its port" }
+        }
+    }
+}
 result chains [expr {[llength $faults] == 0}] \
     [expr {[llength $faults] ? [join [lrange $faults 0 4] "; "] : "$scan(chains) chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, limit $scan(max_length)"}]
 

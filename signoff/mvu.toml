@@ -34,9 +34,9 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "mvu_slice"
-lef  = "build/mvu_slice/mvu_slice.lef"
+lef  = "build/mvu_slice/views/mvu_slice.lef"
 gds  = "build/mvu_slice/final.gds"
-lib  = { slow = "build/mvu_slice/mvu_slice_ss.lib", fast = "build/mvu_slice/mvu_slice_ff.lib" }
+lib  = { slow = "build/mvu_slice/views/mvu_slice_slow.lib", typical = "build/mvu_slice/views/mvu_slice_typical.lib", fast = "build/mvu_slice/views/mvu_slice_fast.lib" }
 
 [[inserted]]
 hold   = { scan_en = 0 }

@@ -10,15 +10,52 @@
 set synth_blackboxes {mvu_slice}
 
 # ------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------
+
+# The slice stands as the abstract and the timing models of its own run.
+set block_views(lefs)    {build/mvu_slice/views/mvu_slice.lef}
+set block_views(libs,ss) {build/mvu_slice/views/mvu_slice_slow.lib}
+set block_views(libs,ff) {build/mvu_slice/views/mvu_slice_fast.lib}
+
+# ------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------
 
-set floorplan(height)       121.0
 set floorplan(utilization)  0.52
+set floorplan(aspect)       5.0
+# Area added after the scan netlist by repair, the clock tree and hold buffers
+set floorplan(growth)       1.15
 set floorplan(slice_master) mvu_slice
 set floorplan(slice_gap)    10.0
+set floorplan(slice_max_gap) 12.0
 set floorplan(const_master) fakeram7_256x256
+set floorplan(spine)        12.0
 set floorplan(halo)         2.0
+
+# North edge from west to east, over the top area: configuration, clock and
+# resets, then the scalar core's bundle and result ports
+set floorplan(north_groups) {s_axil_* clk rst_n cfg_rst_n cfg_phase bundle_* result_*}
+set floorplan(south_groups) {s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r*}
+set floorplan(edge_layer)   M5
+set floorplan(side_layer)   M6
+
+# ------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------
+
+# M5 straps in the top area as in the slice. M8 rows are narrow, so that
+# each row of via stacks over a slice takes about six M6 tracks.
+set power(strap_width)   0.216
+set power(strap_spacing) 0.096
+set power(strap_pitch)   2.88
+set power(strap_offset)  1.44
+set power(m8_width)      0.32
+set power(m8_spacing)    5.08
+set power(m8_pitch)      10.8
+set power(m9_width)      1.6
+set power(m9_spacing)    3.4
+set power(m9_pitch)      10.0
 
 # ------------------------------------------------------------------
 # Scan
@@ -31,6 +68,9 @@ set scan(chains)     12
 set scan(first_bit)  0
 set scan(max_length) 350
 set scan(keep_cells) {DFFASRHQNx1_*}
+# Slice k's chains are bits 16k+12 to 16k+27 and stand on its own side.
+set scan(slice_bits) 16
+set scan(slice_base) 12
 
 # ------------------------------------------------------------------
 # Placement

@@ -1,0 +1,71 @@
+# ------------------------------------------------------------------
+# views.tcl: abstract and timing model of a hardened level
+# ------------------------------------------------------------------
+#
+# Run with VIEW_CORNER (ss, tt or ff), VIEW_STAGE and VIEW_NAME in the
+# environment. One corner is loaded a session, because with both loaded the
+# fast model gets the slow clock-to-output.
+
+source flow/common.tcl
+source flow/$level/setup.tcl
+
+set corner $::env(VIEW_CORNER)
+set stage  $::env(VIEW_STAGE)
+set views  $build/views
+file mkdir $views
+
+# The flow itself loads SS and FF only. The typical model, which sign-off
+# also reads, comes from the kit's TT views and the macros' own views.
+if {$corner eq "tt"} {
+    set libs {}
+    foreach lib $platform(libs,ss) {
+        set name [string map {_SS_ _TT_} [file tail $lib]]
+        set found [glob -nocomplain $platform(kit)/lib/NLDM/$name $platform(kit)/lib/NLDM/$name.gz]
+        if {[llength $found] != 1} { error "views: no TT view for [file tail $lib]" }
+        lappend libs [lindex $found 0]
+    }
+    foreach lib $platform(macro_libs,ss) {
+        lappend libs $platform(kit)/lib/NLDM/[regsub {_ss\.lib$} [file tail $lib] .lib]
+    }
+} else {
+    set libs [concat $platform(libs,$corner) $platform(macro_libs,$corner)]
+}
+
+read_db $build/$stage.odb
+suppress_message STA 1212
+suppress_message STA 1111
+foreach lib $libs {
+    read_liberty $lib
+}
+apply_cell_lists
+
+# ------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------
+
+# The model is written from the functional SDC without its driving cell,
+# which write_timing_model would otherwise count into every input arc.
+set handle [open constraints/$level.func.sdc]
+set text [read $handle]
+close $handle
+set kept [lsearch -all -inline -not -regexp [split $text "\n"] {^\s*set_driving_cell\M}]
+set sdc $views/$level.views.sdc
+set handle [open $sdc w]
+puts $handle [join $kept "\n"]
+close $handle
+read_constraints $sdc
+free_test_inputs $place(test_input_budget)
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------
+
+write_timing_model -library_name ${level}_$::env(VIEW_NAME) -cell_name $level \
+    $views/${level}_$::env(VIEW_NAME).lib
+
+# The abstract blocks every layer the level uses, so that the level above
+# routes over it only on its own layers.
+if {$corner eq "ss"} {
+    write_abstract_lef -bloat_occupied_layers $views/$level.lef
+}
