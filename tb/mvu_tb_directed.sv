@@ -88,6 +88,114 @@ module mvu_tb_directed (
   endfunction
 
   // ------------------------------------------------------------------
+  // Intake and result-queue holds
+  // ------------------------------------------------------------------
+
+  localparam int RESULT_ENTRIES = 8;
+  localparam int INTAKE_ENTRIES = 2;
+  localparam int RESULT_STAGES  = 14;
+
+  // Plays the intake cycle by cycle for bundles presented back to back from
+  // edge first on, into an idle unit with an empty result queue, up to edge
+  // stop. Bundle k leaves in parts[k] parts, carries a scalar MAC when
+  // scalar[k] is set, and its first part waits for edge E0(k-1) + hold[k]
+  // when hold[k] is above zero (a hazard on an older write). result_ready is
+  // taken as it was sampled. Gives the acceptance edge and E0 of each bundle
+  // and the edge at which each scalar result is taken.
+  task automatic predict_stream(input int parts[$], input bit scalar[$], input int hold[$], input longint first,
+                                input longint stop, output longint accept[$], output longint e0[$],
+                                output longint taken[$]);
+    longint entry[$];
+    int     accepted;
+    int     left;
+    int     part;
+    int     intake;
+    int     queued;
+    int     in_flight;
+
+    accept.delete();
+    e0.delete();
+    taken.delete();
+    accepted = 0;
+    left     = 0;
+    part     = 0;
+    queued   = 0;
+    for (longint t = first; t <= stop; t++) begin
+      // state at the start of the cycle that ends at edge t
+      intake    = accepted - left;
+      in_flight = entry.size();
+
+      // the head leaves, or its next part does
+      if (left < accepted) begin
+        if (part > 0)
+          part++;
+        else if ((hold[left] <= 0 || t >= e0[left - 1] + hold[left]) &&
+                 (!scalar[left] || RESULT_ENTRIES - queued > in_flight)) begin
+          e0.push_back(t);
+          part = 1;
+          if (scalar[left])
+            entry.push_back(t + RESULT_STAGES);
+        end
+        if (part == parts[left]) begin
+          left++;
+          part = 0;
+        end
+      end
+
+      if (accepted < parts.size() && intake < INTAKE_ENTRIES) begin
+        accept.push_back(t);
+        accepted++;
+      end
+
+      // result queue: the head is taken, then the results of edge t enter
+      if (queued > 0 && mvu_tb.u_result.ready_at.exists(t) && mvu_tb.u_result.ready_at[t] === 1'b1) begin
+        taken.push_back(t);
+        queued--;
+      end
+      while (entry.size() > 0 && entry[0] == t) begin
+        void'(entry.pop_front());
+        queued++;
+      end
+
+      if (left == parts.size() && entry.size() == 0 && queued == 0)
+        break;
+    end
+  endtask
+
+  // Checks the acceptance edge of every bundle sent from index base, and the
+  // edge of every scalar result seen from index seen, against the holds.
+  task automatic check_stream(input int base, input int seen, input int parts[$], input bit scalar[$],
+                              input int hold[$], input string where, output longint e0[$]);
+    longint accept[$];
+    longint taken[$];
+
+    predict_stream(parts, scalar, hold, mvu_tb.u_bundle.sent_edge[base], cycle, accept, e0, taken);
+    if (accept.size() != parts.size() || e0.size() != parts.size()) begin
+      fail($sformatf("%s: the stream of %0d bundles does not finish by edge %0d under the holds", where,
+                     parts.size(), cycle));
+      return;
+    end
+    if (mvu_tb.u_bundle.sent_count() - base != parts.size()) begin
+      fail($sformatf("%s: %0d bundles accepted, expected %0d", where, mvu_tb.u_bundle.sent_count() - base,
+                     parts.size()));
+      return;
+    end
+    if (mvu_tb.u_result.seen_edge.size() - seen != taken.size()) begin
+      fail($sformatf("%s: %0d scalar results taken, expected %0d", where, mvu_tb.u_result.seen_edge.size() - seen,
+                     taken.size()));
+      return;
+    end
+    foreach (accept[k])
+      if (mvu_tb.u_bundle.sent_edge[base + k] != accept[k])
+        fail($sformatf("%s: bundle %0d accepted at edge %0d, expected %0d", where, k,
+                       mvu_tb.u_bundle.sent_edge[base + k], accept[k]));
+    foreach (taken[j])
+      if (mvu_tb.u_result.seen_edge[seen + j] != taken[j])
+        fail($sformatf("%s: scalar result %0d taken at edge %0d, expected %0d", where, j,
+                       mvu_tb.u_result.seen_edge[seen + j], taken[j]));
+  endtask
+
+  // ------------------------------------------------------------------
   // Sustained workload
   // ------------------------------------------------------------------
 
@@ -201,20 +309,56 @@ module mvu_tb_directed (
     mvu_tb.u_player.load_rows(vector_a, vector_b);
     split_stream();
     row_hazard();
+    load_slots();
+  endtask
+
+  // A load from each bank, alone in slot 1 and in slot 2 behind a store of
+  // row 0 that shares its part. Each load fills its row and leaves its word
+  // as it was.
+  task automatic load_slots();
+    logic [255:0] first_word;
+    logic [255:0] second_word;
+    logic [127:0] pair;
+    int           other;
+    int           out;
+
+    for (int b = 0; b < 4; b++) begin
+      first_word  = ramp(20 * b + 1, 3, -4 * b, -1);
+      second_word = ramp(-11 * b, 2, 7 + b, 5);
+      other       = (b + 1) % 4;
+      out         = (b + 2) % 4;
+      pair        = bundle('0, store_matrix_op(other, 82, 0), load_op(b, 81, row(5)));
+      if (bundle_parts(pair) != 1)
+        fail("latency: the bench splits a store and a load on two banks");
+      mvu_tb.u_player.vector_write(vm_address(b, 80), first_word);
+      mvu_tb.u_player.vector_write(vm_address(b, 81), second_word);
+      mvu_tb.u_bundle.push(bundle('0, load_op(b, 80, row(4))));
+      mvu_tb.u_bundle.push(pair);
+      mvu_tb.u_bundle.push(bundle('0, store_matrix_op(out, 83, 4)));
+      mvu_tb.u_bundle.push(bundle('0, store_matrix_op(out, 84, 5)));
+      mvu_tb.u_player.drain("latency");
+      mvu_tb.u_player.wait_idle("latency");
+      mvu_tb.u_player.vector_check(vm_address(b, 80), first_word);
+      mvu_tb.u_player.vector_check(vm_address(b, 81), second_word);
+      mvu_tb.u_player.vector_check(vm_address(other, 82), vector_a);
+      mvu_tb.u_player.vector_check(vm_address(out, 83), first_word);
+      mvu_tb.u_player.vector_check(vm_address(out, 84), second_word);
+    end
   endtask
 
   // Scalar MACs back to back, with bundles split on W and on R1 and one held
   // behind a load of its row. Every bundle carries a scalar MAC, so each part's
-  // E0 follows from its result.
+  // E0 follows from its result, and the result queue holds the stream back
+  // after eight.
   task automatic split_stream();
     localparam int COUNT = 16;
     logic [127:0] stream[COUNT];
     logic [47:0]  mac;
     longint       leave[$];
-    longint       e0[COUNT];
-    int           parts[COUNT];
-    int           gap;
-    int           extra;
+    longint       e0[$];
+    int           parts[$];
+    int           hold[$];
+    bit           scalar[$];
     int           base;
     int           seen;
 
@@ -238,26 +382,17 @@ module mvu_tb_directed (
     end
     mvu_tb.u_player.drain("latency");
 
+    // each split takes one more edge, and the MAC on row 2 leaves six edges after the load
     for (int k = 0; k < COUNT; k++) begin
-      parts[k] = bundle_parts(stream[k]);
-      e0[k]    = scalar_leave(seen + k);
-      leave.push_back(e0[k] + parts[k] - 1);
+      parts.push_back(bundle_parts(stream[k]));
+      scalar.push_back(1'b1);
+      hold.push_back(k == 11 ? 6 : 0);
     end
     if (parts[4] != 2 || parts[8] != 2 || parts[10] != 1)
       fail("latency: the bench splits the stream's bundles wrongly");
-
-    // each split takes one more edge, and the held MAC leaves six edges after the load
-    for (int k = 0; k + 1 < COUNT; k++) begin
-      gap = k == 10 ? 6 : parts[k];
-      if (e0[k + 1] - e0[k] != gap)
-        fail($sformatf("latency: bundle %0d of the split stream left %0d edges after bundle %0d, expected %0d",
-                       k + 1, e0[k + 1] - e0[k], k, gap));
-    end
-
-    // in the acceptance stream up to the held MAC, one extra cycle for each split
-    extra = mvu_tb.u_bundle.sent_edge[base + 10] - mvu_tb.u_bundle.sent_edge[base] - 10;
-    if (extra != 2)
-      fail($sformatf("latency: ten bundles with two splits took %0d extra cycles to be accepted, expected 2", extra));
+    check_stream(base, seen, parts, scalar, hold, "latency, split stream", e0);
+    for (int k = 0; k < COUNT; k++)
+      leave.push_back(e0[k] + parts[k] - 1);
     check_intake(base, leave, "latency, split stream");
     $display("[%0t] latency: split stream accepted over %0d edges, held MAC left %0d edges after the load", $time,
              mvu_tb.u_bundle.sent_edge[base + COUNT - 1] - mvu_tb.u_bundle.sent_edge[base], e0[11] - e0[10]);
@@ -585,10 +720,9 @@ module mvu_tb_directed (
   // ------------------------------------------------------------------
 
   task automatic run_backpressure();
-    localparam int OPS            = 120;
-    localparam int RESULT_ENTRIES = 16;
-    localparam int QUEUE_ENTRIES  = 2;
-    localparam int SUSTAINED      = 40;
+    localparam int OPS       = 120;
+    localparam int WINDOW    = 100;
+    localparam int SUSTAINED = 40;
     logic [255:0] old_words[4];
     logic [255:0] new_words[4];
     logic [255:0] read_words[$];
@@ -602,6 +736,13 @@ module mvu_tb_directed (
     bit           read_done;
     longint       first;
     longint       leave[$];
+    longint       accept[$];
+    longint       e0[$];
+    longint       taken[$];
+    int           parts[$];
+    int           hold[$];
+    bit           scalar[$];
+    int           window_accepted;
     int           base;
     int           seen;
 
@@ -620,26 +761,36 @@ module mvu_tb_directed (
     mvu_tb.u_player.load_rows(vector_a, vector_b);
     mvu_tb.u_result.ready_mode = 1;
     base = mvu_tb.u_bundle.sent_count();
+    seen = mvu_tb.u_result.seen_edge.size();
     for (int k = 0; k < OPS; k++) begin
       mvu_tb.u_bundle.push(bundle(mac_op(k == 0, 1'b0, 0, 1'b0, row(1), 0, 3)));
       mvu_tb.u_result.expect_result(dot_result(vector_a, vector_b, 1'b0, 1, k + 1));
+      parts.push_back(1);
+      scalar.push_back(1'b1);
+      hold.push_back(0);
     end
     wait_accepted(base + 1);
     first = mvu_tb.u_bundle.sent_edge[base];
-    while (cycle + 1 < first + 100)
+    while (cycle + 1 < first + WINDOW)
       @(negedge clk);
-    $display("[%0t] backpressure: %0d bundles accepted in the 100 cycles without result_ready", $time,
-             mvu_tb.u_bundle.sent_count() - base);
+    window_accepted = mvu_tb.u_bundle.sent_count() - base;
+    $display("[%0t] backpressure: %0d bundles accepted in the %0d cycles without result_ready", $time,
+             window_accepted, WINDOW);
 
-    // The credit lets a scalar MAC leave while the MACs that left before it number
-    // fewer than the result entries, so RESULT_ENTRIES leave and QUEUE_ENTRIES wait.
-    if (mvu_tb.u_bundle.sent_count() - base != RESULT_ENTRIES + QUEUE_ENTRIES)
-      fail($sformatf("backpressure: %0d bundles accepted while result_ready was low, expected %0d result entries and %0d queue entries",
-                     mvu_tb.u_bundle.sent_count() - base, RESULT_ENTRIES, QUEUE_ENTRIES));
+    // Every scalar MAC that leaves takes a result entry for good, so the
+    // eighth is the last to leave and two more wait in the intake.
+    predict_stream(parts, scalar, hold, first, first + WINDOW - 1, accept, e0, taken);
+    if (accept.size() != RESULT_ENTRIES + INTAKE_ENTRIES || e0.size() != RESULT_ENTRIES || taken.size() != 0)
+      fail($sformatf("backpressure: the holds give %0d acceptances and %0d leaves without result_ready",
+                     accept.size(), e0.size()));
+    if (window_accepted != accept.size())
+      fail($sformatf("backpressure: %0d bundles accepted while result_ready was low, expected %0d result entries and %0d intake entries",
+                     window_accepted, RESULT_ENTRIES, INTAKE_ENTRIES));
     if (!mvu_tb.result_valid)
       fail("backpressure: no result presented while result_ready was low");
     mvu_tb.u_result.ready_mode = 0;
     mvu_tb.u_player.drain("backpressure");
+    check_stream(base, seen, parts, scalar, hold, "backpressure, result_ready low then high", e0);
 
     // irregular result_ready
     mvu_tb.u_result.ready_mode = 2;
@@ -650,28 +801,30 @@ module mvu_tb_directed (
     mvu_tb.u_player.drain("backpressure");
     mvu_tb.u_result.ready_mode = 0;
 
-    // one scalar MAC a cycle with result_ready high
+    // scalar MACs back to back with result_ready high: eight leave, then the
+    // queue holds the stream until the first results have gone
     mvu_tb.u_player.wait_idle("backpressure");
     base = mvu_tb.u_bundle.sent_count();
     seen = mvu_tb.u_result.seen_edge.size();
+    parts.delete();
+    scalar.delete();
+    hold.delete();
     for (int k = 0; k < SUSTAINED; k++) begin
       mvu_tb.u_bundle.push(bundle(mac_op(k == 0, 1'b0, 0, 1'b0, row(1), 0, 3)));
       mvu_tb.u_result.expect_result(dot_result(vector_a, vector_b, 1'b0, 1, k + 1));
+      parts.push_back(1);
+      scalar.push_back(1'b1);
+      hold.push_back(0);
     end
     mvu_tb.u_player.drain("backpressure");
+    check_stream(base, seen, parts, scalar, hold, "backpressure, scalar MACs with result_ready high", e0);
     leave.delete();
-    for (int k = 0; k < SUSTAINED; k++) begin
-      leave.push_back(scalar_leave(seen + k));
-      if (k > 0 && mvu_tb.u_bundle.sent_edge[base + k] != mvu_tb.u_bundle.sent_edge[base + k - 1] + 1)
-        fail($sformatf("backpressure: scalar MAC %0d accepted %0d cycles after the one before, with result_ready high",
-                       k, mvu_tb.u_bundle.sent_edge[base + k] - mvu_tb.u_bundle.sent_edge[base + k - 1]));
-      if (k > 0 && leave[k] != leave[k - 1] + 1)
-        fail($sformatf("backpressure: scalar MAC %0d left the queue %0d cycles after the one before, with result_ready high",
-                       k, leave[k] - leave[k - 1]));
-    end
+    for (int k = 0; k < SUSTAINED; k++)
+      leave.push_back(e0[k]);
     check_intake(base, leave, "backpressure, sustained scalar MACs");
-    $display("[%0t] backpressure: %0d scalar MACs accepted on consecutive edges from %0d", $time, SUSTAINED,
-             mvu_tb.u_bundle.sent_edge[base]);
+    $display("[%0t] backpressure: %0d scalar MACs with result_ready high accepted over %0d edges, left over %0d", $time,
+             SUSTAINED, mvu_tb.u_bundle.sent_edge[base + SUSTAINED - 1] - mvu_tb.u_bundle.sent_edge[base] + 1,
+             e0[SUSTAINED - 1] - e0[0] + 1);
 
     // AXI4 beside a load on its bank in every cycle: the intake frees the bank within 16 cycles
     base = mvu_tb.u_bundle.sent_count();
@@ -719,6 +872,13 @@ module mvu_tb_directed (
     mvu_tb.u_player.drain("backpressure");
     mvu_tb.u_player.wait_idle("backpressure");
     mvu_tb.u_player.vector_check(vm_address(2, 9), vector_a);
+
+    // a store op after an AXI4 write of its word, with no AXI4 access between
+    mvu_tb.u_player.vector_write(vm_address(2, 11), old_words[2]);
+    mvu_tb.u_bundle.push(bundle('0, store_matrix_op(2, 11, 0)));
+    mvu_tb.u_player.drain("backpressure");
+    mvu_tb.u_player.wait_idle("backpressure");
+    mvu_tb.u_player.vector_check(vm_address(2, 11), vector_a);
 
     // a load op beside an AXI4 write of its word: the row holds one word whole
     mvu_tb.u_player.vector_write(vm_address(2, 10), old_words[1]);

@@ -229,6 +229,90 @@ module mvu_tb_resets (
     mvu_tb.u_player.vector_check(const_address(9), const_1);
     mvu_tb.u_player.drain("reset_core");
     mvu_tb.u_player.wait_idle("reset_core");
+
+    rows_across_reset();
+  endtask
+
+  // Core resets in the middle of a stream of lane write-backs, at four points
+  // of the stream. Result row r only ever receives the products of matrix row
+  // 4+r with column 1, so after each release every element of it holds its
+  // old value or that product, however many writes of the dropped ops took
+  // place. The operands come from a column, so the column path is also busy
+  // at every reset.
+  task automatic rows_across_reset();
+    localparam int OPS = 48;
+    localparam int ORDER[16] = '{0, 1, 2, 3, 1, 3, 0, 2, 3, 2, 1, 0, 2, 0, 3, 1};
+    logic [255:0] matrix[8];
+    logic [255:0] column;
+    logic [255:0] old_row[4];
+    logic [255:0] new_row[4];
+    logic [255:0] word;
+    logic [31:0]  scale;
+    logic [5:0]   source;
+    longint       asserted;
+    longint       released;
+    int           base;
+    int           result_row;
+
+    // operands small enough that no product saturates, with no zero imaginary part
+    for (int r = 0; r < 8; r++) begin
+      matrix[r] = ramp(2 + r, 1, 2 * r - 7, 2);
+      mvu_tb.u_player.vector_write(vm_address(3, 40 + r), matrix[r]);
+    end
+    for (int r = 0; r < 8; r += 2)
+      mvu_tb.u_bundle.push(bundle('0, load_op(3, 40 + r, row(r)), load_op(3, 41 + r, row(r + 1))));
+    mvu_tb.u_player.drain("reset_core");
+    mvu_tb.u_player.wait_idle("reset_core");
+    mvu_tb.u_player.reg_read(REG_SCALE, scale);
+    source = access_field(1'b1, 2'd0, 1);
+    for (int m = 0; m < 8; m++)
+      column[32*m +: 32] = matrix[m][63:32];
+    for (int r = 0; r < 4; r++) begin
+      old_row[r] = lane_result(matrix[4 + r], column, 1'b1, int'(scale[4:0]));
+      new_row[r] = lane_result(matrix[4 + r], column, 1'b0, int'(scale[4:0]));
+      for (int m = 0; m < 8; m++)
+        if (old_row[r][32*m +: 32] == new_row[r][32*m +: 32])
+          fail("reset_core: old and new result rows share an element");
+    end
+
+    // conjugated products first
+    for (int r = 0; r < 4; r++)
+      mvu_tb.u_bundle.push(bundle(mac_op(1'b1, 1'b1, 4 + r, 1'b0, source, 0, 1, 0, 0, r)));
+    mvu_tb.u_player.drain("reset_core");
+    mvu_tb.u_player.wait_idle("reset_core");
+
+    for (int point = 0; point < 4; point++) begin
+      base = mvu_tb.u_bundle.sent_count();
+      for (int k = 0; k < OPS; k++) begin
+        result_row = ORDER[k % 16];
+        mvu_tb.u_bundle.push(bundle(mac_op(1'b1, 1'b0, 4 + result_row, 1'b0, source, 0, 1, 0, 0, result_row)));
+      end
+      while (mvu_tb.u_bundle.sent_count() < base + 20 + point)
+        @(negedge clk);
+      mvu_tb.set_resets(1'b0, 1'b1, asserted);
+      mvu_tb.u_bundle.flush();
+      mvu_tb.u_result.flush();
+      repeat (6) @(negedge clk);
+      mvu_tb.set_resets(1'b1, 1'b1, released);
+      mvu_tb.expect_bundle_ready(released, "reset_core, lane write-backs");
+
+      // first bundles after the release: a scalar MAC on the same column, then the rows
+      mvu_tb.u_bundle.push(bundle(mac_op(1'b1, 1'b0, 4, 1'b0, source, 0, 3)));
+      mvu_tb.u_result.expect_result(dot_result(matrix[4], column, 1'b0, int'(scale[12:8])));
+      for (int r = 0; r < 4; r++)
+        mvu_tb.u_bundle.push(bundle('0, store_result_op(2, 120 + r, r)));
+      mvu_tb.u_player.drain("reset_core");
+      mvu_tb.u_player.wait_idle("reset_core");
+      for (int r = 0; r < 4; r++) begin
+        mvu_tb.u_player.vector_read(vm_address(2, 120 + r), word);
+        for (int m = 0; m < 8; m++)
+          if (word[32*m +: 32] !== old_row[r][32*m +: 32] && word[32*m +: 32] !== new_row[r][32*m +: 32])
+            fail($sformatf("reset_core: RR%0d position %0d reads %08h after a reset in its write-backs (point %0d), neither its old %08h nor the %08h that the stream writes",
+                           r, m, word[32*m +: 32], point, old_row[r][32*m +: 32], new_row[r][32*m +: 32]));
+      end
+      $display("[%0t] reset_core: reset after edge %0d, after %0d lane write-backs were accepted; result rows hold old or new elements",
+               $time, asserted, 20 + point);
+    end
   endtask
 
   // ------------------------------------------------------------------

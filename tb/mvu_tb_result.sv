@@ -19,6 +19,7 @@ module mvu_tb_result (
   logic [63:0] expected[$];
   logic [63:0] seen_data[$];
   longint      seen_edge[$];
+  logic        ready_at[longint];
   int          ready_mode   = READY_HIGH;
   bit          armed        = 1'b0;
   bit          capture      = 1'b0;
@@ -54,6 +55,7 @@ module mvu_tb_result (
     endcase
 
     #(sample_delay);
+    ready_at[cycle + 1] = result_ready;
     if (armed && result_valid && result_ready) begin
       seen_data.push_back(result_data);
       seen_edge.push_back(cycle + 1);
