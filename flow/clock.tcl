@@ -63,9 +63,8 @@ clock_tree_synthesis -root_buf $clock(root_buffer) -buf_list $clock(buffers) \
 # Each macro gets a leaf buffer of its own beside its clock pin, driven from
 # the net above the leaf buffer of the nearest register that shared its
 # clock, so it is clocked with the registers. A macro clock pin is about
-# 25 fF, and hung straight on a register leaf tens of microns away it was
-# clocked 60 ps later than the registers at FF, which doubled the hold
-# buffers at its inputs.
+# 25 fF, and hung straight on a register leaf 34 to 68 um away it arrived
+# 68 ps after the leaf buffer at FF, which added hold buffers at its inputs.
 set dbu [$block getDbUnitsPerMicron]
 set macro_buffer [[ord::get_db] findMaster [lindex $clock(buffers) 0]]
 set handle [open $reports/clock.macros.txt w]

@@ -12,11 +12,15 @@ apply_cell_lists
 # Fill
 # ------------------------------------------------------------------
 
-# Only the plain fillers go in after routing. The decap cells carry M1
+# Only the plain fillers go in after routing, in every threshold flavour so
+# that each gap matches its neighbours' implant. The decap cells carry M1
 # obstructions that can break spacing to the router's pin access.
 set fill_masters {}
 foreach name $platform(fill) {
-    if {[string match FILLER* $name]} { lappend fill_masters $name }
+    if {![string match FILLER* $name]} continue
+    foreach flavour $platform(flavours) {
+        lappend fill_masters [regsub {_[A-Z]+$} $name _$flavour]
+    }
 }
 filler_placement $fill_masters
 check_placement -verbose

@@ -4,7 +4,6 @@
 
 source flow/common.tcl
 source flow/$level/setup.tcl
-source flow/$level/clock.tcl
 
 # Routing is held to four threads, so that the build host's other jobs keep
 # their share of it.
@@ -26,45 +25,28 @@ set top_layer [lindex [dict get $layers signal] end]
 # Global route
 # ------------------------------------------------------------------
 
+# Every signal layer is derated by 0.10 rather than the kit's 0.25. At 0.25
+# the gcells beside the inner edge, which holds a pin on every second M4
+# track, overflowed on M2 and M4. With only the horizontal layers eased, the
+# nets between the outer bank column and the lanes (about 350) overflowed
+# over the inner column instead, because the channel between the columns had
+# too few vertical tracks left for their way round it.
+set_global_routing_layer_adjustment $bottom_layer-$top_layer 0.10
+
 # Any overflow stops the stage, with the congestion report and the database
 # kept for inspection.
-set_global_routing_layer_adjustment $bottom_layer-$top_layer 0.25
 if {[catch {global_route -congestion_iterations 50 -verbose \
                 -congestion_report_file $reports/global_route.congestion.rpt} failure]} {
     write_db $build/global_route.failed.odb
     error "route: global route left overflow, see $reports/global_route.congestion.rpt: $failure"
 }
 
-estimate_parasitics -global_routing
-report_stage_timing global_route_before_repair
-
-# ------------------------------------------------------------------
-# Repair on global routes
-# ------------------------------------------------------------------
-
-global_route -start_incremental
-repair_design
-repair_timing -setup -verbose
-set block [ord::get_db_block]
-set cells_before [llength [$block getInsts]]
-set_dont_use [get_lib_cells {BUF* HB*}]
-unset_dont_use [get_lib_cells $clock(hold_buffers)]
-repair_timing -hold -hold_margin $clock(hold_margin) -verbose
-unset_dont_use [get_lib_cells {BUF* HB*}]
-set_dont_use $platform(dont_use)
-set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
-detailed_placement
-check_placement -verbose
-if {[catch {global_route -end_incremental -congestion_report_file $reports/global_route.repair.congestion.rpt} failure]} {
-    write_db $build/global_route.failed.odb
-    error "route: global route after repair left overflow: $failure"
-}
-global_connect
-
+# Timing is repaired at the clock tree stage only. Setup and hold repair on
+# global routes both stopped the router's incremental update with GRT-0228
+# (an edge usage of 65535), so the global routes are only judged here.
 estimate_parasitics -global_routing
 report_stage_timing global_route
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/global_route.electrical.rpt
-puts "route: $hold_cells hold buffers at global route"
 write_db $build/global_route.odb
 
 # ------------------------------------------------------------------
@@ -81,8 +63,7 @@ if {[check_antennas -report_file $reports/global_route.antenna.rpt]} {
 # Detailed route
 # ------------------------------------------------------------------
 
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -output_drc $reports/route.drc.rpt -verbose 1
+detailed_route -output_drc $reports/route.drc.rpt -verbose 1
 check_antennas -report_file $reports/route.antenna.rpt
 
 set handle [open $reports/route.drc.rpt]

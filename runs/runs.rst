@@ -9,7 +9,7 @@ Uluru-MVU run table
 Each row is one run of the flow from a clean build folder. Slack is at the SS
 corner with ideal clocks, 5% OCV and 30 ps setup uncertainty, and hold at FF
 with 8 ps. Figures that rest on the typical-only fakeram views are estimates.
-Overflow and DRC come from routing, which no run has reached yet.
+Overflow comes from global routing and DRC from detailed routing.
 
 .. list-table::
    :header-rows: 1
@@ -52,5 +52,35 @@ Overflow and DRC come from routing, which no run has reached yet.
      - not run
      - 80319
 
+   * - `clean_placement`_
+     - mvu_slice
+     - place
+     - +164.3 (func), +5660.7 (shift)
+     - 0
+     - -11.8 (func), -9.7 (shift)
+     - not run
+     - not run
+     - 14657
+   * - `clean_placement`_
+     - mvu
+     - place
+     - +107.5 (func), +1215.3 (shift)
+     - 0
+     - -9.6 (func), +13.9 (shift)
+     - not run
+     - not run
+     - 77881
+   * - `slice_route`_
+     - mvu_slice
+     - global route (detailed route stopped, DRT-0255)
+     - -174.5 (flow SDC, scan enable free)
+     - -26294.5
+     - -29.8
+     - 0
+     - not reached
+     - 14657
+
 .. _slice_placement: slice_placement.rst
 .. _top_placement: top_placement.rst
+.. _clean_placement: clean_placement.rst
+.. _slice_route: slice_route.rst
