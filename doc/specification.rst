@@ -522,33 +522,33 @@ testbench uses its own models of the same ports with plain writes.
 The outline is 5:1, between the scalar core to the north and the data-memory
 fabric to the south. Each region is sized from its measured area after the
 scan swap, grown by 15% for repair, the clock tree and hold buffers, with its
-macros at 52% utilization. The figures below are those of the top-level
-placement run (``top_placement`` in the run table).
+macros at 52% utilization. The figures below are those of the run from a clean
+checkout with three multipliers a lane (``clean_placement`` in the run table).
 
-A slice holds 4,439 um2 of cells after the scan swap, which grow to
-5,105 um2, and four banks of 2,809 um2. Its 7,914 um2 at 52% need
-15,220 um2. The top area holds 2,704 um2 of cells, grown to 3,110 um2, and
+A slice holds 4,180 um2 of cells after the scan swap, which grow to
+4,807 um2, and four banks of 2,809 um2. Its 7,616 um2 at 52% need
+14,647 um2. The top area holds 2,704 um2 of cells, grown to 3,110 um2, and
 two constant macros of 5,586 um2. Its 8,696 um2 at 52% need 16,722 um2. With
-four slices, the top area and two 10 um channels in a row at 5:1, the height
-h satisfies 5h^2 = 77,602 um2 + 20 um x h, which gives h = 126.60 um. The
-height is rounded up to 469 rows of 0.27 um, 126.63 um, which is also the
-slice's height. Each width is then rounded up to eight placement sites
-(0.432 um), as listed below.
+four slices, the top area and two channels of 9.99 um in a row at 5:1, the
+height h satisfies 5h^2 = 75,310 um2 + 19.98 um x h, which gives h =
+124.74 um, exactly 462 rows of 0.27 um. That is also the slice's height. Each
+width is then rounded up to eight placement sites (0.432 um), as listed below.
 
 =============  ==================================================  ==================  ===========
 Region         Content                                             Size (um)           Utilization
 =============  ==================================================  ==================  ===========
-slice          5,105 um2 of cells, 2,809 um2 of SRAM               120.528 x 126.63    51.9%
-top area       3,110 um2 of cells, 5,586 um2 of SRAM               132.192 x 126.63    51.9%
-channel        repeaters of the outer slice's nets                 9.990 x 126.63
-die            4 slices, 2 channels, top area                      634.284 x 126.63    5.01:1
+slice          4,807 um2 of cells, 2,809 um2 of SRAM               117.504 x 124.74    52.0%
+top area       3,110 um2 of cells, 5,586 um2 of SRAM               134.352 x 124.74    51.9%
+channel        repeaters of the outer slice's nets                 9.990 x 124.74
+die            4 slices, 2 channels, top area                      624.348 x 124.74    5.01:1
 =============  ==================================================  ==================  ===========
 
 The plan's estimate was 121 um of height. The scan netlists are larger than
-the 0.15 um2 a cell that it assumed (the slice's 4,439 um2 against
-3,750 um2, the top's 2,704 um2 against 1,950 um2), so a die at 121 um would
-be 5.48:1 (662.8 x 121 um). The slice is therefore floorplanned at
-126.63 um, and its width is derived from that height.
+the 0.15 um2 a cell that it assumed (the slice's 4,180 um2 against
+3,750 um2, the top's 2,704 um2 against 1,950 um2), so a die at 121 um would be
+wider than 5:1. The slice is therefore floorplanned at 124.74 um, and its
+width is derived from that height. The outline is derived again from the
+measured areas whenever the netlists change, and is fixed at RTL freeze.
 
 7.2 Placement of the slices
 ---------------------------
@@ -562,16 +562,16 @@ four. Each channel is 10 um wide and never more than 12 um.
 In the top area the two constant macros stand side by side in the middle, the
 west one mirrored (MY), so that both pin sides face a central spine, 12 um
 wide, holding the read multiplexer and the AXI4 write path. They take 66.5 um
-of the 132.2 um width and 84 um of the height. The logic serving slices 0 and 1 lies west of
+of the 134.4 um width and 84 um of the height. The logic serving slices 0 and 1 lies west of
 them, and that serving slices 2 and 3 east of them. Intake, decode and the
 AXI4-Lite slave lie along the north edge, and the AXI4 slave along the south
-edge, in the 42.6 um of height that the macros leave, under their pins.
+edge, in the 40.7 um of height that the macros leave, under their pins.
 
 7.3 Inside a slice
 ------------------
 
 The four banks stand at the slice's outer edge in two columns of two, which
-take 84 um of the 126.63 um height. Four banks in one column would need 168 um,
+take 84 um of the 124.74 um height. Four banks in one column would need 168 um,
 and turning them would put their M4 supply stripes parallel to the slice's M5
 straps. The banks are not rotated. They are mirrored (MY) in the slice's own
 frame, because the kit puts their pins on the west side and the pins must face
@@ -586,14 +586,14 @@ outer bank column                         16.72
 pin channel for the outer column          10.01
 inner bank column                         16.72
 halo                                      2.0
-lanes, register matrix and control        75.08
-**slice**                                 **120.528**
+lanes, register matrix and control        72.05
+**slice**                                 **117.504**
 ========================================  ===========
 
 Halos of 2 um are kept free of standard cells on every bank side that faces
 them, and the macros sit on the placement grid. The 10 um pin channel
 includes the halos of both columns, which leaves 6 um of rows for the access
-registers of the outer column. Their nets reach the lanes through the 37 um of
+registers of the outer column. Their nets reach the lanes through the 40.7 um of
 height that the banks leave above and below them, because inside a slice only
 M5 crosses a bank. The register matrix and the lanes lie between the banks
 and the inner edge.
@@ -602,7 +602,7 @@ and the inner edge.
 --------
 
 The slice's signal pins stand on its inner edge on M4, two tracks (0.096 um)
-apart. Its 1,026 pins take 98.5 um of the 126.63 um edge. Clock, reset
+apart. Its 1,026 pins take 98.5 um of the 124.74 um edge. Clock, reset
 and scan pins stand on the north and south edges on M5.
 
 The top's pins stand on the edges listed below. The north and south pins
@@ -617,7 +617,7 @@ south           ``s_axi_``                                                  634
 west and east   ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``       154
 ==============  ==========================================================  =====
 
-The 634 AXI4 pins on the 128.2 um of the top area's south edge between its
+The 634 AXI4 pins on the 130.4 um of the top area's south edge between its
 halos stand about 0.2 um apart. North and south pins are on M5, clear of the
 top area's M5 straps. West and east pins are on M6, because M1 to M5 over a
 slice belong to the slice, and they keep clear of the via rows under the M8
@@ -632,17 +632,17 @@ Nothing but the top's M6 and M7 routing and the M8 and M9 grid lies over a
 slice.
 
 The outer slice's nets cross the inner slice on M6, which runs horizontally at
-a 0.064 um pitch and so gives 1,978 tracks over the 126.63 um height. The
-slice's 1,026 signal pins take 52% of them, and their repeaters stand in the
+a 0.064 um pitch and so gives 1,949 tracks over the 124.74 um height. The
+slice's 1,026 signal pins take 53% of them, and their repeaters stand in the
 channel. With the top area at one end of the die instead, the nets of three
 slices (about 3,100) would cross the nearest slice, which is not possible on
-1,978 tracks.
+1,949 tracks.
 
 The grid's via stacks from M8 to the slice's M5 straps use narrow M6 and M7
 landings of 0.32 um, under M8 straps of the same width, so a row of stacks
 takes five M6 tracks. The M8 straps stand every 5.4 um, alternating between
 the rails, so 23 rows take 115 tracks. Together with the 1,026 nets that is
-58% of M6 over a slice, against the ceiling of 75% (1,483 tracks).
+59% of M6 over a slice, against the ceiling of 75% (1,461 tracks).
 
 8. Power
 ========

@@ -12,8 +12,8 @@ set synth_blackboxes {}
 # Floorplan
 # ------------------------------------------------------------------
 
-# Height of the top's 5:1 outline, 469 rows, sized from the measured areas
-set floorplan(height)      126.63
+# Height of the top's 5:1 outline, 462 rows, sized from the measured areas
+set floorplan(height)      124.74
 set floorplan(utilization) 0.52
 # Area added after the scan netlist by repair, the clock tree and hold buffers
 set floorplan(growth)      1.15
