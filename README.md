@@ -99,7 +99,7 @@ and is not committed.
 
 | Command | Effect |
 |---|---|
-| `make ci` | the landing checks (the test command of CI): model tests, four-state reset check, `signoff` lock, design, bench and mutants at both levels, the slice through placement with its early sign-off and floorplan check, and the top's early sign-off |
+| `make ci` | the landing checks (the test command of CI, about 18 minutes on 15 cores): model tests, four-state reset check, `signoff` lock, design, bench and mutants at both levels, the slice through placement with its early sign-off and floorplan check, and the top's early sign-off |
 | `bash tb/run_bench.sh` | builds the testbench in Verilator and plays all twelve runs |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
 | `make place LEVEL=mvu_slice` | one level through a stage (`synth`, `floorplan`, `global_place`, `place`) |
