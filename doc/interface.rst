@@ -55,11 +55,13 @@ The following table lists the clock, reset and test ports.
    * - ``rst_n``
      - in
      - 1
-     - Core-domain reset, active low, asserted asynchronously.
+     - Core-domain reset, active low, asynchronous. Synchronized on
+       assertion and release (section 9.1).
    * - ``cfg_rst_n``
      - in
      - 1
-     - Configuration-domain reset, active low, asserted asynchronously.
+     - Configuration-domain reset, active low, asynchronous. Synchronized on
+       assertion and release (section 9.1).
    * - ``cfg_phase``
      - out
      - 1
@@ -446,9 +448,11 @@ addition is exact, so it needs 44 bits for a 43-bit sum.
 
 The intake is a queue of two bundles. ``bundle_ready`` is registered and is
 high while an entry is free, so with no hold the unit takes a bundle in every
-cycle. A bundle leaves the queue at the head. The clock edge at which it
-leaves is its E0, and every op uses each shared resource at a fixed stage after
-E0.
+cycle. A bundle is decoded and checked at the head of the queue and leaves it,
+whole or in parts, straight into the issue register. The clock edge at which a
+part leaves is its E1, and the edge one cycle before is its E0. For a bundle
+accepted into an empty queue with no hold, E0 is the edge that accepts it at
+the port. Every op uses each shared resource at a fixed stage after E0.
 
 .. list-table::
    :header-rows: 1
@@ -457,10 +461,12 @@ E0.
    * - Edge
      - Event
    * - E0
-     - part leaves the queue (decoded and checked in the cycle before) and
-       takes the ``SCALE`` fields and active buffer in force at this edge
+     - bundle accepted at the port into an empty queue, or the edge before a
+       waiting part leaves; the head is decoded and checked in the cycle
+       after it
    * - E1
-     - issue register loaded
+     - part leaves the queue into the issue register and takes the ``SCALE``
+       fields and active buffer in force in the cycle before this edge
    * - E2
      - issue fields registered at the slice inputs
    * - E3
@@ -483,9 +489,11 @@ E0.
      - result row written; scalar result enters the result queue
 
 Every register-matrix and result-row read therefore takes place at E3, and
-every write at E8 (register matrix) or E14 (result rows). A bundle enters the
-pipeline at E0, and the queue ahead of E0 only absorbs backpressure. Its operands
-reach the lane operand registers at E5, five cycles after it enters.
+every write at E8 (register matrix) or E14 (result rows). A bundle accepted
+into an empty queue with no hold has its E0 at the accepting edge, so its
+operands reach the lane operand registers at E5, five cycles after it enters
+the unit. A bundle that waits in the queue meets the same bound from the edge
+before it leaves.
 
 6.2 Order of effects
 --------------------
@@ -548,9 +556,9 @@ of the configuration domain. The matrix op is always in the first part.
 -----------
 
 A ``MAC`` with ``wr`` = 3 in a bundle that is accepted at edge n into an empty
-queue, with no hold, puts its result in the result queue at edge n+15. If the
-result queue was empty, ``result_valid`` is high from edge n+15, so the
-earliest transfer is at edge n+16. Results leave the result queue in the order
+queue, with no hold, puts its result in the result queue at edge n+14. If the
+result queue was empty, ``result_valid`` is high from edge n+14, so the
+earliest transfer is at edge n+15. Results leave the result queue in the order
 of their bundles.
 
 6.6 Idle state
@@ -658,13 +666,13 @@ outcome.
 7.6 Constant memory and buffer swap
 -----------------------------------
 
-Each op carries the active buffer of the edge at which it leaves the queue,
-and reads that buffer at E3. The active-buffer bit belongs to the core domain:
+Each op carries the active buffer in force in the cycle before the edge at
+which it leaves the queue (its E1), and reads that buffer at E3. The active-buffer bit belongs to the core domain:
 a core reset clears it, and a configuration reset leaves it unchanged. Writing 1 to ``CBUF.SWAP`` makes the other buffer
 active. The swap takes effect at one clock edge between the register write's W
 handshake and its B response. Ops leave the queue in order, so every op that
-leaves before that edge reads the old buffer and every later op reads the new
-one. Every bundle accepted after the B response reads the new buffer. AXI4
+leaves at or before that edge reads the old buffer and every later op reads
+the new one. Every bundle accepted after the B response reads the new buffer. AXI4
 accesses to the constant memory always reach the inactive buffer, so no AXI4
 access ever writes the active buffer. After a swap, AXI4 accesses to the
 constant memory wait four cycles, until every op that carried the old buffer
@@ -722,10 +730,10 @@ next edge of ``cfg_clk``. A read accepted at the same edge as a write returns
 the value from before the write.
 
 A register write (including a swap) takes effect at one clock edge e between
-its W handshake and its B response. Ops that leave the queue at e or later use
-the new value, and ops that leave before e the old one. The testbench cannot
+its W handshake and its B response. Ops that leave the queue after e use the
+new value, and ops that leave at e or before it the old one. The testbench cannot
 see e, so it accepts any e in that interval. Each op takes the ``SCALE`` fields and active
-buffer in force at the edge at which it leaves the queue, so every bundle
+buffer in force in the cycle before the edge at which it leaves the queue, so every bundle
 accepted after the B response uses the new value, and ops that leave the queue
 in order switch from the old value to the new one exactly once.
 
@@ -736,20 +744,28 @@ in order switch from the old value to the new one exactly once.
 -----------
 
 ``rst_n`` resets the core domain: intake, pipeline, slices, AXI4 slave,
-constant memory control and result queue. It is the AXI4 interface's
-``ARESETn``, and ``cfg_rst_n`` is the AXI4-Lite interface's, so the master
-of each interface must be reset with it. ``cfg_rst_n`` resets the
-configuration domain: the AXI4-Lite slave and the registers. Each reset is
-asserted asynchronously and released through a two-stage synchronizer on its
-own clock. The divider that makes ``cfg_clk`` stops only while both reset pins
-are low, so a core reset alone never stops ``cfg_clk``.
+constant memory control and result queue, apart from the AXI4 slave's burst
+tracking, which only a reset of both pins together clears (section 9.2). ``cfg_rst_n`` resets the configuration domain: the
+AXI4-Lite slave and the registers, and is the AXI4-Lite interface's
+``ARESETn``. The AXI4 master need not be reset with ``rst_n``.
+
+Each reset pin is synchronized on assertion as well as on release, by a
+two-stage synchronizer on its own clock, so a reset of one domain alone
+begins and ends at a clock edge of that domain: its logic and the readies and
+valids of its ports change together at that edge, and no transfer is seen as
+accepted on one side of a port only. A reset of one domain alone begins at the
+second rising edge of the domain's clock after its pin falls, and the AXI4-Lite
+readies, which a core reset also lowers, fall at the second rising edge of
+``cfg_clk`` after the core reset has begun. Only while both pins are low does
+every ready and valid output fall at once, without a clock edge, and stay low
+while the clock is stopped. The divider that makes ``cfg_clk`` stops only
+while both reset pins are low, so a core reset alone never stops ``cfg_clk``.
 
 9.2 Effects of each reset alone
 -------------------------------
 
-Every ready and valid output falls as soon as the reset that gates it is
-asserted, without a clock edge, and is never unknown while the clock is
-stopped.
+Every ready and valid output that a reset lowers falls at the edge at which
+that reset begins (section 9.1), and stays low until the release.
 
 .. list-table::
    :header-rows: 1
@@ -770,8 +786,14 @@ stopped.
      - low, emptied
      - unaffected
    * - AXI4 readies and valids
-     - low. Bursts in progress are dropped without a response, and their
-       beats already accepted may or may not have been written.
+     - low during the reset. A burst that is open when the reset begins
+       (address accepted, and response or last read beat not yet
+       transferred) stays open and is completed after the release: the
+       slave accepts and discards the remaining write beats of an open write
+       burst and then answers it with ``SLVERR``, and returns every read beat
+       not yet transferred with zero data, ``SLVERR`` and ``RLAST`` on the
+       last. Beats accepted before the reset may or may not have been
+       written.
      - unaffected
    * - AXI4-Lite readies
      - low
@@ -791,7 +813,8 @@ stopped.
 
 After both reset pins are high, ``bundle_ready`` rises within 8 cycles of
 ``clk``, the AXI4 ``awready`` and ``arready`` within 4 cycles of ``clk`` after
-``rst_n`` rises, and the AXI4-Lite slave accepts a request within 12 cycles of
+``rst_n`` rises (``awready`` or ``arready`` after the open burst of its
+direction, if any, has been completed), and the AXI4-Lite slave accepts a request within 12 cycles of
 ``clk`` after both pins are high. Each port accepts a transfer in the first
 cycle in which its ready is high. ``cfg_phase`` is low while the divider is
 stopped, and after the divider is released it is high in the cycle before
