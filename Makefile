@@ -19,9 +19,15 @@ PLATFORM := build/platform/platform.tcl
 
 RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
+# Synthesis depends on the design's top, files, include folders and defines
+# only, so that a bench or sign-off entry in the design file doesn't redo it.
+SYNTH_KEY = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); \
+              print(d["top"], *d["files"], *d.get("inc", []), *d.get("defines", []), sep=":")')
+
 # The top is built on the slice's views.
 BLOCK_VIEWS_mvu = build/mvu_slice/views/mvu_slice.lef build/mvu_slice/views/mvu_slice_slow.lib \
                   build/mvu_slice/views/mvu_slice_fast.lib
+BLOCK_GDS_mvu   = build/mvu_slice/final.gds
 
 FLOW_COMMON = flow/common.tcl flow/scan.tcl flow/$(LEVEL)/setup.tcl $(PLATFORM) $(BLOCK_VIEWS_$(LEVEL))
 FUNC_SDC    = constraints/$(LEVEL).func.sdc
@@ -55,7 +61,7 @@ global_place: $(BUILD_DIR)/global_place.odb
 place: $(BUILD_DIR)/place.odb
 
 $(STAMPS)/synth: FORCE | $(PLATFORM)
-	@$(STAMP) $@ flow/synth.tcl flow/$(LEVEL)/setup.tcl $(PLATFORM) $(DESIGN_JSON) $(RTL) \
+	@$(STAMP) $@ flow/synth.tcl flow/$(LEVEL)/setup.tcl $(PLATFORM) $(RTL) SYNTH_KEY=$(SYNTH_KEY) \
 	    LEVEL=$(LEVEL) PERIOD_PS=$(PERIOD_PS)
 
 $(BUILD_DIR)/synth.v: $(STAMPS)/synth
@@ -93,10 +99,10 @@ timing: $(BUILD_DIR)/$(STAGE).odb
 # Views of a hardened level
 # ------------------------------------------------------------------
 
-# Abstract and timing models for the level above, from the placed database
-# until the level is routed. Each corner's model is written in a session of
-# its own.
-VIEW_STAGE ?= place
+# Abstract and timing models for the level above, from the final database
+# (the landing checks take them from the placed one). Each corner's model is
+# written in a session of its own.
+VIEW_STAGE ?= final
 VIEWS_DIR  := $(BUILD_DIR)/views
 
 views: $(VIEWS_DIR)/$(LEVEL).lef $(VIEWS_DIR)/$(LEVEL)_slow.lib $(VIEWS_DIR)/$(LEVEL)_typical.lib \
@@ -139,8 +145,8 @@ $(BUILD_DIR)/route.odb: $(STAMPS)/route
 	@cat $(BUILD_DIR)/reports/global_route.summary.txt $(BUILD_DIR)/reports/route.summary.txt
 
 # The final database, DEF, netlist and GDS are written together.
-$(STAMPS)/finish: $(BUILD_DIR)/route.odb FORCE
-	@$(STAMP) $@ flow/finish.tcl $(FLOW_COMMON) $<
+$(STAMPS)/finish: $(BUILD_DIR)/route.odb $(BLOCK_GDS_$(LEVEL)) FORCE
+	@$(STAMP) $@ flow/finish.tcl $(FLOW_COMMON) $(BLOCK_GDS_$(LEVEL)) $<
 
 $(BUILD_DIR)/final.odb: $(STAMPS)/finish
 	$(OPENROAD) flow/finish.tcl > $(BUILD_DIR)/finish.log 2>&1 || (tail -20 $(BUILD_DIR)/finish.log; false)
@@ -175,7 +181,7 @@ ci-flow:
 	$(MAKE) place $(SLICE)
 	$(MAKE) early $(SLICE)
 	$(MAKE) check-floorplan test-check-floorplan $(SLICE) STAGE=place
-	$(MAKE) views $(SLICE)
+	$(MAKE) views $(SLICE) VIEW_STAGE=place
 	$(MAKE) early $(TOP)
 
 EARLY_mvu_slice = $(BUILD_DIR)/place.odb

@@ -3,7 +3,6 @@
   "files": [
     "rtl/mvu_pkg.sv",
     "rtl/mvu_icg.sv",
-    "rtl/mvu_sync.sv",
     "rtl/mvu_sram_256x64.sv",
     "rtl/mvu_lane.sv",
     "rtl/mvu_regcol.sv",

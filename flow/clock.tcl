@@ -19,9 +19,10 @@ set_wire_rc -clock -layer $clock(wire_layer)
 # ------------------------------------------------------------------
 
 # The tree builder clusters macros on a branch of their own, which arrives
-# far from the registers and costs hold buffers at every macro input. Their
-# clock pins leave the net for the build, and each later joins the leaf net
-# of the nearest register that shared its clock.
+# far from the registers and costs hold buffers at every macro input. The
+# SRAMs' clock pins leave the net for the build, and each later joins the
+# leaf net of the nearest register that shared its clock. Hardened blocks
+# stay on the tree, which reaches them early by their own insertion delay.
 set block [ord::get_db_block]
 set registers {}
 foreach cell [all_registers -edge_triggered -cells] {
@@ -29,7 +30,7 @@ foreach cell [all_registers -edge_triggered -cells] {
 }
 set macro_clocks {}
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] getName] ni $clock(macro_masters)} continue
     foreach pin $clock(macro_pins) {
         set iterm [$inst findITerm $pin]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue

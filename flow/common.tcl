@@ -76,15 +76,23 @@ proc read_constraints {sdc} {
     }
 }
 
-# The flow times and repairs with the test inputs free, so that the scan
-# enable tree is buffered and shift paths are timed along with functional
-# ones. The freed inputs get the level's functional input budget, which is
-# tighter than shift needs. Sign-off holds each mode's values by case analysis.
+# The flow times and repairs with the test inputs free, so that shift paths
+# are timed along with functional ones. Sign-off holds each mode's values by
+# case analysis.
+#
+# Paths from the test inputs get eight cycles of the capturing clock for
+# setup, and the hold check goes back with them, because these inputs change
+# only in shift mode, whose 10 ns period is eight functional cycles, and
+# sign-off times them there. Held to one functional cycle, placement repair
+# chased the 3,500-load scan enable net to -1.3 ns in the slice and -2.7 ns
+# through the slices at the top.
 proc free_test_inputs {budget} {
     set inputs [get_ports {scan_en test_mode}]
     unset_case_analysis $inputs
     set_input_delay {*}[at_mean_arrival clk] -max $budget $inputs
     set_input_delay {*}[at_mean_arrival clk] -min 0 $inputs
+    set_multicycle_path -setup -end 8 -from $inputs
+    set_multicycle_path -hold -end 7 -from $inputs
 }
 
 # Every endpoint must have a required time in the main mode.

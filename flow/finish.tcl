@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 source flow/common.tcl
+source flow/$level/setup.tcl
 
 read_views
 read_db $build/route.odb
@@ -36,6 +37,11 @@ write_def $build/final.def
 write_verilog -remove_cells [concat $fill_masters $platform(tap)] $build/final.v
 tee -quiet -file $reports/final.area.rpt {report_design_area}
 
+# Parasitics for the level above and for flat timing
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform(kit)/rcx_patterns.rules
+write_spef $build/final.spef
+
 # ------------------------------------------------------------------
 # GDS
 # ------------------------------------------------------------------
@@ -55,9 +61,11 @@ set handle [open $build/klayout.lyt w]
 puts -nonewline $handle $technology
 close $handle
 
-# Standard cells stay instances of the kit's own layouts. The banks have no
-# layout in the kit and stay empty cells, which sign-off treats as black boxes.
+# Standard cells stay instances of the kit's own layouts, and a hardened
+# level's cell is its own GDS. The SRAMs have no layout in the kit and stay
+# empty cells, which sign-off treats as black boxes.
 set cell_gds [lmap flavour $platform(flavours) { string cat $platform(kit)/gds/asap7sc7p5t_28_${flavour}_220121a.gds }]
+if {[info exists block_views(gds)]} { lappend cell_gds {*}$block_views(gds) }
 set ::env(GDS_ALLOW_EMPTY) {fakeram.*}
 exec klayout -zz -rd design_name=$level -rd in_def=$build/final.def -rd in_files=[join $cell_gds] \
     -rd seal_file= -rd layer_map= -rd tech_file=$build/klayout.lyt -rd out_file=$build/final.gds \

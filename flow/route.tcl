@@ -5,10 +5,6 @@
 source flow/common.tcl
 source flow/$level/setup.tcl
 
-# Routing is held to four threads, so that the build host's other jobs keep
-# their share of it.
-set_thread_count [expr {min($::env(THREADS), 4)}]
-
 read_views
 read_db $build/clock.odb
 apply_cell_lists

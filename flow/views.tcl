@@ -55,7 +55,17 @@ puts $handle [join $kept "\n"]
 close $handle
 read_constraints $sdc
 free_test_inputs $place(test_input_budget)
-estimate_parasitics -placement
+
+# A routed level is extracted, and a placed one estimated.
+if {$stage in {route final}} {
+    set ::clock_tree_built 1
+    read_constraints $sdc
+    free_test_inputs $place(test_input_budget)
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform(kit)/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
 
 # ------------------------------------------------------------------
 # Views

@@ -17,6 +17,7 @@ set synth_blackboxes {mvu_slice}
 set block_views(lefs)    {build/mvu_slice/views/mvu_slice.lef}
 set block_views(libs,ss) {build/mvu_slice/views/mvu_slice_slow.lib}
 set block_views(libs,ff) {build/mvu_slice/views/mvu_slice_fast.lib}
+set block_views(gds)     {build/mvu_slice/final.gds}
 
 # ------------------------------------------------------------------
 # Floorplan

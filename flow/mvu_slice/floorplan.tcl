@@ -64,9 +64,18 @@ source $platform(tracks)
 # Two columns of two at the west (outer) edge, mirrored so that their pins
 # face east towards the lanes, stacked in the middle of the height so that the
 # outer column's nets pass above and below the inner column.
+# The banks stand on multiples of 2.16 um, which are on both the row grid
+# and the M4 track grid. Off the track grid by 0.036 um, every bank pin lay
+# between two tracks and detailed routing could not reach them (DRT-0255).
+set bank_step 2.16
 set inner_x [snap_up [expr {$bank_width + $floorplan(bank_gap)}] $site_width]
-set lower_y [expr {$margin + [snap_down [expr {$height / 2 - $bank_height - $margin}] $row_height]}]
-set upper_y [expr {$margin + [snap_up [expr {$lower_y + $bank_height - $margin}] $row_height]}]
+set lower_y [snap_down [expr {$height / 2 - $bank_height}] $bank_step]
+set upper_y [snap_up [expr {$lower_y + $bank_height}] $bank_step]
+foreach y [list $lower_y $upper_y] {
+    if {abs(($y - $margin) / $row_height - round(($y - $margin) / $row_height)) > 1e-6} {
+        error "floorplan: bank at y = $y um is off the row grid"
+    }
+}
 set places [list \
     [lindex $banks 0] 0.0      $upper_y \
     [lindex $banks 1] 0.0      $lower_y \
