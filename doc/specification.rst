@@ -290,26 +290,49 @@ SRAM derate                    10% on the macro arcs (section 6)
 
 The core domain (intake, pipeline, slices, AXI4 slave, constant memory control
 and result queue) is reset by ``rst_n``. The configuration domain (AXI4-Lite
-slave and registers) is reset by ``cfg_rst_n``. Both pins are asserted
-asynchronously and released through two-stage synchronizers. The three
-synchronizers are listed below.
+slave and registers) is reset by ``cfg_rst_n``. Each pin is sampled by a
+two-stage synchronizer in its domain's clock, so a reset of one domain alone
+begins and ends at the second rising edge of that clock after the pin changes.
+Every synchronizer is also cleared at once, without a clock edge, while both
+pins are low. The four synchronizers are listed below.
 
-====================  ===========  =====================================  ==============================
-Instance              Clock        Asserted while                          Resets
-====================  ===========  =====================================  ==============================
-``u_rst_sync``        ``clk``      ``rst_n`` is low                        core domain and slice ``rst_n``
-``u_cfg_rst_sync``    ``cfg_clk``  ``cfg_rst_n`` is low                    configuration domain
-``u_div_rst_sync``    ``clk``      ``rst_n`` and ``cfg_rst_n`` are low      divider enable register
-====================  ===========  =====================================  ==============================
+=====================  ===========  =========================  ==========================================
+Instance               Clock        Input                      Resets
+=====================  ===========  =========================  ==========================================
+``u_rst_sync``         ``clk``      ``rst_n``                  core domain and slice ``rst_n``
+``u_cfg_rst_sync``     ``cfg_clk``  ``cfg_rst_n``              configuration domain
+``u_core_cfg_sync``    ``cfg_clk``  output of ``u_rst_sync``   AXI4-Lite readies
+``u_div_rst_sync``     ``clk``      tied high                  divider enable register, AXI4 burst tracking
+=====================  ===========  =========================  ==========================================
 
-Flops take a synchronous reset from the synchronizer output, because no ASAP7
-scan flop has an asynchronous reset. The divider stops only while both pins
+The reset pins reach only these synchronizers, and only the synchronizer flops
+have an asynchronous clear. Every other flop takes a synchronous reset from a
+synchronizer output, because no ASAP7 scan flop has an asynchronous reset. A
+pin that falls alone must stay low for at least two cycles of its domain's
+clock, or the synchronizer may miss it.
+
+Every ready and valid output is a flop, or a gate of flops, in the clock of
+its port and of the synchronized resets that hold it. A reset of one domain
+alone therefore lowers these outputs right after the edge at which it begins,
+and the domain's flops take their reset values at the next edge. A transfer
+at the edge at which the reset begins is taken by both sides of the port. The
+AXI4-Lite readies, which a core reset also lowers, follow ``u_core_cfg_sync``
+and fall at the second ``cfg_clk`` edge after the core reset begins. Only
+while both pins are low do the outputs fall without a clock edge, and they
+stay low while ``cfg_clk`` is stopped. The divider stops only while both pins
 are low, so a core reset alone never stops ``cfg_clk``, and the configuration
-synchronizer always gets the edges that it needs to release. Every ready and
-valid output is gated by its synchronized reset, which asserts without a clock
-edge, so these outputs fall as soon as a reset is asserted and are never
-unknown while ``cfg_clk`` is stopped. The effect of each reset alone is
-specified in the Uluru-MVU interface specification, section 9.2.
+synchronizer always gets the edges that it needs to release. The effect of
+each reset alone is specified in the Uluru-MVU interface specification,
+section 9.2.
+
+The output of ``u_rst_sync`` changes just after a ``clk`` edge and is timed as
+an ordinary path to every flop that it resets. Every slice therefore sees a
+core reset at the same edge, and the bank enable and the address and data
+registers of a bank port are loaded at one edge, so a bank write at a core
+reset takes place in every slice or in none. The AXI4 slave's burst tracking
+(the ID, beats left, error flag and owed response of the open write and read
+burst) is reset by ``u_div_rst_sync`` alone, so it survives a core reset and
+the open bursts are completed after the release.
 
 Either pin may be released first. The three release orders proceed as follows.
 
@@ -356,9 +379,12 @@ integration notes, section 2.
 ===========
 
 The intake is a queue of two bundles whose registered ``bundle_ready`` stays
-high while an entry is free, so a bundle is taken in every cycle. A bundle
-leaves the head of the queue at edge E0, whole or in parts. The edges after E0
-are listed below with the level at which each event takes place.
+high while an entry is free, so a bundle is taken in every cycle. A bundle is
+decoded and checked at the head of the queue and leaves it, whole or in parts,
+straight into the issue register. A part leaves at its edge E1, and E0 is the
+edge before, which for a bundle accepted into an empty queue is the edge that
+accepts it. The edges are listed below with the level at which each event
+takes place.
 
 .. list-table::
    :header-rows: 1
@@ -369,12 +395,14 @@ are listed below with the level at which each event takes place.
      - Event
    * - E0
      - top
-     - Part leaves the queue, decoded and checked for hazards in the cycle
-       before.
+     - Bundle accepted into an empty queue, or the edge before a waiting
+       part leaves. The head is decoded and checked for hazards in the cycle
+       after.
    * - E1
      - top
-     - Issue register loaded, with the ``SCALE`` fields and the constant
-       buffer select. It drives ``op_*``.
+     - Part leaves the queue into the issue register, with the ``SCALE``
+       fields and the constant buffer select held in the cycle before. The
+       issue register drives ``op_*``.
    * - E2
      - slice
      - Issue fields registered at the slice pins.
@@ -422,10 +450,11 @@ are listed below with the level at which each event takes place.
 A row or column read therefore reaches the lane operand registers at E5, five
 cycles after E0. A row is local to each lane, while a column needs three
 register stages (the slice's read register, the top's merge and the lane
-operand register), so rows are delayed two stages to arrive with columns. The
-queue ahead of E0 only absorbs backpressure, and the hazard holds act at its
-head, so a held bundle meets the same bound once it leaves. A bundle accepted
-into an empty queue leaves at the next edge.
+operand register), so rows are delayed two stages to arrive with columns. A
+bundle accepted into an empty queue leaves at the next edge, so its operands
+reach the lanes five cycles after it enters the unit. The hazard holds act at
+the head of the queue, so a bundle that waits, behind another or for a hold,
+meets the same bound from the edge before it leaves.
 
 Every op uses each shared resource at one fixed edge: R0, R1 and the result
 rows are read at E3, the banks are accessed at E4, W writes at E8 and the
@@ -449,6 +478,17 @@ whole vector at E7. A row write takes the same path, so rows and columns land
 at one stage. The result rows are written at E14, because the full sum of a
 one-grain reduction is formed at E12 and its rounding needs a stage of its
 own.
+
+The intake counts from the edge at which a part leaves, which is its E1. A
+reader of an element that a part leaving at edge t writes may leave from edge
+t+6 on, and a reader of a result row that it writes from t+12 on. The last
+write of a part lands at E14, 13 edges after it leaves, which is when the idle
+count reaches zero, and a scalar result enters the result queue at the same
+edge, 14 edges after E0. The AXI4 free cycle is a cycle in which no part
+leaves, so E4 of that empty slot, three edges after it, has every bank free.
+The AXI4 slave loads a vector-memory access only in a cycle in which the part
+in the issue register leaves its bank free, so the access reaches the bank at
+that E4.
 
 The accumulate at E9 is a one-cycle loop. The product is registered before it
 at E8, and the loop holds only the 40-bit adder and the clear select.

@@ -519,8 +519,9 @@ class IssueTiming:
             if edge > 1000 * (len(stream) + 10):
                 raise RuntimeError("issue timing does not converge")
 
-            # departure of the head part
+            # departure of the head part, whose E0 is the edge before it leaves
             if queue and records[queue[0]]["accept"] < edge:
+                e0 = edge - 1
                 index = queue[0]
                 record = records[index]
                 part_number = len(record["e0"])
@@ -529,32 +530,32 @@ class IssueTiming:
                 if part_number == 0:
                     for usage in (u for p in parts[index] for u in p["usages"]):
                         for cell in usage["cells_read"]:
-                            if cell_free.get(cell, 0) > edge:
+                            if cell_free.get(cell, 0) > e0:
                                 leave = False
                         for row in usage["rows_read"]:
-                            if row_free.get(row, 0) > edge:
+                            if row_free.get(row, 0) > e0:
                                 leave = False
                 is_scalar = any(u["scalar"] for u in part["usages"])
                 is_mac = any(u["mac"] for u in part["usages"])
                 if is_scalar:
-                    in_flight = sum(1 for e0 in scalar_e0 if e0 + RESULT_STAGE > edge - 1)
+                    in_flight = sum(1 for other in scalar_e0 if other + RESULT_STAGE > edge - 1)
                     if RESULT_QUEUE_DEPTH - result_occupancy <= in_flight:
                         leave = False
-                if is_mac and self.mults_per_lane == 2 and last_mac_e0 == edge - 1:
+                if is_mac and self.mults_per_lane == 2 and last_mac_e0 == e0 - 1:
                     leave = False
 
                 if leave:
-                    record["e0"].append(edge)
+                    record["e0"].append(e0)
                     for usage in part["usages"]:
                         for cell in usage["cells_written"]:
-                            cell_free[cell] = edge + ROW_DISTANCE
+                            cell_free[cell] = e0 + ROW_DISTANCE
                         for row in usage["rows_written"]:
-                            row_free[row] = edge + RESULT_ROW_DISTANCE
+                            row_free[row] = e0 + RESULT_ROW_DISTANCE
                     if is_scalar:
-                        scalar_e0.append(edge)
-                        result_arrivals.append(edge + RESULT_STAGE)
+                        scalar_e0.append(e0)
+                        result_arrivals.append(e0 + RESULT_STAGE)
                     if is_mac:
-                        last_mac_e0 = edge
+                        last_mac_e0 = e0
                     if len(record["e0"]) == len(parts[index]):
                         queue.popleft()
                 elif part_number == 0:

@@ -93,7 +93,7 @@ def test_workload_one_bundle_a_cycle():
     records = mm.IssueTiming().run(stream)
     assert mm.window_cycles(records, first, last) == 1024
     for n in range(first, last + 1):
-        assert records[n]["e0"] == [records[n]["accept"] + 1]
+        assert records[n]["e0"] == [records[n]["accept"]]
         assert records[n]["held"] == 0
 
     # the load of row 1 moved from cycle 9 to cycle 12 lands too late for cycle 16
@@ -112,7 +112,7 @@ def test_workload_one_bundle_a_cycle():
 def test_scalar_latency():
     word = bundle_word(matrix_op(mm.OP_MAC, clr=1, wr=mm.WR_SCALAR))
     records = mm.IssueTiming().run([(word, False)])
-    assert records[0]["e0"][0] + mm.RESULT_STAGE == records[0]["accept"] + 15
+    assert records[0]["e0"][0] + mm.RESULT_STAGE == records[0]["accept"] + 14
 
 
 def test_strobe_rule():

@@ -82,6 +82,7 @@ module mvu (
   logic core_rst_n;
   logic cfg_sync_rst_n;
   logic core_cfg_rst_n;
+  logic both_rst_n;
   logic test_en;
 
   mvu_clkrst u_clkrst (
@@ -94,6 +95,7 @@ module mvu (
     .core_rst_n     (core_rst_n),
     .cfg_sync_rst_n (cfg_sync_rst_n),
     .core_cfg_rst_n (core_cfg_rst_n),
+    .both_rst_n     (both_rst_n),
     .cfg_phase      (cfg_phase),
     .test_en        (test_en)
   );
@@ -309,6 +311,7 @@ module mvu (
   mvu_axi u_axi (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .both_rst_n     (both_rst_n),
     .test_en        (test_en),
     .s_axi_awid     (s_axi_awid),
     .s_axi_awaddr   (s_axi_awaddr),

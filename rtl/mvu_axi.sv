@@ -7,6 +7,7 @@ module mvu_axi
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         both_rst_n,
   input  logic         test_en,
 
   // Write address
@@ -105,11 +106,13 @@ module mvu_axi
   logic [7:0]  w_left;
   logic        w_ok;
   logic        w_err;
+  logic        w_drop;
   logic        w_vm;
   logic        w_cm;
   logic        w_bank_busy;
   logic        w_slot;
   logic        w_hs;
+  logic        w_mem;
   logic        aw_hs;
   logic        b_hs;
   logic [3:0]  slice_full;
@@ -123,8 +126,8 @@ module mvu_axi
   assign aw_hs         = s_axi_awvalid && s_axi_awready;
   assign b_hs          = s_axi_bvalid && s_axi_bready;
 
-  assign w_vm        = w_ok && !w_addr[15];
-  assign w_cm        = w_ok && (w_addr[15:13] == 3'b100);
+  assign w_vm        = w_ok && !w_drop && !w_addr[15];
+  assign w_cm        = w_ok && !w_drop && (w_addr[15:13] == 3'b100);
   assign w_bank_busy = bank_busy(w_addr[14:13], issue_ls0_en, issue_ls0_bank, issue_ls1_en, issue_ls1_bank);
 
   // Strobes act per slice word on vector memory and per row on constant memory
@@ -140,15 +143,24 @@ module mvu_axi
   assign beat_slice_we = (w_vm && !beat_err) ? slice_full : 4'b0000;
   assign beat_cm_we    = w_cm && !beat_err && (&slice_full);
 
+  // Burst tracking
+  // Only a reset of both pins clears it. A burst that is open at a core
+  // reset is finished after the release with its beats dropped and SLVERR,
+  // because the master need not be reset with the core.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!both_rst_n) begin
       w_active <= 1'b0;
       w_taken  <= 1'b0;
       w_err    <= 1'b0;
+      w_drop   <= 1'b0;
+    end else if (!rst_n) begin
+      w_err  <= w_err || w_active;
+      w_drop <= w_active;
     end else begin
       if (aw_hs) begin
         w_active <= 1'b1;
         w_err    <= 1'b0;
+        w_drop   <= 1'b0;
       end else if (b_hs) begin
         w_active <= 1'b0;
         w_taken  <= 1'b0;
@@ -197,11 +209,14 @@ module mvu_axi
   logic        r_active;
   logic        r_issued;
   logic        r_flight;
+  logic        r_valid_q;
   logic [3:0]  r_id;
   logic [15:0] r_addr;
   logic [2:0]  r_size;
   logic [7:0]  r_left;
   logic        r_ok;
+  logic        r_drop;
+  logic        r_undo;
   logic        r_vm;
   logic        r_cm;
   logic        r_bank_busy;
@@ -217,17 +232,28 @@ module mvu_axi
   assign ar_hs         = s_axi_arvalid && s_axi_arready;
   assign r_hs          = s_axi_rvalid && s_axi_rready;
 
-  assign r_vm        = r_ok && !r_addr[15];
-  assign r_cm        = r_ok && (r_addr[15:13] == 3'b100);
+  assign r_vm        = r_ok && !r_drop && !r_addr[15];
+  assign r_cm        = r_ok && !r_drop && (r_addr[15:13] == 3'b100);
   assign r_bank_busy = bank_busy(r_addr[14:13], issue_ls0_en, issue_ls0_bank, issue_ls1_en, issue_ls1_bank);
 
+  // A beat that was read but not transferred when a core reset began is
+  // returned again, so the count goes back by one.
+  assign r_undo = !rst_n && (r_flight || r_valid_q);
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!both_rst_n) begin
       r_active <= 1'b0;
       r_issued <= 1'b0;
+      r_drop   <= 1'b0;
+    end else if (!rst_n) begin
+      r_drop <= r_active;
+      if (r_undo) begin
+        r_issued <= 1'b0;
+      end
     end else begin
       if (ar_hs) begin
         r_active <= 1'b1;
+        r_drop   <= 1'b0;
       end else if (r_hs && s_axi_rlast) begin
         r_active <= 1'b0;
         r_issued <= 1'b0;
@@ -256,15 +282,19 @@ module mvu_axi
 
   mvu_icg u_r_beat_gate (
     .clk     (clk),
-    .en      (ar_hs || r_go),
+    .en      (ar_hs || r_go || r_undo),
     .test_en (test_en),
     .gclk    (r_beat_clk)
   );
 
   always_ff @(posedge r_beat_clk) begin
-    r_addr    <= ar_hs ? s_axi_araddr : next_addr(r_addr, r_size);
-    r_left    <= ar_hs ? s_axi_arlen : r_left - 8'd1;
-    beat_last <= r_left == 8'd0;
+    if (r_undo) begin
+      r_left <= r_left + 8'd1;
+    end else begin
+      r_addr    <= ar_hs ? s_axi_araddr : next_addr(r_addr, r_size);
+      r_left    <= ar_hs ? s_axi_arlen : r_left - 8'd1;
+      beat_last <= r_left == 8'd0;
+    end
   end
 
   // ------------------------------------------------------------------
@@ -283,16 +313,18 @@ module mvu_axi
   assign acc_free  = !(cm_en && cm_wait);
   assign acc_cm_ok = !vm_en;
 
-  // Writes and reads take turns when both can go
+  // Writes and reads take turns when both can go. Dropped write beats touch
+  // no memory and are taken at once.
   assign w_slot = w_active && !w_taken && acc_free &&
                   !(w_vm && w_bank_busy) && !(w_cm && !acc_cm_ok);
-  assign r_want = r_active && !r_issued && !r_flight && !s_axi_rvalid;
+  assign r_want = r_active && !r_issued && !r_flight && !s_axi_rvalid && rst_n;
   assign r_can  = r_want && acc_free && !(r_vm && r_bank_busy) && !(r_cm && !acc_cm_ok);
 
-  assign s_axi_wready = w_slot && !(r_prio && r_can) && rst_n;
+  assign s_axi_wready = (w_drop ? (w_active && !w_taken) : (w_slot && !(r_prio && r_can))) && rst_n;
   assign w_hs         = s_axi_wvalid && s_axi_wready;
-  assign r_go         = r_can && !w_hs;
-  assign acc_load     = w_hs || r_go;
+  assign w_mem        = w_hs && !w_drop;
+  assign r_go         = r_can && !w_mem;
+  assign acc_load     = w_mem || r_go;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -303,13 +335,13 @@ module mvu_axi
     end else begin
       if (r_go) begin
         r_prio <= 1'b0;
-      end else if (w_hs && r_can) begin
+      end else if (w_mem && r_can) begin
         r_prio <= 1'b1;
       end
-      vm_en <= (w_hs && (|beat_slice_we)) || (r_go && r_vm);
-      vm_we <= w_hs ? beat_slice_we : 4'b0000;
+      vm_en <= (w_mem && (|beat_slice_we)) || (r_go && r_vm);
+      vm_we <= w_mem ? beat_slice_we : 4'b0000;
       if (acc_load) begin
-        cm_en <= (w_hs && beat_cm_we) || (r_go && r_cm);
+        cm_en <= (w_mem && beat_cm_we) || (r_go && r_cm);
       end else if (cm_go) begin
         cm_en <= 1'b0;
       end
@@ -324,16 +356,16 @@ module mvu_axi
   );
 
   always_ff @(posedge acc_clk) begin
-    cm_we   <= w_hs;
-    vm_bank <= w_hs ? w_addr[14:13] : r_addr[14:13];
-    vm_addr <= w_hs ? w_addr[12:5] : r_addr[12:5];
+    cm_we   <= w_mem;
+    vm_bank <= w_mem ? w_addr[14:13] : r_addr[14:13];
+    vm_addr <= w_mem ? w_addr[12:5] : r_addr[12:5];
   end
 
   assign cm_addr = vm_addr;
 
   mvu_icg u_data_gate (
     .clk     (clk),
-    .en      (w_hs),
+    .en      (w_mem),
     .test_en (test_en),
     .gclk    (data_clk)
   );
@@ -358,7 +390,6 @@ module mvu_axi
     if (!rst_n) begin
       last_in_acc <= 1'b0;
       b_pending   <= 1'b0;
-      b_valid_q   <= 1'b0;
     end else begin
       if (w_hs && (w_left == 8'd0)) begin
         last_in_acc <= 1'b1;
@@ -366,11 +397,19 @@ module mvu_axi
         last_in_acc <= 1'b0;
       end
       b_pending <= last_done;
-      if (b_pending) begin
-        b_valid_q <= 1'b1;
-      end else if (b_hs) begin
-        b_valid_q <= 1'b0;
-      end
+    end
+  end
+
+  // A response is owed across a core reset once every beat has been taken
+  always_ff @(posedge clk) begin
+    if (!both_rst_n) begin
+      b_valid_q <= 1'b0;
+    end else if (!rst_n) begin
+      b_valid_q <= w_active && w_taken;
+    end else if (b_pending) begin
+      b_valid_q <= 1'b1;
+    end else if (b_hs) begin
+      b_valid_q <= 1'b0;
     end
   end
 
@@ -389,7 +428,6 @@ module mvu_axi
   logic       cm_read_done;
   logic       none_read;
   logic       r_load;
-  logic       r_valid_q;
   logic       rdata_clk;
 
   assign none_read = r_go && !r_vm && !r_cm;

@@ -12,29 +12,33 @@ module mvu_clkrst (
   output logic core_rst_n,
   output logic cfg_sync_rst_n,
   output logic core_cfg_rst_n,
+  output logic both_rst_n,
   output logic cfg_phase,
   output logic test_en
 );
 
-  logic div_rst_n;
-  logic div_arst_n;
+  logic pins_low_n;
   logic phase;
 
   assign test_en = scan_en | test_mode;
 
-  // Divider
-  // The divider stops only while both reset pins are low, so a core reset
-  // alone keeps cfg_clk running and the configuration synchronizer can release.
-  assign div_arst_n = rst_n | cfg_rst_n;
+  // Every synchronizer is cleared at once only while both pins are low. A
+  // reset of one domain alone is sampled like data and begins at a clock
+  // edge, so the logic and the readies of its ports change together.
+  assign pins_low_n = rst_n | cfg_rst_n;
 
+  // Divider
+  // The divider stops only while both pins are low, so a core reset alone
+  // keeps cfg_clk running and the configuration synchronizer can release.
   mvu_sync u_div_rst_sync (
     .clk        (clk),
-    .arst_n     (div_arst_n),
-    .sync_rst_n (div_rst_n)
+    .arst_n     (pins_low_n),
+    .rst_in_n   (1'b1),
+    .sync_rst_n (both_rst_n)
   );
 
   always_ff @(posedge clk) begin
-    if (!div_rst_n) begin
+    if (!both_rst_n) begin
       phase <= 1'b0;
     end else begin
       phase <= !phase;
@@ -53,22 +57,23 @@ module mvu_clkrst (
   // Domain resets
   mvu_sync u_rst_sync (
     .clk        (clk),
-    .arst_n     (rst_n),
+    .arst_n     (pins_low_n),
+    .rst_in_n   (rst_n),
     .sync_rst_n (core_rst_n)
   );
 
   mvu_sync u_cfg_rst_sync (
     .clk        (cfg_clk),
-    .arst_n     (cfg_rst_n),
+    .arst_n     (pins_low_n),
+    .rst_in_n   (cfg_rst_n),
     .sync_rst_n (cfg_sync_rst_n)
   );
 
   // Core reset as the AXI4-Lite port sees it
-  // The port is timed on cfg_clk, so the core reset is passed through a
-  // cfg_clk synchronizer before it gates the readies. It still asserts at once.
   mvu_sync u_core_cfg_sync (
     .clk        (cfg_clk),
-    .arst_n     (core_rst_n),
+    .arst_n     (pins_low_n),
+    .rst_in_n   (core_rst_n),
     .sync_rst_n (core_cfg_rst_n)
   );
 

@@ -74,9 +74,9 @@ module mvu_const
 
   // The request spans one cfg_clk cycle, and the swap is taken at its first
   // clk edge, which lies between the W handshake and the B response. An op
-  // that left before the swap reads the old buffer at E3, at most two edges
-  // after the swap, so AXI4 waits four cycles before it reaches the newly
-  // inactive buffer.
+  // that leaves at the swap edge or before it reads the old buffer at E3, at
+  // most two edges after the swap, so AXI4 waits four cycles before it
+  // reaches the newly inactive buffer.
   logic       swap_take;
   logic [2:0] swap_count;
 

@@ -426,9 +426,9 @@ module mvu_intake
   assign mwrite = (leave && w_en_next) ? element_mask(access_rows(w_acc_next), access_cols(w_acc_next)) : '0;
   assign rwrite = (leave && rr_write) ? (4'b0001 << head.rr) : 4'b0000;
 
-  // An element written at E8 of a part leaving at edge t is read at E3 from
-  // edge t+6 on, so readers wait while its count is not zero. Result rows are
-  // written at E14 and become readable from edge t+12.
+  // An element that a part leaving at edge t writes at E8 may be read by a
+  // part leaving from edge t+6 on, so readers wait while its count is not
+  // zero. A result row written at E14 may be read from edge t+12 on.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mhold <= '0;
@@ -497,7 +497,7 @@ module mvu_intake
   assign leave = head_valid && !hold;
 
   // ------------------------------------------------------------------
-  // Part register (E0) and issue register (E1)
+  // Issue register (E1)
   // ------------------------------------------------------------------
 
   typedef struct packed {
@@ -534,14 +534,10 @@ module mvu_intake
     logic [7:0] caddr;
   } fields_t;
 
-  control_t part_control;
   control_t issue_control;
-  fields_t  part_fields;
   fields_t  issue_fields;
   fields_t  fields_next;
-  logic     part_clk;
   logic     issue_clk;
-  logic     part_any;
 
   always_comb begin
     fields_next.clr       = head.clr;
@@ -568,47 +564,31 @@ module mvu_intake
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      part_control  <= '0;
       issue_control <= '0;
     end else begin
-      part_control.mac      <= leave && m_mac;
-      part_control.wr       <= (leave && m_mac) ? head.wr : WR_NONE;
-      part_control.r1_en    <= leave && r1_en_next;
-      part_control.w_en     <= leave && w_en_next;
-      part_control.rr_rd_en <= leave && rr_rd_en_next;
-      part_control.ls0_en   <= leave && ch0_en_next;
-      part_control.ls1_en   <= leave && ch1_en_next;
-      part_control.cread    <= leave && m_mac && head.bsel;
-      issue_control         <= part_control;
+      issue_control.mac      <= leave && m_mac;
+      issue_control.wr       <= (leave && m_mac) ? head.wr : WR_NONE;
+      issue_control.r1_en    <= leave && r1_en_next;
+      issue_control.w_en     <= leave && w_en_next;
+      issue_control.rr_rd_en <= leave && rr_rd_en_next;
+      issue_control.ls0_en   <= leave && ch0_en_next;
+      issue_control.ls1_en   <= leave && ch1_en_next;
+      issue_control.cread    <= leave && m_mac && head.bsel;
     end
   end
 
-  mvu_icg u_part_gate (
-    .clk     (clk),
-    .en      (leave),
-    .test_en (test_en),
-    .gclk    (part_clk)
-  );
-
-  always_ff @(posedge part_clk) begin
-    part_fields <= fields_next;
-  end
-
-  // The configuration in force at E0 is the one held during the cycle after
-  // it, so the fields are attached at E1.
-  assign part_any = |part_control;
-
   mvu_icg u_issue_gate (
     .clk     (clk),
-    .en      (part_any),
+    .en      (leave),
     .test_en (test_en),
     .gclk    (issue_clk)
   );
 
+  // A part takes the configuration held in the cycle before it leaves
   always_ff @(posedge issue_clk) begin
-    issue_fields  <= part_fields;
+    issue_fields  <= fields_next;
     op_elem_shift <= elem_shift;
-    issue_rshift  <= (part_control.wr == WR_SCALAR) ? scal_shift : elem_shift;
+    issue_rshift  <= scalar_part ? scal_shift : elem_shift;
     issue_cbuf    <= cbuf_active;
   end
 
@@ -711,13 +691,16 @@ module mvu_intake
   // Idle
   // ------------------------------------------------------------------
 
+  // A part's last write lands at E14, thirteen edges after it leaves
+  localparam int FLIGHT_CYCLES = LAST_STAGE - 1;
+
   logic [3:0] flight;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flight <= 4'd0;
     end else if (leave) begin
-      flight <= 4'(LAST_STAGE);
+      flight <= 4'(FLIGHT_CYCLES);
     end else if (flight != 4'd0) begin
       flight <= flight - 4'd1;
     end

@@ -52,7 +52,7 @@ reason = "flops become SDFH scan flops at the floorplan and the top's twelve cha
 scheme = "reset"
 from   = ["rst_n", "cfg_rst_n"]
 modes  = ["func"]
-reason = "asynchronous domain resets, asserted at once and released through mvu_sync in their own clocks"
+reason = "asynchronous domain resets, each sampled by a two-stage mvu_sync in its own clock so that one domain's reset begins and ends at an edge of that clock; the pins reach only the first stages and, while both are low, every synchronizer's clear"
 
 [[crossing]]
 scheme = "other"

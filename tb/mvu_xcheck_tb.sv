@@ -7,12 +7,13 @@
 module mvu_xcheck_tb;
 
   logic clk       = 1'b0;
+  logic clk_on    = 1'b1;
   logic rst_n     = 1'b0;
   logic cfg_rst_n = 1'b0;
   int   order     = 0;
   int   errors    = 0;
 
-  always #0.625 clk = ~clk;
+  always #0.625 if (clk_on) clk = ~clk;
 
   // ------------------------------------------------------------------
   // Design, with every request input idle
@@ -123,6 +124,13 @@ module mvu_xcheck_tb;
   localparam logic [11:0] CONFIG_LOW = 12'b1_0_11111_00000;
   localparam logic [11:0] NONE_LOW   = 12'h000;
 
+  // Readies that are high in an idle unit, and those of them that a core
+  // reset lowers on clk and on cfg_clk, and that a configuration reset lowers
+  localparam logic [11:0] IDLE_HIGH  = 12'b1_0_00010_10010;
+  localparam logic [11:0] CORE_CLK   = 12'b1_0_00000_10010;
+  localparam logic [11:0] CORE_CFG   = 12'b0_0_00010_00000;
+  localparam logic [11:0] CONFIG_CFG = 12'b1_0_00010_00000;
+
   task automatic sample(input string phase, input logic [11:0] held_low);
     if ($isunknown(control)) begin
       $display("unknown control output %s: %b", phase, control);
@@ -133,9 +141,103 @@ module mvu_xcheck_tb;
     end
   endtask
 
+  // The idle readies must show exactly the expected ones low
+  task automatic expect_idle(input string phase, input logic [11:0] low);
+    if ($isunknown(control)) begin
+      $display("unknown control output %s: %b", phase, control);
+      errors++;
+    end else if ((handshakes & IDLE_HIGH) !== (IDLE_HIGH & ~low)) begin
+      $display("idle readies %s: %b, expected %b", phase, handshakes & IDLE_HIGH, IDLE_HIGH & ~low);
+      errors++;
+    end
+  endtask
+
+  // Waits for the next rising edge of clk and tells whether cfg_clk rose too
+  task automatic next_edge(output logic cfg_edge);
+    cfg_edge = cfg_phase;
+    @(posedge clk);
+    #0.1;
+  endtask
+
   // ------------------------------------------------------------------
-  // Release orders: 0 together, 1 configuration first, 2 core first,
-  // 3 core reset left unknown (must fail)
+  // One domain's reset alone begins at the second edge of its clock after
+  // the pin falls, and both pins low lower every handshake at once
+  // ------------------------------------------------------------------
+
+  task automatic core_alone();
+    logic cfg_edge;
+    int   cfg_edges;
+
+    @(negedge clk);
+    rst_n = 1'b0;
+    #0.1;
+    expect_idle("as rst_n falls", '0);
+    next_edge(cfg_edge);
+    expect_idle("one clk edge after rst_n fell", '0);
+    next_edge(cfg_edge);
+    expect_idle("two clk edges after rst_n fell", CORE_CLK);
+
+    cfg_edges = 0;
+    while (cfg_edges < 2) begin
+      next_edge(cfg_edge);
+      cfg_edges += int'(cfg_edge);
+      expect_idle("in a core reset", (cfg_edges < 2) ? CORE_CLK : (CORE_CLK | CORE_CFG));
+    end
+    repeat (8) begin
+      @(negedge clk);
+      expect_idle("in a core reset", CORE_CLK | CORE_CFG);
+    end
+    rst_n = 1'b1;
+  endtask
+
+  task automatic config_alone();
+    logic cfg_edge;
+    int   cfg_edges;
+
+    @(negedge clk);
+    cfg_rst_n = 1'b0;
+    #0.1;
+    expect_idle("as cfg_rst_n falls", '0);
+
+    cfg_edges = 0;
+    while (cfg_edges < 2) begin
+      next_edge(cfg_edge);
+      cfg_edges += int'(cfg_edge);
+      expect_idle("in a configuration reset", (cfg_edges < 2) ? '0 : CONFIG_CFG);
+    end
+    repeat (8) begin
+      @(negedge clk);
+      expect_idle("in a configuration reset", CONFIG_CFG);
+    end
+    cfg_rst_n = 1'b1;
+  endtask
+
+  // The clock stops while both pins are low, and the handshakes must stay low
+  task automatic both_pins();
+    @(negedge clk);
+    rst_n = 1'b0;
+    #0.1;
+    cfg_rst_n = 1'b0;
+    #0.1;
+    sample("as both pins fall", ALL_LOW);
+    clk_on = 1'b0;
+    repeat (10) begin
+      #2.0;
+      sample("with both pins low and the clock stopped", ALL_LOW);
+    end
+    clk_on = 1'b1;
+    repeat (4) begin
+      @(negedge clk);
+      sample("with both pins low", ALL_LOW);
+    end
+    rst_n     = 1'b1;
+    cfg_rst_n = 1'b1;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Orders: 0 released together, 1 configuration first, 2 core first,
+  // 3 core reset left unknown (must fail), then from a running unit
+  // 4 core reset alone, 5 configuration reset alone, 6 both pins
   // ------------------------------------------------------------------
 
   initial begin
@@ -174,6 +276,20 @@ module mvu_xcheck_tb;
     repeat (32) begin
       @(negedge clk);
       sample("after release", NONE_LOW);
+    end
+
+    if (order >= 4) begin
+      expect_idle("before the reset", '0);
+      case (order)
+        4:       core_alone();
+        5:       config_alone();
+        default: both_pins();
+      endcase
+      repeat (16) @(negedge clk);
+      repeat (16) begin
+        @(negedge clk);
+        expect_idle("after the reset", '0);
+      end
     end
 
     if (errors == 0 && bundle_ready === 1'b1)
