@@ -226,9 +226,9 @@ There is no false path between clocks and no clock group.
      - selects the mode (section 2)
    * - ``set_max_delay 1250 -ignore_clock_latency -from {rst_n cfg_rst_n}``
        (top)
-     - the reset pins are asynchronous; assertion reaches the
-       synchronizers' clears and the gated ready and valid outputs within one
-       core period
+     - the reset pins are asynchronous; each reaches its synchronizers' first
+       stages as data and, through one gate, the clears that act only while
+       both pins are low, all within one core period
    * - ``set_false_path -hold -from {rst_n cfg_rst_n}`` (top)
      - release is synchronized in each clock domain, so removal is not
        checked at the pins

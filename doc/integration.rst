@@ -121,10 +121,14 @@ next ``cfg_clk`` edge, which the budgets do not cover.
 =========
 
 ``rst_n`` resets the core domain and ``cfg_rst_n`` the configuration domain.
-Both are active low, asserted asynchronously and released inside the block
-through synchronizers. Either may be asserted at any time, also in mid-traffic,
-and they may be released in either order. The ready and valid outputs fall as
-soon as a reset is asserted, without a clock edge.
+Both are active low and asynchronous, and each is synchronized inside the block
+on assertion as well as on release. Either may be asserted at any time, also in
+mid-traffic, and they may be released in either order. A pin that falls alone
+must stay low for at least two cycles of its domain's clock. A reset of one
+domain alone begins at the second rising edge of that domain's clock after its
+pin falls, and the ready and valid outputs of its ports fall at that edge, so a
+master sees a transfer accepted or refused consistently. Only while both pins
+are low do the outputs fall at once, without a clock edge.
 
 The release times are given in the Uluru-MVU interface specification,
 section 9.3. ``clk`` must run for them to hold, because the synchronizers
@@ -135,9 +139,12 @@ What each reset alone does at every port is given in the Uluru-MVU interface
 specification, section 9.2. The following consequences concern the
 integration.
 
-* A core reset alone drops AXI4 bursts in progress without a response. The
-  data-memory fabric must abandon its side of those bursts, for example by
-  taking the same reset.
+* A core reset alone does not abandon AXI4 bursts in progress. The fabric
+  may keep running: after the release the block accepts and discards the
+  remaining write beats of an open burst and answers it with ``SLVERR``, and
+  returns the remaining beats of an open read burst with zero data and
+  ``SLVERR``. Beats accepted before the reset may or may not have been
+  written.
 * A configuration reset alone drops pending AXI4-Lite transactions, and the
   master must abandon them likewise. Queued bundles wait and leave after the
   release, and ops in flight finish with the configuration that they carried.

@@ -756,7 +756,10 @@ valids of its ports change together at that edge, and no transfer is seen as
 accepted on one side of a port only. A reset of one domain alone begins at the
 second rising edge of the domain's clock after its pin falls, and the AXI4-Lite
 readies, which a core reset also lowers, fall at the second rising edge of
-``cfg_clk`` after the core reset has begun. Only while both pins are low does
+``cfg_clk`` after the core reset has begun. A register write that is accepted
+in that interval takes effect, except that a swap is lost, because the core
+reset clears ``CBUF.ACTIVE``. A pin that falls alone must stay low for at least
+two cycles of its domain's clock. Only while both pins are low does
 every ready and valid output fall at once, without a clock edge, and stay low
 while the clock is stopped. The divider that makes ``cfg_clk`` stops only
 while both reset pins are low, so a core reset alone never stops ``cfg_clk``.

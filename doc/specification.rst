@@ -537,8 +537,8 @@ only in the cycle after an access. Ops access a bank at E4 with address and
 data from E3 registers and capture the read data at E5. An AXI4 beat to vector
 memory writes one 64-bit word in the same bank and address of every slice and
 waits for a cycle in which no op uses that bank at E4. After 16 cycles of
-waiting the intake lets no part leave for one cycle, which frees every bank
-four cycles later. The per-word strobe rule and its errors are given in the
+waiting the intake lets no part leave for one cycle, so no op uses any bank
+at E4 of that empty issue slot, and the AXI4 access takes it. The per-word strobe rule and its errors are given in the
 Uluru-MVU interface specification, section 7.3.
 
 The constant memory has an active buffer, read by ops at E3, and an inactive
