@@ -11,6 +11,7 @@ module mvu_tb;
   longint cycle         = 0;
   longint watchdog      = 20000;
   logic   armed         = 1'b0;
+  bit     clock_run     = 1'b1;
 
   // ------------------------------------------------------------------
   // Ports
@@ -281,11 +282,25 @@ module mvu_tb;
   // Clock, edge count and watchdog
   // ------------------------------------------------------------------
 
+  // Times of the last rising edge of clk and of cfg_clk, for the checks that
+  // every ready and valid output changes only just after an edge of its clock
+  realtime rise_time     = -1.0;
+  realtime cfg_rise_time = -1.0;
+
+  // Clearing clock_run holds clk low from its next falling edge on.
   initial begin
     period = period_ns();
     forever begin
       #(period / 2.0);
-      clk = ~clk;
+      if (clk) begin
+        clk = 1'b0;
+      end else if (clock_run) begin
+        count_reset_edges();
+        rise_time = $realtime;
+        if (cfg_phase === 1'b1)
+          cfg_rise_time = $realtime;
+        clk = 1'b1;
+      end
     end
   end
 
@@ -296,21 +311,114 @@ module mvu_tb;
   end
 
   // ------------------------------------------------------------------
+  // Reset tracking
+  // ------------------------------------------------------------------
+
+  // A reset of one domain alone begins at the second rising edge of its clock
+  // after the pin falls. A core reset lowers the AXI4-Lite readies at the
+  // second cfg_clk edge after that. Counted just before each rising edge of clk.
+  int     core_low_edges   = 0;
+  int     config_low_edges = 0;
+  int     lite_core_edges  = 0;
+  longint core_begin       = -1;
+  longint config_begin     = -1;
+  longint lite_begin       = -1;
+
+  task automatic count_reset_edges();
+    longint edge_number;
+    bit     cfg_edge;
+
+    edge_number = cycle + 1;
+    cfg_edge    = cfg_phase === 1'b1;
+
+    if (!rst_n) begin
+      core_low_edges++;
+      if (core_low_edges == 2)
+        core_begin = edge_number;
+      if (cfg_edge && core_low_edges > 2) begin
+        lite_core_edges++;
+        if (lite_core_edges == 2)
+          lite_begin = edge_number;
+      end
+    end else begin
+      core_low_edges  = 0;
+      lite_core_edges = 0;
+    end
+
+    if (!cfg_rst_n) begin
+      if (cfg_edge) begin
+        config_low_edges++;
+        if (config_low_edges == 2)
+          config_begin = edge_number;
+      end
+    end else begin
+      config_low_edges = 0;
+    end
+  endtask
+
+  function automatic bit core_held();
+    return !rst_n && core_low_edges >= 2;
+  endfunction
+
+  function automatic bit config_held();
+    return !cfg_rst_n && config_low_edges >= 2;
+  endfunction
+
+  function automatic bit lite_held();
+    return !rst_n && lite_core_edges >= 2;
+  endfunction
+
+  // ------------------------------------------------------------------
   // Resets
   // ------------------------------------------------------------------
 
-  // Resets change a quarter period after a rising edge, so every sample point sees them.
-  // Returns the number of the last edge before the change.
-  task automatic reset_point(output longint last_edge);
+  // Resets change a fraction of a period after a rising edge, a quarter unless
+  // told otherwise, and never at an edge. Returns the number of that edge.
+  task automatic reset_point(output longint last_edge, input real fraction = 0.25);
     @(posedge clk);
-    #(period / 4.0);
+    #(fraction * period);
     last_edge = cycle;
   endtask
 
-  task automatic set_resets(input logic core, input logic config_domain, output longint last_edge);
-    reset_point(last_edge);
+  task automatic set_resets(input logic core, input logic config_domain, output longint last_edge,
+                            input real fraction = 0.25);
+    reset_point(last_edge, fraction);
     rst_n     = core;
     cfg_rst_n = config_domain;
+  endtask
+
+  // Changes the pins at once, wherever in the cycle the caller stands.
+  task automatic set_resets_now(input logic core, input logic config_domain, output longint last_edge);
+    last_edge = cycle;
+    rst_n     = core;
+    cfg_rst_n = config_domain;
+  endtask
+
+  // Waits until the reset of one domain, whose pin fell after edge last_edge,
+  // has begun, and returns the edge at which it began. Fails if that is not the
+  // second edge of the domain's clock after the pin fell.
+  task automatic reset_begun(input bit core, input longint last_edge, output longint begin_edge);
+    longint expected;
+    int     cfg_edges;
+
+    expected  = -1;
+    cfg_edges = 0;
+    for (longint t = last_edge + 1; expected < 0; t++) begin
+      @(posedge clk);
+      if (core && t == last_edge + 2)
+        expected = t;
+      if (!core && cfg_rise_time == $realtime) begin
+        cfg_edges++;
+        if (cfg_edges == 2)
+          expected = t;
+      end
+      if (t > last_edge + 8)
+        fail("bench: no cfg_clk edge after a configuration reset");
+    end
+    begin_edge = core ? core_begin : config_begin;
+    if (begin_edge != expected)
+      fail($sformatf("bench: reset tracking gave edge %0d, expected %0d", begin_edge, expected));
+    #(0.05 * period);
   endtask
 
   // Waits for bundle_ready after both resets are released at last_edge.
@@ -338,9 +446,13 @@ module mvu_tb;
 
     // The reset pins fall after time zero so that every asynchronous reset sees an edge
     // from a random start. Outputs are judged from the first falling edge after that.
+    // The release-order run holds the clock while the pins fall.
+    clock_run = test != "reset_order";
     #(period / 4.0);
     rst_n     = 1'b0;
     cfg_rst_n = 1'b0;
+    if (!clock_run)
+      u_resets.stopped_clock("power-up");
     @(negedge clk);
     armed = 1'b1;
     repeat (8) @(negedge clk);
@@ -351,8 +463,12 @@ module mvu_tb;
     end
 
     case (test)
-      "smoke", "access", "arith", "hazards", "axi":
+      "smoke", "access", "arith", "axi":
         u_player.play(test);
+      "hazards": begin
+        u_player.play(test);
+        u_directed.run_hold_distances();
+      end
       "workload":
         u_directed.run_workload();
       "backpressure":

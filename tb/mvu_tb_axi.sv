@@ -40,6 +40,7 @@ module mvu_tb_axi (
   import mvu_tb_pkg::*;
 
   // Stall mode inserts write-data gaps and drops bready and rready in a fixed pseudo-random pattern.
+  // beat_gap and read_gap hold wvalid and rready low for that many cycles after each beat.
   bit          stall        = 1'b0;
   int          epoch        = 0;
   bit          write_busy   = 1'b0;
@@ -48,7 +49,9 @@ module mvu_tb_axi (
   longint      ar_edge      = 0;
   longint      b_edge       = 0;
   longint      beat_edge[$];
+  longint      read_edge[$];
   int          beat_gap     = 0;
+  int          read_gap     = 0;
   logic [15:0] lfsr_w       = 16'h1D0F;
   logic [15:0] lfsr_b       = 16'h6A31;
   logic [15:0] lfsr_r       = 16'hC3E7;
@@ -201,16 +204,19 @@ module mvu_tb_axi (
                             input logic [2:0] size, input logic [1:0] burst,
                             output logic [255:0] data[$], output logic [1:0] resp[$], output bit done);
     int start;
+    int gap_left;
     bit ar_done;
 
-    start   = epoch;
-    ar_done = 1'b0;
-    done    = 1'b0;
+    start    = epoch;
+    gap_left = 0;
+    ar_done  = 1'b0;
+    done     = 1'b0;
     data.delete();
     resp.delete();
     if (read_busy)
       fail("bench: two AXI4 read bursts started together");
     read_busy = 1'b1;
+    read_edge.delete();
 
     @(negedge clk);
     if (epoch != start) begin
@@ -226,7 +232,9 @@ module mvu_tb_axi (
 
     while (data.size() <= int'(len)) begin
       lfsr_r = step(lfsr_r);
-      s_axi_rready = ar_done && (!stall || lfsr_r[1:0] != 2'b00);
+      s_axi_rready = ar_done && gap_left == 0 && (!stall || lfsr_r[1:0] != 2'b00);
+      if (gap_left > 0)
+        gap_left--;
       #(sample_delay);
       if (epoch != start) begin
         read_busy = 1'b0;
@@ -243,6 +251,8 @@ module mvu_tb_axi (
           fail($sformatf("AXI4 RLAST %0b on beat %0d of a burst of %0d", s_axi_rlast, data.size(), int'(len) + 1));
         data.push_back(s_axi_rdata);
         resp.push_back(s_axi_rresp);
+        read_edge.push_back(cycle + 1);
+        gap_left = read_gap;
       end
       @(negedge clk);
       if (epoch != start) begin

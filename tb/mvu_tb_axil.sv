@@ -30,11 +30,19 @@ module mvu_tb_axil (
 
   // The master changes its outputs only in the clk cycle after a cfg_clk edge, which
   // cfg_phase marks in the cycle before it.
+  // A write and a read may run together. bready_delay and rready_delay hold a
+  // response back for that many cfg_clk edges.
   int     epoch          = 0;
-  bit     busy           = 1'b0;
-  int     response_delay = 0;
+  bit     write_busy     = 1'b0;
+  bit     read_busy      = 1'b0;
+  int     bready_delay   = 0;
+  int     rready_delay   = 0;
   longint request_edge   = 0;
   longint response_edge  = 0;
+  longint write_request  = 0;
+  longint write_response = 0;
+  longint read_request   = 0;
+  longint read_response  = 0;
   real    sample_delay   = 0.5;
 
   initial begin
@@ -50,7 +58,11 @@ module mvu_tb_axil (
     sample_delay   = 0.4 * period_ns();
   end
 
-  // Called right after a configuration reset is asserted: pending transactions are dropped.
+  function automatic bit busy();
+    return write_busy || read_busy;
+  endfunction
+
+  // Called once a configuration reset has begun: pending transactions are dropped.
   task automatic drop();
     epoch++;
     s_axil_awvalid = 1'b0;
@@ -92,13 +104,13 @@ module mvu_tb_axil (
     b_hs    = 1'b0;
     resp    = 2'b00;
     done    = 1'b0;
-    if (busy)
-      fail("bench: two AXI4-Lite requests started together");
-    busy    = 1'b1;
+    if (write_busy)
+      fail("bench: two AXI4-Lite writes started together");
+    write_busy = 1'b1;
 
     after_cfg_edge(start);
     if (epoch != start) begin
-      busy = 1'b0;
+      write_busy = 1'b0;
       return;
     end
     s_axil_awaddr  = addr;
@@ -111,7 +123,7 @@ module mvu_tb_axil (
     while (!(aw_done && w_done)) begin
       #(sample_delay);
       if (epoch != start) begin
-        busy = 1'b0;
+        write_busy = 1'b0;
         return;
       end
       aw_hs = 1'b0;
@@ -119,12 +131,14 @@ module mvu_tb_axil (
       if (cfg_phase) begin
         aw_hs = s_axil_awvalid && s_axil_awready;
         w_hs  = s_axil_wvalid && s_axil_wready;
-        if (aw_hs || w_hs)
-          request_edge = cycle + 1;
+        if (aw_hs || w_hs) begin
+          request_edge  = cycle + 1;
+          write_request = cycle + 1;
+        end
       end
       @(negedge clk);
       if (epoch != start) begin
-        busy = 1'b0;
+        write_busy = 1'b0;
         return;
       end
       if (aw_hs) begin
@@ -140,25 +154,26 @@ module mvu_tb_axil (
     // response, after an optional hold of bready
     wait_edges = 0;
     while (!b_hs) begin
-      s_axil_bready = wait_edges >= response_delay;
+      s_axil_bready = wait_edges >= bready_delay;
       #(sample_delay);
       if (epoch != start) begin
-        busy = 1'b0;
+        write_busy = 1'b0;
         return;
       end
       if (cfg_phase) begin
         wait_edges++;
         if (s_axil_bvalid && s_axil_bready) begin
-          b_hs          = 1'b1;
-          resp          = s_axil_bresp;
-          response_edge = cycle + 1;
+          b_hs           = 1'b1;
+          resp           = s_axil_bresp;
+          response_edge  = cycle + 1;
+          write_response = cycle + 1;
         end
       end
       @(negedge clk);
     end
     s_axil_bready = 1'b0;
     done          = 1'b1;
-    busy          = 1'b0;
+    write_busy    = 1'b0;
   endtask
 
   // ------------------------------------------------------------------
@@ -178,13 +193,13 @@ module mvu_tb_axil (
     data  = '0;
     resp  = 2'b00;
     done  = 1'b0;
-    if (busy)
-      fail("bench: two AXI4-Lite requests started together");
-    busy  = 1'b1;
+    if (read_busy)
+      fail("bench: two AXI4-Lite reads started together");
+    read_busy = 1'b1;
 
     after_cfg_edge(start);
     if (epoch != start) begin
-      busy = 1'b0;
+      read_busy = 1'b0;
       return;
     end
     s_axil_araddr  = addr;
@@ -193,16 +208,17 @@ module mvu_tb_axil (
     while (!ar_hs) begin
       #(sample_delay);
       if (epoch != start) begin
-        busy = 1'b0;
+        read_busy = 1'b0;
         return;
       end
       if (cfg_phase && s_axil_arvalid && s_axil_arready) begin
         ar_hs        = 1'b1;
         request_edge = cycle + 1;
+        read_request = cycle + 1;
       end
       @(negedge clk);
       if (epoch != start) begin
-        busy = 1'b0;
+        read_busy = 1'b0;
         return;
       end
       if (ar_hs)
@@ -211,10 +227,10 @@ module mvu_tb_axil (
 
     wait_edges = 0;
     while (!r_hs) begin
-      s_axil_rready = wait_edges >= response_delay;
+      s_axil_rready = wait_edges >= rready_delay;
       #(sample_delay);
       if (epoch != start) begin
-        busy = 1'b0;
+        read_busy = 1'b0;
         return;
       end
       if (cfg_phase) begin
@@ -224,13 +240,14 @@ module mvu_tb_axil (
           data          = s_axil_rdata;
           resp          = s_axil_rresp;
           response_edge = cycle + 1;
+          read_response = cycle + 1;
         end
       end
       @(negedge clk);
     end
     s_axil_rready = 1'b0;
     done          = 1'b1;
-    busy          = 1'b0;
+    read_busy     = 1'b0;
   endtask
 
 endmodule

@@ -82,9 +82,9 @@ module mvu_tb_directed (
   endtask
 
   // With result_ready high and one result a cycle at most, a scalar result
-  // taken at edge t came from a part that left the queue at edge t-15.
+  // taken at edge t came from a part that left the queue at edge t-14 (its E1).
   function automatic longint scalar_leave(input int result);
-    return mvu_tb.u_result.seen_edge[result] - 15;
+    return mvu_tb.u_result.seen_edge[result] - 14;
   endfunction
 
   // ------------------------------------------------------------------
@@ -93,17 +93,19 @@ module mvu_tb_directed (
 
   localparam int RESULT_ENTRIES = 8;
   localparam int INTAKE_ENTRIES = 2;
-  localparam int RESULT_STAGES  = 14;
+  localparam int RESULT_STAGES  = 13;
 
   // Plays the intake cycle by cycle for bundles presented back to back from
   // edge first on, into an idle unit with an empty result queue, up to edge
   // stop. Bundle k leaves in parts[k] parts, carries a scalar MAC when
-  // scalar[k] is set, and its first part waits for edge E0(k-1) + hold[k]
-  // when hold[k] is above zero (a hazard on an older write). result_ready is
-  // taken as it was sampled. Gives the acceptance edge and E0 of each bundle
-  // and the edge at which each scalar result is taken.
+  // scalar[k] is set, and its first part waits for edge leave(k-1) + hold[k]
+  // when hold[k] is above zero (a hazard on an older write). A scalar result
+  // enters the result queue RESULT_STAGES edges after its part leaves (E1 to
+  // E14). result_ready is taken as it was sampled. Gives the acceptance edge
+  // of each bundle, the edge at which its first part leaves and the edge at
+  // which each scalar result is taken.
   task automatic predict_stream(input int parts[$], input bit scalar[$], input int hold[$], input longint first,
-                                input longint stop, output longint accept[$], output longint e0[$],
+                                input longint stop, output longint accept[$], output longint first_leave[$],
                                 output longint taken[$]);
     longint entry[$];
     int     accepted;
@@ -114,7 +116,7 @@ module mvu_tb_directed (
     int     in_flight;
 
     accept.delete();
-    e0.delete();
+    first_leave.delete();
     taken.delete();
     accepted = 0;
     left     = 0;
@@ -129,9 +131,9 @@ module mvu_tb_directed (
       if (left < accepted) begin
         if (part > 0)
           part++;
-        else if ((hold[left] <= 0 || t >= e0[left - 1] + hold[left]) &&
+        else if ((hold[left] <= 0 || t >= first_leave[left - 1] + hold[left]) &&
                  (!scalar[left] || RESULT_ENTRIES - queued > in_flight)) begin
-          e0.push_back(t);
+          first_leave.push_back(t);
           part = 1;
           if (scalar[left])
             entry.push_back(t + RESULT_STAGES);
@@ -165,12 +167,12 @@ module mvu_tb_directed (
   // Checks the acceptance edge of every bundle sent from index base, and the
   // edge of every scalar result seen from index seen, against the holds.
   task automatic check_stream(input int base, input int seen, input int parts[$], input bit scalar[$],
-                              input int hold[$], input string where, output longint e0[$]);
+                              input int hold[$], input string where, output longint first_leave[$]);
     longint accept[$];
     longint taken[$];
 
-    predict_stream(parts, scalar, hold, mvu_tb.u_bundle.sent_edge[base], cycle, accept, e0, taken);
-    if (accept.size() != parts.size() || e0.size() != parts.size()) begin
+    predict_stream(parts, scalar, hold, mvu_tb.u_bundle.sent_edge[base], cycle, accept, first_leave, taken);
+    if (accept.size() != parts.size() || first_leave.size() != parts.size()) begin
       fail($sformatf("%s: the stream of %0d bundles does not finish by edge %0d under the holds", where,
                      parts.size(), cycle));
       return;
@@ -200,17 +202,46 @@ module mvu_tb_directed (
   // ------------------------------------------------------------------
 
   task automatic run_workload();
-    int     first;
-    int     last;
-    int     macs;
-    longint cycles;
-    real    rate;
+    localparam int ROWS = 256;
+    logic [255:0] stale[$];
+    logic [31:0]  strobes[$];
+    logic [1:0]   resp;
+    bit           done;
+    int           first;
+    int           last;
+    int           macs;
+    int           unchecked;
+    longint       cycles;
+    real          rate;
+
+    // Every result word of bank 2 first holds a pattern that no product gives,
+    // so a store that never happened cannot pass for one that did.
+    for (int half = 0; half < 2; half++) begin
+      stale.delete();
+      strobes.delete();
+      for (int r = 0; r < ROWS / 2; r++) begin
+        stale.push_back({8{element(16'h7F5A, 16'h80A5 + half * 128 + r)}});
+        strobes.push_back('1);
+      end
+      mvu_tb.u_axi.write_burst(4'h2, vm_address(2, half * ROWS / 2), 8'(ROWS / 2 - 1), 3'd5, BURST_INCR, stale,
+                               strobes, resp, done);
+      if (!done || resp !== RESP_OKAY)
+        fail("workload: the stale pattern was not written to bank 2");
+    end
 
     mvu_tb.u_player.play("workload");
     first = mvu_tb.u_player.window_first;
     last  = mvu_tb.u_player.window_last;
     if (first < 0 || last < first || last >= mvu_tb.u_bundle.sent_count())
       fail("workload: the case marks no throughput window");
+
+    // every product block was stored and read back against the model
+    unchecked = 0;
+    for (int r = 0; r < ROWS; r++)
+      if (!mvu_tb.u_player.word_checked[2][r])
+        unchecked++;
+    if (unchecked != 0)
+      fail($sformatf("workload: %0d result words of bank 2 were never read back and compared", unchecked));
 
     // one acceptance in every cycle of the window
     macs = 0;
@@ -227,8 +258,11 @@ module mvu_tb_directed (
 
     cycles = mvu_tb.u_bundle.sent_edge[last] - mvu_tb.u_bundle.sent_edge[first] + 1;
     rate   = 8.0 * real'(macs) / real'(cycles);
-    $display("[%0t] workload window: %0d bundles, %0d MACs in %0d cycles", $time, last - first + 1, macs, cycles);
+    $display("[%0t] workload window: %0d bundles, %0d MACs in %0d cycles, %0d result words compared", $time,
+             last - first + 1, macs, cycles, ROWS);
     $display("FIGURE cmac_per_cycle %0.3f", rate);
+    if (rate < 8.0)
+      fail($sformatf("workload: %0.3f complex MACs a cycle, below 8", rate));
   endtask
 
   // ------------------------------------------------------------------
@@ -272,26 +306,29 @@ module mvu_tb_directed (
     mvu_tb.u_player.vector_write(vm_address(3, 2), vector_c);
     mvu_tb.u_player.vector_write(vm_address(3, 3), vector_d);
 
-    // idle unit: result_valid from edge n+15, so the transfer is at n+16
+    // Idle unit: E0 is the accepting edge n, the result enters the result
+    // queue at E14 and result_valid is high from edge n+14, so the transfer is at n+15.
     timed_pair(mac_rows01, '0, 1'b0, dot_result(vector_a, vector_b, 1'b0, 0), accept_first, accept_second, transfer);
     $display("[%0t] latency: idle MAC accepted at edge %0d, result taken at edge %0d", $time, accept_first, transfer);
-    if (transfer != accept_first + 16)
-      fail($sformatf("latency: MAC accepted at edge n into an idle unit gave its result at edge n+%0d, expected n+16",
+    if (transfer != accept_first + 15)
+      fail($sformatf("latency: MAC accepted at edge n into an idle unit gave its result at edge n+%0d, expected n+15",
                      transfer - accept_first));
+    if (mvu_tb.u_result.ready_at[transfer - 1] !== 1'b1)
+      fail("latency: result_ready was not high in the cycle before the transfer");
 
-    // the MAC reads a row that the load ahead of it writes, so it leaves six edges after the load
+    // the MAC reads a row that the load ahead of it writes, so its E0 is six edges after the load's
     timed_pair(bundle('0, load_op(3, 2, row(2))), bundle(mac_op(1'b1, 1'b0, 2, 1'b0, row(1), 0, 3)), 1'b1,
                dot_result(vector_c, vector_b, 1'b0, 0), accept_first, accept_second, transfer);
     $display("[%0t] latency: load at edge %0d, MAC on its row at %0d, result at %0d", $time, accept_first, accept_second, transfer);
-    if (transfer != accept_first + 1 + 6 + 15)
-      fail($sformatf("latency: MAC held behind a load of its row gave its result at edge n+%0d after the load at n, expected n+22",
+    if (transfer != accept_first + 6 + 15)
+      fail($sformatf("latency: MAC held behind a load of its row gave its result at edge n+%0d after the load at n, expected n+21",
                      transfer - accept_first));
 
     // no element in common, so no hold
     timed_pair(bundle('0, load_op(3, 3, row(3))), mac_rows01, 1'b1,
                dot_result(vector_a, vector_b, 1'b0, 0), accept_first, accept_second, transfer);
-    if (transfer != accept_second + 16)
-      fail($sformatf("latency: MAC after a load of an unrelated row gave its result at edge n+%0d, expected n+16",
+    if (transfer != accept_second + 15)
+      fail($sformatf("latency: MAC after a load of an unrelated row gave its result at edge n+%0d, expected n+15",
                      transfer - accept_second));
 
     // a column load meets one element of each row, and the hold is the same
@@ -301,8 +338,8 @@ module mvu_tb_directed (
     row1[32*7 +: 32] = vector_d[63:32];
     timed_pair(bundle('0, load_op(3, 3, access_field(1'b1, 2'd0, 7))), mac_rows01, 1'b1,
                dot_result(row0, row1, 1'b0, 0), accept_first, accept_second, transfer);
-    if (transfer != accept_first + 1 + 6 + 15)
-      fail($sformatf("latency: MAC held behind a column load gave its result at edge n+%0d after the load at n, expected n+22",
+    if (transfer != accept_first + 6 + 15)
+      fail($sformatf("latency: MAC held behind a column load gave its result at edge n+%0d after the load at n, expected n+21",
                      transfer - accept_first));
 
     // rows 0 and 1 again after the column load
@@ -355,7 +392,7 @@ module mvu_tb_directed (
     logic [127:0] stream[COUNT];
     logic [47:0]  mac;
     longint       leave[$];
-    longint       e0[$];
+    longint       first_leave[$];
     int           parts[$];
     int           hold[$];
     bit           scalar[$];
@@ -390,23 +427,23 @@ module mvu_tb_directed (
     end
     if (parts[4] != 2 || parts[8] != 2 || parts[10] != 1)
       fail("latency: the bench splits the stream's bundles wrongly");
-    check_stream(base, seen, parts, scalar, hold, "latency, split stream", e0);
+    check_stream(base, seen, parts, scalar, hold, "latency, split stream", first_leave);
     for (int k = 0; k < COUNT; k++)
-      leave.push_back(e0[k] + parts[k] - 1);
+      leave.push_back(first_leave[k] + parts[k] - 1);
     check_intake(base, leave, "latency, split stream");
     $display("[%0t] latency: split stream accepted over %0d edges, held MAC left %0d edges after the load", $time,
-             mvu_tb.u_bundle.sent_edge[base + COUNT - 1] - mvu_tb.u_bundle.sent_edge[base], e0[11] - e0[10]);
+             mvu_tb.u_bundle.sent_edge[base + COUNT - 1] - mvu_tb.u_bundle.sent_edge[base], first_leave[11] - first_leave[10]);
   endtask
 
-  // A store of a result row right behind the MAC that writes it leaves at E0+12
-  // of the MAC and stores the new row.
+  // A store of a result row right behind the MAC that writes it leaves the
+  // queue 12 edges after the MAC and stores the new row.
   task automatic row_hazard();
     logic [255:0] stale;
     logic [255:0] fresh;
     logic [63:0]  value;
     longint       leave[$];
     longint       accept_mac;
-    longint       store_e0;
+    longint       store_leave;
     int           base;
     int           seen;
 
@@ -435,18 +472,18 @@ module mvu_tb_directed (
     mvu_tb.u_result.expect_result(value);
     mvu_tb.u_player.drain("latency");
 
-    accept_mac = mvu_tb.u_bundle.sent_edge[base];
-    store_e0   = scalar_leave(seen) - 1;
+    accept_mac  = mvu_tb.u_bundle.sent_edge[base];
+    store_leave = scalar_leave(seen) - 1;
     $display("[%0t] latency: MAC on RR2 accepted at edge %0d, store of RR2 left at %0d, next bundle accepted at %0d",
-             $time, accept_mac, store_e0, mvu_tb.u_bundle.sent_edge[base + 3]);
-    if (store_e0 != accept_mac + 1 + 12)
-      fail($sformatf("latency: store of RR2 left the queue at E0+%0d of the MAC that writes RR2, expected E0+12",
-                     store_e0 - accept_mac - 1));
-    if (mvu_tb.u_bundle.sent_edge[base + 3] != store_e0 + 1)
+             $time, accept_mac, store_leave, mvu_tb.u_bundle.sent_edge[base + 3]);
+    if (store_leave != accept_mac + 1 + 12)
+      fail($sformatf("latency: store of RR2 left the queue %0d edges after the MAC that writes RR2, expected 12",
+                     store_leave - accept_mac - 1));
+    if (mvu_tb.u_bundle.sent_edge[base + 3] != store_leave + 1)
       fail($sformatf("latency: bundle accepted %0d edges after the held store left the queue, expected 1",
-                     mvu_tb.u_bundle.sent_edge[base + 3] - store_e0));
+                     mvu_tb.u_bundle.sent_edge[base + 3] - store_leave));
     leave.push_back(accept_mac + 1);
-    leave.push_back(store_e0);
+    leave.push_back(store_leave);
     leave.push_back(scalar_leave(seen));
     leave.push_back(scalar_leave(seen + 1));
     check_intake(base, leave, "latency, result-row hazard");
@@ -455,13 +492,127 @@ module mvu_tb_directed (
   endtask
 
   // ------------------------------------------------------------------
+  // Hold distances
+  // ------------------------------------------------------------------
+
+  // Plays a writer, gap empty bundles and a reader back to back into an idle
+  // unit. Without a hold the reader would leave gap+1 edges after the writer.
+  // The leave edges come from scalar MACs: writer_mac is in the writer's
+  // bundle when writer_scalar is set and otherwise right behind it, and the
+  // reader carries one. Returns the distance between the two leave edges.
+  task automatic hold_distance(input logic [127:0] writer, input bit writer_scalar, input logic [127:0] reader,
+                               input int gap, input logic [63:0] writer_value, input logic [63:0] reader_value,
+                               input string where, output int distance);
+    logic [127:0] scalar_mac;
+    longint       writer_leave;
+    longint       reader_leave;
+    int           base;
+    int           seen;
+    int           count;
+
+    scalar_mac = bundle(mac_op(1'b1, 1'b0, 0, 1'b0, row(1), 0, 3));
+    mvu_tb.u_player.wait_idle(where);
+    repeat (2) @(negedge clk);
+    base = mvu_tb.u_bundle.sent_count();
+    seen = mvu_tb.u_result.seen_edge.size();
+    mvu_tb.u_bundle.push(writer);
+    if (!writer_scalar)
+      mvu_tb.u_bundle.push(scalar_mac);
+    for (int i = writer_scalar ? 0 : 1; i < gap; i++)
+      mvu_tb.u_bundle.push('0);
+    mvu_tb.u_bundle.push(reader);
+    mvu_tb.u_result.expect_result(writer_value);
+    mvu_tb.u_result.expect_result(reader_value);
+    mvu_tb.u_player.drain(where);
+
+    // accepted back to back, so the reader's unheld leave edge is known
+    count = gap + 2;
+    for (int i = 1; i < count; i++)
+      if (mvu_tb.u_bundle.sent_edge[base + i] != mvu_tb.u_bundle.sent_edge[base] + i)
+        fail($sformatf("%s: bundle %0d of %0d accepted at edge %0d, not back to back", where, i, count,
+                       mvu_tb.u_bundle.sent_edge[base + i]));
+    writer_leave = scalar_leave(seen) - (writer_scalar ? 0 : 1);
+    reader_leave = scalar_leave(seen + 1);
+    if (writer_leave != mvu_tb.u_bundle.sent_edge[base] + 1)
+      fail($sformatf("%s: the writer accepted into an idle unit at edge %0d left at %0d", where,
+                     mvu_tb.u_bundle.sent_edge[base], writer_leave));
+    distance = int'(reader_leave - writer_leave);
+  endtask
+
+  // A reader of a register-matrix element that a load writes leaves 6 edges
+  // after the load and no later, and a reader of a result row 12 edges after
+  // the op that writes it. Each bound is met from one edge short of it (a
+  // hold of one cycle), from exactly on it (no hold) and from one beyond.
+  task automatic run_hold_distances();
+    logic [255:0] loaded[3];
+    logic [255:0] stale;
+    logic [255:0] fresh;
+    logic [63:0]  base_value;
+    logic [127:0] writer;
+    logic [127:0] reader;
+    int           distance;
+    int           expected;
+    string        where;
+
+    mvu_tb.u_player.reg_write(REG_SCALE, 32'h0);
+    mvu_tb.u_player.load_rows(vector_a, vector_b);
+    base_value = dot_result(vector_a, vector_b, 1'b0, 0);
+
+    // register-matrix element written by a load: unheld distances 5, 6 and 7
+    for (int i = 0; i < 3; i++) begin
+      loaded[i] = ramp(-17 + 5 * i, 3, 9 - i, -2);
+      mvu_tb.u_player.vector_write(vm_address(3, 90 + i), loaded[i]);
+    end
+    mvu_tb.u_player.vector_write(vm_address(3, 89), vector_c);
+    mvu_tb.u_bundle.push(bundle('0, load_op(3, 89, row(2))));
+    for (int i = 0; i < 3; i++) begin
+      where    = $sformatf("hazards, load then a reader %0d edges behind", i + 5);
+      writer   = bundle(mac_op(1'b1, 1'b0, 0, 1'b0, row(1), 0, 3), load_op(3, 90 + i, row(2)));
+      reader   = bundle(mac_op(1'b1, 1'b0, 2, 1'b0, row(1), 0, 3));
+      if (bundle_parts(writer) != 1)
+        fail("hazards: the bench splits a MAC and a load");
+      if (dot_result(loaded[i], vector_b, 1'b0, 0) == dot_result(i == 0 ? vector_c : loaded[i - 1], vector_b, 1'b0, 0))
+        fail("hazards: the loaded rows do not tell the reads apart");
+      hold_distance(writer, 1'b1, reader, i + 4, base_value, dot_result(loaded[i], vector_b, 1'b0, 0), where,
+                    distance);
+      expected = i + 5 < 6 ? 6 : i + 5;
+      $display("[%0t] %s: left %0d edges after the load, expected %0d", $time, where, distance, expected);
+      if (distance != expected)
+        fail($sformatf("%s: left %0d edges after the load, expected %0d", where, distance, expected));
+    end
+
+    // result row written by a lane write-back: unheld distances 11, 12 and 13
+    stale = lane_result(vector_a, vector_b, 1'b1, 0);
+    fresh = lane_result(vector_a, vector_b, 1'b0, 0);
+    if (stale == fresh)
+      fail("hazards: the two result rows are equal");
+    for (int i = 0; i < 3; i++) begin
+      where = $sformatf("hazards, result-row write then a store %0d edges behind", i + 11);
+      mvu_tb.u_bundle.push(bundle(mac_op(1'b1, 1'b1, 0, 1'b0, row(1), 0, 1, 0, 0, 3)));
+      writer = bundle(mac_op(1'b1, 1'b0, 0, 1'b0, row(1), 0, 1, 0, 0, 3));
+      reader = bundle(mac_op(1'b1, 1'b0, 0, 1'b0, row(1), 0, 3), store_result_op(2, 90 + i, 3));
+      if (bundle_parts(reader) != 1)
+        fail("hazards: the bench splits a MAC and a store");
+      hold_distance(writer, 1'b0, reader, i + 10, base_value, base_value, where, distance);
+      expected = i + 11 < 12 ? 12 : i + 11;
+      $display("[%0t] %s: left %0d edges after the write-back, expected %0d", $time, where, distance, expected);
+      if (distance != expected)
+        fail($sformatf("%s: left %0d edges after the write-back, expected %0d", where, distance, expected));
+      mvu_tb.u_player.wait_idle(where);
+      mvu_tb.u_player.vector_check(vm_address(2, 90 + i), fresh);
+    end
+  endtask
+
+  // ------------------------------------------------------------------
   // Register writes under traffic
   // ------------------------------------------------------------------
 
   // Plays a stream of one scalar MAC bundle and writes a register after the
-  // first twelve are accepted. Every op that left before the W handshake must
-  // give old_value and every op that left at or after the B response a new
-  // value, and the stream switches once. With axi_delay >= 0 an AXI4 write of
+  // first twelve are accepted. The write takes effect at an edge e between its
+  // W handshake and its B response, and ops that leave the queue after e use
+  // the new value. So every op that left at or before the W handshake must
+  // give old_value, every op that left after the B response a new value, and
+  // the stream switches once. With axi_delay >= 0 an AXI4 write of
   // axi_word to axi_addr starts that many cycles after AWVALID rises on the
   // AXI4-Lite port. The new ops then all give new_value or all give
   // alternate_value, and alternate tells which.
@@ -532,11 +683,11 @@ module mvu_tb_directed (
         alternate = is_alternate;
       if (!is_old && is_alternate != alternate)
         fail($sformatf("%s: op %0d gave %016h, but earlier new ops gave the other new result", where, k, value));
-      if (!is_old && leave[k] < w_edge)
-        fail($sformatf("%s: op %0d left at edge %0d, before the W handshake at %0d, and gave the new result",
+      if (!is_old && leave[k] <= w_edge)
+        fail($sformatf("%s: op %0d left at edge %0d, not after the W handshake at %0d, and gave the new result",
                        where, k, leave[k], w_edge));
-      if (is_old && leave[k] >= b_edge)
-        fail($sformatf("%s: op %0d left at edge %0d, not before the B response at %0d, and gave the old result",
+      if (is_old && leave[k] > b_edge)
+        fail($sformatf("%s: op %0d left at edge %0d, after the B response at %0d, and gave the old result",
                        where, k, leave[k], b_edge));
       if (is_old && accept > b_edge)
         fail($sformatf("%s: bundle %0d accepted at edge %0d, after the B response at %0d, gave the old result",
@@ -716,6 +867,162 @@ module mvu_tb_directed (
   endtask
 
   // ------------------------------------------------------------------
+  // AXI4 beside ops that hold its bank
+  // ------------------------------------------------------------------
+
+  // A beat that finds its bank taken at E4 waits 16 cycles. The intake then
+  // lets no bundle start to leave for one cycle, after at most one more part
+  // of a bundle in progress, and the bank is free at E4 of that empty cycle,
+  // four edges after its E0. So a beat is served at most 16 + 1 + 4 = 21
+  // cycles later than on an idle bank. A read and a write waiting together
+  // take turns, so each may also lose one free cycle to the other: 42 cycles.
+  localparam int BEAT_WAIT = 16 + 1 + 4;
+
+  // Times one AXI4 access to bank 0 rows 200 up: AW to B for a write, AR to
+  // each R beat for a read. With both set, the write and the read run together.
+  task automatic bank_access(input bit write, input bit read, input int beats, input logic [255:0] words[$],
+                             input string where, output longint write_cycles, output longint read_cycles[$]);
+    logic [255:0] back[$];
+    logic [31:0]  strobes[$];
+    logic [1:0]   resps[$];
+    logic [1:0]   resp;
+    bit           write_done;
+    bit           read_done;
+
+    for (int i = 0; i < beats; i++)
+      strobes.push_back('1);
+    write_done = 1'b1;
+    read_done  = 1'b1;
+    fork
+      if (write)
+        mvu_tb.u_axi.write_burst(4'h8, vm_address(0, 200), 8'(beats - 1), 3'd5, BURST_INCR, words, strobes, resp,
+                                 write_done);
+      if (read)
+        mvu_tb.u_axi.read_burst(4'h9, vm_address(0, 200), 8'(beats - 1), 3'd5, BURST_INCR, back, resps, read_done);
+    join
+    if (!write_done || !read_done)
+      fail({where, ": AXI4 access did not finish"});
+    write_cycles = 0;
+    read_cycles.delete();
+    if (write) begin
+      if (resp !== RESP_OKAY)
+        fail($sformatf("%s: AXI4 write got BRESP %0d", where, resp));
+      write_cycles = mvu_tb.u_axi.b_edge - mvu_tb.u_axi.aw_edge;
+    end
+    if (read) begin
+      for (int i = 0; i < beats; i++) begin
+        if (resps[i] !== RESP_OKAY)
+          fail($sformatf("%s: AXI4 read beat %0d got RRESP %0d", where, i, resps[i]));
+        if (back[i] !== words[i])
+          fail($sformatf("%s: AXI4 read beat %0d gave %064h, expected %064h", where, i, back[i], words[i]));
+        read_cycles.push_back(mvu_tb.u_axi.read_edge[i] - mvu_tb.u_axi.ar_edge);
+      end
+    end
+  endtask
+
+  // Bundles with two loads from bank 0 each leave in two parts, so bank 0 is
+  // taken at E4 in every cycle while the queue stays full. AXI4 writes and
+  // reads of bank 0 must still get through within the bound above.
+  task automatic bank_starvation();
+    localparam int BUNDLES = 500;
+    localparam int SINGLE  = 0;
+    localparam int BURST   = 1;
+    logic [255:0] words[2][$];
+    logic [255:0] word;
+    bit           stall;
+    longint       idle_write[2];
+    longint       busy_write[2];
+    longint       idle_read[2][$];
+    longint       busy_read[2][$];
+    longint       cycles;
+    longint       allowed;
+    longint       start;
+    longint       stop;
+    int           base;
+    int           full;
+
+    for (int n = 0; n < 2; n++)
+      for (int i = 0; i < (n == SINGLE ? 1 : 4); i++)
+        words[n].push_back(ramp(40 * n + 7 * i, 3, -9 * i, n + 1));
+    stall = mvu_tb.u_axi.stall;
+    mvu_tb.u_axi.stall = 1'b0;
+
+    // idle bank: the same accesses untimed by ops
+    mvu_tb.u_player.wait_idle("backpressure, idle bank");
+    for (int n = 0; n < 2; n++) begin
+      bank_access(1'b1, 1'b0, words[n].size(), words[n], "backpressure, idle bank", idle_write[n], idle_read[n]);
+      bank_access(1'b0, 1'b1, words[n].size(), words[n], "backpressure, idle bank", cycles, idle_read[n]);
+    end
+
+    // every bundle needs bank 0 twice
+    base = mvu_tb.u_bundle.sent_count();
+    for (int k = 0; k < BUNDLES; k++)
+      mvu_tb.u_bundle.push(bundle('0, load_op(0, 100 + k % 8, row(6)), load_op(0, 108 + k % 8, row(7))));
+    if (bundle_parts(bundle('0, load_op(0, 100, row(6)), load_op(0, 108, row(7)))) != 2)
+      fail("backpressure: the bench does not split a bundle with two loads from one bank");
+    wait_accepted(base + 8);
+    start = cycle;
+
+    // new words, so that each read returns what the write before it left
+    for (int n = 0; n < 2; n++)
+      for (int i = 0; i < words[n].size(); i++)
+        words[n][i] = ~words[n][i];
+    for (int n = 0; n < 2; n++) begin
+      bank_access(1'b1, 1'b0, words[n].size(), words[n], "backpressure, bank 0 taken", busy_write[n], busy_read[n]);
+      allowed = idle_write[n] + BEAT_WAIT * words[n].size();
+      $display("[%0t] backpressure: %0d-beat AXI4 write to a taken bank, AW to B in %0d cycles (idle %0d, bound %0d)",
+               $time, words[n].size(), busy_write[n], idle_write[n], allowed);
+      if (busy_write[n] > allowed)
+        fail($sformatf("backpressure: %0d-beat AXI4 write to a bank taken by ops took %0d cycles from AW to B, over %0d",
+                       words[n].size(), busy_write[n], allowed));
+
+      bank_access(1'b0, 1'b1, words[n].size(), words[n], "backpressure, bank 0 taken", cycles, busy_read[n]);
+      foreach (busy_read[n][i]) begin
+        allowed = idle_read[n][i] + BEAT_WAIT * (i + 1);
+        if (i > 0)
+          allowed = busy_read[n][i - 1] + (idle_read[n][i] - idle_read[n][i - 1]) + BEAT_WAIT;
+        if (busy_read[n][i] > allowed)
+          fail($sformatf("backpressure: AXI4 read beat %0d from a bank taken by ops came %0d cycles after AR, over %0d",
+                         i, busy_read[n][i], allowed));
+      end
+      $display("[%0t] backpressure: %0d-beat AXI4 read of a taken bank, last beat %0d cycles after AR (idle %0d)",
+               $time, words[n].size(), busy_read[n][$], idle_read[n][$]);
+    end
+
+    // a write and a read together take turns for the free cycles
+    bank_access(1'b1, 1'b1, words[BURST].size(), words[BURST], "backpressure, bank 0 taken", busy_write[BURST],
+                busy_read[BURST]);
+    allowed = idle_write[BURST] + 2 * BEAT_WAIT * words[BURST].size();
+    if (busy_write[BURST] > allowed)
+      fail($sformatf("backpressure: AXI4 write beside a read, both to a taken bank, took %0d cycles from AW to B, over %0d",
+                     busy_write[BURST], allowed));
+    foreach (busy_read[BURST][i]) begin
+      allowed = idle_read[BURST][i] + 2 * BEAT_WAIT * (i + 1);
+      if (busy_read[BURST][i] > allowed)
+        fail($sformatf("backpressure: AXI4 read beat %0d beside a write, both to a taken bank, came %0d cycles after AR, over %0d",
+                       i, busy_read[BURST][i], allowed));
+    end
+    $display("[%0t] backpressure: write and read together on a taken bank, B %0d and last R %0d cycles after their addresses",
+             $time, busy_write[BURST], busy_read[BURST][$]);
+    stop = cycle;
+
+    // the queue stayed full throughout, so the ops kept the bank
+    full = 0;
+    for (longint t = start + 1; t <= stop; t++)
+      if (mvu_tb.u_bundle.ready_at[t] === 1'b0)
+        full++;
+    if (mvu_tb.u_bundle.sent_count() >= base + BUNDLES || full < (stop - start) / 4)
+      fail($sformatf("backpressure: the load stream did not hold the queue full (bundle_ready low in %0d of %0d cycles)",
+                     full, stop - start));
+    mvu_tb.u_player.drain("backpressure");
+    mvu_tb.u_player.wait_idle("backpressure");
+    mvu_tb.u_player.vector_read(vm_address(0, 200), word);
+    if (word !== words[BURST][0])
+      fail("backpressure: bank 0 row 200 lost the last write");
+    mvu_tb.u_axi.stall = stall;
+  endtask
+
+  // ------------------------------------------------------------------
   // Backpressure and order-free accesses
   // ------------------------------------------------------------------
 
@@ -737,7 +1044,7 @@ module mvu_tb_directed (
     longint       first;
     longint       leave[$];
     longint       accept[$];
-    longint       e0[$];
+    longint       first_leave[$];
     longint       taken[$];
     int           parts[$];
     int           hold[$];
@@ -779,10 +1086,10 @@ module mvu_tb_directed (
 
     // Every scalar MAC that leaves takes a result entry for good, so the
     // eighth is the last to leave and two more wait in the intake.
-    predict_stream(parts, scalar, hold, first, first + WINDOW - 1, accept, e0, taken);
-    if (accept.size() != RESULT_ENTRIES + INTAKE_ENTRIES || e0.size() != RESULT_ENTRIES || taken.size() != 0)
+    predict_stream(parts, scalar, hold, first, first + WINDOW - 1, accept, first_leave, taken);
+    if (accept.size() != RESULT_ENTRIES + INTAKE_ENTRIES || first_leave.size() != RESULT_ENTRIES || taken.size() != 0)
       fail($sformatf("backpressure: the holds give %0d acceptances and %0d leaves without result_ready",
-                     accept.size(), e0.size()));
+                     accept.size(), first_leave.size()));
     if (window_accepted != accept.size())
       fail($sformatf("backpressure: %0d bundles accepted while result_ready was low, expected %0d result entries and %0d intake entries",
                      window_accepted, RESULT_ENTRIES, INTAKE_ENTRIES));
@@ -790,7 +1097,7 @@ module mvu_tb_directed (
       fail("backpressure: no result presented while result_ready was low");
     mvu_tb.u_result.ready_mode = 0;
     mvu_tb.u_player.drain("backpressure");
-    check_stream(base, seen, parts, scalar, hold, "backpressure, result_ready low then high", e0);
+    check_stream(base, seen, parts, scalar, hold, "backpressure, result_ready low then high", first_leave);
 
     // irregular result_ready
     mvu_tb.u_result.ready_mode = 2;
@@ -817,29 +1124,16 @@ module mvu_tb_directed (
       hold.push_back(0);
     end
     mvu_tb.u_player.drain("backpressure");
-    check_stream(base, seen, parts, scalar, hold, "backpressure, scalar MACs with result_ready high", e0);
+    check_stream(base, seen, parts, scalar, hold, "backpressure, scalar MACs with result_ready high", first_leave);
     leave.delete();
     for (int k = 0; k < SUSTAINED; k++)
-      leave.push_back(e0[k]);
+      leave.push_back(first_leave[k]);
     check_intake(base, leave, "backpressure, sustained scalar MACs");
     $display("[%0t] backpressure: %0d scalar MACs with result_ready high accepted over %0d edges, left over %0d", $time,
              SUSTAINED, mvu_tb.u_bundle.sent_edge[base + SUSTAINED - 1] - mvu_tb.u_bundle.sent_edge[base] + 1,
-             e0[SUSTAINED - 1] - e0[0] + 1);
+             first_leave[SUSTAINED - 1] - first_leave[0] + 1);
 
-    // AXI4 beside a load on its bank in every cycle: the intake frees the bank within 16 cycles
-    base = mvu_tb.u_bundle.sent_count();
-    for (int k = 0; k < 80; k++)
-      mvu_tb.u_bundle.push(bundle('0, load_op(0, 100 + k % 8, row(6))));
-    wait_accepted(base + 4);
-    mvu_tb.u_player.vector_write(vm_address(0, 220), new_words[0]);
-    if (mvu_tb.u_axi.b_edge - mvu_tb.u_axi.aw_edge > 40 || mvu_tb.u_bundle.sent_count() >= base + 80)
-      fail($sformatf("backpressure: AXI4 write beside loads on its bank took %0d cycles", mvu_tb.u_axi.b_edge - mvu_tb.u_axi.aw_edge));
-    $display("[%0t] backpressure: AXI4 write beside loads on its bank took %0d cycles from AW to B", $time,
-             mvu_tb.u_axi.b_edge - mvu_tb.u_axi.aw_edge);
-    mvu_tb.u_player.vector_read(vm_address(0, 220), word);
-    if (word !== new_words[0] || mvu_tb.u_axi.ar_edge + 40 < cycle || mvu_tb.u_bundle.sent_count() >= base + 80)
-      fail("backpressure: AXI4 read beside loads on its bank was late or wrong");
-    mvu_tb.u_player.drain("backpressure");
+    bank_starvation();
 
     // read and write bursts on one address: each read beat is the old or the new word
     for (int i = 0; i < 4; i++) begin

@@ -19,6 +19,7 @@ module mvu_tb_player (
   bit           axil_active  = 1'b0;
   int           window_first = -1;
   int           window_last  = -1;
+  bit           word_checked[4][256];
 
   // ------------------------------------------------------------------
   // Host operations
@@ -27,7 +28,7 @@ module mvu_tb_player (
   function automatic bit drained();
     return mvu_tb.u_bundle.drained() && mvu_tb.u_result.drained() && axi_jobs.size() == 0 && !axi_active &&
            axil_jobs.size() == 0 && !axil_active && !mvu_tb.u_axi.write_busy && !mvu_tb.u_axi.read_busy &&
-           !mvu_tb.u_axil.busy;
+           !mvu_tb.u_axil.busy();
   endfunction
 
   task automatic drain(input string where);
@@ -165,6 +166,10 @@ module mvu_tb_player (
           fail($sformatf("record %0d: AXI4 read of %04h beat %0d got %064h RRESP %0d, expected %064h RRESP %0d",
                          index + 1 + i, header[19:4], i, data[i], resps[i], records[index + 1 + i][255:0],
                          records[index + 1 + i][257:256]));
+        // whole-word INCR beats of vector memory, as the workload drains them
+        if (header[33:32] == BURST_INCR && header[30:28] == 3'd5 && !header[19] && header[8:4] == 5'd0 &&
+            int'(header[16:9]) + i < 256)
+          word_checked[header[18:17]][int'(header[16:9]) + i] = 1'b1;
       end
     end
   endtask

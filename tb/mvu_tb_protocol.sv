@@ -76,9 +76,60 @@ module mvu_tb_protocol (
             s_axil_rvalid, s_axil_rresp, s_axil_rdata};
   endfunction
 
+  // ------------------------------------------------------------------
+  // Ready and valid outputs change only just after an edge of their clock
+  // ------------------------------------------------------------------
+
+  // Only while both reset pins are low may they change at other times, and then only fall.
+  logic [6:0] core_flags;
+  logic [4:0] lite_flags;
+  logic [6:0] last_core_flags = '0;
+  logic [4:0] last_lite_flags = '0;
+
+  assign core_flags = {bundle_ready, result_valid, s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready,
+                       s_axi_rvalid};
+  assign lite_flags = {s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid};
+
+  always @(core_flags) begin
+    if (armed) begin
+      if ((rst_n || cfg_rst_n) && $realtime != mvu_tb.rise_time)
+        fail($sformatf("ready or valid changed between clk edges (bundle_ready, result_valid, AXI4 aw/w/b/ar/r: %07b to %07b)",
+                       last_core_flags, core_flags));
+      if (!rst_n && !cfg_rst_n && (core_flags & ~last_core_flags) != '0)
+        fail($sformatf("ready or valid rose while both reset pins are low (%07b to %07b)", last_core_flags,
+                       core_flags));
+    end
+    last_core_flags = core_flags;
+  end
+
+  always @(lite_flags) begin
+    if (armed) begin
+      if ((rst_n || cfg_rst_n) && $realtime != mvu_tb.cfg_rise_time)
+        fail($sformatf("AXI4-Lite ready or valid changed between cfg_clk edges (aw/w/ar/b/r: %05b to %05b)",
+                       last_lite_flags, lite_flags));
+      if (!rst_n && !cfg_rst_n && (lite_flags & ~last_lite_flags) != '0)
+        fail($sformatf("AXI4-Lite ready or valid rose while both reset pins are low (%05b to %05b)",
+                       last_lite_flags, lite_flags));
+    end
+    last_lite_flags = lite_flags;
+  end
+
+  // ------------------------------------------------------------------
+  // Checks at the sample point before each rising edge
+  // ------------------------------------------------------------------
+
   always begin
+    bit both_low;
+    bit core_held;
+    bit config_held;
+    bit lite_held;
+
     @(negedge clk);
     #(sample_delay);
+    both_low    = !rst_n && !cfg_rst_n;
+    core_held   = mvu_tb.core_held();
+    config_held = mvu_tb.config_held();
+    lite_held   = mvu_tb.lite_held();
     if (armed) begin
 
       // unknown control outputs
@@ -87,18 +138,26 @@ module mvu_tb_protocol (
                       s_axil_arready, s_axil_rvalid}))
         fail("a control output is unknown");
 
-      // outputs held by the core reset
-      if (!rst_n && {bundle_ready, result_valid, s_axi_awready, s_axi_wready, s_axi_bvalid,
-                     s_axi_arready, s_axi_rvalid, s_axil_awready, s_axil_wready, s_axil_arready} != '0)
-        fail($sformatf("core reset: a ready or valid is high (bundle_ready %b result_valid %b AXI4 aw/w/b/ar/r %b%b%b%b%b AXI4-Lite aw/w/ar %b%b%b)",
-                       bundle_ready, result_valid, s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready,
-                       s_axi_rvalid, s_axil_awready, s_axil_wready, s_axil_arready));
+      // both pins low
+      if (both_low && {core_flags, lite_flags} != '0)
+        fail($sformatf("both reset pins low: a ready or valid is high (%07b %05b)", core_flags, lite_flags));
 
-      // outputs held by the configuration reset
-      if (!cfg_rst_n && {bundle_ready, s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid,
-                         s_axil_rvalid} != '0)
-        fail($sformatf("configuration reset: a ready or valid is high (bundle_ready %b AXI4-Lite aw/w/ar/b/r %b%b%b%b%b)",
-                       bundle_ready, s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid));
+      // outputs held by the core reset, from the edge at which it began
+      if (core_held && {bundle_ready, result_valid, s_axi_awready, s_axi_wready, s_axi_bvalid,
+                        s_axi_arready, s_axi_rvalid} != '0)
+        fail($sformatf("core reset: a ready or valid is high after edge %0d, where the reset began at %0d (bundle_ready %b result_valid %b AXI4 aw/w/b/ar/r %b%b%b%b%b)",
+                       cycle, mvu_tb.core_begin, bundle_ready, result_valid, s_axi_awready, s_axi_wready,
+                       s_axi_bvalid, s_axi_arready, s_axi_rvalid));
+      if (lite_held && {s_axil_awready, s_axil_wready, s_axil_arready} != '0)
+        fail($sformatf("core reset: an AXI4-Lite ready is high after edge %0d, where it fell at %0d (aw/w/ar %b%b%b)",
+                       cycle, mvu_tb.lite_begin, s_axil_awready, s_axil_wready, s_axil_arready));
+
+      // outputs held by the configuration reset, from the edge at which it began
+      if (config_held && {bundle_ready, s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid,
+                          s_axil_rvalid} != '0)
+        fail($sformatf("configuration reset: a ready or valid is high after edge %0d, where the reset began at %0d (bundle_ready %b AXI4-Lite aw/w/ar/b/r %b%b%b%b%b)",
+                       cycle, mvu_tb.config_begin, bundle_ready, s_axil_awready, s_axil_wready, s_axil_arready,
+                       s_axil_bvalid, s_axil_rvalid));
 
       // cfg_clk runs unless both resets are low
       if (!rst_n && !cfg_rst_n) begin
@@ -111,25 +170,28 @@ module mvu_tb_protocol (
         running = running < 0 ? 1 : running + 1;
       end
 
-      // AXI4-Lite outputs change only at cfg_clk edges, or fall with a reset
-      if (have_last && rst_n && cfg_rst_n && !last_phase && axil_outputs() != last_axil)
+      // AXI4-Lite outputs change only at cfg_clk edges unless both pins are low
+      if (have_last && !both_low && !last_phase && axil_outputs() != last_axil)
         fail($sformatf("AXI4-Lite output changed between cfg_clk edges at edge %0d", cycle));
-      if (rst_n && cfg_rst_n && s_axil_awready != s_axil_wready)
+      if (!both_low && s_axil_awready != s_axil_wready)
         fail("AXI4-Lite awready and wready differ");
 
-      // a valid result holds with its data
-      if (have_last && rst_n && last_result_hold && !(result_valid && result_data == last_result_data))
+      // a valid result holds with its data until a core reset begins
+      if (have_last && !both_low && !core_held && last_result_hold &&
+          !(result_valid && result_data == last_result_data))
         fail("result_valid fell or result_data changed before result_ready");
 
-      // AXI4 responses hold with their payload
-      if (have_last && rst_n && last_b_hold && !(s_axi_bvalid && {s_axi_bid, s_axi_bresp} == last_b))
+      // AXI4 responses hold with their payload until a core reset begins
+      if (have_last && !both_low && !core_held && last_b_hold &&
+          !(s_axi_bvalid && {s_axi_bid, s_axi_bresp} == last_b))
         fail("AXI4 BVALID fell or B payload changed before BREADY");
-      if (have_last && rst_n && last_r_hold &&
+      if (have_last && !both_low && !core_held && last_r_hold &&
           !(s_axi_rvalid && {s_axi_rid, s_axi_rresp, s_axi_rlast, s_axi_rdata} == last_r))
         fail("AXI4 RVALID fell or R payload changed before RREADY");
 
-      // responses only for accepted requests
-      if (!rst_n) begin
+      // Responses only for accepted requests. Bursts stay open across a core
+      // reset alone, so only both pins low clear the count.
+      if (both_low) begin
         axi_writes = 0;
         axi_reads  = 0;
       end else begin
@@ -146,8 +208,9 @@ module mvu_tb_protocol (
         if (s_axi_rvalid && s_axi_rready && s_axi_rlast)
           axi_reads--;
       end
-      // AXI4-Lite responses follow on the next cfg_clk edge and hold until taken
-      if (!cfg_rst_n) begin
+      // AXI4-Lite responses follow on the next cfg_clk edge and hold until taken.
+      // A configuration reset drops what is pending at the edge at which it begins.
+      if (both_low || config_held) begin
         lite_b_hold = 1'b0;
         lite_r_hold = 1'b0;
         lite_b_due  = 1'b0;
@@ -168,7 +231,7 @@ module mvu_tb_protocol (
         lite_b      = s_axil_bresp;
         lite_r      = {s_axil_rresp, s_axil_rdata};
       end
-      if (!cfg_rst_n) begin
+      if (both_low || config_held) begin
         axil_writes = 0;
         axil_reads  = 0;
       end else if (cfg_phase) begin

@@ -4,11 +4,13 @@
 # ------------------------------------------------------------------
 
 # Usage: tb/run_bench.sh [run ...]   (all runs when none is named)
+# BENCH_OUT and BENCH_RTL select another build folder and RTL folder.
 
 set -u
 cd "$(dirname "$0")/.."
 
-out=build/bench
+out=${BENCH_OUT:-build/bench}
+rtl_dir=${BENCH_RTL:-rtl}
 period_ns=1.25
 all_runs=(smoke access arith hazards axi workload backpressure swap latency reset_core reset_cfg reset_order)
 runs=("$@")
@@ -19,10 +21,11 @@ fi
 mkdir -p "$out"
 
 # Build
-rtl=(rtl/mvu_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/mvu_pkg.sv$'))
+rtl=("$rtl_dir/mvu_pkg.sv" $(ls "$rtl_dir"/*.sv | grep -v '/mvu_pkg.sv$'))
 bench=(tb/mvu_tb_pkg.sv $(ls tb/mvu_tb_*.sv | grep -v '^tb/mvu_tb_pkg.sv$') tb/mvu_tb.sv)
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
-     -j 3 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" --top-module mvu_tb --Mdir "$out/obj" -o bench \
+     -j 2 --output-split 3000 --output-split-cfuncs 300 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+     --top-module mvu_tb --Mdir "$out/obj" -o bench \
      tb/models/*.v "${rtl[@]}" "${bench[@]}" > "$out/build.log" 2>&1; then
   grep -m 5 '%Error' "$out/build.log"
   echo "build failed; see $out/build.log"
