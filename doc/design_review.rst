@@ -65,8 +65,9 @@ and flow runs by their stage.
      - A bundle held by the hazard check inside the issue stage read its
        operands about 14 cycles after it entered, against a bound of five.
      - moderate
-     - E0 is the edge at which a bundle leaves the intake queue, and every
-       hold acts at the head of the queue (section 5).
+     - Every hold acts at the head of the queue, and a part leaves it
+       straight into the issue register, so E0 is the accepting edge of a
+       bundle that meets an empty queue (section 5, and DR-33).
      - latency, checking that every operand read reaches the lane operand
        registers exactly five cycles after E0
    * - DR-5
@@ -85,8 +86,8 @@ and flow runs by their stage.
        while both pins were low.
      - serious
      - The divider has a synchronizer of its own on ``clk``, asserted only
-       while both pins are low, and every ready and valid output is gated by
-       its synchronized reset (section 4.2).
+       while both pins are low, which also clears the domain synchronizers
+       and lowers every ready and valid output at once (section 4.2).
      - reset_order, releasing ``cfg_rst_n`` first and then writing a
        register, and the four-state reset simulation with both release
        orders
@@ -281,10 +282,9 @@ was written. Its findings are listed below.
      - A reset of one domain dropped AXI4 bursts and AXI4-Lite responses
        without an answer, which hangs a master that is not reset with it.
      - minor
-     - ``rst_n`` is the AXI4 interface's ``ARESETn`` and ``cfg_rst_n`` the
-       AXI4-Lite interface's, so each master is reset with its interface
-       (Uluru-MVU interface specification, section 9.1).
-     - reset_core, reset_cfg
+     - ``cfg_rst_n`` is the AXI4-Lite interface's ``ARESETn``, so that master
+       is reset with its interface. The AXI4 case is DR-35.
+     - reset_cfg
    * - DR-29
      - With eight result-queue entries and 14 cycles from E0 to the queue,
        scalar-result MACs could leave only about once every two cycles.
@@ -295,3 +295,85 @@ was written. Its findings are listed below.
        its scan ceiling of 4,200 (12 chains of at most 350), and the stated
        throughput does not use scalar results.
      - backpressure
+
+3. Second review of the plan
+============================
+
+A second review worked six cases through the plan. The cases that held for
+the plan, and what became of each, are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 33 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-30
+     - With one result row, a store in the window either waits for the row's
+       last write and stalls issue (about 2.3 complex MACs a cycle) or reads
+       it after later ops have overwritten it.
+     - serious
+     - Already fixed by DR-16: four result rows, named by the op and
+       tracked apart by the scoreboard.
+     - workload, asserting 8 complex MACs a cycle and comparing all 256
+       stored result words
+   * - DR-31
+     - One reset pin alone lowered ``bundle_ready`` or the AXI4-Lite readies
+       between clock edges, so the master and the block could disagree on
+       a transfer, and the synchronized reset reached the D inputs of
+       synchronous-reset flops at any time, so a bank write could be half
+       reset.
+     - serious
+     - Each pin is sampled by a two-stage synchronizer, so one domain's
+       reset begins at a clock edge of that domain and its readies fall
+       there. Only both pins low clear the synchronizers and the outputs at
+       once (section 4.2). The AXI4-Lite readies fall two ``cfg_clk`` edges
+       after a core reset begins, and a swap accepted in between is lost,
+       as the interface specification states in section 9.1.
+     - every run (ready and valid change only after a rising edge),
+       reset_core, reset_cfg, reset_order and the four-state reset check
+   * - DR-32
+     - Lowering ``bundle_ready`` for one cycle does not free a bank while the
+       queue holds bundles, so an AXI4 access can wait as long as a stream
+       of bank-0 loads lasts.
+     - moderate
+     - Already handled by the design: after 16 cycles the intake lets no
+       part leave for one cycle, a split bundle finishing first, and the
+       access takes E4 of that empty slot (section 6).
+     - backpressure, a full queue of two-part bank-0 bundles with a bound
+       of 21 cycles a beat
+   * - DR-33
+     - Counted from the accepting edge, operands reached the lanes six
+       cycles after a bundle entered, against a bound of five.
+     - moderate
+     - The issue register takes a part as it leaves the queue, and E0 is
+       the accepting edge for a bundle that meets an empty queue. A scalar
+       result enters the result queue at n+14 (section 5).
+     - latency
+   * - DR-34
+     - A reader held until the write of a load lands leaves nine cycles
+       after the load, which leaves too few cycles to fit the 16 products
+       of a window.
+     - serious
+     - Already handled: a reader waits only until its E3 read follows the
+       write, six cycles after the load leaves, and the window orders the
+       products in 2x2 blocks (Uluru-MVU interface specification,
+       sections 6.2 and 10).
+     - hazards, at unheld distances of 5, 6 and 7 cycles (element) and
+       11, 12 and 13 (result row), and workload
+   * - DR-35
+     - A core reset during an AXI4 burst left the fabric, if it kept
+       running, with beats that the slave never took or paired with the
+       next address, and reads that never completed.
+     - serious
+     - The burst tracking is reset only by both pins. A burst open at a core
+       reset is completed after the release: write beats are taken and
+       discarded and answered with ``SLVERR``, and the remaining read beats
+       return zero with ``SLVERR`` (Uluru-MVU interface specification,
+       section 9.2).
+     - reset_core, write, read and both bursts cut by ``rst_n`` with the
+       master running
+
