@@ -32,8 +32,9 @@ BLOCK_GDS_mvu   = build/mvu_slice/final.gds
 FLOW_COMMON = flow/common.tcl flow/scan.tcl flow/$(LEVEL)/setup.tcl $(PLATFORM) $(BLOCK_VIEWS_$(LEVEL))
 FUNC_SDC    = constraints/$(LEVEL).func.sdc
 
-.PHONY: all platform synth floorplan global_place place views clock route finish eco \
-        timing ci ci-function ci-flow early check-floorplan test-check-floorplan image clean-level FORCE
+.PHONY: all platform synth floorplan global_place place views clock route repair finish eco \
+        timing ci ci-function ci-flow early check-floorplan test-check-floorplan image clean-level FORCE \
+        check-layout check-port-clocks flat-timing scan-shift power-sources test-checks
 
 all: place
 
@@ -128,6 +129,7 @@ $(VIEWS_DIR)/$(LEVEL)_fast.lib: $(STAMPS)/views
 
 clock: $(BUILD_DIR)/clock.odb
 route: $(BUILD_DIR)/route.odb
+repair: $(BUILD_DIR)/repair.odb
 finish: $(BUILD_DIR)/final.odb
 
 $(STAMPS)/clock: $(BUILD_DIR)/place.odb FORCE
@@ -144,8 +146,17 @@ $(BUILD_DIR)/route.odb: $(STAMPS)/route
 	$(OPENROAD) flow/route.tcl > $(BUILD_DIR)/route.log 2>&1 || (tail -20 $(BUILD_DIR)/route.log; false)
 	@cat $(BUILD_DIR)/reports/global_route.summary.txt $(BUILD_DIR)/reports/route.summary.txt
 
+# Timing repair on the extracted routed database, with the touched nets
+# routed again
+$(STAMPS)/repair: $(BUILD_DIR)/route.odb FORCE
+	@$(STAMP) $@ flow/repair.tcl $(FLOW_COMMON) $(FUNC_SDC) $<
+
+$(BUILD_DIR)/repair.odb: $(STAMPS)/repair
+	$(OPENROAD) flow/repair.tcl > $(BUILD_DIR)/repair.log 2>&1 || (tail -20 $(BUILD_DIR)/repair.log; false)
+	@cat $(BUILD_DIR)/reports/route_extracted.summary.txt $(BUILD_DIR)/reports/repair.summary.txt
+
 # The final database, DEF, netlist and GDS are written together.
-$(STAMPS)/finish: $(BUILD_DIR)/route.odb $(BLOCK_GDS_$(LEVEL)) FORCE
+$(STAMPS)/finish: $(BUILD_DIR)/repair.odb $(BLOCK_GDS_$(LEVEL)) FORCE
 	@$(STAMP) $@ flow/finish.tcl $(FLOW_COMMON) $(BLOCK_GDS_$(LEVEL)) $<
 
 $(BUILD_DIR)/final.odb: $(STAMPS)/finish
@@ -204,6 +215,49 @@ image: $(BUILD_DIR)/$(STAGE).odb
 	IMAGE_DB=$< IMAGE_BOXES=$(BUILD_DIR)/reports/$(STAGE).boxes $(OPENROAD) scripts/layout_boxes.tcl \
 	    > $(BUILD_DIR)/image.log 2>&1 || (tail -20 $(BUILD_DIR)/image.log; false)
 	python3 scripts/layout_image.py $(BUILD_DIR)/reports/$(STAGE).boxes $(BUILD_DIR)/reports/$(STAGE).png
+
+# ------------------------------------------------------------------
+# Own checks of a finished level
+# ------------------------------------------------------------------
+
+# Targets that sign-off does not measure: utilization, channels, SLVT share,
+# hold buffers, port-register clocks, flat timing, scan shift and the supply
+# feed points of the IR-drop check.
+LAYOUT_STAGE ?= final
+SCAN_NETLISTS_mvu_slice = $(BUILD_DIR)/final.v
+SCAN_NETLISTS_mvu       = $(BUILD_DIR)/final.v build/mvu_slice/final.v
+
+check-layout: $(BUILD_DIR)/$(LAYOUT_STAGE).odb
+	CHECK_DB=$< $(OPENROAD) scripts/check_layout.tcl > $(BUILD_DIR)/check_layout.log 2>&1; \
+	    status=$$?; grep "^check_layout" $(BUILD_DIR)/check_layout.log; exit $$status
+
+check-port-clocks: $(BUILD_DIR)/$(LAYOUT_STAGE).odb
+	status=0; for corner in ss ff; do \
+	    CHECK_CORNER=$$corner CHECK_DB=$< $(OPENROAD) scripts/check_port_clocks.tcl \
+	        > $(BUILD_DIR)/check_port_clocks.$$corner.log 2>&1 || status=1; \
+	    grep "^check_port_clocks" $(BUILD_DIR)/check_port_clocks.$$corner.log; \
+	done; exit $$status
+
+flat-timing: build/mvu/final.odb build/mvu_slice/final.odb
+	status=0; for mode in func shift; do for corner in ss ff; do \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl \
+	        > build/mvu/flat_timing.$$mode.$$corner.log 2>&1 || status=1; \
+	    grep "^flat_timing" build/mvu/flat_timing.$$mode.$$corner.log; \
+	done; done; exit $$status
+
+scan-shift: $(BUILD_DIR)/final.odb
+	scripts/scan_shift.sh -o $(BUILD_DIR)/scan_shift $(LEVEL) $(SCAN_NETLISTS_$(LEVEL))
+
+power-sources: $(BUILD_DIR)/final.odb
+	LEVEL=$(LEVEL) SOURCES=signoff/$(LEVEL).sources.toml SOURCES_DB=$< $(OPENROAD) scripts/power_sources.tcl
+
+# Each own check must fail on its recorded bad cases.
+test-checks: build/mvu_slice/final.odb build/mvu/final.odb
+	tests/check_layout.sh build/mvu_slice/final.odb build/mvu/final.odb
+	tests/check_port_clocks.sh build/mvu_slice/final.odb ss
+	tests/check_flat_timing.sh build/mvu_slice/clock.odb build/mvu/place.odb \
+	    build/mvu_slice/views/mvu_slice_slow.lib build/flat-test
+	tests/check_scan_shift.sh build/mvu_slice/final.v build/mvu/final.v build/scan-shift-test
 
 FORCE:
 

@@ -104,9 +104,11 @@ set_output_delay {*}$core -min 0   $side_outputs
 # Resets
 # ------------------------------------------------------------------
 
-# rst_n and cfg_rst_n are asynchronous. They reach the reset synchronizers'
-# clear pins and, through those clears, the ready and valid outputs that the
-# synchronized resets gate. Assertion is bounded to one core period and
-# removal is not checked, because release is synchronized in the clock domain.
+# rst_n and cfg_rst_n are asynchronous. Each reaches its synchronizers'
+# first stages as data, and through one gate the clears that act only while
+# both pins are low. A clocked arrival of zero makes those inputs count as
+# constrained, the maximum delay bounds them to one core period, and removal
+# is not checked, because release is synchronized in each clock domain.
+set_input_delay 0 -clock clk [get_ports {rst_n cfg_rst_n}]
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]

@@ -6,7 +6,7 @@ source flow/common.tcl
 source flow/$level/setup.tcl
 
 read_views
-read_db $build/route.odb
+read_db $build/repair.odb
 apply_cell_lists
 
 # ------------------------------------------------------------------

@@ -57,6 +57,11 @@ set power(m8_pitch)      10.8
 set power(m9_width)      1.6
 set power(m9_spacing)    3.4
 set power(m9_pitch)      10.0
+# Bumps, one for each rail every 50 um in both directions, VSS half a pitch
+# east of VDD, on 16 um pads. Sign-off feeds the grid on the M9 straps under
+# each pad.
+set power(bump_pitch)    50.0
+set power(bump_pad)      16.0
 
 # ------------------------------------------------------------------
 # Scan

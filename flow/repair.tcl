@@ -1,0 +1,119 @@
+# ------------------------------------------------------------------
+# repair.tcl: timing repair on the routed database
+# ------------------------------------------------------------------
+
+source flow/common.tcl
+source flow/$level/setup.tcl
+
+read_views
+read_db $build/route.odb
+apply_cell_lists
+apply_routing_layers
+set ::clock_tree_built 1
+read_constraints constraints/$level.func.sdc
+free_test_inputs $place(test_input_budget)
+
+set block [ord::get_db_block]
+set layers [dict get $platform(routing) $level]
+set_global_routing_layer_adjustment [lindex [dict get $layers signal] 0]-[lindex [dict get $layers signal] end] 0.10
+
+# ------------------------------------------------------------------
+# Extracted timing
+# ------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform(kit)/rcx_patterns.rules
+report_stage_timing route_extracted
+
+# ------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------
+
+# Each net's pins are recorded, so that the wires of every net that repair
+# touches can be removed and routed again.
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set names [lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]]
+        dict set pins [$net getName] $names
+    }
+    return $pins
+}
+set before [net_pins]
+proc cell_places {} {
+    set places [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $places
+}
+set places_before [cell_places]
+
+# Existing cells are locked while the new ones are legalized, so that only
+# new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+
+global_route -start_incremental
+set cells_before [llength [$block getInsts]]
+repair_design
+repair_timing -setup -verbose
+set_dont_use [get_lib_cells {BUF* HB*}]
+unset_dont_use [get_lib_cells $clock(hold_buffers)]
+repair_timing -hold -hold_margin $clock(hold_margin) -verbose
+unset_dont_use [get_lib_cells {BUF* HB*}]
+set_dont_use $platform(dont_use)
+set added [expr {[llength [$block getInsts]] - $cells_before}]
+
+foreach inst $locked { $inst setPlacementStatus PLACED }
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+detailed_placement
+check_placement -verbose
+
+# Touched nets lose their wires: new nets, nets whose pins changed and the
+# nets of every cell that moved or changed size.
+set after [net_pins]
+set touched [dict create]
+dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} { dict set touched $name 1 }
+}
+dict for {name place} [cell_places] {
+    if {[dict exists $places_before $name] && [dict get $places_before $name] eq $place} continue
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] 1 }
+    }
+}
+set touched [dict keys $touched]
+foreach name $touched {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental
+puts "repair: $added cells added, [llength $touched] nets rerouted"
+
+# ------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------
+
+global_connect
+detailed_route -output_drc $reports/repair.drc.rpt -verbose 1
+set handle [open $reports/repair.drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+close $handle
+write_db $build/repair.odb
+
+extract_parasitics -ext_model_file $platform(kit)/rcx_patterns.rules
+report_stage_timing repair
+set handle [open $reports/repair.summary.txt a]
+puts $handle [format "%-14s router violations %d, cells added %d, nets rerouted %d" repair $violations $added [llength $touched]]
+close $handle
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/repair.electrical.rpt
