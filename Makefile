@@ -185,8 +185,8 @@ ci:
 ci-function:
 	python3 -m pytest -q model/test_model.py
 	scripts/reset_xcheck.sh
-	signoff run signoff/mvu.toml --only lock,design,bench,mutants
-	signoff run signoff/mvu_slice.toml --only lock,design,bench,mutants
+	signoff run signoff/mvu.toml --only lock,design,bench,coverage,mutants
+	signoff run signoff/mvu_slice.toml --only lock,design,bench,coverage,mutants
 
 ci-flow:
 	$(MAKE) place $(SLICE)

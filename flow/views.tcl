@@ -56,11 +56,14 @@ close $handle
 read_constraints $sdc
 free_test_inputs $place(test_input_budget)
 
-# A routed level is extracted, and a placed one estimated.
-if {$stage in {route final}} {
+# Once the tree is built, the budgets count from its arrival. A routed level
+# is extracted, and an unrouted one estimated.
+if {$stage ni {floorplan global_place place}} {
     set ::clock_tree_built 1
     read_constraints $sdc
     free_test_inputs $place(test_input_budget)
+}
+if {$stage in {route repair final}} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform(kit)/rcx_patterns.rules
 } else {

@@ -84,3 +84,14 @@ set scan(slice_base) 12
 
 set place(density)           0.60
 set place(test_input_budget) 625
+
+# Repair puts buffers on the routes of long nets, some of them over a slice,
+# up to 60 um from the nearest row. Every legalization at the top may move a
+# cell that far (1,200 sites and 230 rows), where the stock window of 500 sites
+# left such buffers unplaced (DPL-0036).
+if {[info commands ::detailed_placement] ne "" && [info commands ::detailed_placement_stock] eq ""} {
+    rename ::detailed_placement ::detailed_placement_stock
+    proc ::detailed_placement {args} {
+        ::detailed_placement_stock -max_displacement {1200 230} {*}$args
+    }
+}
