@@ -28,25 +28,44 @@ set registers {}
 foreach cell [all_registers -edge_triggered -cells] {
     dict set registers [get_full_name $cell] 1
 }
-set macro_clocks {}
+set offtree {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $clock(macro_masters)} continue
     foreach pin $clock(macro_pins) {
         set iterm [$inst findITerm $pin]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-        set sinks {}
-        foreach other [[$iterm getNet] getITerms] {
-            set name [[$other getInst] getName]
-            if {[dict exists $registers $name] && ![[[$other getInst] getMaster] isBlock]} {
-                lappend sinks $other
-            }
-        }
-        if {![llength $sinks]} { error "clock: [$inst getName]/$pin shares its clock with no register" }
-        lappend macro_clocks $iterm $sinks
-        $iterm disconnect
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend offtree $iterm }
     }
 }
-puts "clock: [expr {[llength $macro_clocks] / 2}] macro clock pins taken off the tree"
+
+# The clock gate of a divided clock is taken off as well where the level
+# names it. As a sink of the tree it got about 40 delay buffers (700 ps at
+# FF) from the builder's balancing, and the divided clock's registers missed
+# hold against the core clock's by the same amount.
+if {[info exists clock(offtree_pins)]} {
+    foreach name $clock(offtree_pins) {
+        set inst [$block findInst [file dirname $name]]
+        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $name]]}]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "clock: no connected pin $name" }
+        lappend offtree $iterm
+    }
+}
+
+set macro_clocks {}
+foreach iterm $offtree {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    set sinks {}
+    foreach other [[$iterm getNet] getITerms] {
+        set name [[$other getInst] getName]
+        if {[dict exists $registers $name] && ![[[$other getInst] getMaster] isBlock]} {
+            lappend sinks $other
+        }
+    }
+    if {![llength $sinks]} { error "clock: [$inst getName]/$pin shares its clock with no register" }
+    lappend macro_clocks $iterm $sinks
+    $iterm disconnect
+}
+puts "clock: [expr {[llength $macro_clocks] / 2}] clock pins taken off the tree"
 
 # ------------------------------------------------------------------
 # Tree

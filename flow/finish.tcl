@@ -6,7 +6,9 @@ source flow/common.tcl
 source flow/$level/setup.tcl
 
 read_views
-read_db $build/repair.odb
+# The stage before is the post-route repair, unless a run names another.
+set start [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "repair"}]
+read_db $build/$start.odb
 apply_cell_lists
 
 # ------------------------------------------------------------------

@@ -66,7 +66,13 @@ repair_design
 repair_timing -setup -verbose
 set_dont_use [get_lib_cells {BUF* HB*}]
 unset_dont_use [get_lib_cells $clock(hold_buffers)]
-repair_timing -hold -hold_margin $clock(hold_margin) -verbose
+# Hold repair may stop at its buffer limit (RSZ-0060) where the tree leaves
+# large skew. The stage then goes on, and the misses stand in the reports.
+set hold_stopped ""
+if {[catch {repair_timing -hold -hold_margin $clock(hold_margin) -verbose} failure]} {
+    set hold_stopped $failure
+    puts "repair: hold repair stopped: $failure"
+}
 unset_dont_use [get_lib_cells {BUF* HB*}]
 set_dont_use $platform(dont_use)
 set added [expr {[llength [$block getInsts]] - $cells_before}]
@@ -105,7 +111,8 @@ puts "repair: $added cells added, [llength $touched] nets rerouted"
 # ------------------------------------------------------------------
 
 global_connect
-detailed_route -output_drc $reports/repair.drc.rpt -verbose 1
+set iterations [expr {[info exists route(end_iteration)] ? [list -droute_end_iter $route(end_iteration)] : {}}]
+detailed_route -output_drc $reports/repair.drc.rpt -verbose 1 {*}$iterations
 set handle [open $reports/repair.drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $handle]]
 close $handle
@@ -115,5 +122,6 @@ extract_parasitics -ext_model_file $platform(kit)/rcx_patterns.rules
 report_stage_timing repair
 set handle [open $reports/repair.summary.txt a]
 puts $handle [format "%-14s router violations %d, cells added %d, nets rerouted %d" repair $violations $added [llength $touched]]
+if {$hold_stopped ne ""} { puts $handle "repair         hold repair stopped: $hold_stopped" }
 close $handle
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/repair.electrical.rpt

@@ -59,7 +59,10 @@ if {[check_antennas -report_file $reports/global_route.antenna.rpt]} {
 # Detailed route
 # ------------------------------------------------------------------
 
-detailed_route -output_drc $reports/route.drc.rpt -verbose 1
+# A level may cap the router's iterations, and its misses then stand in the
+# DRC report.
+set iterations [expr {[info exists route(end_iteration)] ? [list -droute_end_iter $route(end_iteration)] : {}}]
+detailed_route -output_drc $reports/route.drc.rpt -verbose 1 {*}$iterations
 check_antennas -report_file $reports/route.antenna.rpt
 
 set handle [open $reports/route.drc.rpt]

@@ -2,7 +2,7 @@
 # mvu_slice.toml: sign-off configuration of the lane slice
 # ------------------------------------------------------------------
 
-include = "signoff/mvu_slice.limits.toml"
+include = ["signoff/mvu_slice.limits.toml", "signoff/mvu_slice.sources.toml"]
 design  = "designs/mvu_slice.json"
 
 [files]

@@ -10,6 +10,7 @@ set clock(buffers)       $platform(cts_buffers)
 set clock(wire_layer)    M5
 set clock(macro_pins)    {clk}
 set clock(macro_masters) {fakeram7_256x256}
+set clock(offtree_pins)  {u_clkrst.u_cfg_div.u_cell/CLK}
 
 # Hold is repaired past zero for the same reason as in the slice: flat
 # timing reads hold a few picoseconds worse than the level alone.

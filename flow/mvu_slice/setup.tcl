@@ -55,3 +55,15 @@ set scan(keep_cells) {}
 
 set place(density)           0.60
 set place(test_input_budget) 700
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+
+# Detailed routing of the slice on M1 to M5 did not converge: after 17
+# iterations (3 hours on eight threads) about 190 violations remained where
+# the floorplan concentrates pins. The router stops after iteration 3 (four
+# passes) until the floorplan gives those places more room, and the misses
+# are reported.
+set route(end_iteration) 3
+
