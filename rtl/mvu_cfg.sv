@@ -135,13 +135,21 @@ module mvu_cfg
 
   // ACTIVE lies in the core domain. A swap is requested for one cfg_clk
   // cycle after the write handshake and taken on the clk edge inside it.
+  // The request is held low until the configuration domain leaves reset,
+  // because cfg_clk is stopped while both pins are low, so the request
+  // register keeps its power-up value until then, and a core domain that
+  // is released first would take a swap from it.
+  logic swap_q;
+
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
-      swap_request <= 1'b0;
+      swap_q <= 1'b0;
     end else begin
-      swap_request <= write_cbuf && s_axil_wstrb[0] && s_axil_wdata[1];
+      swap_q <= write_cbuf && s_axil_wstrb[0] && s_axil_wdata[1];
     end
   end
+
+  assign swap_request = swap_q && cfg_rst_n;
 
   // ------------------------------------------------------------------
   // Responses
