@@ -7,8 +7,8 @@ Uluru-MVU run table
 ==========================
 
 Each row is one run of the flow from a clean build folder. Slack is at the SS
-corner with ideal clocks, 5% OCV and 30 ps setup uncertainty, and hold at FF
-with 8 ps. Figures that rest on the typical-only fakeram views are estimates.
+corner with 5% OCV and 30 ps setup uncertainty, and hold at FF with 8 ps,
+with ideal clocks up to placement and propagated ones after the tree. Figures that rest on the typical-only fakeram views are estimates.
 Overflow comes from global routing and DRC from detailed routing.
 
 .. list-table::
@@ -79,8 +79,37 @@ Overflow comes from global routing and DRC from detailed routing.
      - 0
      - not reached
      - 14657
+   * - `full_pass`_
+     - mvu_slice
+     - place
+     - +144.3 (flow SDC)
+     - 0
+     - -11.5
+     - not run
+     - not run
+     - 14657
+   * - `full_pass`_
+     - mvu_slice
+     - detailed route, capped after iteration 3; sign-off on the final database
+     - +231.4 extracted in the flow; -10.5 at sign-off
+     - 0 in the flow; 4 endpoints at sign-off
+     - -27.2 in the flow; -71.3 at sign-off
+     - 0
+     - 1,802
+     - 14657
+   * - `full_pass`_
+     - mvu
+     - clock tree; global route stopped with overflow
+     - -7.8
+     - -7.8
+     - -431.5
+     - 310,799 (GRT-0116)
+     - not reached
+     - 77827
+
 
 .. _slice_placement: slice_placement.rst
 .. _top_placement: top_placement.rst
 .. _clean_placement: clean_placement.rst
 .. _slice_route: slice_route.rst
+.. _full_pass: full_pass.rst
