@@ -21,8 +21,14 @@ set_global_routing_layer_adjustment [lindex [dict get $layers signal] 0]-[lindex
 # Extracted timing
 # ------------------------------------------------------------------
 
+# extract_parasitics alone leaves the timer without parasitics in this
+# OpenROAD build, so the extracted SPEF is written and read back.
+# extract_parasitics alone leaves the timer without parasitics in this
+# OpenROAD build, so the SPEF is written and read back.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform(kit)/rcx_patterns.rules
+write_spef $build/repair.spef
+read_spef $build/repair.spef
 report_stage_timing route_extracted
 
 # ------------------------------------------------------------------
@@ -119,6 +125,8 @@ close $handle
 write_db $build/repair.odb
 
 extract_parasitics -ext_model_file $platform(kit)/rcx_patterns.rules
+write_spef $build/repair.spef
+read_spef $build/repair.spef
 report_stage_timing repair
 set handle [open $reports/repair.summary.txt a]
 puts $handle [format "%-14s router violations %d, cells added %d, nets rerouted %d" repair $violations $added [llength $touched]]

@@ -86,8 +86,14 @@ write_db $build/route.odb
 # Reports
 # ------------------------------------------------------------------
 
+# extract_parasitics alone leaves the timer without parasitics in this
+# OpenROAD build, so the extracted SPEF is written and read back.
+# extract_parasitics alone leaves the timer without parasitics in this
+# OpenROAD build, so the SPEF is written and read back.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform(kit)/rcx_patterns.rules
+write_spef $build/route.spef
+read_spef $build/route.spef
 report_stage_timing route
 set handle [open $reports/route.summary.txt a]
 puts $handle [format "%-14s router violations %d" route $violations]

@@ -66,6 +66,8 @@ if {$stage ni {floorplan global_place place}} {
 if {$stage in {route repair final}} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform(kit)/rcx_patterns.rules
+    write_spef $views/$level.$corner.spef
+    read_spef $views/$level.$corner.spef
 } else {
     estimate_parasitics -placement
 }

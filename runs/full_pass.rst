@@ -160,8 +160,13 @@ density beside the inner edge.
 
 From the saved global routes, with the router stopped after iteration 3 on
 14 threads (67 minutes), 1,802 violations remained, most of them shorts and
-end-of-line keep-outs on M2 to M4. Extracted, the routed slice read +231.4 ps
-setup at SS and -27.2 ps hold at FF in the flow's session. Fill and the GDS
+end-of-line keep-outs on M2 to M4. The flow's session reported +231.4 ps
+setup at SS and -27.2 ps hold at FF after extraction, but those figures carry
+no parasitics: in this OpenROAD build ``extract_parasitics`` alone leaves the
+timer without them. With the extracted SPEF written and read back, the routed
+slice reads -14.0 ps setup at SS, which the route, repair and view stages now
+do. The slice views of this run were written the same way and so carry no
+wire parasitics; they serve only the top's trial and must be written again. Fill and the GDS
 followed (``FINISH_FROM=route``, without the post-route repair stage, which
 would have taken the router through the leftover violations again), then the
 three views, each in a session of its own from extracted parasitics.

@@ -91,9 +91,9 @@ Overflow comes from global routing and DRC from detailed routing.
    * - `full_pass`_
      - mvu_slice
      - detailed route, capped after iteration 3; sign-off on the final database
-     - +231.4 extracted in the flow; -10.5 at sign-off
+     - -14.0 routed, SPEF read back; -10.5 at sign-off
      - 0 in the flow; 4 endpoints at sign-off
-     - -27.2 in the flow; -71.3 at sign-off
+     - -71.3 at sign-off
      - 0
      - 1,802
      - 14657

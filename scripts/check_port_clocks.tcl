@@ -105,6 +105,9 @@ foreach net [$block getNets] {
 if {$routed} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform(kit)/rcx_patterns.rules
+    # Read back, because extraction alone leaves the timer without parasitics
+    write_spef /tmp/check_port_clocks.[pid].spef
+    read_spef /tmp/check_port_clocks.[pid].spef
     set parasitics extracted
 } else {
     estimate_parasitics -placement

@@ -47,9 +47,16 @@ held in reset, commit 6690002) came after the slice's whole sign-off run.
   buffers leave -431.5 ps hold), its global route ended with overflow on M6,
   so it has no routed database, GDS, whole sign-off run, IR drop or flat
   timing yet.
-* Not done: the layer RC fit (requirement 9) and the stage margins
-  (requirement 10); RTL freeze, because the top has not been through
-  routing.
+* Requirement 9 is missed on the slice: the layer RC fit brings 77.6% of
+  nets within 10% on capacitance against 90% (WNS within 5.1 ps). The fit is
+  in `flow/layer_rc.tcl` but not yet used by the platform set-up.
+  Requirement 10 is not judged: the drift is measured, the margins are not
+  set in the flow.
+* The route stage's reported slack of this run carried no parasitics
+  (extraction alone does not reach the timer in this OpenROAD build); the
+  route, repair and view stages now read the SPEF back, and the slice views
+  must be written again.
+* Not done: RTL freeze, because the top has not been through routing.
 * Every check that a whole run did not pass stands in `signoff/pending`
   with its figure.
 
@@ -77,8 +84,8 @@ names the run that made it; runs are recorded in `runs/`.
 | reset | no control output unknown after reset | passed for six release orders, fails as it must on an unknown reset | `scripts/reset_xcheck.sh` |
 | IR drop | 1.6% top, 0.4% slice per rail | slice 0.26% (1.83 mV) at 34.1 mW, fed at the top's via-stack landings; top not measured | `full_pass` |
 | DRC, LVS, antennas | clean | slice: antennas clean, 42 DRC misses in 36 windows and 154 LVS shorts from the capped route; top not run | `full_pass` |
-| layer RC fit (requirement 9) | within 10% on 90% of nets, WNS within 20 ps | not done | none |
-| stage margins (requirement 10) | sign-off WNS no worse than each stage's WNS minus its margin | not done | none |
+| layer RC fit (requirement 9) | within 10% on 90% of nets, WNS within 20 ps | missed: 77.6% of nets within 10% (fitted, 70.8% with the kit's values); WNS within 5.1 ps | `full_pass` |
+| stage margins (requirement 10) | sign-off WNS no worse than each stage's WNS minus its margin | drift measured (+154.8 ps from placement to -3.5 ps from route); margins not yet set in the flow | `full_pass` |
 | sign-off | SIGNOFF PASS at both levels | slice: whole run, open items listed; top: not run whole | `full_pass` |
 
 ## Layout of the repository
