@@ -34,7 +34,8 @@ FUNC_SDC    = constraints/$(LEVEL).func.sdc
 
 .PHONY: all platform synth floorplan global_place place views clock route repair finish eco \
         timing ci ci-function ci-flow early check-floorplan test-check-floorplan image clean-level FORCE \
-        check-layout check-port-clocks flat-timing scan-shift power-sources test-checks
+        check-layout check-port-clocks flat-timing scan-shift power-sources test-checks \
+        fit-rc check-rc check-margins own-checks signoff signoff-level
 
 all: place
 
@@ -45,7 +46,7 @@ all: place
 platform: $(PLATFORM)
 
 build/platform/stamp: FORCE
-	@$(STAMP) $@ flow/platform.tcl KIT_DIR=$(KIT_DIR)
+	@$(STAMP) $@ flow/platform.tcl flow/layer_rc.tcl KIT_DIR=$(KIT_DIR)
 
 $(PLATFORM): build/platform/stamp
 	tclsh flow/platform.tcl $(KIT_DIR) build/platform
@@ -140,7 +141,7 @@ $(BUILD_DIR)/clock.odb: $(STAMPS)/clock
 	@cat $(BUILD_DIR)/reports/clock.summary.txt $(BUILD_DIR)/reports/clock.tree.txt
 
 $(STAMPS)/route: $(BUILD_DIR)/clock.odb FORCE
-	@$(STAMP) $@ flow/route.tcl $(FLOW_COMMON) $(FUNC_SDC) $<
+	@$(STAMP) $@ flow/route.tcl flow/$(LEVEL)/route.tcl $(FLOW_COMMON) $(FUNC_SDC) $<
 
 $(BUILD_DIR)/route.odb: $(STAMPS)/route
 	$(OPENROAD) flow/route.tcl > $(BUILD_DIR)/route.log 2>&1 || (tail -20 $(BUILD_DIR)/route.log; false)
@@ -149,7 +150,7 @@ $(BUILD_DIR)/route.odb: $(STAMPS)/route
 # Timing repair on the extracted routed database, with the touched nets
 # routed again
 $(STAMPS)/repair: $(BUILD_DIR)/route.odb FORCE
-	@$(STAMP) $@ flow/repair.tcl $(FLOW_COMMON) $(FUNC_SDC) $<
+	@$(STAMP) $@ flow/repair.tcl flow/$(LEVEL)/route.tcl $(FLOW_COMMON) $(FUNC_SDC) $<
 
 $(BUILD_DIR)/repair.odb: $(STAMPS)/repair
 	$(OPENROAD) flow/repair.tcl > $(BUILD_DIR)/repair.log 2>&1 || (tail -20 $(BUILD_DIR)/repair.log; false)
@@ -250,6 +251,39 @@ scan-shift: $(BUILD_DIR)/final.odb
 
 power-sources: $(BUILD_DIR)/final.odb
 	LEVEL=$(LEVEL) SOURCES=signoff/$(LEVEL).sources.toml SOURCES_DB=$< $(OPENROAD) scripts/power_sources.tcl
+
+# Layer RC fitted to the routed level's extraction, written to flow/layer_rc.tcl
+# (a changed fit rebuilds every stage)
+fit-rc: $(BUILD_DIR)/final.odb
+	FIT_DB=$< FIT_TABLE=$(BUILD_DIR)/fit_rc.tsv $(OPENROAD) scripts/fit_rc.tcl > $(BUILD_DIR)/fit_rc.log 2>&1 \
+	    || (tail -20 $(BUILD_DIR)/fit_rc.log; false)
+	python3 scripts/fit_rc.py --table $(BUILD_DIR)/fit_rc.tsv --before build/platform/setrc.tcl \
+	    --database $< --out flow/layer_rc.tcl
+
+check-rc: $(BUILD_DIR)/final.odb
+	RC_DB=$< RC_TABLE=$(BUILD_DIR)/check_rc.tsv $(OPENROAD) scripts/check_rc.tcl > $(BUILD_DIR)/check_rc.log 2>&1; \
+	    status=$$?; grep "^check_rc" $(BUILD_DIR)/check_rc.log; exit $$status
+
+check-margins:
+	python3 scripts/check_margins.py $(LEVEL)
+
+# Every own check of a finished level, each run even when another fails
+OWN_CHECKS_mvu_slice = check-layout check-port-clocks scan-shift check-rc check-margins
+OWN_CHECKS_mvu       = check-layout check-port-clocks scan-shift flat-timing
+
+own-checks: $(BUILD_DIR)/final.odb
+	status=0; for check in $(OWN_CHECKS_$(LEVEL)); do $(MAKE) $$check || status=1; done; exit $$status
+
+# A level from its checkout to GDS and views, its whole sign-off run and its
+# own checks. The slice comes first, because the top is built on its views.
+signoff-level:
+	$(MAKE) finish views
+	status=0; signoff run signoff/$(LEVEL).toml || status=1; \
+	    $(MAKE) own-checks || status=1; exit $$status
+
+signoff:
+	status=0; $(MAKE) signoff-level $(SLICE) || status=1; \
+	    $(MAKE) signoff-level $(TOP) || status=1; exit $$status
 
 # Each own check must fail on its recorded bad cases.
 test-checks: build/mvu_slice/final.odb build/mvu/final.odb

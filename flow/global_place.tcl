@@ -15,7 +15,11 @@ free_test_inputs $place(test_input_budget)
 check_macros
 check_supplies
 
-global_placement -timing_driven -density $place(density)
+# A level may ask for routability-driven placement, which spreads cells
+# where the estimated routing demand is high.
+set mode {-timing_driven}
+if {[info exists place(routability)] && $place(routability)} { lappend mode -routability_driven }
+global_placement {*}$mode -density $place(density)
 
 # Chains follow placement, so they are stitched once cells have places.
 stitch_scan_chains $scan(chains) $scan(first_bit) $scan(max_length)

@@ -14,6 +14,9 @@ free_test_inputs $place(test_input_budget)
 
 estimate_parasitics -placement
 repair_design
+if {[info exists stage_margin(place)]} {
+    repair_timing -setup -setup_margin $stage_margin(place) -verbose
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -118,15 +118,18 @@ foreach corner {SS FF} {
 
 copy_text [string map [list {$(PLATFORM_DIR)} $kit] [kit_setting $config MAKE_TRACKS]] $out/tracks.tcl
 
-# The kit's correlated layer RC is kept. Clock wires are estimated on M5 rather
-# than at the kit's averaged 51 ohm/um, and M8 and M9, which the kit leaves
-# without resistance, get the extraction rules' values so that drop analysis runs.
+# The kit's correlated layer RC is read first, then the layer RC fitted to
+# OpenRCX on this block (flow/layer_rc.tcl, requirement 9 of the
+# requirements), which sets every layer and via again, estimates clock wires
+# on M5 rather than at the kit's averaged 51 ohm/um, and gives M8 and M9, which
+# the kit leaves without resistance, the extraction rules' values so that drop
+# analysis runs.
+set fitted [file join [file dirname [info script]] layer_rc.tcl]
+if {![file exists $fitted]} { fail "missing $fitted" }
 set handle [open $out/setrc.tcl w]
 puts $handle [string trimright [exec cat $kit/setRC.tcl]]
 puts $handle ""
-puts $handle "set_layer_rc -layer M8 -resistance 8.4E-03 -capacitance 1.47030E-01"
-puts $handle "set_layer_rc -layer M9 -resistance 8.9E-03 -capacitance 1.47030E-01"
-puts $handle "set_wire_rc -clock -layer M5"
+puts $handle [string trimright [exec cat $fitted]]
 close $handle
 
 # ------------------------------------------------------------------

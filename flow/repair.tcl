@@ -4,6 +4,7 @@
 
 source flow/common.tcl
 source flow/$level/setup.tcl
+source flow/$level/route.tcl
 
 read_views
 read_db $build/route.odb
@@ -14,8 +15,9 @@ read_constraints constraints/$level.func.sdc
 free_test_inputs $place(test_input_budget)
 
 set block [ord::get_db_block]
-set layers [dict get $platform(routing) $level]
-set_global_routing_layer_adjustment [lindex [dict get $layers signal] 0]-[lindex [dict get $layers signal] end] 0.10
+foreach {layer adjustment} $route(adjustment) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # ------------------------------------------------------------------
 # Extracted timing
@@ -69,7 +71,8 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 set cells_before [llength [$block getInsts]]
 repair_design
-repair_timing -setup -verbose
+set setup_margin [expr {[info exists stage_margin(repair)] ? $stage_margin(repair) : 0}]
+repair_timing -setup -setup_margin $setup_margin -verbose
 set_dont_use [get_lib_cells {BUF* HB*}]
 unset_dont_use [get_lib_cells $clock(hold_buffers)]
 # Hold repair may stop at its buffer limit (RSZ-0060) where the tree leaves

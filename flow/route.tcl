@@ -4,6 +4,7 @@
 
 source flow/common.tcl
 source flow/$level/setup.tcl
+source flow/$level/route.tcl
 
 read_views
 read_db $build/clock.odb
@@ -13,21 +14,13 @@ set ::clock_tree_built 1
 read_constraints constraints/$level.func.sdc
 free_test_inputs $place(test_input_budget)
 
-set layers [dict get $platform(routing) $level]
-set bottom_layer [lindex [dict get $layers signal] 0]
-set top_layer [lindex [dict get $layers signal] end]
-
 # ------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------
 
-# Every signal layer is derated by 0.10 rather than the kit's 0.25. At 0.25
-# the gcells beside the inner edge, which holds a pin on every second M4
-# track, overflowed on M2 and M4. With only the horizontal layers eased, the
-# nets between the outer bank column and the lanes (about 350) overflowed
-# over the inner column instead, because the channel between the columns had
-# too few vertical tracks left for their way round it.
-set_global_routing_layer_adjustment $bottom_layer-$top_layer 0.10
+foreach {layer adjustment} $route(adjustment) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # Any overflow stops the stage, with the congestion report and the database
 # kept for inspection.
@@ -88,8 +81,6 @@ write_db $build/route.odb
 
 # extract_parasitics alone leaves the timer without parasitics in this
 # OpenROAD build, so the extracted SPEF is written and read back.
-# extract_parasitics alone leaves the timer without parasitics in this
-# OpenROAD build, so the SPEF is written and read back.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform(kit)/rcx_patterns.rules
 write_spef $build/route.spef

@@ -13,7 +13,7 @@ import re
 import sys
 
 SUMMARY = re.compile(r"^(\S+)\s+setup slack\s+(-?\d+(?:\.\d+)?) ps")
-MARGIN = re.compile(r"^\s*set\s+margin\((\w+)\)\s+(-?\d+(?:\.\d+)?)\s*(?:;?\s*#.*)?$")
+MARGIN = re.compile(r"^\s*set\s+stage_margin\((\w+)\)\s+(-?\d+(?:\.\d+)?)\s*(?:;?\s*#.*)?$")
 
 
 def main():
@@ -41,7 +41,7 @@ def main():
     except OSError:
         faults.append(f"no file {margins_file}")
     if not margins and not faults:
-        faults.append(f"{margins_file} sets no margin(STAGE)")
+        faults.append(f"{margins_file} sets no stage_margin(STAGE)")
 
     # ------------------------------------------------------------------
     # Sign-off slack

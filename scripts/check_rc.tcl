@@ -112,8 +112,10 @@ set extracted [net_caps $long_nets]
 # Estimate on global routes
 # ------------------------------------------------------------------
 
-set layers [dict get $platform(routing) $level]
-set_global_routing_layer_adjustment [lindex [dict get $layers signal] 0]-[lindex [dict get $layers signal] end] 0.10
+source flow/$level/route.tcl
+foreach {layer adjustment} $route(adjustment) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_iterations 50
 # The estimate replaces the extracted parasitics on every net.
 estimate_parasitics -global_routing

@@ -76,7 +76,7 @@ expect "report without slack fails" grep -q "^check_margins: FAIL, .* gives no s
 grep -v "margin(" $cases/margins.tcl > "$work/setup.tcl"
 run table.log --reports $cases/reports --signoff "$work/none.json" --margins "$work/setup.tcl"
 expect "empty table exits non-zero" test "$(status table.log)" -ne 0
-expect "empty table fails" grep -q "^check_margins: FAIL, .*setup.tcl sets no margin" "$work/table.log"
+expect "empty table fails" grep -q "^check_margins: FAIL, .*setup.tcl sets no stage_margin" "$work/table.log"
 expect "missing report fails" grep -q "^check_margins: FAIL, no file .*none.json" "$work/table.log"
 
 echo "$passed passed, $failed failed"

@@ -126,6 +126,14 @@ add_pdn_connect -grid banks -layers {M4 M5}
 
 pdngen
 
+# Partial placement blockage along the inner edge (see setup.tcl). It stops
+# half a micron short of the edge, because the legalizer takes any blockage
+# as a hard one and would flag the row end caps under it.
+set band [odb::dbBlockage_create $block [expr {round(($width - $floorplan(edge_band)) * $dbu)}] \
+              [expr {round($margin * $dbu)}] [expr {round(($width - 0.5) * $dbu)}] \
+              [expr {round(($margin + $rows * $row_height) * $dbu)}]]
+$band setMaxDensity $floorplan(edge_band_density)
+
 # ------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------

@@ -20,6 +20,11 @@ set floorplan(growth)      1.15
 set floorplan(bank_master) fakeram_256x64
 set floorplan(bank_gap)    10.0
 set floorplan(halo)        2.0
+# A band along the inner edge where cells may fill only part of the area, so
+# that the nets of the pin wall (a pin on every second M4 track) have room to
+# reach M1 before they meet the cells' own pins
+set floorplan(edge_band)         3.0
+set floorplan(edge_band_density) 30
 
 # Inner edge (east) from north to south: issue fields from the intake, then
 # the column, constant and reduction paths, then the AXI4 fill and drain
@@ -41,6 +46,19 @@ set power(strap_pitch)   2.88
 set power(strap_offset)  1.44
 
 # ------------------------------------------------------------------
+# Setup margins
+# ------------------------------------------------------------------
+
+# Each stage repairs setup to its own margin, sized from the drift to
+# sign-off measured on the routed slice of run full_pass. Placement and the
+# clock tree lost 154.8 and 73.3 ps. Global and detailed route gained 8.3 and
+# 3.5 ps, and keep a small margin for extraction differences.
+set stage_margin(place)        170
+set stage_margin(clock)        85
+set stage_margin(global_route) 15
+set stage_margin(repair)       10
+
+# ------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------
 
@@ -53,17 +71,11 @@ set scan(keep_cells) {}
 # Placement
 # ------------------------------------------------------------------
 
-set place(density)           0.60
+# The logic of the slice fills about 40% of the free area beside the banks.
+# At a target of 0.60 the placer packed it against the inner edge and left
+# the area beside the banks empty, and detailed routing on M2 to M5 did not
+# converge there (run full_pass). The target is set just above the fill, so
+# that the cells spread over the whole free area.
+set place(density)           0.46
+set place(routability)       1
 set place(test_input_budget) 700
-
-# ------------------------------------------------------------------
-# Routing
-# ------------------------------------------------------------------
-
-# Detailed routing of the slice on M1 to M5 did not converge: after 17
-# iterations (3 hours on eight threads) about 190 violations remained where
-# the floorplan concentrates pins. The router stops after iteration 3 (four
-# passes) until the floorplan gives those places more room, and the misses
-# are reported.
-set route(end_iteration) 3
-

@@ -14,7 +14,7 @@ set place(test_input_budget) 700
 # ------------------------------------------------------------------
 
 # Setup slack in ps that each stage closes to
-set margin(place)        170.0
-set margin(clock)         85.0
-set margin(global_route)  15.0
-set margin(route)         10.0
+set stage_margin(place)        170.0
+set stage_margin(clock)         85.0
+set stage_margin(global_route)  15.0
+set stage_margin(route)         10.0
