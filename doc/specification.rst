@@ -746,10 +746,15 @@ section 5.
 Registers with an enable are clock gated through ``mvu_icg``, whose test
 enable is ``scan_en`` or ``test_mode``.
 
-The top's clock tree reaches each slice's clock pin early by the slice's own
-insertion delay, as its Liberty view gives it, so slice and top registers are
-balanced. The SRAM clock pins hang on the register tree, not on a tree of
-their own. The SRAM inputs need about 50 ps of hold, so hold buffers in front
+The top's clock tree is built for the top's own registers. Each slice's clock
+pin is driven from the root buffer's net through a BUFx12 at the root and one
+more wherever a stretch would exceed 130 um or cross a slice. The top's
+registers then wait behind buffers at the root until their mean arrival meets
+the slices' registers, whose arrival is the pin's plus the insertion delay
+that the slice's Liberty view gives. The gate of the divided clock
+``cfg_clk`` is driven from the tree net that puts the ``cfg_clk`` registers
+at the same mean. The SRAM clock pins hang on the register tree, not on a
+tree of their own. The SRAM inputs need about 50 ps of hold, so hold buffers in front
 of them are expected. They are counted and reported apart from the logic. The
 flat timing script keeps a few picoseconds of hold margin inside the slice for
 the difference between flat and hierarchical timing.

@@ -74,6 +74,14 @@ proc read_constraints {sdc} {
     if {[llength $::constraint_warnings]} {
         error "constraints: $sdc gave [llength $::constraint_warnings] warnings: [join $::constraint_warnings {; }]"
     }
+
+    # Hold between the clocks that a level names is left to sign-off once
+    # the tree is built (see the level's setup).
+    if {[info exists ::hold_unchecked_clocks] && [info exists ::clock_tree_built] && $::clock_tree_built} {
+        lassign $::hold_unchecked_clocks first second
+        set_false_path -hold -from [get_clocks $first] -to [get_clocks $second]
+        set_false_path -hold -from [get_clocks $second] -to [get_clocks $first]
+    }
 }
 
 # The flow times and repairs with the test inputs free, so that shift paths

@@ -8,6 +8,7 @@ source flow/$level/route.tcl
 
 read_views
 read_db $build/clock.odb
+set block [ord::get_db_block]
 apply_cell_lists
 apply_routing_layers
 set ::clock_tree_built 1
@@ -23,8 +24,10 @@ foreach {layer adjustment} $route(adjustment) {
 }
 
 # Any overflow stops the stage, with the congestion report and the database
-# kept for inspection.
-if {[catch {global_route -congestion_iterations 50 -verbose \
+# kept for inspection, unless the level lets detailed routing take it on.
+set congestion [expr {[info exists route(allow_congestion)] && $route(allow_congestion) ? {-allow_congestion} : {}}]
+set passes [expr {[info exists route(congestion_iterations)] ? $route(congestion_iterations) : 50}]
+if {[catch {global_route -congestion_iterations $passes -verbose {*}$congestion \
                 -congestion_report_file $reports/global_route.congestion.rpt} failure]} {
     write_db $build/global_route.failed.odb
     error "route: global route left overflow, see $reports/global_route.congestion.rpt: $failure"
@@ -56,6 +59,7 @@ if {[check_antennas -report_file $reports/global_route.antenna.rpt]} {
 # DRC report.
 set iterations [expr {[info exists route(end_iteration)] ? [list -droute_end_iter $route(end_iteration)] : {}}]
 detailed_route -output_drc $reports/route.drc.rpt -verbose 1 {*}$iterations
+write_db $build/route.odb
 check_antennas -report_file $reports/route.antenna.rpt
 
 set handle [open $reports/route.drc.rpt]

@@ -2,17 +2,28 @@
 # clock.tcl: top-level clock tree settings
 # ------------------------------------------------------------------
 
-# Each slice's clock pin is reached early by the slice's own insertion delay,
-# as its Liberty view gives it, so that slice and top registers are balanced.
+# The tree is built for the top's own registers. Each slice's clock pin is
+# then driven from the root net through a BUFx12 at the root and as few more
+# as keep each stretch within 130 um or cross a slice, and the top's
+# registers wait behind buffers at the root until they meet the slices'
+# registers (pin arrival plus the insertion of the slice's view). The gate of
+# the divided clock is driven early from the tree by its own tree's delay.
 # The constant-memory clock pins hang on the register tree.
-set clock(root_buffer)   $platform(cts_root)
-set clock(buffers)       $platform(cts_buffers)
-set clock(wire_layer)    M5
-set clock(macro_pins)    {clk}
-set clock(macro_masters) {fakeram7_256x256}
-set clock(offtree_pins)  {u_clkrst.u_cfg_div.u_cell/CLK}
+set clock(root_buffer)       $platform(cts_root)
+set clock(buffers)           $platform(cts_buffers)
+set clock(wire_layer)        M5
+set clock(macro_pins)        {clk}
+set clock(macro_masters)     {fakeram7_256x256}
+set clock(offtree_pins)      {u_clkrst.u_cfg_div.u_cell/CLK}
+set clock(block_masters)     {mvu_slice}
+set clock(block_pin)         clk
+set clock(block_buffer)      BUFx12_ASAP7_75t_L
+set clock(block_hop)         130.0
+set clock(early_pins)        {u_clkrst.u_cfg_div.u_cell/CLK cfg_clk}
+set clock(block_tolerance)   10.0
+set clock(root_delay_limit)  12
 
 # Hold is repaired past zero for the same reason as in the slice: flat
 # timing reads hold a few picoseconds worse than the level alone.
-set clock(hold_buffers)  $platform(hold_buffers)
-set clock(hold_margin)   6
+set clock(hold_buffers)      $platform(hold_buffers)
+set clock(hold_margin)       6

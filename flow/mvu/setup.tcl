@@ -20,6 +20,18 @@ set block_views(libs,ff) {build/mvu_slice/views/mvu_slice_fast.lib}
 set block_views(gds)     {build/mvu_slice/final.gds}
 
 # ------------------------------------------------------------------
+# Timing
+# ------------------------------------------------------------------
+
+# Flow sessions load SS and FF together, and OpenSTA then gives cfg_clk its
+# slow-corner latency up to the divider at FF too. The cfg_clk registers read
+# about 240 ps later at FF than they are, and hold repair at the clock tree
+# chased the false misses between clk and cfg_clk with over 5,000 buffers
+# (RSZ-0060). The flow leaves hold between the two clocks unchecked, and
+# sign-off, which loads one corner at a time, checks it.
+set hold_unchecked_clocks {clk cfg_clk}
+
+# ------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------
 
