@@ -150,7 +150,7 @@ $(BUILD_DIR)/route.odb: $(STAMPS)/route
 # Timing repair on the extracted routed database, with the touched nets
 # routed again
 $(STAMPS)/repair: $(BUILD_DIR)/route.odb FORCE
-	@$(STAMP) $@ flow/repair.tcl flow/$(LEVEL)/route.tcl $(FLOW_COMMON) $(FUNC_SDC) $<
+	@$(STAMP) $@ flow/repair.tcl flow/$(LEVEL)/clock.tcl flow/$(LEVEL)/route.tcl $(FLOW_COMMON) $(FUNC_SDC) $<
 
 $(BUILD_DIR)/repair.odb: $(STAMPS)/repair
 	$(OPENROAD) flow/repair.tcl > $(BUILD_DIR)/repair.log 2>&1 || (tail -20 $(BUILD_DIR)/repair.log; false)

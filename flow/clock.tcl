@@ -417,6 +417,14 @@ if {[llength $block_clocks]} {
         delay_root $added
         incr added
     }
+
+    # Each block then moves to the net of the root chain or tree that brings
+    # its registers nearest the mean.
+    set candidates [tree_candidates]
+    foreach {iterm insertion} $block_arrivals {
+        drive_early $iterm [expr {$mean - $insertion}] $candidates
+    }
+    set mean [mean_clock_arrival clk ss]
     foreach {iterm insertion} $block_arrivals {
         set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
         set arrival [clock_arrival_at [get_pins $pin_name]]

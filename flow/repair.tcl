@@ -4,6 +4,7 @@
 
 source flow/common.tcl
 source flow/$level/setup.tcl
+source flow/$level/clock.tcl
 source flow/$level/route.tcl
 
 read_views
@@ -25,8 +26,6 @@ foreach {layer adjustment} $route(adjustment) {
 
 # extract_parasitics alone leaves the timer without parasitics in this
 # OpenROAD build, so the extracted SPEF is written and read back.
-# extract_parasitics alone leaves the timer without parasitics in this
-# OpenROAD build, so the SPEF is written and read back.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform(kit)/rcx_patterns.rules
 write_spef $build/repair.spef
@@ -58,16 +57,6 @@ proc cell_places {} {
 }
 set places_before [cell_places]
 
-# Existing cells are locked while the new ones are legalized, so that only
-# new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-
 global_route -start_incremental
 set cells_before [llength [$block getInsts]]
 repair_design
@@ -86,11 +75,20 @@ unset_dont_use [get_lib_cells {BUF* HB*}]
 set_dont_use $platform(dont_use)
 set added [expr {[llength [$block getInsts]] - $cells_before}]
 
-foreach inst $locked { $inst setPlacementStatus PLACED }
+# Unchanged cells are locked while the new and resized ones are legalized,
+# so that only those move.
+set locked {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $places_before $name] && [dict get $places_before $name] eq $now} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
 }
 detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
 # Touched nets lose their wires: new nets, nets whose pins changed and the
@@ -100,8 +98,8 @@ set touched [dict create]
 dict for {name pins} $after {
     if {![dict exists $before $name] || [dict get $before $name] ne $pins} { dict set touched $name 1 }
 }
-dict for {name place} [cell_places] {
-    if {[dict exists $places_before $name] && [dict get $places_before $name] eq $place} continue
+dict for {name location} [cell_places] {
+    if {[dict exists $places_before $name] && [dict get $places_before $name] eq $location} continue
     foreach iterm [[$block findInst $name] getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] 1 }
