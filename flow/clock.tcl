@@ -98,8 +98,9 @@ if {[info exists clock(block_masters)]} {
 
 set cells_before [llength [$block getInsts]]
 repair_clock_inverters
+set clustering [expr {[info exists clock(cluster_diameter)] ? [list -sink_clustering_max_diameter $clock(cluster_diameter)] : {}}]
 clock_tree_synthesis -root_buf $clock(root_buffer) -buf_list $clock(buffers) \
-    -sink_clustering_enable -repair_clock_nets
+    -sink_clustering_enable -repair_clock_nets {*}$clustering
 
 # ------------------------------------------------------------------
 # Macro clock pins on the register tree
@@ -391,7 +392,7 @@ proc delay_root {index} {
 # the pin on a register leaf.
 set dbu [$block getDbUnitsPerMicron]
 if {[llength $block_clocks] || [info exists clock(early_pins)]} {
-    set handle [open $reports/clock.early.txt w]
+    set early_report [open $reports/clock.early.txt w]
 }
 if {[llength $block_clocks]} {
     source flow/insertion.tcl
@@ -428,10 +429,10 @@ if {[llength $block_clocks]} {
     foreach {iterm insertion} $block_arrivals {
         set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
         set arrival [clock_arrival_at [get_pins $pin_name]]
-        puts $handle [format "%-32s pin %6.1f ps + insertion %6.1f ps = %6.1f ps, %+6.1f ps from the mean" \
+        puts $early_report [format "%-32s pin %6.1f ps + insertion %6.1f ps = %6.1f ps, %+6.1f ps from the mean" \
                           $pin_name $arrival $insertion [expr {$arrival + $insertion}] [expr {$arrival + $insertion - $mean}]]
     }
-    puts $handle [format "%-32s %d buffers" "root delay" $added]
+    puts $early_report [format "%-32s %d buffers" "root delay" $added]
 }
 if {[info exists clock(early_pins)]} {
     set candidates [tree_candidates]
@@ -451,13 +452,13 @@ if {[info exists clock(early_pins)]} {
             odb::dbNet_destroy $net
         }
         lassign [drive_early $iterm [expr {$mean - $insertion}] $candidates] arrival source
-        puts $handle [format "%-32s pin %6.1f ps + insertion %6.1f ps = %6.1f ps, %+6.1f ps from the mean, from %s" \
+        puts $early_report [format "%-32s pin %6.1f ps + insertion %6.1f ps = %6.1f ps, %+6.1f ps from the mean, from %s" \
                           $name $arrival $insertion [expr {$arrival + $insertion}] [expr {$arrival + $insertion - $mean}] $source]
     }
 }
-if {[info exists handle]} {
-    puts $handle [format "%-32s %6.1f ps at SS" "mean register arrival" [mean_clock_arrival clk ss]]
-    close $handle
+if {[info exists early_report]} {
+    puts $early_report [format "%-32s %6.1f ps at SS" "mean register arrival" [mean_clock_arrival clk ss]]
+    close $early_report
 }
 report_stage_timing clock_tree
 

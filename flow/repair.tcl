@@ -24,12 +24,10 @@ foreach {layer adjustment} $route(adjustment) {
 # Extracted timing
 # ------------------------------------------------------------------
 
-# extract_parasitics alone leaves the timer without parasitics in this
-# OpenROAD build, so the extracted SPEF is written and read back.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform(kit)/rcx_patterns.rules
-write_spef $build/repair.spef
-read_spef $build/repair.spef
+# The route stage's extracted SPEF is read rather than extracted again in
+# this session. Extraction here changed the routed wires, and the detailed
+# route of 638 repaired nets then met over 700,000 violations.
+read_spef $build/route.spef
 report_stage_timing route_extracted
 
 # ------------------------------------------------------------------
@@ -125,6 +123,7 @@ set violations [regexp -all -line {^\s*violation type:} [read $handle]]
 close $handle
 write_db $build/repair.odb
 
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform(kit)/rcx_patterns.rules
 write_spef $build/repair.spef
 read_spef $build/repair.spef

@@ -118,7 +118,10 @@ foreach {name x orient} $slice_places {
 set centre  [expr {($top_left + $top_right) / 2}]
 set west_x  [snap_down [expr {$centre - $floorplan(spine) / 2 - $const_width}] $site_width]
 set east_x  [snap_up [expr {$centre + $floorplan(spine) / 2}] $site_width]
-set const_y [snap_down [expr {($height - $const_height) / 2}] $row_height]
+# The macros stand on a multiple of 2.16 um, which is on both the row grid
+# and the M4 track grid. On the row grid alone their M4 pins lay between two
+# tracks and detailed routing could not reach them (DRT-0255).
+set const_y [snap_down [expr {($height - $const_height) / 2}] 2.16]
 fix_macro [lindex $consts 0] $west_x $const_y MY
 fix_macro [lindex $consts 1] $east_x $const_y R0
 

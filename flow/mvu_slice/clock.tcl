@@ -11,6 +11,11 @@ set clock(wire_layer)    M5
 set clock(macro_pins)    {clk}
 set clock(macro_masters) {fakeram_256x64}
 
+# Leaf clusters stay narrower than a bank. With the builder's own choice of
+# 50 um, a leaf of a bank port's clock reached registers on both sides of
+# the inner bank column, and its pins saw 159 ps of slew at TT.
+set clock(cluster_diameter) 15
+
 # Hold is repaired past zero because the flat timing of both levels reads
 # hold inside the slice a few picoseconds worse than the slice alone.
 set clock(hold_buffers)  $platform(hold_buffers)
