@@ -51,7 +51,10 @@ write_spef $build/final.spef
 # KLayout reads the LEF files named in the technology file relative to the
 # DEF's folder, and a missing one only costs the vias with a warning. A
 # run-time copy of the kit's technology file names them by absolute path.
+# A hardened block's LEF must be among them: without its size, a mirrored
+# block was streamed about its origin instead of its place, over the top area.
 set lefs [concat $platform(tech_lef) $platform(cell_lefs) $platform(macro_lefs)]
+if {[info exists block_views(lefs)]} { lappend lefs {*}[lmap lef $block_views(lefs) { file normalize $lef }] }
 set entries [join [lmap lef $lefs { string cat "<lef-files>" [file normalize $lef] "</lef-files>" }] "\n   "]
 set handle [open $platform(kit)/KLayout/asap7.lyt]
 set technology [read $handle]

@@ -107,9 +107,46 @@ Overflow comes from global routing and DRC from detailed routing.
      - not reached
      - 77827
 
+   * - `second_pass`_
+     - mvu_slice
+     - place
+     - +168.1 (flow SDC)
+     - 0
+     - -11.0
+     - not run
+     - not run
+     - 14657
+   * - `second_pass`_
+     - mvu_slice
+     - detailed route, 0 violations; post-route repair; sign-off on the final database
+     - -43.6 routed; +16.3 repaired; +24.3 at sign-off
+     - 0
+     - -8.0 at sign-off (3 endpoints)
+     - 0
+     - 0
+     - 14657
+   * - `second_pass`_
+     - mvu
+     - clock tree
+     - +19.7
+     - 0
+     - +2.9
+     - not run
+     - not run
+     - 77827
+   * - `second_pass`_
+     - mvu
+     - detailed route, capped after iteration 12; GDS from the routed database
+     - -155.6 routed
+     - -3252.4
+     - -90.7
+     - 94,223 (M6 92,133), left to the detailed route
+     - 426
+     - 77827
 
 .. _slice_placement: slice_placement.rst
 .. _top_placement: top_placement.rst
 .. _clean_placement: clean_placement.rst
 .. _slice_route: slice_route.rst
 .. _full_pass: full_pass.rst
+.. _second_pass: second_pass.rst

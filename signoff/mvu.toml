@@ -2,7 +2,7 @@
 # mvu.toml: sign-off configuration of the MVU top level
 # ------------------------------------------------------------------
 
-include = "signoff/mvu.limits.toml"
+include = ["signoff/mvu.limits.toml", "signoff/mvu.sources.toml"]
 design  = "designs/mvu.json"
 
 [files]

@@ -12,51 +12,51 @@ a double-buffered constant memory of two 256x256 macros. The unit has a
 128-bit bundle port, a 64-bit scalar result port, a 256-bit AXI4 slave for
 fills and drains and an AXI4-Lite slave.
 
-![Top level after its clock tree](runs/top_clock.png)
+![Routed top level](runs/top_final.png)
 
-The top level after its clock tree (623.9 x 124.7 um): the four slices
-(orange, as abstracts) in mirrored pairs with 10 um channels, and the top's
-own area in the middle with the two constant-memory macros on its central
-spine. The routed slice is in `runs/slice_final.png`.
+The routed top level (623.9 x 124.7 um): the four slices (orange, as
+abstracts) in mirrored pairs with 10 um channels, and the top's own area in
+the middle with the two constant-memory macros on its central spine. The
+routed slice is in `runs/slice_final.png`.
 
 ## Status
 
-The design is **not signed off**. The figures below come from commit 6690002
-and the runs it names (`runs/runs.rst`); the last RTL change (the swap request
-held in reset, commit 6690002) came after the slice's whole sign-off run.
+The design is **not signed off**. The figures below come from run
+`second_pass` (`runs/second_pass.rst`), built from a clean build folder with
+the flow of commits a27f48b to b943b5b, whose stage scripts were fixed
+between the stages of that run, as its record says. The top's GDS fix of
+the next commit has not yet been judged by `signoff`.
 
 * Closed: specification, reference model, RTL of both levels, the
   self-checking testbench (12 runs with the directed cases of both plan
   reviews, passing, with mutation and coverage checks), constraints by level
   and mode, the four-state reset check, and coverage in CI.
-* Closed as well: the slice from a clean build to GDS and views, and a whole
-  `signoff` run on it (run `full_pass`). Placement, macros, grid, antenna,
-  structure, crossings, equivalence, comparison with the RTL, parasitics,
-  corners, power, IR drop (0.26%), constraints and exceptions pass on the
-  routed slice, as do
-  the project's own checks of utilization, SLVT share, hold buffers, port
-  clocks and the scan shift through its 16 chains.
-* Open at the slice: detailed routing did not converge (about 190 violations
-  after 17 iterations), so the first pass capped it and left 1,802 router
-  violations, which fail routing, DRC and LVS; no post-route repair ran, so
-  setup misses by 10.5 ps and hold by 71.3 ps; 321 slew misses. Gate-level
-  simulation in that run found a reset fault in the top's RTL, which is
-  fixed; `signoff --only gatesim` passes on the fixed RTL. The floorplan must give the inner pin wall
-  and the bank channel more room.
-* Open at the top: its clock tree is badly balanced (the builder's delay
-  buffers leave -431.5 ps hold), its global route ended with overflow on M6,
-  so it has no routed database, GDS, whole sign-off run, IR drop or flat
-  timing yet.
-* Requirement 9 is missed on the slice: the layer RC fit brings 77.6% of
-  nets within 10% on capacitance against 90% (WNS within 5.1 ps). The fit is
-  in `flow/layer_rc.tcl` but not yet used by the platform set-up.
-  Requirement 10 is not judged: the drift is measured, the margins are not
-  set in the flow.
-* The route stage's reported slack of this run carried no parasitics
-  (extraction alone does not reach the timer in this OpenROAD build); the
-  route, repair and view stages now read the SPEF back, and the slice views
-  must be written again.
-* Not done: RTL freeze, because the top has not been through routing.
+* The slice is routed without a violation and repaired after routing. Its
+  whole sign-off run passes every check but four open ones: hold at FF (-8.0 ps, three
+  scan shift endpoints), clock slew at TT (14 pins up to 186 ps on one
+  gated leaf), slew and port buffers (106 slew misses, 202 ports without a
+  buffer, since port buffers are not yet placed), and the run record.
+  Routing, DRC, LVS, IR drop (0.26%), power, equivalence, crossings,
+  gate-level simulation and setup (+24.3 ps) pass. Its own checks of
+  utilization, SLVT share, hold buffers, scan shift and stage margins pass;
+  the port-register check fails on one input register 50.8 ps from the mean.
+* The top is routed to GDS for the first time, with the slices' GDS merged
+  in, and has had a whole sign-off run. Antenna, placement, grid,
+  crossings, parasitics, equivalence, corners, gate-level simulation,
+  comparison with the RTL and power pass. DRC and LVS ran on a GDS that
+  placed the mirrored slices wrongly, a fault of the stream-out now fixed.
+  Its global route leaves overflow on M6 over the inner slices, and its
+  detailed route, capped after 13 iterations, leaves 426 violations. Setup
+  misses by 155.6 ps on the top's reduction paths after routing, hold by
+  117.2 ps at FF from the slices, IR drop is 1.91% against 1.6%, and no
+  post-route repair ran there.
+* Requirement 9 is missed: the layer RC fit, now used by the flow, brings
+  70.7% of the slice's nets within 10% on capacitance against 90% (WNS within
+  5.8 ps passes). Requirement 10 passes on the slice's run, whose stages now
+  repair to their margins, but that run is not yet a signed-off one.
+* Not done: RTL freeze, because the top's routed timing may still call for
+  RTL changes on its reduction paths; port buffers at placement; a routable
+  top (M6 over the inner slices).
 * Every check that a whole run did not pass stands in `signoff/pending`
   with its figure.
 
@@ -67,26 +67,26 @@ names the run that made it; runs are recorded in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clock | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C | slice routed, sign-off: -10.5 ps setup (4 endpoints), no post-route repair; top: -7.8 ps after its tree | `full_pass` |
-| hold at FF | met | slice routed: -71.3 ps (24 endpoints); top after its tree: -431.5 ps | `full_pass` |
+| clock | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C | slice, sign-off: +24.3 ps setup; top routed, flow: -155.6 ps (reduction paths), the same at sign-off and in flat timing (84 endpoints) | `second_pass` |
+| hold at FF | met | slice, sign-off: -8.0 ps (3 endpoints); top routed, flow: -90.7 ps, -117.2 ps at sign-off, from slice outputs into the top | `second_pass` |
 | sustained throughput | 8 complex MACs a cycle (`bench_cmac_per_cycle` >= 8.0) | 8.000, every stored result word checked | testbench `workload` run |
 | operand latency | a row or column read at the lanes 5 cycles after the bundle enters | 5 from the accepting edge; scalar result in the queue at n+14 | testbench `latency` run |
-| cells in each slice | 25,000 (at most 50,000 synthesized, locked) | 32,794 synthesized, 36,043 routed without taps and fill | `full_pass` |
-| cells at the top | 13,000 (at most 26,000, locked) | 18,394 synthesized | `full_pass` |
-| SRAMs | 18 | 18 (16 fakeram_256x64, 2 fakeram7_256x256) | `full_pass` |
+| cells in each slice | 25,000 (at most 50,000 synthesized, locked) | 32,790 synthesized, 36,041 routed without taps and fill | `second_pass` |
+| cells at the top | 13,000 (at most 26,000, locked) | 18,288 synthesized, 24,810 routed without taps and fill | `second_pass` |
+| SRAMs | 18 | 18 (16 fakeram_256x64, 2 fakeram7_256x256) | `second_pass` |
 | multipliers a lane | 2 to 4, 4 planned | 3 (nearest to the planned cell count) | first synthesis |
-| scan chains | 16 a slice, 12 at the top, none over 350 flops | 16 of 219, shifted through at gate level; top 12 of 295 to 306 (placed) | `full_pass` |
-| outline | 5:1, slices at 52% | 623.916 x 124.740 um (5.002:1); slice 117.504 x 124.740 um at 50.9% routed | `full_pass` |
-| channels between slices | at most 12 um | 9.99 um | `full_pass` |
-| SLVT share | at most 35% of cells | slice 9.7% routed | `full_pass` |
-| testbench | 12 runs, mutants 85% all and 70% control | 12 passed; mutants passed at both levels | `signoff --only bench,mutants` |
-| coverage | 90% of lines and branches | top 100% of lines, 99.7% of branches; slice passed | `signoff --only coverage` |
+| scan chains | 16 a slice, 12 at the top, none over 350 flops | slice 16 of 219, shifted through at gate level; top 12 of 293 to 300, and all 76 chains of the top and its slices shifted through at gate level | `second_pass` |
+| outline | 5:1, slices at 52% | 623.916 x 124.740 um (5.002:1); slice 117.504 x 124.740 um at 50.6% routed | `second_pass` |
+| channels between slices | at most 12 um | 9.99 um | `second_pass` |
+| SLVT share | at most 35% of cells | slice 9.7%, top 8.0% routed | `second_pass` |
+| testbench | 12 runs, mutants 85% all and 70% control | 12 passed; mutants 96.7% and 85.0% at the slice, passed at the top | `second_pass` |
+| coverage | 90% of lines and branches | slice 100% of lines and branches; top passed | `second_pass` |
 | reset | no control output unknown after reset | passed for six release orders, fails as it must on an unknown reset | `scripts/reset_xcheck.sh` |
-| IR drop | 1.6% top, 0.4% slice per rail | slice 0.26% (1.83 mV) at 34.1 mW, fed at the top's via-stack landings; top not measured | `full_pass` |
-| DRC, LVS, antennas | clean | slice: antennas clean, 42 DRC misses in 36 windows and 154 LVS shorts from the capped route; top not run | `full_pass` |
-| layer RC fit (requirement 9) | within 10% on 90% of nets, WNS within 20 ps | missed: 77.6% of nets within 10% (fitted, 70.8% with the kit's values); WNS within 5.1 ps | `full_pass` |
-| stage margins (requirement 10) | sign-off WNS no worse than each stage's WNS minus its margin | drift measured (+154.8 ps from placement to -3.5 ps from route); margins not yet set in the flow | `full_pass` |
-| sign-off | SIGNOFF PASS at both levels | slice: whole run, open items listed; top: not run whole | `full_pass` |
+| IR drop | 1.6% top, 0.4% slice per rail | slice 0.26% (1.83 mV) at 34.0 mW, fed at the top's via-stack landings; top 1.80% (VDD) and 1.91% (VSS), fed at its bump pads, missed | `second_pass` |
+| DRC, LVS, antennas | clean | slice clean (0 DRC markers judged in 36 windows, LVS clean, no antenna rules in the kit); top not judged yet: the GDS of this run placed the mirrored slices wrongly (stream-out fixed) | `second_pass` |
+| layer RC fit (requirement 9) | within 10% on 90% of nets, WNS within 20 ps | missed: 70.7% of the slice's nets within 10%; WNS within 5.8 ps | `second_pass` |
+| stage margins (requirement 10) | sign-off WNS no worse than each stage's WNS minus its margin | slice passes (placement 170, clock tree 85, global route 15, repair 10 ps; sign-off +24.3 ps); top margins not set | `second_pass` |
+| sign-off | SIGNOFF PASS at both levels | slice: whole run, four checks open; top: whole run, open items listed (slack, clocks, electrical, routing, structure, IR drop, DRC, LVS) | `second_pass` |
 
 ## Layout of the repository
 
@@ -120,8 +120,11 @@ and is not committed.
 | `make ci` | the landing checks (the test command of CI, about 20 minutes on 15 cores): model tests, four-state reset check, `signoff` lock, design, bench, coverage and mutants at both levels, the slice through placement with its early sign-off and floorplan check, and the top's early sign-off |
 | `bash tb/run_bench.sh` | builds the testbench in Verilator and plays all twelve runs |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
+| `make signoff` | both levels from a clean checkout to GDS and views, each level's whole `signoff` run and its own checks (hours) |
 | `make finish LEVEL=mvu_slice` | one level through a stage (`synth`, `floorplan`, `global_place`, `place`, `clock`, `route`, `repair`, `finish`); `make views` writes a finished level's LEF and Liberty, one corner a session |
-| `make check-layout check-port-clocks scan-shift power-sources LEVEL=mvu_slice` | the project's own checks of a finished level, and the feed points for sign-off's IR drop |
+| `make own-checks LEVEL=mvu_slice` | the project's own checks of a finished level (layout, port clocks, scan shift, and at the slice the layer RC and stage margins, at the top flat timing) |
+| `make power-sources LEVEL=mvu_slice` | the feed points for sign-off's IR drop |
+| `make fit-rc LEVEL=mvu_slice` | fits the layer RC to the routed level's extraction (`flow/layer_rc.tcl`) |
 | `make flat-timing` | flat timing of both finished levels in `sta`, SS and FF, both modes |
 | `make test-checks` | the own checks' self-tests, each failing on its bad case |
 | `signoff run signoff/mvu_slice.toml` | the whole sign-off run of a level |
