@@ -34,7 +34,7 @@ reports and from ``signoff``, as each section names. Every miss stands in
      - -117.2 ps
    * - DRC, LVS
      - clean
-     - not judged: the GDS misplaced the mirrored slices
+     - LVS 51 shorts; DRC 21,630 V6 spacing in the grid, 2,918 M4.W.3, 32 from routing (GDS streamed again)
    * - static IR drop
      - 0.26% (1.83 mV) against 0.4%
      - 1.80% (VDD), 1.91% (VSS) against 1.6%, at the bump pads
@@ -408,7 +408,13 @@ their pending rows from the last run, which are now removed. Open:
        the top area, so LVS could not trace connections and DRC found rule
        misses in the overlap (6,688 ACTIVE.S.2A among them). The stream-out
        lacked the slice's LEF, and KLayout mirrored the cell without its
-       size. ``flow/finish.tcl`` now passes the block LEFs.
+       size. ``flow/finish.tcl`` now passes the block LEFs. Streamed again
+       so, the GDS's connections trace, and LVS finds 51 shorts from the
+       capped route (``--only drc,lvs``). DRC on 164 of its 819 windows finds 21,630
+       V6.S.1-2-3 misses in the grid's M6 to M7 via arrays over the slices,
+       which need a cut pitch in their ``add_pdn_connect``, 2,918 M4.W.3
+       near (483.6, 62.7) um, not yet traced, and 32 spacing misses from the
+       router's violations beside the constant macros.
    * - levels
      - the slice has no passing whole run yet
 
@@ -464,6 +470,8 @@ The project's own checks on the final top:
   gives about four of nine tracks a gcell there, and the cause was not
   found. The detailed route did not converge in 13 iterations.
 * Port buffers at placement, for both levels (sign-off's electrical check).
+* A cut pitch for the M5 to M8 via stacks of the top's grid over the slices
+  (V6 spacing), and the cause of the M4.W.3 markers.
 * The slice's gated bank-port leaf with 186 ps of clock slew at TT.
 * The top's constant outputs and unread inputs are not yet listed under
   ``[[allow]]``.

@@ -24,8 +24,8 @@ routed slice is in `runs/slice_final.png`.
 The design is **not signed off**. The figures below come from run
 `second_pass` (`runs/second_pass.rst`), built from a clean build folder with
 the flow of commits a27f48b to b943b5b, whose stage scripts were fixed
-between the stages of that run, as its record says. The top's GDS fix of
-the next commit has not yet been judged by `signoff`.
+between the stages of that run, as its record says. The top's DRC and LVS
+figures come from its GDS streamed again with the fix of commit 632de6b.
 
 * Closed: specification, reference model, RTL of both levels, the
   self-checking testbench (12 runs with the directed cases of both plan
@@ -43,8 +43,10 @@ the next commit has not yet been judged by `signoff`.
 * The top is routed to GDS for the first time, with the slices' GDS merged
   in, and has had a whole sign-off run. Antenna, placement, grid,
   crossings, parasitics, equivalence, corners, gate-level simulation,
-  comparison with the RTL and power pass. DRC and LVS ran on a GDS that
-  placed the mirrored slices wrongly, a fault of the stream-out now fixed.
+  comparison with the RTL and power pass. The whole run judged a GDS that
+  placed the mirrored slices wrongly; streamed again with the slice's LEF,
+  LVS finds 51 shorts from the capped route and DRC misses chiefly in the
+  grid's V6 arrays over the slices.
   Its global route leaves overflow on M6 over the inner slices, and its
   detailed route, capped after 13 iterations, leaves 426 violations. Setup
   misses by 155.6 ps on the top's reduction paths after routing, hold by
@@ -83,7 +85,7 @@ names the run that made it; runs are recorded in `runs/`.
 | coverage | 90% of lines and branches | slice 100% of lines and branches; top passed | `second_pass` |
 | reset | no control output unknown after reset | passed for six release orders, fails as it must on an unknown reset | `scripts/reset_xcheck.sh` |
 | IR drop | 1.6% top, 0.4% slice per rail | slice 0.26% (1.83 mV) at 34.0 mW, fed at the top's via-stack landings; top 1.80% (VDD) and 1.91% (VSS), fed at its bump pads, missed | `second_pass` |
-| DRC, LVS, antennas | clean | slice clean (0 DRC markers judged in 36 windows, LVS clean, no antenna rules in the kit); top not judged yet: the GDS of this run placed the mirrored slices wrongly (stream-out fixed) | `second_pass` |
+| DRC, LVS, antennas | clean | slice clean (0 DRC markers judged in 36 windows, LVS clean, no antenna rules in the kit); top, GDS streamed again with the slice LEF: 51 LVS shorts from the capped route; DRC 21,630 V6 spacing misses in the grid over the slices, 2,918 M4.W.3 and 32 from routing | `second_pass` |
 | layer RC fit (requirement 9) | within 10% on 90% of nets, WNS within 20 ps | missed: 70.7% of the slice's nets within 10%; WNS within 5.8 ps | `second_pass` |
 | stage margins (requirement 10) | sign-off WNS no worse than each stage's WNS minus its margin | slice passes (placement 170, clock tree 85, global route 15, repair 10 ps; sign-off +24.3 ps); top margins not set | `second_pass` |
 | sign-off | SIGNOFF PASS at both levels | slice: whole run, four checks open; top: whole run, open items listed (slack, clocks, electrical, routing, structure, IR drop, DRC, LVS) | `second_pass` |
