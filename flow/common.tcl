@@ -22,7 +22,14 @@ proc read_views {} {
     read_lef $platform(tech_lef)
     foreach lef [concat $platform(cell_lefs) $platform(macro_lefs)] { read_lef $lef }
 
-    # Hardened blocks of the level, as their own runs wrote them
+    # Hardened blocks of the level, as their own runs wrote them. Where a
+    # level moves some of a block's obstruction layers into its own
+    # floorplan, the flow reads a copy of the abstract without them.
+    if {[info exists block_views(abstracts)]} {
+        foreach source $block_views(abstracts) target $block_views(lefs) {
+            copy_abstract $source $target $block_views(moved_layers)
+        }
+    }
     if {[info exists block_views(lefs)]} {
         foreach lef $block_views(lefs) { read_lef $lef }
     }
@@ -40,6 +47,26 @@ proc read_views {} {
             read_liberty -corner $corner $lib
         }
     }
+}
+
+# A copy of a LEF abstract without the obstructions on the given layers
+proc copy_abstract {source target layers} {
+    set handle [open $source]
+    set text [read $handle]
+    close $handle
+    set obstruction [string first "\n  OBS\n" $text]
+    if {$obstruction < 0} { error "views: $source has no obstruction section" }
+    set head [string range $text 0 $obstruction]
+    set tail [string range $text [expr {$obstruction + 1}] end]
+    foreach layer $layers {
+        set count [regsub "\n    LAYER $layer ;\n(     RECT \[^\n\]*\n)+" $tail "\n" tail]
+        if {$count > 1} { error "views: $source has $count obstruction sections on $layer" }
+    }
+    file mkdir [file dirname $target]
+    set handle [open $target.tmp w]
+    puts -nonewline $handle "$head$tail"
+    close $handle
+    file rename -force $target.tmp $target
 }
 
 proc apply_cell_lists {} {
@@ -170,6 +197,56 @@ proc check_supplies {} {
         error "supplies: [llength $open] supply pins unconnected, first [lrange $open 0 9]"
     }
     foreach net {VDD VSS} { check_power_grid -net $net }
+}
+
+# repair_design with the margins a level sets on the slew and capacitance
+# limits (percent), so that routes longer than their estimate still meet them.
+proc repair_design_margins {} {
+    set margins {}
+    if {[info exists ::design_margin(slew)]} { lappend margins -slew_margin $::design_margin(slew) }
+    if {[info exists ::design_margin(cap)]}  { lappend margins -cap_margin $::design_margin(cap) }
+    repair_design {*}$margins
+}
+
+# ------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------
+
+# Every port meets a buffer of its own, as the integration checks want: an
+# input drives only buffers, and an output is driven by a buffer. A port
+# that already does so is left alone, and clock ports keep their tree.
+# Returns the number of buffers inserted.
+proc buffer_logic_ports {cell} {
+    set block [ord::get_db_block]
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            if {[get_property $source is_port]} { lappend clock_ports [get_full_name $source] }
+        }
+    }
+    set count 0
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || $name in $clock_ports} continue
+        set needs 0
+        if {[$bterm getIoType] eq "INPUT"} {
+            foreach iterm [$net getITerms] {
+                if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set needs 1 }
+            }
+        } elseif {[$bterm getIoType] eq "OUTPUT"} {
+            set needs 1
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} { set needs 0 }
+            }
+            if {[llength [$net getITerms]] == 0} { set needs 0 }
+        }
+        if {!$needs} continue
+        insert_buffer -net [get_nets [$net getName]] -buffer_cell [lindex [get_lib_cells $cell] 0] \
+            -buffer_name port_buf_$count
+        incr count
+    }
+    return $count
 }
 
 # ------------------------------------------------------------------

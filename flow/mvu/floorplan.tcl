@@ -159,19 +159,30 @@ add_pdn_stripe -grid core -layer M9 -width $power(m9_width) -spacing $power(m9_s
     -pitch $power(m9_pitch) -offset [expr {$power(m9_pitch) / 4}] -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8}
-# The kit's default V8 arrays break the cut spacing rule.
+# The kit's default V6 arrays stand 34 nm apart against the rule's 45 nm
+# (21,630 V6.S.1-2-3 at sign-off of run second_pass), and its default V8
+# arrays break the cut spacing rule too.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $power(stack_cut_pitch)
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells $floorplan(slice_master) \
     -halo [lrepeat 4 $floorplan(halo)]
-add_pdn_connect -grid slices -layers {M5 M8}
+add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch $power(stack_cut_pitch)
 
 define_pdn_grid -name consts -voltage_domains CORE -macro -cells $floorplan(const_master) \
     -halo [lrepeat 4 $floorplan(halo)]
 add_pdn_connect -grid consts -layers {M4 M5}
 
 pdngen
+
+# The top's flow reads the slice's abstract without its M5 obstruction (see
+# the level's setup), so M5 is blocked over each slice here instead, once the
+# grid has its via stacks onto the slice's straps.
+set m5 [[ord::get_db_tech] findLayer M5]
+foreach name $slices {
+    set box [[$block findInst $name] getBBox]
+    odb::dbObstruction_create $block $m5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
 
 # ------------------------------------------------------------------
 # Pins

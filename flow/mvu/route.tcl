@@ -6,12 +6,12 @@
 # the only layer on which the outer slices' nets cross the inner slices.
 set route(adjustment) {M2 0.10 M3 0.10 M4 0.10 M5 0.10 M6 0.0 M7 0.0}
 
-# Over the inner slices the global router gives M6 about four of the nine
-# tracks of each gcell, and overflow remained there with every setting tried
-# (about 13,000 at no derating), where the slice offers 1,949 M6 tracks to
-# the outer slice's 1,026 nets. Detailed routing, which uses the real
-# tracks, takes the overflow on, and the router stops after the given
-# iteration at the latest. Its misses stand in the DRC report.
+# With the slice's abstract blocking M5, the global router took over half of
+# M6 over the slices and left 94,223 overflow there (run second_pass); the
+# top now blocks M5 itself (see the level's setup). Any overflow that is
+# left is handed to detailed routing, which uses the real tracks, and the
+# router stops after the given iteration at the latest. Its misses then
+# stand in the DRC report.
 set route(allow_congestion)      1
-set route(congestion_iterations) 10
-set route(end_iteration)         12
+set route(congestion_iterations) 30
+set route(end_iteration)         20

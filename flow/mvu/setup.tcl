@@ -14,7 +14,19 @@ set synth_blackboxes {mvu_slice}
 # ------------------------------------------------------------------
 
 # The slice stands as the abstract and the timing models of its own run.
-set block_views(lefs)    {build/mvu_slice/views/mvu_slice.lef}
+# The abstract blocks M1 to M5 over the whole slice. OpenROAD's global router
+# then also took about five of every nine M6 tracks over each slice, and M6
+# is the only layer on which the outer slices' nets cross the inner ones: M6
+# capacity came to 1,227,032 with the slices, 2,102,072 without them, and
+# 2,102,072 again with the slices' M5 obstruction moved from the abstract to
+# the top (global-route trials on the clock database of run second_pass). The
+# top's flow therefore reads a copy of the abstract without its M5
+# obstruction, made from the slice's own as the views are read, and its
+# floorplan blocks M5 over each slice. Sign-off reads the slice's own
+# abstract.
+set block_views(abstracts)     {build/mvu_slice/views/mvu_slice.lef}
+set block_views(lefs)          {build/mvu/views/mvu_slice.top.lef}
+set block_views(moved_layers)  {M5}
 set block_views(libs,ss) {build/mvu_slice/views/mvu_slice_slow.lib}
 set block_views(libs,ff) {build/mvu_slice/views/mvu_slice_fast.lib}
 set block_views(gds)     {build/mvu_slice/final.gds}
@@ -57,18 +69,26 @@ set floorplan(side_layer)   M6
 # Power grid
 # ------------------------------------------------------------------
 
-# M5 straps in the top area as in the slice. M8 rows are narrow, so that
-# each row of via stacks over a slice takes about six M6 tracks.
+# M5 straps in the top area as in the slice. With M8 straps of 0.32 um and M9
+# straps of 1.6 um every 10 um, sign-off read 1.80% of drop on VDD and 1.91%
+# on VSS with the bump feeds, against 1.6% (run second_pass); M9 carries the
+# current from the bumps along the slices, and M8 across to the straps that
+# no bump feeds. M9 straps stand twice as dense at 1.5 um (the rules allow at
+# most 2 um, 1 um apart), and M8 straps twice as wide, each row of via stacks
+# over a slice taking about eleven M6 tracks.
 set power(strap_width)   0.216
 set power(strap_spacing) 0.096
 set power(strap_pitch)   2.88
 set power(strap_offset)  1.44
-set power(m8_width)      0.32
-set power(m8_spacing)    5.08
+set power(m8_width)      0.64
+set power(m8_spacing)    4.76
 set power(m8_pitch)      10.8
-set power(m9_width)      1.6
-set power(m9_spacing)    3.4
-set power(m9_pitch)      10.0
+set power(m9_width)      1.5
+set power(m9_spacing)    1.0
+set power(m9_pitch)      5.0
+# Via stacks from M5 to M8 are drawn with cuts 78 nm apart, so that V6 cuts
+# keep the rule's 45 nm.
+set power(stack_cut_pitch) {0.078 0.078}
 # Bumps, one for each rail every 50 um in both directions, VSS half a pitch
 # east of VDD, on 16 um pads. Sign-off feeds the grid on the M9 straps under
 # each pad.
@@ -96,6 +116,15 @@ set scan(slice_base) 12
 
 set place(density)           0.60
 set place(test_input_budget) 625
+
+# Every port gets a buffer of its own at placement (226 ports met logic
+# without one at sign-off of run second_pass).
+set place(port_buffer)       BUFx2_ASAP7_75t_L
+
+# Design repair keeps 20% below the slew limit and 10% below the load limit,
+# as in the slice: routes round congestion came out longer than estimated.
+set design_margin(slew) 20
+set design_margin(cap)  10
 
 # Repair puts buffers on the routes of long nets, some of them over a slice,
 # up to 60 um from the nearest row. Every legalization at the top may move a
