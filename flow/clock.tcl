@@ -159,6 +159,74 @@ foreach {iterm sinks} $macro_clocks {
                       [$parent getName] [[$nearest getInst] getName] [expr {$best / double($dbu)}]]
 }
 close $handle
+
+# ------------------------------------------------------------------
+# Leaves across a macro
+# ------------------------------------------------------------------
+
+# A leaf whose registers lie on both sides of a macro is routed over or
+# round it, and its far pins see a slow edge: a bank port's leaf reached
+# registers on both sides of the inner bank column and sign-off read up to
+# 186 ps of slew at TT on 14 of its pins, against 60 ps (run second_pass).
+# Where a level names the macros, the registers beyond one get a leaf buffer
+# of their own among them, driven from the leaf net.
+set split_report [open $reports/clock.split.txt w]
+if {[info exists clock(split_masters)]} {
+    set walls {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in $clock(split_masters)} { lappend walls [$inst getBBox] }
+    }
+    set tree_masters [concat $clock(buffers) $clock(root_buffer)]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq "" || [[[$driver getInst] getMaster] getName] ni $tree_masters} continue
+        set driver_master [[$driver getInst] getMaster]
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set far {}
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $driver || ![[[$iterm getInst] getMaster] isSequential]} continue
+            lassign [$iterm getAvgXY] found x y
+            foreach wall $walls {
+                set between [expr {[$wall xMin] > min($x, $driver_x) && [$wall xMax] < max($x, $driver_x)}]
+                set beside [expr {($y >= [$wall yMin] && $y <= [$wall yMax]) || ($driver_y >= [$wall yMin] && $driver_y <= [$wall yMax])}]
+                if {$between && $beside} {
+                    lappend far $iterm
+                    break
+                }
+            }
+        }
+        if {![llength $far]} continue
+        set sink_count [expr {[llength [$net getITerms]] - 1}]
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $far {
+            lassign [$iterm getAvgXY] found x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set name [regsub -all {[^A-Za-z0-9_]} [$net getName] _]
+        set buffer [odb::dbInst_create $block $driver_master clkbuf_split_$name]
+        set split [odb::dbNet_create $block clknet_split_$name]
+        $split setSigType CLOCK
+        foreach pin [$buffer getITerms] {
+            if {[$pin isInputSignal]} { $pin connect $net }
+            if {[$pin isOutputSignal]} { $pin connect $split }
+        }
+        foreach iterm $far {
+            $iterm disconnect
+            $iterm connect $split
+        }
+        $buffer setLocation [expr {round($sum_x / [llength $far])}] [expr {round($sum_y / [llength $far])}]
+        $buffer setPlacementStatus PLACED
+        puts $split_report [format "%-56s %3d of %3d registers beyond a macro, to %s" [$net getName] \
+                                [llength $far] $sink_count [$buffer getName]]
+    }
+}
+close $split_report
 set tree_cells [expr {[llength [$block getInsts]] - $cells_before}]
 
 # ------------------------------------------------------------------

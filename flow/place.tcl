@@ -12,8 +12,13 @@ apply_routing_layers
 read_constraints constraints/$level.func.sdc
 free_test_inputs $place(test_input_budget)
 
+# Each port gets a buffer of its own before repair, where a level asks for
+# it, so that repair sizes the buffers with the rest.
+if {[info exists place(port_buffer)]} {
+    puts "place: [buffer_logic_ports $place(port_buffer)] port buffers inserted"
+}
 estimate_parasitics -placement
-repair_design
+repair_design_margins
 if {[info exists stage_margin(place)]} {
     repair_timing -setup -setup_margin $stage_margin(place) -verbose
 }

@@ -28,6 +28,14 @@ foreach {layer adjustment} $route(adjustment) {
 # this session. Extraction here changed the routed wires, and the detailed
 # route of 638 repaired nets then met over 700,000 violations.
 read_spef $build/route.spef
+
+# The port budgets count from a register chosen at the mean clock arrival,
+# so the SDC is read again once the extracted arrivals exist. The register
+# that the top's route stage chose, with the estimates of placement, was
+# clocked at 587.5 ps by the end of its global route, where the registers'
+# mean at the clock stage was 430.3 ps (run third_pass).
+read_constraints constraints/$level.func.sdc
+free_test_inputs $place(test_input_budget)
 report_stage_timing route_extracted
 
 # ------------------------------------------------------------------
@@ -57,7 +65,7 @@ set places_before [cell_places]
 
 global_route -start_incremental
 set cells_before [llength [$block getInsts]]
-repair_design
+repair_design_margins
 set setup_margin [expr {[info exists stage_margin(repair)] ? $stage_margin(repair) : 0}]
 repair_timing -setup -setup_margin $setup_margin -verbose
 set_dont_use [get_lib_cells {BUF* HB*}]

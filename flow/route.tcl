@@ -37,6 +37,11 @@ if {[catch {global_route -congestion_iterations $passes -verbose {*}$congestion 
 # global routes both stopped the router's incremental update with GRT-0228
 # (an edge usage of 65535), so the global routes are only judged here.
 estimate_parasitics -global_routing
+
+# The port budgets count from a register chosen at the mean clock arrival,
+# so the SDC is read again with the global routes' arrivals (see repair.tcl).
+read_constraints constraints/$level.func.sdc
+free_test_inputs $place(test_input_budget)
 report_stage_timing global_route
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/global_route.electrical.rpt
 write_db $build/global_route.odb
@@ -89,6 +94,8 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform(kit)/rcx_patterns.rules
 write_spef $build/route.spef
 read_spef $build/route.spef
+read_constraints constraints/$level.func.sdc
+free_test_inputs $place(test_input_budget)
 report_stage_timing route
 set handle [open $reports/route.summary.txt a]
 puts $handle [format "%-14s router violations %d" route $violations]

@@ -23,6 +23,11 @@ set clock(early_pins)        {u_clkrst.u_cfg_div.u_cell/CLK cfg_clk}
 set clock(block_tolerance)   10.0
 set clock(root_delay_limit)  12
 
+# Leaves that reach registers beyond a slice or a constant macro get a leaf
+# buffer of their own there: 103 clock pins saw up to 246 ps of slew at TT
+# on leaves that detoured round the slices (run second_pass).
+set clock(split_masters)     {mvu_slice fakeram7_256x256}
+
 # Hold is repaired past zero for the same reason as in the slice: flat
 # timing reads hold a few picoseconds worse than the level alone.
 set clock(hold_buffers)      $platform(hold_buffers)

@@ -16,7 +16,14 @@ set clock(macro_masters) {fakeram_256x64}
 # the inner bank column, and its pins saw 159 ps of slew at TT.
 set clock(cluster_diameter) 15
 
+# That leaf still reached both sides of the inner bank column, and its far
+# pins saw 186 ps at TT (run second_pass). Registers beyond a bank from their
+# leaf buffer get a leaf buffer of their own among them.
+set clock(split_masters) {fakeram_256x64}
+
 # Hold is repaired past zero because the flat timing of both levels reads
-# hold inside the slice a few picoseconds worse than the slice alone.
+# hold inside the slice a few picoseconds worse than the slice alone. With
+# 6 ps, sign-off still read -8.0 ps at FF on three scan paths (run
+# second_pass).
 set clock(hold_buffers)  $platform(hold_buffers)
-set clock(hold_margin)   6
+set clock(hold_margin)   10

@@ -79,3 +79,14 @@ set scan(keep_cells) {}
 set place(density)           0.46
 set place(routability)       1
 set place(test_input_budget) 700
+
+# Every port gets a buffer of its own at placement (202 ports met logic
+# without one at sign-off of run second_pass).
+set place(port_buffer)       BUFx2_ASAP7_75t_L
+
+# Design repair keeps 20% below the slew limit and 10% below the load
+# limit. Registers between the bank columns are driven from the logic
+# beside them by routes that go round a bank: after the post-route repair of
+# run second_pass, 106 pins stood over the 320 ps limit at SS, by up to 28%.
+set design_margin(slew) 20
+set design_margin(cap)  10
