@@ -156,17 +156,26 @@ $(BUILD_DIR)/repair.odb: $(STAMPS)/repair
 	$(OPENROAD) flow/repair.tcl > $(BUILD_DIR)/repair.log 2>&1 || (tail -20 $(BUILD_DIR)/repair.log; false)
 	@cat $(BUILD_DIR)/reports/route_extracted.summary.txt $(BUILD_DIR)/reports/repair.summary.txt
 
-# The final database, DEF, netlist and GDS are written together.
-$(STAMPS)/finish: $(BUILD_DIR)/repair.odb $(BLOCK_GDS_$(LEVEL)) FORCE
+# ECO on the repaired database: the repair stage again, from the repair's
+# own database and extracted SPEF, with the nets of its router violations
+# routed afresh.
+$(STAMPS)/eco: $(BUILD_DIR)/repair.odb FORCE
+	@$(STAMP) $@ flow/repair.tcl flow/$(LEVEL)/clock.tcl flow/$(LEVEL)/route.tcl $(FLOW_COMMON) $(FUNC_SDC) $<
+
+$(BUILD_DIR)/eco.odb: $(STAMPS)/eco
+	REPAIR_FROM=repair REPAIR_TO=eco $(OPENROAD) flow/repair.tcl > $(BUILD_DIR)/eco.log 2>&1 \
+	    || (tail -20 $(BUILD_DIR)/eco.log; false)
+	@cat $(BUILD_DIR)/reports/repair_extracted.summary.txt $(BUILD_DIR)/reports/eco.summary.txt
+
+eco: $(BUILD_DIR)/eco.odb
+
+# The final database, DEF, netlist and GDS are written together, from the ECO.
+$(STAMPS)/finish: $(BUILD_DIR)/eco.odb $(BLOCK_GDS_$(LEVEL)) FORCE
 	@$(STAMP) $@ flow/finish.tcl $(FLOW_COMMON) $(BLOCK_GDS_$(LEVEL)) $<
 
 $(BUILD_DIR)/final.odb: $(STAMPS)/finish
-	$(OPENROAD) flow/finish.tcl > $(BUILD_DIR)/finish.log 2>&1 || (tail -20 $(BUILD_DIR)/finish.log; false)
+	FINISH_FROM=eco $(OPENROAD) flow/finish.tcl > $(BUILD_DIR)/finish.log 2>&1 || (tail -20 $(BUILD_DIR)/finish.log; false)
 	@cat $(BUILD_DIR)/reports/final.area.rpt
-
-# The ECO stage is not written yet and stops here.
-eco: place
-	$(OPENROAD) flow/$@.tcl
 
 # ------------------------------------------------------------------
 # Checks

@@ -7,8 +7,16 @@ source flow/$level/setup.tcl
 source flow/$level/clock.tcl
 source flow/$level/route.tcl
 
+# The stage repairs the routed database by default. As an ECO it starts from
+# an earlier repair instead (REPAIR_FROM=repair REPAIR_TO=eco), with that
+# stage's extracted SPEF, and the nets of that stage's router violations lose
+# their wires, so that they are routed afresh.
+set from [expr {[info exists ::env(REPAIR_FROM)] ? $::env(REPAIR_FROM) : "route"}]
+set to   [expr {[info exists ::env(REPAIR_TO)] ? $::env(REPAIR_TO) : "repair"}]
+if {$from eq $to} { error "repair: REPAIR_FROM and REPAIR_TO are both $to" }
+
 read_views
-read_db $build/route.odb
+read_db $build/$from.odb
 apply_cell_lists
 apply_routing_layers
 set ::clock_tree_built 1
@@ -27,7 +35,7 @@ foreach {layer adjustment} $route(adjustment) {
 # The route stage's extracted SPEF is read rather than extracted again in
 # this session. Extraction here changed the routed wires, and the detailed
 # route of 638 repaired nets then met over 700,000 violations.
-read_spef $build/route.spef
+read_spef $build/$from.spef
 
 # The port budgets count from a register chosen at the mean clock arrival,
 # so the SDC is read again once the extracted arrivals exist. The register
@@ -36,7 +44,7 @@ read_spef $build/route.spef
 # mean at the clock stage was 430.3 ps (run third_pass).
 read_constraints constraints/$level.func.sdc
 free_test_inputs $place(test_input_budget)
-report_stage_timing route_extracted
+report_stage_timing [expr {$from eq "route" ? "route_extracted" : "${from}_extracted"}]
 
 # ------------------------------------------------------------------
 # Repair
@@ -111,6 +119,14 @@ dict for {name location} [cell_places] {
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] 1 }
     }
 }
+# An ECO routes the nets of the earlier stage's router violations afresh.
+if {$from ne "route" && [file exists $reports/$from.drc.rpt]} {
+    set handle [open $reports/$from.drc.rpt]
+    foreach {-> name} [regexp -all -inline {net:(\S+)} [read $handle]] {
+        if {[$block findNet $name] ne "NULL"} { dict set touched $name 1 }
+    }
+    close $handle
+}
 set touched [dict keys $touched]
 foreach name $touched {
     set net [$block findNet $name]
@@ -125,19 +141,49 @@ puts "repair: $added cells added, [llength $touched] nets rerouted"
 
 global_connect
 set iterations [expr {[info exists route(end_iteration)] ? [list -droute_end_iter $route(end_iteration)] : {}}]
-detailed_route -output_drc $reports/repair.drc.rpt -verbose 1 {*}$iterations
-set handle [open $reports/repair.drc.rpt]
+# The router may stop on a pin of an untouched net that has no access point
+# left (DRT-1231: the slice's ls1_addr[1] scan input, beside new hold
+# buffers, in run third_pass, each time about 25 minutes in). That net loses
+# its wires too, and the route starts again, a few times at most. The error
+# itself says only DRT-1231, so the router's messages are kept in a file and
+# the pin is read from there. Pins named in REPAIR_REROUTE_PINS lose their
+# nets' wires before the first attempt, which saves the failed attempts when
+# the pins are known; the result is the same.
+proc reroute_pin_net {pin} {
+    set inst [[ord::get_db_block] findInst [file dirname $pin]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $pin]]}]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "repair: no connected pin $pin" }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    puts "repair: the net [$net getName] of $pin is routed again"
+    return [$net getName]
+}
+set unreachable {}
+if {[info exists ::env(REPAIR_REROUTE_PINS)]} {
+    foreach pin $::env(REPAIR_REROUTE_PINS) { lappend unreachable [reroute_pin_net $pin] }
+}
+for {set attempt 1} {1} {incr attempt} {
+    set messages $reports/$to.route.$attempt.log
+    if {![catch {tee -file $messages [list detailed_route -output_drc $reports/$to.drc.rpt -verbose 1 {*}$iterations]} failure]} break
+    set handle [open $messages]
+    set found [regexp {Pin (\S+) does not have access point} [read $handle] -> pin]
+    close $handle
+    if {$attempt > 4 || !$found} { error $failure }
+    lappend unreachable [reroute_pin_net $pin]
+}
+set handle [open $reports/$to.drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $handle]]
 close $handle
-write_db $build/repair.odb
+write_db $build/$to.odb
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform(kit)/rcx_patterns.rules
-write_spef $build/repair.spef
-read_spef $build/repair.spef
-report_stage_timing repair
-set handle [open $reports/repair.summary.txt a]
-puts $handle [format "%-14s router violations %d, cells added %d, nets rerouted %d" repair $violations $added [llength $touched]]
-if {$hold_stopped ne ""} { puts $handle "repair         hold repair stopped: $hold_stopped" }
+write_spef $build/$to.spef
+read_spef $build/$to.spef
+report_stage_timing $to
+set handle [open $reports/$to.summary.txt a]
+puts $handle [format "%-14s router violations %d, cells added %d, nets rerouted %d" $to $violations $added [expr {[llength $touched] + [llength $unreachable]}]]
+if {[llength $unreachable]} { puts $handle "$to routed again for DRT-1231: [join $unreachable {, }]" }
+if {$hold_stopped ne ""} { puts $handle "$to hold repair stopped: $hold_stopped" }
 close $handle
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/repair.electrical.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$to.electrical.rpt
