@@ -144,9 +144,47 @@ Overflow comes from global routing and DRC from detailed routing.
      - 426
      - 77827
 
+   * - `third_pass`_
+     - mvu_slice
+     - place (1,060 port buffers)
+     - +168.1
+     - 0
+     - -11.0
+     - not run
+     - not run
+     - 14657
+   * - `third_pass`_
+     - mvu_slice
+     - detailed route; post-route repair; ECO; sign-off on the ECO's database
+     - -0.7 routed; +9.9 repaired; +56.0 after the ECO; +55.8 at sign-off
+     - 0
+     - -37.9 routed; -18.2 repaired; +7.1 at sign-off
+     - 0
+     - 0 after the ECO (1 after the repair)
+     - 14657
+   * - `third_pass`_
+     - mvu
+     - clock tree
+     - +4.7
+     - 0
+     - +4.8
+     - not run
+     - not run
+     - 77827
+   * - `third_pass`_
+     - mvu
+     - detailed route, 21 iterations; GDS from the routed database; sign-off
+     - -146.2 routed (stale budget reference); -95.4 at sign-off
+     - -6611.6 routed
+     - -82.2 routed; -79.9 at sign-off
+     - 0
+     - 29
+     - 77827
+
 .. _slice_placement: slice_placement.rst
 .. _top_placement: top_placement.rst
 .. _clean_placement: clean_placement.rst
 .. _slice_route: slice_route.rst
 .. _full_pass: full_pass.rst
 .. _second_pass: second_pass.rst
+.. _third_pass: third_pass.rst

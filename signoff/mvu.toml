@@ -32,9 +32,14 @@ name = "fakeram7_256x256"
 [[macro]]
 name = "fakeram_256x64"
 
+# The top is built on a copy of the slice's abstract without its M5
+# obstruction, made by the flow, and blocks M5 over each slice in its own
+# floorplan (OpenROAD's global router took over half of M6 above a macro
+# whose obstructions end on M5; see the top's flow/mvu/setup.tcl). That copy
+# is the LEF the layout was made with. DRC and LVS read the slice's GDS.
 [[macro]]
 name = "mvu_slice"
-lef  = "build/mvu_slice/views/mvu_slice.lef"
+lef  = "build/mvu/views/mvu_slice.top.lef"
 gds  = "build/mvu_slice/final.gds"
 lib  = { slow = "build/mvu_slice/views/mvu_slice_slow.lib", typical = "build/mvu_slice/views/mvu_slice_typical.lib", fast = "build/mvu_slice/views/mvu_slice_fast.lib" }
 

@@ -22,45 +22,52 @@ routed slice is in `runs/slice_final.png`.
 ## Status
 
 The design is **not signed off**. The figures below come from run
-`second_pass` (`runs/second_pass.rst`), built from a clean build folder with
-the flow of commits a27f48b to b943b5b, whose stage scripts were fixed
-between the stages of that run, as its record says. The top's DRC and LVS
-figures come from its GDS streamed again with the fix of commit 632de6b.
+`third_pass` (`runs/third_pass.rst`), built on the flow of commits 6795622,
+2454dff and a57e375 from the databases its record names; figures
+still marked `second_pass` come from that run (`runs/second_pass.rst`).
 
 * Closed: specification, reference model, RTL of both levels, the
-  self-checking testbench (12 runs with the directed cases of both plan
-  reviews, passing, with mutation and coverage checks), constraints by level
-  and mode, the four-state reset check, and coverage in CI.
-* The slice is routed without a violation and repaired after routing. Its
-  whole sign-off run passes every check but four open ones: hold at FF (-8.0 ps, three
-  scan shift endpoints), clock slew at TT (14 pins up to 186 ps on one
-  gated leaf), slew and port buffers (106 slew misses, 202 ports without a
-  buffer, since port buffers are not yet placed), and the run record.
-  Routing, DRC, LVS, IR drop (0.26%), power, equivalence, crossings,
-  gate-level simulation and setup (+24.3 ps) pass. Its own checks of
-  utilization, SLVT share, hold buffers, scan shift and stage margins pass;
-  the port-register check fails on one input register 50.8 ps from the mean.
-* The top is routed to GDS for the first time, with the slices' GDS merged
-  in, and has had a whole sign-off run. Antenna, placement, grid,
-  crossings, parasitics, equivalence, corners, gate-level simulation,
-  comparison with the RTL and power pass. The whole run judged a GDS that
-  placed the mirrored slices wrongly; streamed again with the slice's LEF,
-  LVS finds 51 shorts from the capped route and DRC misses chiefly in the
-  grid's V6 arrays over the slices.
-  Its global route leaves overflow on M6 over the inner slices, and its
-  detailed route, capped after 13 iterations, leaves 426 violations. Setup
-  misses by 155.6 ps on the top's reduction paths after routing, hold by
-  117.2 ps at FF from the slices, IR drop is 1.91% against 1.6%, and no
-  post-route repair ran there.
-* Requirement 9 is missed: the layer RC fit, now used by the flow, brings
-  70.7% of the slice's nets within 10% on capacitance against 90% (WNS within
-  5.8 ps passes). Requirement 10 passes on the slice's run, whose stages now
-  repair to their margins, but that run is not yet a signed-off one.
-* Not done: RTL freeze, because the top's routed timing may still call for
-  RTL changes on its reduction paths; port buffers at placement; a routable
-  top (M6 over the inner slices).
+  self-checking testbench (12 runs, passing, with mutation and coverage
+  checks, both in CI), constraints by level and mode, the four-state reset
+  check. The RTL is frozen at commit 6690002 (below).
+* The slice is routed, repaired after routing, mended by a scripted ECO
+  on its repaired database, streamed to GDS, and has had a whole sign-off
+  run: setup (+55.8 ps), hold (+7.1 ps at FF), routing, DRC, LVS, IR drop,
+  equivalence, gate-level simulation, crossings and power pass, as do port
+  buffers and clock slew. Open: port-register skew 65.7 ps against
+  62.5 ps (8 of 1,499 registers), 72 slew misses up to 429 ps, and the
+  run record.
+* The top is routed to GDS and has had a whole sign-off run. Its global
+  route now has no overflow (the slice's abstract made the global router
+  take over half of M6 above each slice; the top now blocks M5 itself), IR
+  drop passes at 1.15% (VDD) and 1.38% (VSS) against 1.6% with the bump
+  feeds, and port buffers, structure, equivalence, gate-level simulation,
+  crossings and power pass. Open: 29 router violations, all in the 12 um
+  spine between the constant macros, whose pins face it, and the LVS
+  shorts they make; setup -95.4 ps (reduction paths) and hold -79.9 ps at
+  FF (slice outputs), since no post-route repair ran on the top; clocks,
+  slew, DRC (the V6 misses are gone; M5 misses now stand along the inner
+  slices' edges) and the levels check.
+* Requirement 9 is missed: 70.7% of the slice's nets within 10% on
+  capacitance against 90%, and the estimated WNS is 22.3 ps from the
+  extracted one on the final slice against 20 ps (8.0 ps before its ECO). Requirement 10 passes
+  on the slice's run; the top has no stage margins yet.
+* Not done: a post-route repair and ECO of the top; moving the constant
+  macros' pins off the spine; the M5 obstruction's spacing at the slices'
+  edges; layer RC refit.
 * Every check that a whole run did not pass stands in `signoff/pending`
   with its figure.
+
+### RTL freeze
+
+The RTL is frozen at commit 6690002, the last commit that changed `rtl/`.
+Coverage (100% of lines and branches at the slice, passing at the top) and
+mutation runs are part of `make ci`. From here an RTL change needs a reason
+from a report, a review or a failing test. The top's reduction paths miss
+setup by 95.4 ps after routing but met it by 96.6 ps at placement; their
+routed miss comes from the launching leaf of the gated clock (115 ps after
+the capturing one) and from long wires, which the flow can mend without an
+RTL change, so none is made.
 
 ## Targets and results
 
@@ -69,26 +76,26 @@ names the run that made it; runs are recorded in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clock | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C | slice, sign-off: +24.3 ps setup; top routed, flow: -155.6 ps (reduction paths), the same at sign-off and in flat timing (84 endpoints) | `second_pass` |
-| hold at FF | met | slice, sign-off: -8.0 ps (3 endpoints); top routed, flow: -90.7 ps, -117.2 ps at sign-off, from slice outputs into the top | `second_pass` |
+| clock | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C | slice, sign-off: +55.8 ps setup; top, sign-off: -95.4 ps (reduction paths, 111 endpoints), no post-route repair | `third_pass` |
+| hold at FF | met | slice, sign-off: +7.1 ps; top, sign-off: -79.9 ps (272 endpoints, slice outputs into the top, and clk to cfg_clk) | `third_pass` |
 | sustained throughput | 8 complex MACs a cycle (`bench_cmac_per_cycle` >= 8.0) | 8.000, every stored result word checked | testbench `workload` run |
 | operand latency | a row or column read at the lanes 5 cycles after the bundle enters | 5 from the accepting edge; scalar result in the queue at n+14 | testbench `latency` run |
-| cells in each slice | 25,000 (at most 50,000 synthesized, locked) | 32,790 synthesized, 36,041 routed without taps and fill | `second_pass` |
-| cells at the top | 13,000 (at most 26,000, locked) | 18,288 synthesized, 24,810 routed without taps and fill | `second_pass` |
+| cells in each slice | 25,000 (at most 50,000 synthesized, locked) | 32,790 synthesized, 37,879 routed without taps and fill | `third_pass` |
+| cells at the top | 13,000 (at most 26,000, locked) | 18,288 synthesized, 25,660 routed without taps and fill | `third_pass` |
 | SRAMs | 18 | 18 (16 fakeram_256x64, 2 fakeram7_256x256) | `second_pass` |
 | multipliers a lane | 2 to 4, 4 planned | 3 (nearest to the planned cell count) | first synthesis |
-| scan chains | 16 a slice, 12 at the top, none over 350 flops | slice 16 of 219, shifted through at gate level; top 12 of 293 to 300, and all 76 chains of the top and its slices shifted through at gate level | `second_pass` |
-| outline | 5:1, slices at 52% | 623.916 x 124.740 um (5.002:1); slice 117.504 x 124.740 um at 50.6% routed | `second_pass` |
-| channels between slices | at most 12 um | 9.99 um | `second_pass` |
-| SLVT share | at most 35% of cells | slice 9.7%, top 8.0% routed | `second_pass` |
+| scan chains | 16 a slice, 12 at the top, none over 350 flops | slice 16 of 219, top 12 of 293 to 300; all 76 chains of the top and its slices shifted through at gate level | `third_pass` |
+| outline | 5:1, slices at 52% | 623.916 x 124.740 um (5.002:1); slice 117.504 x 124.740 um at 51.5% routed | `third_pass` |
+| channels between slices | at most 12 um | 9.99 um | `third_pass` |
+| SLVT share | at most 35% of cells | slice 9.3%, top 7.8% routed | `third_pass` |
 | testbench | 12 runs, mutants 85% all and 70% control | 12 passed; mutants 96.7% and 85.0% at the slice, passed at the top | `second_pass` |
 | coverage | 90% of lines and branches | slice 100% of lines and branches; top passed | `second_pass` |
 | reset | no control output unknown after reset | passed for six release orders, fails as it must on an unknown reset | `scripts/reset_xcheck.sh` |
-| IR drop | 1.6% top, 0.4% slice per rail | slice 0.26% (1.83 mV) at 34.0 mW, fed at the top's via-stack landings; top 1.80% (VDD) and 1.91% (VSS), fed at its bump pads, missed | `second_pass` |
-| DRC, LVS, antennas | clean | slice clean (0 DRC markers judged in 36 windows, LVS clean, no antenna rules in the kit); top, GDS streamed again with the slice LEF: 51 LVS shorts from the capped route; DRC 21,630 V6 spacing misses in the grid over the slices, 2,918 M4.W.3 and 32 from routing | `second_pass` |
-| layer RC fit (requirement 9) | within 10% on 90% of nets, WNS within 20 ps | missed: 70.7% of the slice's nets within 10%; WNS within 5.8 ps | `second_pass` |
-| stage margins (requirement 10) | sign-off WNS no worse than each stage's WNS minus its margin | slice passes (placement 170, clock tree 85, global route 15, repair 10 ps; sign-off +24.3 ps); top margins not set | `second_pass` |
-| sign-off | SIGNOFF PASS at both levels | slice: whole run, four checks open; top: whole run, open items listed (slack, clocks, electrical, routing, structure, IR drop, DRC, LVS) | `second_pass` |
+| IR drop | 1.6% top, 0.4% slice per rail | top 1.15% (VDD) and 1.38% (VSS) at 175 mW, fed at its bump pads; slice passes at 34.2 mW, fed at the top's via-stack landings | `third_pass` |
+| DRC, LVS, antennas | clean | slice clean (DRC in 36 windows, LVS, no antenna rules in the kit); top: 29 router violations in the constant macros' spine, 5 LVS shorts among them; DRC in 164 windows: no V6 misses left, 413 M5 misses along the inner slices' edges, 988 M4.W.3 inside slice 2 | `third_pass` |
+| layer RC fit (requirement 9) | within 10% on 90% of nets, WNS within 20 ps | missed: 70.7% of the slice's nets within 10%; WNS 22.3 ps apart on the final slice | `third_pass` |
+| stage margins (requirement 10) | sign-off WNS no worse than each stage's WNS minus its margin | slice passes (placement 170, clock tree 85, global route 15, repair 10 ps; sign-off +55.8 ps); top margins not set | `third_pass` |
+| sign-off | SIGNOFF PASS at both levels | slice: whole run, open on clocks (port skew), electrical (slew) and the record; top: whole run, open items listed | `third_pass` |
 
 ## Layout of the repository
 
