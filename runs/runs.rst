@@ -176,7 +176,7 @@ Overflow comes from global routing and DRC from detailed routing.
      - detailed route, 21 iterations; GDS from the routed database; sign-off
      - -146.2 routed (stale budget reference); -95.4 at sign-off
      - -6611.6 routed
-     - -82.2 routed; -79.9 at sign-off
+     - -82.2 routed; -79.4 at sign-off
      - 0
      - 29
      - 77827

@@ -36,7 +36,7 @@ miss stands in ``signoff/pending``.
      - -95.4 ps (111 endpoints)
    * - hold WNS at FF, sign-off
      - +7.1 ps
-     - -79.9 ps (272 endpoints)
+     - -79.4 ps (272 endpoints)
    * - DRC, LVS
      - clean (DRC in 36 windows)
      - 5 LVS shorts; DRC misses at the inner slices' edges and inside
@@ -408,7 +408,95 @@ leaf buffer alone takes 116.1 ps), and two placement buffers drive 33.5 and
 46.0 fF of wire before the logic begins.
 
 
-@TOP_SIGNOFF@
+3.5 Feed points and IR drop
+---------------------------
+
+``scripts/power_sources.tcl`` wrote the feed points under the bump pads
+from the final database (648 a rail, three M9 straps under each pad now).
+Sign-off read 1.15% of drop on VDD (8.07 mV) and 1.38% on VSS (9.67 mV) at
+175 mW, against 1.6%; run ``second_pass`` read 1.80% and 1.91%.
+
+3.6 Sign-off and own checks
+---------------------------
+
+``signoff run signoff/mvu.toml -j 8`` ran whole on the top's final database
+and GDS with the slice's views and GDS from before the slice's ECO, and
+once more with ``-j 10`` after the top's GDS was streamed again with the
+slice's final GDS and views from after its ECO. The second run gave SIGNOFF
+OPEN (22 checks passed, every miss on the pending list) and its figures
+stand below; the first differed only in hold (-69.0 ps at SS, -79.9 ps at
+FF), one M5.AUX.3 marker fewer, the macros check (below) and the IR drop
+check, which failed only on its pending row from run ``second_pass``. Lock, size, structure, design, grid, equivalence,
+parasitics, placement, corners, crossings, constraints, exceptions, SDC,
+bench, coverage, gate-level simulation, comparison with the RTL, power,
+mutants and IR drop passed. Open:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Check
+     - Figure
+   * - slack
+     - setup -95.4 ps at SS (111 endpoints, the reduction paths); hold
+       -79.4 ps at FF (272 endpoints, slice 2's ``col_wr_out`` into
+       ``col_wr_in``, and clk to cfg_clk inside the top); shift-mode hold
+       -114.6 ps at SS from ``s_axil_wdata[1]``
+   * - clocks
+     - port-register skew 78.2 ps at SS against 62.5 ps (28 of 1,458); 32
+       clock pins over 60 ps of slew at TT, up to 93.8 ps (246.5 ps in
+       ``second_pass``)
+   * - electrical
+     - 385 slew misses at SS up to 485 ps; port buffers pass
+   * - routing, LVS
+     - the router's 29 violations in the spine; LVS finds 5 shorts among
+       them, one joining VDD and VSS through ``_00107_`` and ``_15251_``
+   * - DRC
+     - in 164 of 819 windows: no V6.S.1-2-3 left (21,630 in ``second_pass``);
+       187 M5.AUX.3 and 228 M5.S.1 along the inner slices' inner edges (x =
+       243.8, 379.1 and 384.6 um), where the top's M5 wires meet the edge of
+       the top's own M5 obstruction; 988 M4.W.3 inside slice 2 near (469.0,
+       27.9) um, not yet traced; 2 M4.S.1 in the spine
+   * - macros
+     - the first run compared the database with the slice's own abstract
+       and found the M5 obstruction missing; ``signoff/mvu.toml`` now names
+       the copy that the top was built with (the second run passes it)
+   * - levels
+     - the slice has no passing whole run
+
+The project's own checks on the final top, with the final slice:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - Check
+     - Result
+     - Figure
+   * - channels
+     - pass
+     - 9.99 um between the slices of each pair, at most 12 um
+   * - SLVT share
+     - pass
+     - 7.8% of cells
+   * - hold buffers
+     - pass
+     - 3,052 against a ceiling of 5,464
+   * - port clocks
+     - fail
+     - slices 0 and 3 46.3 and 77.6 ps after the registers' mean at SS,
+       slices 1 and 2 within 19.5 ps; the top's input registers spread
+       106.2 ps
+   * - scan shift
+     - pass
+     - all 76 chains, 934 cycles, on both final netlists
+   * - flat timing
+     - fail
+     - setup -95.4 ps at SS; hold -76.1 ps at SS and -84.0 ps at FF out of
+       the slices, -38.8 ps at FF inside the top (clk to cfg_clk), +7.1 ps
+       at FF inside the slices; shift mode -29.6 ps at FF from
+       ``s_axi_wvalid``, -1.1 ps at SS
+
 
 4. Not done
 ===========

@@ -32,19 +32,21 @@ still marked `second_pass` come from that run (`runs/second_pass.rst`).
   check. The RTL is frozen at commit 6690002 (below).
 * The slice is routed, repaired after routing, mended by a scripted ECO
   on its repaired database, streamed to GDS, and has had a whole sign-off
-  run: setup (+55.8 ps), hold (+7.1 ps at FF), routing, DRC, LVS, IR drop,
+  run (SIGNOFF FAIL only on three pending rows that now pass, since
+  removed): setup (+55.8 ps), hold (+7.1 ps at FF), routing, DRC, LVS, IR drop,
   equivalence, gate-level simulation, crossings and power pass, as do port
   buffers and clock slew. Open: port-register skew 65.7 ps against
   62.5 ps (8 of 1,499 registers), 72 slew misses up to 429 ps, and the
   run record.
-* The top is routed to GDS and has had a whole sign-off run. Its global
+* The top is routed to GDS and has had a whole sign-off run, SIGNOFF OPEN
+  (22 checks pass, every miss stands on the pending list). Its global
   route now has no overflow (the slice's abstract made the global router
   take over half of M6 above each slice; the top now blocks M5 itself), IR
   drop passes at 1.15% (VDD) and 1.38% (VSS) against 1.6% with the bump
   feeds, and port buffers, structure, equivalence, gate-level simulation,
   crossings and power pass. Open: 29 router violations, all in the 12 um
   spine between the constant macros, whose pins face it, and the LVS
-  shorts they make; setup -95.4 ps (reduction paths) and hold -79.9 ps at
+  shorts they make; setup -95.4 ps (reduction paths) and hold -79.4 ps at
   FF (slice outputs), since no post-route repair ran on the top; clocks,
   slew, DRC (the V6 misses are gone; M5 misses now stand along the inner
   slices' edges) and the levels check.
@@ -77,7 +79,7 @@ names the run that made it; runs are recorded in `runs/`.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | clock | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C | slice, sign-off: +55.8 ps setup; top, sign-off: -95.4 ps (reduction paths, 111 endpoints), no post-route repair | `third_pass` |
-| hold at FF | met | slice, sign-off: +7.1 ps; top, sign-off: -79.9 ps (272 endpoints, slice outputs into the top, and clk to cfg_clk) | `third_pass` |
+| hold at FF | met | slice, sign-off: +7.1 ps; top, sign-off: -79.4 ps (272 endpoints, slice outputs into the top, and clk to cfg_clk) | `third_pass` |
 | sustained throughput | 8 complex MACs a cycle (`bench_cmac_per_cycle` >= 8.0) | 8.000, every stored result word checked | testbench `workload` run |
 | operand latency | a row or column read at the lanes 5 cycles after the bundle enters | 5 from the accepting edge; scalar result in the queue at n+14 | testbench `latency` run |
 | cells in each slice | 25,000 (at most 50,000 synthesized, locked) | 32,790 synthesized, 37,879 routed without taps and fill | `third_pass` |
