@@ -10,11 +10,16 @@ Run record: third pass of both levels
 =========
 
 Both levels were built again on the flow of commits 6795622 and 2454dff,
-with the post-route repair changes that the next commit records: the slice
+with the post-route repair changes of commit a57e375: the slice
 from its scan-stitched global placement of run ``second_pass`` (global
 placement and earlier stages did not change), the top from its floorplan.
 Each stage ran directly from a copy of the flow taken at its start, since a
-script that OpenROAD is reading must not change under it. The figures come
+script that OpenROAD is reading must not change under it. The copies were
+taken before two changes of commit 2454dff were written: the route stages
+of both levels ran without reading the SDC again after the global route and
+the extraction (section 3.3), and the slice's clock stage ran once more
+after a variable clash in the new leaf-splitting code stopped it. The
+repair and ECO stages ran with the SDC read again. The figures come
 from the flow's reports and from ``signoff``, as each section names; every
 miss stands in ``signoff/pending``.
 
@@ -47,7 +52,7 @@ miss stands in ``signoff/pending``.
    * - SIGNOFF verdict
      - FAIL only on three pending rows that now pass (removed); clocks,
        electrical and the record open
-     - FAIL; open items listed in section 3.6
+     - OPEN: every miss on the pending list (section 3.6)
 
 
 2. Lane slice
