@@ -68,8 +68,9 @@ mutation runs are part of `make ci`. From here an RTL change needs a reason
 from a report, a review or a failing test. The top's reduction paths miss
 setup by 95.4 ps after routing but met it by 96.6 ps at placement; their
 routed miss comes from the launching leaf of the gated clock (115 ps after
-the capturing one) and from long wires, which the flow can mend without an
-RTL change, so none is made.
+the capturing one) and from long wires, not from the logic's depth, so it
+is taken as the flow's to mend and no RTL change is made; no post-route
+repair has yet run on the top to show it.
 
 ## Targets and results
 
