@@ -507,7 +507,12 @@ The project's own checks on the final top, with the final slice:
 ===========
 
 * No post-route repair and no ECO on the top: its detailed route took 4 h
-  to come down to 29 violations, all in the constant macros' spine. The
+  to come down to 29 violations, all in the constant macros' spine. After
+  landing, the repair stage was started on a copy of the routed top: it
+  added 984 cells (719 slew violations found, 71 hold buffers, setup to
+  +4.2 ps and hold to +5.0 ps in its own estimate) and rerouted 2,472 nets,
+  and its detailed route read 23,117, 1,867, 24,983 and 3,726 violations
+  in its first four iterations (80 min); it was stopped unfinished. The
   next floorplan should turn the macros' pins away from the 12 um spine to
   the 27.7 um channels on their outer sides, or widen the spine, before the
   top is routed again; its repair and ECO then follow as at the slice.
