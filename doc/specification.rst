@@ -600,9 +600,11 @@ the transpose and reduction paths then span two slices on each side, not
 four. Each channel is 10 um wide and never more than 12 um.
 
 In the top area the two constant macros stand side by side in the middle, the
-west one mirrored (MY), so that both pin sides face a central spine, 12 um
-wide, holding the read multiplexer and the AXI4 write path. They take 66.5 um
-of the 134.4 um width and 84 um of the height. The logic serving slices 0 and 1 lies west of
+west one mirrored (MY), so that both pin sides face a central spine, 20 um
+wide, holding the read multiplexer and the AXI4 write path. The spine carries
+1,558 macro pins and the AXI4 write data into them; at 12 um its south mouth
+held the router's last violations. The macros take 66.5 um of the 133.9 um
+width and 84 um of the height, and leave 23.7 um to each side. The logic serving slices 0 and 1 lies west of
 them, and that serving slices 2 and 3 east of them. Intake, decode and the
 AXI4-Lite slave lie along the north edge, and the AXI4 slave along the south
 edge, in the 40.7 um of height that the macros leave, under their pins.

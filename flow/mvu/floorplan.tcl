@@ -175,10 +175,60 @@ add_pdn_connect -grid consts -layers {M4 M5}
 
 pdngen
 
+# The core grid's M5 straps, with their via stacks, are taken off the slices.
+# The slice abstract that the top reads has no M5 obstruction, so pdngen drew
+# them over slices 1 to 3 off the slices' own straps, beside their M5 wires
+# (M5.S.1 and M5.AUX.3 at sign-off of run third_pass).
+set m5 [[ord::get_db_tech] findLayer M5]
+set removed_straps 0
+set removed_vias 0
+foreach name $slices {
+    set slice_box [[$block findInst $name] getBBox]
+    foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+        set straps {}
+        set others {}
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                if {[$sbox xMin] < [$slice_box xMin] || [$sbox xMax] > [$slice_box xMax] ||
+                    [$sbox yMin] < [$slice_box yMin] || [$sbox yMax] > [$slice_box yMax]} continue
+                if {![$sbox isVia] && [$sbox getTechLayer] eq $m5} {
+                    lappend straps $sbox
+                } else {
+                    lappend others $sbox
+                }
+            }
+        }
+        set strap_boxes [lmap sbox $straps { list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax] }]
+        foreach sbox $others {
+            if {[$sbox isVia]} {
+                set via [$sbox getTechVia]
+                if {$via eq "NULL"} { set via [$sbox getBlockVia] }
+                if {[[$via getBottomLayer] getRoutingLevel] > 7} continue
+            } elseif {[[$sbox getTechLayer] getRoutingLevel] > 7} {
+                continue
+            }
+            set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+            set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+            foreach strap $strap_boxes {
+                lassign $strap x0 y0 x1 y1
+                if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                    odb::dbSBox_destroy $sbox
+                    incr removed_vias
+                    break
+                }
+            }
+        }
+        foreach sbox $straps {
+            odb::dbSBox_destroy $sbox
+            incr removed_straps
+        }
+    }
+}
+puts "floorplan: removed $removed_straps core M5 straps and $removed_vias via and landing shapes over the slices"
+
 # The top's flow reads the slice's abstract without its M5 obstruction (see
 # the level's setup), so M5 is blocked over each slice here instead, once the
 # grid has its via stacks onto the slice's straps.
-set m5 [[ord::get_db_tech] findLayer M5]
 foreach name $slices {
     set box [[$block findInst $name] getBBox]
     odb::dbObstruction_create $block $m5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]

@@ -55,7 +55,10 @@ set floorplan(slice_master) mvu_slice
 set floorplan(slice_gap)    10.0
 set floorplan(slice_max_gap) 12.0
 set floorplan(const_master) fakeram7_256x256
-set floorplan(spine)        12.0
+# The spine carries both macros' data and mask pins (1,558 in all) and the
+# AXI4 write path into them. At 12 um, detailed routing of run third_pass
+# took 4 h and left its last 29 violations at the spine's south mouth.
+set floorplan(spine)        20.0
 set floorplan(halo)         2.0
 
 # North edge from west to east, over the top area: configuration, clock and
@@ -125,6 +128,11 @@ set place(port_buffer)       BUFx2_ASAP7_75t_L
 # as in the slice: routes round congestion came out longer than estimated.
 set design_margin(slew) 20
 set design_margin(cap)  10
+
+# After routing, loads over the slew limit on their extracted wires get a
+# buffer for every eight of them.
+set repair(slew_buffer) BUFx4_ASAP7_75t_R
+set repair(slew_group)  8
 
 # Repair puts buffers on the routes of long nets, some of them over a slice,
 # up to 60 um from the nearest row. Every legalization at the top may move a
