@@ -528,6 +528,14 @@ if {[info exists early_report]} {
     puts $early_report [format "%-32s %6.1f ps at SS" "mean register arrival" [mean_clock_arrival clk ss]]
     close $early_report
 }
+# The port budgets count from the register at the registers' mean clock
+# arrival, which the root delay has moved, so the SDC is read again. Read
+# only before it, the budgets held the top's inputs to a register
+# clocked over 100 ps early, and hold repair placed 5,698 buffers (run
+# fourth_pass, first attempt).
+set ::clock_tree_built 1
+read_constraints constraints/$level.func.sdc
+free_test_inputs $place(test_input_budget)
 report_stage_timing clock_tree
 
 # ------------------------------------------------------------------
