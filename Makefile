@@ -35,7 +35,7 @@ FUNC_SDC    = constraints/$(LEVEL).func.sdc
 .PHONY: all platform synth floorplan global_place place views clock route repair finish eco \
         timing ci ci-function ci-flow early check-floorplan test-check-floorplan image clean-level FORCE \
         check-layout check-port-clocks flat-timing scan-shift power-sources test-checks \
-        fit-rc check-rc check-margins own-checks signoff signoff-level
+        fit-rc check-rc check-margins check-bank-pads own-checks signoff signoff-level
 
 all: place
 
@@ -276,6 +276,12 @@ check-rc: $(BUILD_DIR)/final.odb
 check-margins:
 	python3 scripts/check_margins.py $(LEVEL)
 
+# Sign-off draws no pins for the banks nested in the slice, so the top's DRC
+# report flags the slice grid's V4 pads on them (M4.W.3). Each such marker must
+# lie on a bank M4 pin.
+check-bank-pads:
+	python3 scripts/check_bank_pads.py
+
 # Every own check of a finished level, each run even when another fails
 OWN_CHECKS_mvu_slice = check-layout check-port-clocks scan-shift check-rc check-margins
 OWN_CHECKS_mvu       = check-layout check-port-clocks scan-shift flat-timing
@@ -301,6 +307,7 @@ test-checks: build/mvu_slice/final.odb build/mvu/final.odb
 	tests/check_flat_timing.sh build/mvu_slice/clock.odb build/mvu/place.odb \
 	    build/mvu_slice/views/mvu_slice_slow.lib build/flat-test
 	tests/check_scan_shift.sh build/mvu_slice/final.v build/mvu/final.v build/scan-shift-test
+	tests/check_bank_pads.sh build/signoff/mvu/drc/violations.txt build/mvu/final.def build/mvu_slice/final.def
 
 FORCE:
 
