@@ -17,8 +17,9 @@ set_thread_count $::env(THREADS)
 # ------------------------------------------------------------------
 
 # Standard cells come first, so the session works in ps and fF.
-proc read_views {} {
+proc read_views {{corners {ss ff}}} {
     global platform block_views
+    set ::view_corners $corners
     read_lef $platform(tech_lef)
     foreach lef [concat $platform(cell_lefs) $platform(macro_lefs)] { read_lef $lef }
 
@@ -39,8 +40,8 @@ proc read_views {} {
     suppress_message STA 1212
     suppress_message STA 1111
 
-    define_corners ss ff
-    foreach corner {ss ff} {
+    define_corners {*}$corners
+    foreach corner $corners {
         set libs [concat $platform(libs,$corner) $platform(macro_libs,$corner)]
         if {[info exists block_views(libs,$corner)]} { lappend libs {*}$block_views(libs,$corner) }
         foreach lib $libs {
@@ -103,8 +104,9 @@ proc read_constraints {sdc} {
     }
 
     # Hold between the clocks that a level names is left to sign-off once
-    # the tree is built (see the level's setup).
-    if {[info exists ::hold_unchecked_clocks] && [info exists ::clock_tree_built] && $::clock_tree_built} {
+    # the tree is built, in sessions with both corners (see the level's setup).
+    if {[info exists ::hold_unchecked_clocks] && [info exists ::clock_tree_built] && $::clock_tree_built &&
+        !([info exists ::view_corners] && [llength $::view_corners] == 1)} {
         lassign $::hold_unchecked_clocks first second
         set_false_path -hold -from [get_clocks $first] -to [get_clocks $second]
         set_false_path -hold -from [get_clocks $second] -to [get_clocks $first]
@@ -256,14 +258,16 @@ proc buffer_logic_ports {cell} {
 proc report_stage_timing {stage} {
     global reports
     set file $reports/$stage.timing.rpt
+    set slow [expr {"ss" in $::view_corners ? "ss" : [lindex $::view_corners 0]}]
+    set fast [expr {"ff" in $::view_corners ? "ff" : [lindex $::view_corners end]}]
     report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
-        -fields {slew cap fanout} -digits 1 -corner ss > $file
-    report_checks -path_delay min -group_path_count 3 -digits 1 -corner ff >> $file
-    set wns  [worst_slack -corner ss -max]
-    set tns  [total_negative_slack -corner ss -max]
-    set hold [worst_slack -corner ff -min]
-    set summary [format "%-14s setup slack %7.1f ps  TNS %9.1f ps (ss)  hold slack %7.1f ps (ff)" \
-                     $stage $wns $tns $hold]
+        -fields {slew cap fanout} -digits 1 -corner $slow > $file
+    report_checks -path_delay min -group_path_count 3 -digits 1 -corner $fast >> $file
+    set wns  [worst_slack -corner $slow -max]
+    set tns  [total_negative_slack -corner $slow -max]
+    set hold [worst_slack -corner $fast -min]
+    set summary [format "%-14s setup slack %7.1f ps  TNS %9.1f ps (%s)  hold slack %7.1f ps (%s)" \
+                     $stage $wns $tns $slow $hold $fast]
     set handle [open $reports/$stage.summary.txt w]
     puts $handle $summary
     close $handle

@@ -15,7 +15,11 @@ set from [expr {[info exists ::env(REPAIR_FROM)] ? $::env(REPAIR_FROM) : "route"
 set to   [expr {[info exists ::env(REPAIR_TO)] ? $::env(REPAIR_TO) : "repair"}]
 if {$from eq $to} { error "repair: REPAIR_FROM and REPAIR_TO are both $to" }
 
-read_views
+# A level may repair hold alone at FF in a stage of its own, where a session
+# with both corners misjudges hold between a clock and its divided clock.
+set corners [expr {[info exists repair(corners,$to)] ? $repair(corners,$to) : {ss ff}}]
+set hold_only [expr {"ss" ni $corners}]
+read_views $corners
 read_db $build/$from.odb
 apply_cell_lists
 apply_routing_layers
@@ -71,11 +75,130 @@ proc cell_places {} {
 }
 set places_before [cell_places]
 
+# Loads left over the slew limit on their routed wires get buffers of their
+# own, a few neighbours to each buffer. repair_design judges a net by its
+# estimated tree: it left 72 load pins of the slice's bank read multiplexer
+# at up to 429 ps against 320 ps on the extracted wires of its ECO, where
+# the driver's own slew was 20 ps (run third_pass).
+proc split_slow_loads {cell group margin} {
+    global reports
+    set block [ord::get_db_block]
+
+    # Loads within the margin of the limit count too, since the rerouted
+    # nets come out longer: after the ECO of run fourth_pass, four scan
+    # inputs rose over the limit that had been under it.
+    report_check_types -max_slew > $reports/split_slew.rpt
+    set handle [open $reports/split_slew.rpt]
+    set found [regexp -line {^\S+\s+([0-9.]+)\s+[0-9.]+\s+-?[0-9.]+} [read $handle] -> limit]
+    close $handle
+    if {!$found} { error "repair: no slew limit in $reports/split_slew.rpt" }
+    set_max_transition [expr {$limit * (1 - $margin / 100.0)}] [current_design]
+    report_check_types -max_slew -violators > $reports/split_slew.rpt
+    set_max_transition $limit [current_design]
+    set handle [open $reports/split_slew.rpt]
+    set loads [dict create]
+    foreach line [split [read $handle] "\n"] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || ![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {[[$iterm getNet] getSigType] eq "CLOCK"} continue
+        dict lappend loads [[$iterm getNet] getName] $iterm
+    }
+    close $handle
+    set count 0
+    dict for {net iterms} $loads {
+        set iterms [lsort -command {apply {{a b} {
+            expr {[lindex [[$a getInst] getLocation] 1] - [lindex [[$b getInst] getLocation] 1]}
+        }}} $iterms]
+        for {set first 0} {$first < [llength $iterms]} {incr first $group} {
+            set chunk [lrange $iterms $first [expr {$first + $group - 1}]]
+            set x 0.0
+            set y 0.0
+            foreach iterm $chunk {
+                lassign [[$iterm getInst] getLocation] ix iy
+                set x [expr {$x + $ix}]
+                set y [expr {$y + $iy}]
+            }
+            set x [expr {$x / [llength $chunk]}]
+            set y [expr {$y / [llength $chunk]}]
+
+            # A lone load gets its buffer halfway along from the driver.
+            if {[llength $chunk] == 1} {
+                foreach iterm [[$block findNet $net] getITerms] {
+                    if {![$iterm isOutputSignal]} continue
+                    lassign [[$iterm getInst] getLocation] driver_x driver_y
+                    set x [expr {($x + $driver_x) / 2}]
+                    set y [expr {($y + $driver_y) / 2}]
+                }
+            }
+            set dbu [$block getDbUnitsPerMicron]
+            set location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
+            set pins [lmap iterm $chunk { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+            insert_buffer -net [get_nets $net] -load_pins $pins -buffer_cell [lindex [get_lib_cells $cell] 0] \
+                -location $location -buffer_name slew_buf_$count -net_name slew_net_$count
+            incr count
+        }
+    }
+    puts "repair: $count buffers for [dict size $loads] nets with loads over the slew limit"
+    return $count
+}
+
+# Port registers clocked later than the port registers' mean by more than
+# the allowance get the SLVT flavour of their clock buffers. The slice's bank
+# write registers, behind leaf buffers beyond a bank, came 65.7 ps after the
+# mean at sign-off, against 62.5 ps (run third_pass, after its ECO); the
+# flavour takes 4 to 9 ps off them on the same wires.
+proc speed_late_port_leaves {allowance skipped} {
+    set ports {}
+    foreach port [concat [all_inputs] [all_outputs]] {
+        set name [get_full_name $port]
+        set skip 0
+        foreach pattern $skipped { if {[string match $pattern $name]} { set skip 1 } }
+        if {!$skip} { lappend ports $port }
+    }
+    set registers [dict create]
+    foreach cell [concat [sta::get_fanout -from [get_ports -quiet -filter "direction == input" $ports] -flat -endpoints_only -only_cells] \
+                      [sta::get_fanin -to [get_ports -quiet -filter "direction == output" $ports] -flat -startpoints_only -only_cells]] {
+        set pin [get_pins -quiet [get_full_name $cell]/CLK]
+        if {$pin ne ""} { dict set registers [get_full_name $cell] $pin }
+    }
+    set sum 0.0
+    dict for {name pin} $registers { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
+    set mean [expr {$sum / max(1, [dict size $registers])}]
+
+    # The path's buffers are taken from the leaf upwards while the register
+    # stays late.
+    set swapped {}
+    dict for {name pin} $registers {
+        set sink $pin
+        for {set level 0} {$level < 3} {incr level} {
+            if {[get_property $pin arrival_max_rise] - $mean <= $allowance} break
+            set driver [get_pins -quiet -of_objects [get_nets -of_objects $sink] -filter "direction == output"]
+            if {[llength $driver] != 1} break
+            set cell [get_cells -of_objects $driver]
+            set master [get_property $cell ref_name]
+            if {![string match BUF* $master]} break
+            if {![string match *_SL $master]} {
+                replace_cell $cell [lindex [get_lib_cells [regsub {_[LR]$} $master _SL]] 0]
+                lappend swapped [get_full_name $cell]
+            }
+            set sink [get_pins -of_objects $cell -filter "direction == input"]
+        }
+    }
+    puts [format "repair: port registers' mean clock arrival %.1f ps, %d clock buffers made SLVT" $mean [llength $swapped]]
+}
+
 global_route -start_incremental
 set cells_before [llength [$block getInsts]]
-repair_design_margins
-set setup_margin [expr {[info exists stage_margin(repair)] ? $stage_margin(repair) : 0}]
-repair_timing -setup -setup_margin $setup_margin -verbose
+if {!$hold_only} {
+    if {[info exists repair(port_skew)]} { speed_late_port_leaves $repair(port_skew) $repair(port_skew_skipped) }
+    if {[info exists repair(slew_buffer)]} { split_slow_loads $repair(slew_buffer) $repair(slew_group) $design_margin(slew) }
+    repair_design_margins
+    set setup_margin [expr {[info exists stage_margin(repair)] ? $stage_margin(repair) : 0}]
+    repair_timing -setup -setup_margin $setup_margin -verbose
+}
 set_dont_use [get_lib_cells {BUF* HB*}]
 unset_dont_use [get_lib_cells $clock(hold_buffers)]
 # Hold repair may stop at its buffer limit (RSZ-0060) where the tree leaves

@@ -43,6 +43,11 @@ set block_views(gds)     {build/mvu_slice/final.gds}
 # sign-off, which loads one corner at a time, checks it.
 set hold_unchecked_clocks {clk cfg_clk}
 
+# The ECO after the post-route repair loads FF alone and repairs hold only,
+# so that hold between the two clocks is repaired as sign-off times it
+# (-38.8 ps at FF in flat timing of run third_pass).
+set repair(corners,eco) ff
+
 # ------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------
@@ -129,8 +134,8 @@ set place(port_buffer)       BUFx2_ASAP7_75t_L
 set design_margin(slew) 20
 set design_margin(cap)  10
 
-# After routing, loads over the slew limit on their extracted wires get a
-# buffer for every eight of them.
+# After routing, loads over the slew limit, less the design margin, on their
+# extracted wires get a buffer for every eight of them.
 set repair(slew_buffer) BUFx4_ASAP7_75t_R
 set repair(slew_group)  8
 

@@ -90,3 +90,14 @@ set place(port_buffer)       BUFx2_ASAP7_75t_L
 # run second_pass, 106 pins stood over the 320 ps limit at SS, by up to 28%.
 set design_margin(slew) 20
 set design_margin(cap)  10
+
+# After routing, loads over the slew limit, less the design margin, on their
+# extracted wires get a buffer for every eight of them.
+set repair(slew_buffer) BUFx4_ASAP7_75t_R
+set repair(slew_group)  8
+
+# After routing, port registers more than 45 ps after the port registers'
+# mean clock arrival get a faster leaf buffer. Clock, reset, scan and
+# test ports count no registers.
+set repair(port_skew)         45
+set repair(port_skew_skipped) {clk rst_n scan_* test_mode}
