@@ -79,22 +79,14 @@ set places_before [cell_places]
 # own, a few neighbours to each buffer. repair_design judges a net by its
 # estimated tree: it left 72 load pins of the slice's bank read multiplexer
 # at up to 429 ps against 320 ps on the extracted wires of its ECO, where
-# the driver's own slew was 20 ps (run third_pass).
-proc split_slow_loads {cell group margin} {
+# the driver's own slew was 20 ps (run third_pass). Loads within the design
+# margin of the limit were counted too in one trial: 85 buffers on 79 nets,
+# after which the slice missed setup by 16.1 ps and hold by 42.5 ps at the
+# bank inputs once routed (run fourth_pass), so only loads over the limit are.
+proc split_slow_loads {cell group} {
     global reports
     set block [ord::get_db_block]
-
-    # Loads within the margin of the limit count too, since the rerouted
-    # nets come out longer: after the ECO of run fourth_pass, four scan
-    # inputs rose over the limit that had been under it.
-    report_check_types -max_slew > $reports/split_slew.rpt
-    set handle [open $reports/split_slew.rpt]
-    set found [regexp -line {^\S+\s+([0-9.]+)\s+[0-9.]+\s+-?[0-9.]+} [read $handle] -> limit]
-    close $handle
-    if {!$found} { error "repair: no slew limit in $reports/split_slew.rpt" }
-    set_max_transition [expr {$limit * (1 - $margin / 100.0)}] [current_design]
     report_check_types -max_slew -violators > $reports/split_slew.rpt
-    set_max_transition $limit [current_design]
     set handle [open $reports/split_slew.rpt]
     set loads [dict create]
     foreach line [split [read $handle] "\n"] {
@@ -194,7 +186,7 @@ global_route -start_incremental
 set cells_before [llength [$block getInsts]]
 if {!$hold_only} {
     if {[info exists repair(port_skew)]} { speed_late_port_leaves $repair(port_skew) $repair(port_skew_skipped) }
-    if {[info exists repair(slew_buffer)]} { split_slow_loads $repair(slew_buffer) $repair(slew_group) $design_margin(slew) }
+    if {[info exists repair(slew_buffer)]} { split_slow_loads $repair(slew_buffer) $repair(slew_group) }
     repair_design_margins
     set setup_margin [expr {[info exists stage_margin(repair)] ? $stage_margin(repair) : 0}]
     repair_timing -setup -setup_margin $setup_margin -verbose

@@ -91,8 +91,8 @@ set place(port_buffer)       BUFx2_ASAP7_75t_L
 set design_margin(slew) 20
 set design_margin(cap)  10
 
-# After routing, loads over the slew limit, less the design margin, on their
-# extracted wires get a buffer for every eight of them.
+# After routing, loads over the slew limit on their extracted wires get a
+# buffer for every eight of them.
 set repair(slew_buffer) BUFx4_ASAP7_75t_R
 set repair(slew_group)  8
 
