@@ -181,6 +181,43 @@ Overflow comes from global routing and DRC from detailed routing.
      - 29
      - 77827
 
+   * - `fourth_pass`_
+     - mvu_slice
+     - ECO trial 2 on the repaired database of ``third_pass``; sign-off
+     - +57.2 after the ECO; +57.3 at sign-off
+     - 0
+     - +5.2 after the ECO; +7.1 at sign-off
+     - 0
+     - 0
+     - 14657
+   * - `fourth_pass`_
+     - mvu
+     - clock tree (SDC read again after the root delay)
+     - +23.0
+     - 0
+     - -5.2
+     - not run
+     - not run
+     - 77827
+   * - `fourth_pass`_
+     - mvu
+     - detailed route, 14 iterations (2 h 9 min)
+     - -2.7 routed
+     - -2.7
+     - -50.4
+     - 0
+     - 0
+     - 77827
+   * - `fourth_pass`_
+     - mvu
+     - post-route repair; GDS from it; sign-off
+     - -15.8 repaired; -15.8 at sign-off
+     - -30.4
+     - +0.2 repaired (two corners); -76.9 at sign-off (FF)
+     - 0
+     - 2
+     - 77827
+
 .. _slice_placement: slice_placement.rst
 .. _top_placement: top_placement.rst
 .. _clean_placement: clean_placement.rst
@@ -188,3 +225,4 @@ Overflow comes from global routing and DRC from detailed routing.
 .. _full_pass: full_pass.rst
 .. _second_pass: second_pass.rst
 .. _third_pass: third_pass.rst
+.. _fourth_pass: fourth_pass.rst

@@ -22,41 +22,49 @@ routed slice is in `runs/slice_final.png`.
 ## Status
 
 The design is **not signed off**. The figures below come from run
-`third_pass` (`runs/third_pass.rst`), built on the flow of commits 6795622,
-2454dff and a57e375 from the databases its record names; figures
-still marked `second_pass` come from that run (`runs/second_pass.rst`).
+`fourth_pass` (`runs/fourth_pass.rst`): the top rebuilt from its floorplan
+on the flow of commits 3261355 and c739238 and repaired on that of commit
+41421b5, the slice's ECO run again on its repaired database of run
+`third_pass` (the second of three trials stands, commit 1892619). Figures
+still marked `third_pass` or `second_pass` come from those runs.
 
 * Closed: specification, reference model, RTL of both levels, the
   self-checking testbench (12 runs, passing, with mutation and coverage
   checks, both in CI), constraints by level and mode, the four-state reset
   check. The RTL is frozen at commit 6690002 (below).
-* The slice is routed, repaired after routing, mended by a scripted ECO
-  on its repaired database, streamed to GDS, and has had a whole sign-off
-  run (SIGNOFF FAIL only on three pending rows that now pass, since
-  removed): setup (+55.8 ps), hold (+7.1 ps at FF), routing, DRC, LVS, IR drop,
-  equivalence, gate-level simulation, crossings and power pass, as do port
-  buffers and clock slew. Open: port-register skew 65.7 ps against
-  62.5 ps (8 of 1,499 registers), 72 slew misses up to 429 ps, and the
-  run record.
-* The top is routed to GDS and has had a whole sign-off run, SIGNOFF OPEN
-  (22 checks pass, every miss stands on the pending list). Its global
-  route now has no overflow (the slice's abstract made the global router
-  take over half of M6 above each slice; the top now blocks M5 itself), IR
-  drop passes at 1.15% (VDD) and 1.38% (VSS) against 1.6% with the bump
-  feeds, and port buffers, structure, equivalence, gate-level simulation,
-  crossings and power pass. Open: 29 router violations, all in the 12 um
-  spine between the constant macros, whose pins face it, and the LVS
-  shorts they make; setup -95.4 ps (reduction paths) and hold -79.4 ps at
-  FF (slice outputs), since no post-route repair ran on the top; clocks,
-  slew, DRC (the V6 misses are gone; M5 misses now stand along the inner
-  slices' edges) and the levels check.
-* Requirement 9 is missed: 70.7% of the slice's nets within 10% on
-  capacitance against 90%, and the estimated WNS is 22.3 ps from the
-  extracted one on the final slice against 20 ps (8.0 ps before its ECO). Requirement 10 passes
-  on the slice's run; the top has no stage margins yet.
-* Not done: a post-route repair and ECO of the top; moving the constant
-  macros' pins off the spine; the M5 obstruction's spacing at the slices'
-  edges; layer RC refit.
+* The slice is routed, repaired, mended by a scripted ECO and streamed to
+  GDS. Its whole sign-off run is SIGNOFF OPEN with 26 checks passing:
+  setup (+57.3 ps), hold (+7.1 ps at FF), clocks (port-register skew now
+  within 62.5 ps at every corner), routing, DRC, LVS, IR drop, equivalence,
+  gate-level simulation, crossings and power among them. Open: 4 slew
+  misses up to 359 ps on bank write registers' scan inputs, and the run
+  record.
+* The top is routed with no violations (2 h 9 min; 29 left after 4 h in
+  `third_pass`), repaired after routing and streamed to GDS. Its whole
+  sign-off run passes 23 checks, LVS (no shorts), IR drop (1.16% and 1.38%
+  against 1.6%), macros, structure, equivalence and gate-level simulation
+  among them, and gives SIGNOFF FAIL on the routing check alone (the
+  repair left two M2 spacing violations at slice 2's edge after its row
+  was taken off the pending list). Open: setup -15.8 ps (3 endpoints;
+  -95.4 ps before), hold -76.9 ps at FF between clk and cfg_clk, port
+  skew and clock slew, 271 slew misses, DRC (only M4.W.3, below), levels
+  and the record.
+* The top's DRC finds only M4.W.3, 2,130 markers, each on a bank's M4
+  supply pin inside a slice, where the slice grid's V4 landing pads stand.
+  `signoff` draws the banks' LEF pins in the slice's own run but not
+  inside the slice's GDS at the top; this is a `tool:` row in
+  `signoff/pending`, and `scripts/check_bank_pads.py` (`make
+  check-bank-pads`) stands in: it finds all 2,130 markers on bank pins.
+* Flat timing across the hierarchy finds a setup miss the top's sign-off
+  does not show: -264.8 ps into slice 0 on the transpose path, whose net
+  crosses slice 1 unbuffered.
+* Requirement 9 is missed: 70.8% of the slice's nets within 10% on
+  capacitance against 90%, and the estimated WNS is 21.8 ps from the
+  extracted one against 20 ps. Requirement 10 passes on the slice's run;
+  the top has no stage margins yet.
+* Not done: the top's FF-only hold ECO on a finished database; the
+  transpose path into slice 0; the top's port skew (a register branch of
+  the tree stays early); layer RC refit.
 * Every check that a whole run did not pass stands in `signoff/pending`
   with its figure.
 
@@ -65,12 +73,10 @@ still marked `second_pass` come from that run (`runs/second_pass.rst`).
 The RTL is frozen at commit 6690002, the last commit that changed `rtl/`.
 Coverage (100% of lines and branches at the slice, passing at the top) and
 mutation runs are part of `make ci`. From here an RTL change needs a reason
-from a report, a review or a failing test. The top's reduction paths miss
-setup by 95.4 ps after routing but met it by 96.6 ps at placement; their
-routed miss comes from the launching leaf of the gated clock (115 ps after
-the capturing one) and from long wires, not from the logic's depth, so it
-is taken as the flow's to mend and no RTL change is made; no post-route
-repair has yet run on the top to show it.
+from a report, a review or a failing test. The top's reduction paths missed
+setup by 95.4 ps after routing in run `third_pass`, with no post-route
+repair; repaired after routing in run `fourth_pass`, the top misses by
+15.8 ps on 3 endpoints, so no RTL change is made.
 
 ## Targets and results
 
@@ -79,26 +85,26 @@ names the run that made it; runs are recorded in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clock | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C | slice, sign-off: +55.8 ps setup; top, sign-off: -95.4 ps (reduction paths, 111 endpoints), no post-route repair | `third_pass` |
-| hold at FF | met | slice, sign-off: +7.1 ps; top, sign-off: -79.4 ps (272 endpoints, slice outputs into the top, and clk to cfg_clk) | `third_pass` |
+| clock | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C | slice, sign-off: +57.3 ps setup; top, sign-off: -15.8 ps (3 endpoints in the reduction path), after its post-route repair; flat timing: -264.8 ps into slice 0 (transpose path) | `fourth_pass` |
+| hold at FF | met | slice, sign-off: +7.1 ps; top, sign-off: -76.9 ps (62 endpoints, clk to cfg_clk; -145.2 ps at SS) | `fourth_pass` |
 | sustained throughput | 8 complex MACs a cycle (`bench_cmac_per_cycle` >= 8.0) | 8.000, every stored result word checked | testbench `workload` run |
 | operand latency | a row or column read at the lanes 5 cycles after the bundle enters | 5 from the accepting edge; scalar result in the queue at n+14 | testbench `latency` run |
-| cells in each slice | 25,000 (at most 50,000 synthesized, locked) | 32,790 synthesized, 37,879 routed without taps and fill | `third_pass` |
-| cells at the top | 13,000 (at most 26,000, locked) | 18,288 synthesized, 25,660 routed without taps and fill | `third_pass` |
+| cells in each slice | 25,000 (at most 50,000 synthesized, locked) | 32,790 synthesized, 37,898 routed without taps and fill | `fourth_pass` |
+| cells at the top | 13,000 (at most 26,000, locked) | 18,282 synthesized, 26,997 routed without taps and fill | `fourth_pass` |
 | SRAMs | 18 | 18 (16 fakeram_256x64, 2 fakeram7_256x256) | `second_pass` |
 | multipliers a lane | 2 to 4, 4 planned | 3 (nearest to the planned cell count) | first synthesis |
-| scan chains | 16 a slice, 12 at the top, none over 350 flops | slice 16 of 219, top 12 of 293 to 300; all 76 chains of the top and its slices shifted through at gate level | `third_pass` |
+| scan chains | 16 a slice, 12 at the top, none over 350 flops | slice 16 of 219, top 12 of 293 to 300; all 76 chains of the top and its slices shifted through at gate level | `fourth_pass` |
 | outline | 5:1, slices at 52% | 623.916 x 124.740 um (5.002:1); slice 117.504 x 124.740 um at 51.5% routed | `third_pass` |
-| channels between slices | at most 12 um | 9.99 um | `third_pass` |
-| SLVT share | at most 35% of cells | slice 9.3%, top 7.8% routed | `third_pass` |
+| channels between slices | at most 12 um | 9.99 um | `fourth_pass` |
+| SLVT share | at most 35% of cells | slice 9.3%, top 7.4% routed | `fourth_pass` |
 | testbench | 12 runs, mutants 85% all and 70% control | 12 passed; mutants 96.7% and 85.0% at the slice, passed at the top | `second_pass` |
 | coverage | 90% of lines and branches | slice 100% of lines and branches; top passed | `second_pass` |
 | reset | no control output unknown after reset | passed for six release orders, fails as it must on an unknown reset | `scripts/reset_xcheck.sh` |
-| IR drop | 1.6% top, 0.4% slice per rail | top 1.15% (VDD) and 1.38% (VSS) at 175 mW, fed at its bump pads; slice passes at 34.2 mW, fed at the top's via-stack landings | `third_pass` |
-| DRC, LVS, antennas | clean | slice clean (DRC in 36 windows, LVS, no antenna rules in the kit); top: 29 router violations in the constant macros' spine, 5 LVS shorts among them; DRC in 164 windows: no V6 misses left, 413 M5 misses along the inner slices' edges, 988 M4.W.3 inside slice 2 | `third_pass` |
-| layer RC fit (requirement 9) | within 10% on 90% of nets, WNS within 20 ps | missed: 70.7% of the slice's nets within 10%; WNS 22.3 ps apart on the final slice | `third_pass` |
-| stage margins (requirement 10) | sign-off WNS no worse than each stage's WNS minus its margin | slice passes (placement 170, clock tree 85, global route 15, repair 10 ps; sign-off +55.8 ps); top margins not set | `third_pass` |
-| sign-off | SIGNOFF PASS at both levels | slice: whole run, open on clocks (port skew), electrical (slew) and the record; top: whole run, open items listed | `third_pass` |
+| IR drop | 1.6% top, 0.4% slice per rail | top 1.16% (VDD) and 1.38% (VSS) at 175 mW, fed at its bump pads; slice passes at 34.2 mW, fed at the top's via-stack landings | `fourth_pass` |
+| DRC, LVS, antennas | clean | slice clean (DRC in 36 windows, LVS, no antenna rules in the kit); top: LVS clean, 2 router violations left by the post-route repair, DRC in 164 windows only M4.W.3 (2,130, all on bank pins inside the slices, a `tool:` row) | `fourth_pass` |
+| layer RC fit (requirement 9) | within 10% on 90% of nets, WNS within 20 ps | missed: 70.8% of the slice's nets within 10%; WNS 21.8 ps apart on the final slice | `fourth_pass` |
+| stage margins (requirement 10) | sign-off WNS no worse than each stage's WNS minus its margin | slice passes (placement 170, clock tree 85, global route 15, repair 10 ps; sign-off +57.3 ps); top margins not set | `fourth_pass` |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF OPEN, 26 checks pass, open on electrical (4 slew misses) and the record; top: SIGNOFF FAIL on routing (2 repair violations), 23 checks pass, other misses on the pending list | `fourth_pass` |
 
 ## Layout of the repository
 
