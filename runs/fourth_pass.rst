@@ -10,7 +10,8 @@ Run record: fourth pass
 =========
 
 The top was built again from its floorplan on the flow of commits 3261355
-and c739238, and repaired after routing on the flow of commit 41421b5. The
+and c739238, repaired after routing on the flow of commit 41421b5, and
+mended by its FF-only hold ECO on the flow of commit 1892619. The
 slice kept its routed and repaired database of run ``third_pass`` and had
 its ECO stage run again, three times, on the changed post-route repair. Each
 stage ran directly from a copy of the flow taken at its start. The figures
@@ -26,22 +27,25 @@ every miss stands in ``signoff/pending``.
      - ``mvu``
    * - router violations
      - 0
-     - 0 after the route; 2 after the post-route repair (29 in ``third_pass``)
+     - 0 after the route; sign-off's routing check finds none on the final
+       database (29 in ``third_pass``)
    * - setup WNS at SS, sign-off
      - +57.3 ps
-     - -15.8 ps, 3 endpoints (-95.4 ps, 111 endpoints)
+     - -15.7 ps, 3 endpoints (-95.4 ps, 111 endpoints)
    * - hold WNS at FF, sign-off
      - +7.1 ps
-     - -76.9 ps, 62 endpoints, clk to cfg_clk (-79.4 ps, 272 endpoints)
+     - functional hold passes at every corner (-79.4 ps, 272 endpoints);
+       shift mode -116.9 ps at SS on 30 endpoints
    * - port-register skew, sign-off
      - 54.4, 57.1 and 62.1 ps at SS, TT and FF, against 62.5 ps
-     - 107.7 ps at SS against 62.5 ps (78.2 ps)
+     - 108.0 ps at SS against 62.5 ps (78.2 ps)
    * - slew misses at SS, sign-off
      - 4, up to 359 ps (72 up to 429 ps in ``third_pass``)
      - 271, up to 587 ps (385 up to 485 ps)
    * - SIGNOFF verdict
      - OPEN: 26 checks pass; electrical and the record open
-     - FAIL on the routing check (2 repair violations, its row was taken off ahead of the run); slack, clocks, electrical, DRC (a tool row), levels and the record open; 23 checks pass, LVS and IR drop among them
+     - OPEN: 24 checks pass, routing, LVS and IR drop among them; slack,
+       clocks, electrical, DRC (a tool row), levels and the record open
 
 
 2. Lane slice
@@ -205,10 +209,10 @@ bank enable registers are now 54.4 ps before the mean against the check's
        spacing between ``col_wr_in[230]`` and slice 2's obstruction at
        its east edge
 
-3.4 Sign-off and own checks
---------------------------
+3.4 Sign-off of the repaired database
+-------------------------------------
 
-The top was finished from its post-route repair (``FINISH_FROM=repair``,
+The top was first finished from its post-route repair (``FINISH_FROM=repair``,
 with the slice's final GDS of trial 2 merged in) and ``signoff run
 signoff/mvu.toml -j 8`` ran whole on it. The verdict was SIGNOFF FAIL, on
 the routing check alone: its pending row had been taken off ahead of the
@@ -266,18 +270,43 @@ inside slice 2; shift mode passes.
 --------------------
 
 The ECO stage of the top loads FF alone and repairs hold only, so that hold
-between clk and cfg_clk is repaired as sign-off times it. It read -76.9 ps
-at FF on the repaired database, added 244 hold cells and rerouted 475 nets;
-its detailed route read 1,683 violations after its first iteration, and it
-had not finished when this record was written.
+between clk and cfg_clk is repaired as sign-off times it. On the repaired
+database it read -76.9 ps at FF, added 244 hold cells and rerouted 476
+nets (one more after DRT-1231, ``net9093``). Its router's own report read
+1,683, 867, 801, 532 and then 522 to 524 violations for the rest of its 20
+iterations, 198 of them shorts and 189 end-of-line keep-outs, mostly near
+the inner slices' pins at x = 240 to 260 um; its timing read hold +3.5 ps
+at FF. The top was finished from it (``FINISH_FROM=eco``), and sign-off
+found no router violations on the final database (rules, shorts and opens
+all pass) and LVS clean, so the router's remaining markers are not seen in
+the layout; they are not traced.
+
+Sign-off on the ECO's database: functional hold passes at every corner
+(-76.9 ps at FF before), setup -15.7 ps on 3 endpoints, shift-mode hold
+-116.9 ps at SS on 30 endpoints from ``s_axil_wdata`` into the cfg_clk
+registers, port skew 108.0 ps, 37 clock pins over 60 ps of slew at TT and
+271 slew misses, DRC only M4.W.3 (2,130, all on bank pins). The first run
+gave SIGNOFF FAIL only because the routing row, put back after the
+repair's two violations, no longer matched; with the row
+removed, the whole run was repeated and gave SIGNOFF OPEN, with 24 checks
+passing and the same figures.
+
+Own checks on this database: layout passes (SLVT 7.4%, 4,566 hold buffers
+against 5,494), scan shift passes (76 chains). Port clocks fail as above
+(slice 3 43.4 ps at SS; the top's port registers spread 136 ps). Flat
+timing fails: setup -264.7 ps into slice 0 (23 endpoints) and -15.7 ps
+inside the top; hold -4.0 ps at SS (a scan input into ``s_axil_rdata[14]``),
+-2.9 ps at FF out of slices into the top (20 endpoints) and -0.7 ps inside
+slice 2. Shift mode passes at SS and FF in flat timing.
 
 
 4. Not done
 ===========
 
-* The top's FF-only hold ECO did not reach a finished database in this
-  run, so the clk to cfg_clk hold misses and the repair's two router
-  violations stand.
+* Shift-mode hold at the top (-116.9 ps at SS from ``s_axil_wdata``): the
+  FF-only ECO runs the functional SDC alone.
+* The FF-only ECO's router report ends with 522 violations that sign-off's
+  routing check and LVS do not find; they are not traced.
 * The transpose path into slice 0 crosses slice 1 on a 112.4 fF net from a
   single ``BUFx4`` (812.7 ps in flat timing). Post-route repair split loads
   over the slew limit only where the top's own timing saw them; the wire
