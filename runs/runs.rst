@@ -218,6 +218,16 @@ Overflow comes from global routing and DRC from detailed routing.
      - 2
      - 77827
 
+   * - `fourth_pass`_
+     - mvu
+     - FF-only hold ECO; GDS from it; sign-off
+     - +279.9 at FF in the ECO; -15.7 at sign-off (SS)
+     - -30.2 at sign-off
+     - +3.5 in the ECO; functional hold met at sign-off, shift -116.9 (SS)
+     - 0
+     - 522 in the router's report, none at sign-off
+     - 77827
+
 .. _slice_placement: slice_placement.rst
 .. _top_placement: top_placement.rst
 .. _clean_placement: clean_placement.rst
