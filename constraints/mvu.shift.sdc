@@ -7,8 +7,20 @@
 # ------------------------------------------------------------------
 
 create_clock -name clk -period 10000 [get_ports clk]
-set_clock_uncertainty -setup 30 [get_clocks clk]
-set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# test_mode holds the divider's gate open, so cfg_clk follows clk edge for
+# edge. It is named here as in functional mode, so that the AXI4-Lite ports
+# keep counting from the registers that take them: their gates and the
+# divider put those registers about 170 ps after the core registers' mean at
+# SS, and with the core's mean as the reference, hold from s_axil_wdata
+# read -116.9 ps on paths that functional mode times at +3.4 ps or better
+# (run fourth_pass).
+set divider [get_cells -hierarchical -filter "ref_name =~ ICGx*" {*u_clkrst*u_cfg_div*}]
+create_generated_clock -name cfg_clk -source [get_ports clk] -combinational \
+    [get_pins -of_objects $divider -filter "direction == output"]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
 
 # ------------------------------------------------------------------
 # Mode
@@ -51,15 +63,23 @@ set_load 5  $side_outputs
 set shift_budget 4000
 
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
+set core   [at_mean_arrival clk]
+set config [at_mean_arrival cfg_clk]
 
-set data_inputs [get_ports -filter "direction == input" {bundle_* result_* s_axi_* s_axil_* scan_in[*]}]
-set data_outputs [all_outputs]
+set data_inputs  [get_ports -filter "direction == input" {bundle_* result_* s_axi_* scan_in[*]}]
+set data_outputs [get_ports -filter "direction == output" {bundle_* result_* cfg_phase s_axi_* scan_out[*]}]
+set axil_inputs  [get_ports -filter "direction == input" {s_axil_*}]
+set axil_outputs [get_ports -filter "direction == output" {s_axil_*}]
 
 set_input_delay  {*}$core -max $shift_budget $data_inputs
 set_input_delay  {*}$core -min 0 $data_inputs
 set_output_delay {*}$core -max $shift_budget $data_outputs
 set_output_delay {*}$core -min 0 $data_outputs
+
+set_input_delay  {*}$config -max $shift_budget $axil_inputs
+set_input_delay  {*}$config -min 0 $axil_inputs
+set_output_delay {*}$config -max $shift_budget $axil_outputs
+set_output_delay {*}$config -min 0 $axil_outputs
 
 # ------------------------------------------------------------------
 # Resets
