@@ -167,14 +167,38 @@ $(BUILD_DIR)/eco.odb: $(STAMPS)/eco
 	    || (tail -20 $(BUILD_DIR)/eco.log; false)
 	@cat $(BUILD_DIR)/reports/repair_extracted.summary.txt $(BUILD_DIR)/reports/eco.summary.txt
 
-eco: $(BUILD_DIR)/eco.odb
+# Further ECO rounds, each from the round before. The slice's second round
+# loads both corners and the top's SS alone, and each level's third round
+# repairs hold at FF alone on the second round's extracted wires.
+$(STAMPS)/eco2: $(BUILD_DIR)/eco.odb FORCE
+	@$(STAMP) $@ flow/repair.tcl flow/$(LEVEL)/clock.tcl flow/$(LEVEL)/route.tcl $(FLOW_COMMON) $(FUNC_SDC) $<
 
-# The final database, DEF, netlist and GDS are written together, from the ECO.
-$(STAMPS)/finish: $(BUILD_DIR)/eco.odb $(BLOCK_GDS_$(LEVEL)) FORCE
+$(BUILD_DIR)/eco2.odb: $(STAMPS)/eco2
+	REPAIR_FROM=eco REPAIR_TO=eco2 $(OPENROAD) flow/repair.tcl > $(BUILD_DIR)/eco2.log 2>&1 \
+	    || (tail -20 $(BUILD_DIR)/eco2.log; false)
+	@cat $(BUILD_DIR)/reports/eco2.summary.txt
+
+$(STAMPS)/eco3: $(BUILD_DIR)/eco2.odb FORCE
+	@$(STAMP) $@ flow/repair.tcl flow/$(LEVEL)/clock.tcl flow/$(LEVEL)/route.tcl $(FLOW_COMMON) $(FUNC_SDC) $<
+
+$(BUILD_DIR)/eco3.odb: $(STAMPS)/eco3
+	REPAIR_FROM=eco2 REPAIR_TO=eco3 $(OPENROAD) flow/repair.tcl > $(BUILD_DIR)/eco3.log 2>&1 \
+	    || (tail -20 $(BUILD_DIR)/eco3.log; false)
+	@cat $(BUILD_DIR)/reports/eco3.summary.txt
+
+LAST_ECO_mvu_slice = eco3
+LAST_ECO_mvu       = eco3
+LAST_ECO           = $(LAST_ECO_$(LEVEL))
+
+eco: $(BUILD_DIR)/$(LAST_ECO).odb
+
+# The final database, DEF, netlist and GDS are written together, from the
+# last ECO.
+$(STAMPS)/finish: $(BUILD_DIR)/$(LAST_ECO).odb $(BLOCK_GDS_$(LEVEL)) FORCE
 	@$(STAMP) $@ flow/finish.tcl $(FLOW_COMMON) $(BLOCK_GDS_$(LEVEL)) $<
 
 $(BUILD_DIR)/final.odb: $(STAMPS)/finish
-	FINISH_FROM=eco $(OPENROAD) flow/finish.tcl > $(BUILD_DIR)/finish.log 2>&1 || (tail -20 $(BUILD_DIR)/finish.log; false)
+	FINISH_FROM=$(LAST_ECO) $(OPENROAD) flow/finish.tcl > $(BUILD_DIR)/finish.log 2>&1 || (tail -20 $(BUILD_DIR)/finish.log; false)
 	@cat $(BUILD_DIR)/reports/final.area.rpt
 
 # ------------------------------------------------------------------

@@ -83,6 +83,16 @@ set places_before [cell_places]
 # margin of the limit were counted too in one trial: 85 buffers on 79 nets,
 # after which the slice missed setup by 16.1 ps and hold by 42.5 ps at the
 # bank inputs once routed (run fourth_pass), so only loads over the limit are.
+# Whether a point in database units lies on a macro or hardened block
+proc on_macro {x y} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { return 1 }
+    }
+    return 0
+}
+
 proc split_slow_loads {cell group} {
     global reports
     set block [ord::get_db_block]
@@ -116,13 +126,25 @@ proc split_slow_loads {cell group} {
             set x [expr {$x / [llength $chunk]}]
             set y [expr {$y / [llength $chunk]}]
 
-            # A lone load gets its buffer halfway along from the driver.
+            # A lone load gets its buffer halfway along from the driver, or
+            # beside the driver where halfway lies on a macro, since the wire
+            # then detours round it: the slice's bank write registers' scan
+            # inputs, across a bank from their drivers, kept up to 359 ps
+            # with buffers that legalization had moved off the bank (run
+            # fourth_pass, after its ECO).
             if {[llength $chunk] == 1} {
                 foreach iterm [[$block findNet $net] getITerms] {
                     if {![$iterm isOutputSignal]} continue
                     lassign [[$iterm getInst] getLocation] driver_x driver_y
-                    set x [expr {($x + $driver_x) / 2}]
-                    set y [expr {($y + $driver_y) / 2}]
+                    set half_x [expr {($x + $driver_x) / 2}]
+                    set half_y [expr {($y + $driver_y) / 2}]
+                    if {[on_macro $half_x $half_y]} {
+                        set x $driver_x
+                        set y $driver_y
+                    } else {
+                        set x $half_x
+                        set y $half_y
+                    }
                 }
             }
             set dbu [$block getDbUnitsPerMicron]
@@ -137,12 +159,11 @@ proc split_slow_loads {cell group} {
     return $count
 }
 
-# Port registers clocked later than the port registers' mean by more than
-# the allowance get the SLVT flavour of their clock buffers. The slice's bank
-# write registers, behind leaf buffers beyond a bank, came 65.7 ps after the
-# mean at sign-off, against 62.5 ps (run third_pass, after its ECO); the
-# flavour takes 4 to 9 ps off them on the same wires.
-proc speed_late_port_leaves {allowance skipped} {
+# The registers next to the ports (the first ones after each input and the
+# last ones before each output, clock gates among them), with their clock pins,
+# and the mean clock arrival over them. Ports that match a pattern of
+# skipped are left out.
+proc port_registers {skipped} {
     set ports {}
     foreach port [concat [all_inputs] [all_outputs]] {
         set name [get_full_name $port]
@@ -158,7 +179,16 @@ proc speed_late_port_leaves {allowance skipped} {
     }
     set sum 0.0
     dict for {name pin} $registers { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
-    set mean [expr {$sum / max(1, [dict size $registers])}]
+    return [list $registers [expr {$sum / max(1, [dict size $registers])}]]
+}
+
+# Port registers clocked later than the port registers' mean by more than
+# the allowance get the SLVT flavour of their clock buffers. The slice's bank
+# write registers, behind leaf buffers beyond a bank, came 65.7 ps after the
+# mean at sign-off, against 62.5 ps (run third_pass, after its ECO); the
+# flavour takes 4 to 9 ps off them on the same wires.
+proc speed_late_port_leaves {allowance skipped} {
+    lassign [port_registers $skipped] registers mean
 
     # The path's buffers are taken from the leaf upwards while the register
     # stays late.
@@ -182,10 +212,99 @@ proc speed_late_port_leaves {allowance skipped} {
     puts [format "repair: port registers' mean clock arrival %.1f ps, %d clock buffers made SLVT" $mean [llength $swapped]]
 }
 
+# Port registers clocked earlier than the port registers' mean by more than
+# the allowance wait behind buffers ahead of their leaf buffer, one buffer at
+# a time until the leaf's earliest such register is no more than target
+# before the mean, at most limit buffers a leaf. At the top, the tree
+# builder hung a register tree on the clock port beside the root buffer, and
+# the root delay that balances the slices moved only the root buffer's
+# loads, so the port registers on that tree came up to 108 ps before the
+# mean at sign-off, against 62.5 ps (run fourth_pass). Leaves behind a clock
+# gate are left, since their gate would move its whole branch.
+proc delay_early_port_leaves {allowance target limit cell skipped} {
+    global reports
+    lassign [port_registers $skipped] registers mean
+    set leaves [dict create]
+    dict for {name pin} $registers {
+        if {$mean - [get_property $pin arrival_max_rise] <= $allowance} continue
+        if {[string match ICG* [get_property [get_cells $name] ref_name]]} continue
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] != 1} continue
+        if {![string match BUF* [get_property [get_cells -of_objects $driver] ref_name]]} continue
+        dict lappend leaves [get_full_name [get_cells -of_objects $driver]] $pin
+    }
+    set master [lindex [get_lib_cells $cell] 0]
+    set handle [open $reports/port_delay.txt w]
+    puts $handle [format "port registers' mean clock arrival %.1f ps, allowance %.1f ps, target %.1f ps" $mean $allowance $target]
+    set count 0
+    dict for {leaf pins} $leaves {
+        set inst [[ord::get_db_block] findInst $leaf]
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        lassign [$inst getLocation] x y
+        set earliest [tcl::mathfunc::min {*}[lmap pin $pins { get_property $pin arrival_max_rise }]]
+        set before $earliest
+        set added 0
+        while {$mean - $earliest > $target && $added < $limit} {
+            set input [get_pins -of_objects [get_cells $leaf] -filter "direction == input"]
+            insert_buffer -net [get_nets -of_objects $input] -load_pins $input -buffer_cell $master \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name port_delay_$count -net_name port_delay_net_$count
+            # insert_buffer appends a number to the names that it is given.
+            [[sta::sta_to_db_pin $input] getNet] setSigType CLOCK
+            incr count
+            incr added
+            set earliest [tcl::mathfunc::min {*}[lmap pin $pins { get_property $pin arrival_max_rise }]]
+        }
+        puts $handle [format "%-36s %3d registers, earliest %6.1f ps before the mean, %6.1f ps after %d buffers" \
+                          $leaf [llength $pins] [expr {$mean - $before}] [expr {$mean - $earliest}] $added]
+    }
+    close $handle
+    puts "repair: $count clock buffers delay [dict size $leaves] leaves of early port registers"
+}
+
+# Register clock pins over the slew limit at the session's slow corner (the
+# limit for clocks applies at the typical corner, where the slew is a little
+# lower) get a leaf buffer of their own beside them. A leaf buffer drove
+# eight registers 65 um away, with 89.2 ps of slew at TT against 60 ps, and
+# 37 clock pins were over the limit at the top (run fourth_pass).
+proc split_slow_clock_leaves {limit cell} {
+    set block [ord::get_db_block]
+    set leaves [dict create]
+    foreach inst [$block getInsts] {
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        if {[string match ICG* [[$inst getMaster] getName]]} continue
+        set pin [get_pins -quiet [$inst getName]/CLK]
+        if {$pin eq "" || [get_property $pin slew_max] <= $limit} continue
+        dict lappend leaves [[$iterm getNet] getName] $iterm
+    }
+    set master [lindex [get_lib_cells $cell] 0]
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
+    dict for {net iterms} $leaves {
+        set x 0.0
+        set y 0.0
+        foreach iterm $iterms {
+            lassign [[$iterm getInst] getLocation] ix iy
+            set x [expr {$x + $ix}]
+            set y [expr {$y + $iy}]
+        }
+        set location [list [expr {$x / [llength $iterms] / $dbu}] [expr {$y / [llength $iterms] / $dbu}]]
+        set pins [lmap iterm $iterms { get_pins [[$iterm getInst] getName]/CLK }]
+        insert_buffer -net [get_nets $net] -load_pins $pins -buffer_cell $master \
+            -location $location -buffer_name clock_split_$count -net_name clock_split_net_$count
+        [[lindex $iterms 0] getNet] setSigType CLOCK
+        incr count
+    }
+    puts "repair: $count leaf buffers for clock pins over $limit ps"
+}
+
 global_route -start_incremental
 set cells_before [llength [$block getInsts]]
 if {!$hold_only} {
     if {[info exists repair(port_skew)]} { speed_late_port_leaves $repair(port_skew) $repair(port_skew_skipped) }
+    if {[info exists repair(port_delay)]} { delay_early_port_leaves {*}$repair(port_delay) $repair(port_skew_skipped) }
+    if {[info exists repair(clock_slew)]} { split_slow_clock_leaves {*}$repair(clock_slew) }
     if {[info exists repair(slew_buffer)]} { split_slow_loads $repair(slew_buffer) $repair(slew_group) }
     repair_design_margins
     set setup_margin [expr {[info exists stage_margin(repair)] ? $stage_margin(repair) : 0}]

@@ -101,3 +101,9 @@ set repair(slew_group)  8
 # test ports count no registers.
 set repair(port_skew)         45
 set repair(port_skew_skipped) {clk rst_n scan_* test_mode}
+
+# The second ECO's slew buffers took the long scan wires off bank write
+# and address registers, whose paths into the banks then missed hold at FF
+# by 23.6 ps once routed, since the ECO times new nets by wire load. A third
+# ECO repairs hold alone at FF on the extracted wires.
+set repair(corners,eco3) ff
