@@ -168,26 +168,24 @@ $(BUILD_DIR)/eco.odb: $(STAMPS)/eco
 	@cat $(BUILD_DIR)/reports/repair_extracted.summary.txt $(BUILD_DIR)/reports/eco.summary.txt
 
 # Further ECO rounds, each from the round before. The slice's second round
-# loads both corners and the top's SS alone, and each level's third round
-# repairs hold at FF alone on the second round's extracted wires.
-$(STAMPS)/eco2: $(BUILD_DIR)/eco.odb FORCE
-	@$(STAMP) $@ flow/repair.tcl flow/$(LEVEL)/clock.tcl flow/$(LEVEL)/route.tcl $(FLOW_COMMON) $(FUNC_SDC) $<
+# loads both corners, and its third repairs hold at FF alone on the second
+# round's extracted wires. The top's rounds alternate between SS and FF.
+define eco_round
+$$(STAMPS)/$(1): $$(BUILD_DIR)/$(2).odb FORCE
+	@$$(STAMP) $$@ flow/repair.tcl flow/$$(LEVEL)/clock.tcl flow/$$(LEVEL)/route.tcl $$(FLOW_COMMON) $$(FUNC_SDC) $$<
 
-$(BUILD_DIR)/eco2.odb: $(STAMPS)/eco2
-	REPAIR_FROM=eco REPAIR_TO=eco2 $(OPENROAD) flow/repair.tcl > $(BUILD_DIR)/eco2.log 2>&1 \
-	    || (tail -20 $(BUILD_DIR)/eco2.log; false)
-	@cat $(BUILD_DIR)/reports/eco2.summary.txt
-
-$(STAMPS)/eco3: $(BUILD_DIR)/eco2.odb FORCE
-	@$(STAMP) $@ flow/repair.tcl flow/$(LEVEL)/clock.tcl flow/$(LEVEL)/route.tcl $(FLOW_COMMON) $(FUNC_SDC) $<
-
-$(BUILD_DIR)/eco3.odb: $(STAMPS)/eco3
-	REPAIR_FROM=eco2 REPAIR_TO=eco3 $(OPENROAD) flow/repair.tcl > $(BUILD_DIR)/eco3.log 2>&1 \
-	    || (tail -20 $(BUILD_DIR)/eco3.log; false)
-	@cat $(BUILD_DIR)/reports/eco3.summary.txt
+$$(BUILD_DIR)/$(1).odb: $$(STAMPS)/$(1)
+	REPAIR_FROM=$(2) REPAIR_TO=$(1) $$(OPENROAD) flow/repair.tcl > $$(BUILD_DIR)/$(1).log 2>&1 \
+	    || (tail -20 $$(BUILD_DIR)/$(1).log; false)
+	@cat $$(BUILD_DIR)/reports/$(1).summary.txt
+endef
+$(eval $(call eco_round,eco2,eco))
+$(eval $(call eco_round,eco3,eco2))
+$(eval $(call eco_round,eco4,eco3))
+$(eval $(call eco_round,eco5,eco4))
 
 LAST_ECO_mvu_slice = eco3
-LAST_ECO_mvu       = eco3
+LAST_ECO_mvu       = eco5
 LAST_ECO           = $(LAST_ECO_$(LEVEL))
 
 eco: $(BUILD_DIR)/$(LAST_ECO).odb

@@ -303,7 +303,9 @@ global_route -start_incremental
 set cells_before [llength [$block getInsts]]
 if {!$hold_only} {
     if {[info exists repair(port_skew)]} { speed_late_port_leaves $repair(port_skew) $repair(port_skew_skipped) }
-    if {[info exists repair(port_delay)]} { delay_early_port_leaves {*}$repair(port_delay) $repair(port_skew_skipped) }
+    if {[info exists repair(port_delay)] && $to in $repair(port_delay_rounds)} {
+        delay_early_port_leaves {*}$repair(port_delay) $repair(port_skew_skipped)
+    }
     if {[info exists repair(clock_slew)]} { split_slow_clock_leaves {*}$repair(clock_slew) }
     if {[info exists repair(slew_buffer)]} { split_slow_loads $repair(slew_buffer) $repair(slew_group) }
     repair_design_margins
