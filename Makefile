@@ -169,7 +169,8 @@ $(BUILD_DIR)/eco.odb: $(STAMPS)/eco
 
 # Further ECO rounds, each from the round before. The slice's second round
 # loads both corners, and its third repairs hold at FF alone on the second
-# round's extracted wires. The top's rounds alternate between SS and FF.
+# round's extracted wires. The top's second round loads SS alone and its
+# third repairs hold at FF alone.
 define eco_round
 $$(STAMPS)/$(1): $$(BUILD_DIR)/$(2).odb FORCE
 	@$$(STAMP) $$@ flow/repair.tcl flow/$$(LEVEL)/clock.tcl flow/$$(LEVEL)/route.tcl $$(FLOW_COMMON) $$(FUNC_SDC) $$<
@@ -181,11 +182,9 @@ $$(BUILD_DIR)/$(1).odb: $$(STAMPS)/$(1)
 endef
 $(eval $(call eco_round,eco2,eco))
 $(eval $(call eco_round,eco3,eco2))
-$(eval $(call eco_round,eco4,eco3))
-$(eval $(call eco_round,eco5,eco4))
 
 LAST_ECO_mvu_slice = eco3
-LAST_ECO_mvu       = eco5
+LAST_ECO_mvu       = eco3
 LAST_ECO           = $(LAST_ECO_$(LEVEL))
 
 eco: $(BUILD_DIR)/$(LAST_ECO).odb

@@ -75,14 +75,6 @@ proc cell_places {} {
 }
 set places_before [cell_places]
 
-# Loads left over the slew limit on their routed wires get buffers of their
-# own, a few neighbours to each buffer. repair_design judges a net by its
-# estimated tree: it left 72 load pins of the slice's bank read multiplexer
-# at up to 429 ps against 320 ps on the extracted wires of its ECO, where
-# the driver's own slew was 20 ps (run third_pass). Loads within the design
-# margin of the limit were counted too in one trial: 85 buffers on 79 nets,
-# after which the slice missed setup by 16.1 ps and hold by 42.5 ps at the
-# bank inputs once routed (run fourth_pass), so only loads over the limit are.
 # Whether a point in database units lies on a macro or hardened block
 proc on_macro {x y} {
     foreach inst [[ord::get_db_block] getInsts] {
@@ -93,6 +85,14 @@ proc on_macro {x y} {
     return 0
 }
 
+# Loads left over the slew limit on their routed wires get buffers of their
+# own, a few neighbours to each buffer. repair_design judges a net by its
+# estimated tree: it left 72 load pins of the slice's bank read multiplexer
+# at up to 429 ps against 320 ps on the extracted wires of its ECO, where
+# the driver's own slew was 20 ps (run third_pass). Loads within the design
+# margin of the limit were counted too in one trial: 85 buffers on 79 nets,
+# after which the slice missed setup by 16.1 ps and hold by 42.5 ps at the
+# bank inputs once routed (run fourth_pass), so only loads over the limit are.
 proc split_slow_loads {cell group} {
     global reports
     set block [ord::get_db_block]
@@ -159,11 +159,12 @@ proc split_slow_loads {cell group} {
     return $count
 }
 
-# The registers next to the ports (the first ones after each input and the
-# last ones before each output, clock gates among them), with their clock pins,
-# and the mean clock arrival over them. Ports that match a pattern of
-# skipped are left out.
-proc port_registers {skipped} {
+# Port registers clocked later than the port registers' mean by more than
+# the allowance get the SLVT flavour of their clock buffers. The slice's bank
+# write registers, behind leaf buffers beyond a bank, came 65.7 ps after the
+# mean at sign-off, against 62.5 ps (run third_pass, after its ECO); the
+# flavour takes 4 to 9 ps off them on the same wires.
+proc speed_late_port_leaves {allowance skipped} {
     set ports {}
     foreach port [concat [all_inputs] [all_outputs]] {
         set name [get_full_name $port]
@@ -179,16 +180,7 @@ proc port_registers {skipped} {
     }
     set sum 0.0
     dict for {name pin} $registers { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
-    return [list $registers [expr {$sum / max(1, [dict size $registers])}]]
-}
-
-# Port registers clocked later than the port registers' mean by more than
-# the allowance get the SLVT flavour of their clock buffers. The slice's bank
-# write registers, behind leaf buffers beyond a bank, came 65.7 ps after the
-# mean at sign-off, against 62.5 ps (run third_pass, after its ECO); the
-# flavour takes 4 to 9 ps off them on the same wires.
-proc speed_late_port_leaves {allowance skipped} {
-    lassign [port_registers $skipped] registers mean
+    set mean [expr {$sum / max(1, [dict size $registers])}]
 
     # The path's buffers are taken from the leaf upwards while the register
     # stays late.
@@ -210,56 +202,6 @@ proc speed_late_port_leaves {allowance skipped} {
         }
     }
     puts [format "repair: port registers' mean clock arrival %.1f ps, %d clock buffers made SLVT" $mean [llength $swapped]]
-}
-
-# Port registers clocked earlier than the port registers' mean by more than
-# the allowance wait behind buffers ahead of their leaf buffer, one buffer at
-# a time until the leaf's earliest such register is no more than target
-# before the mean, at most limit buffers a leaf. At the top, the tree
-# builder hung a register tree on the clock port beside the root buffer, and
-# the root delay that balances the slices moved only the root buffer's
-# loads, so the port registers on that tree came up to 108 ps before the
-# mean at sign-off, against 62.5 ps (run fourth_pass). Leaves behind a clock
-# gate are left, since their gate would move its whole branch.
-proc delay_early_port_leaves {allowance target limit cell skipped} {
-    global reports
-    lassign [port_registers $skipped] registers mean
-    set leaves [dict create]
-    dict for {name pin} $registers {
-        if {$mean - [get_property $pin arrival_max_rise] <= $allowance} continue
-        if {[string match ICG* [get_property [get_cells $name] ref_name]]} continue
-        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-        if {[llength $driver] != 1} continue
-        if {![string match BUF* [get_property [get_cells -of_objects $driver] ref_name]]} continue
-        dict lappend leaves [get_full_name [get_cells -of_objects $driver]] $pin
-    }
-    set master [lindex [get_lib_cells $cell] 0]
-    set handle [open $reports/port_delay.txt w]
-    puts $handle [format "port registers' mean clock arrival %.1f ps, allowance %.1f ps, target %.1f ps" $mean $allowance $target]
-    set count 0
-    dict for {leaf pins} $leaves {
-        set inst [[ord::get_db_block] findInst $leaf]
-        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-        lassign [$inst getLocation] x y
-        set earliest [tcl::mathfunc::min {*}[lmap pin $pins { get_property $pin arrival_max_rise }]]
-        set before $earliest
-        set added 0
-        while {$mean - $earliest > $target && $added < $limit} {
-            set input [get_pins -of_objects [get_cells $leaf] -filter "direction == input"]
-            insert_buffer -net [get_nets -of_objects $input] -load_pins $input -buffer_cell $master \
-                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-                -buffer_name port_delay_$count -net_name port_delay_net_$count
-            # insert_buffer appends a number to the names that it is given.
-            [[sta::sta_to_db_pin $input] getNet] setSigType CLOCK
-            incr count
-            incr added
-            set earliest [tcl::mathfunc::min {*}[lmap pin $pins { get_property $pin arrival_max_rise }]]
-        }
-        puts $handle [format "%-36s %3d registers, earliest %6.1f ps before the mean, %6.1f ps after %d buffers" \
-                          $leaf [llength $pins] [expr {$mean - $before}] [expr {$mean - $earliest}] $added]
-    }
-    close $handle
-    puts "repair: $count clock buffers delay [dict size $leaves] leaves of early port registers"
 }
 
 # Register clock pins over the slew limit at the session's slow corner (the
@@ -303,9 +245,6 @@ global_route -start_incremental
 set cells_before [llength [$block getInsts]]
 if {!$hold_only} {
     if {[info exists repair(port_skew)]} { speed_late_port_leaves $repair(port_skew) $repair(port_skew_skipped) }
-    if {[info exists repair(port_delay)] && $to in $repair(port_delay_rounds)} {
-        delay_early_port_leaves {*}$repair(port_delay) $repair(port_skew_skipped)
-    }
     if {[info exists repair(clock_slew)]} { split_slow_clock_leaves {*}$repair(clock_slew) }
     if {[info exists repair(slew_buffer)]} { split_slow_loads $repair(slew_buffer) $repair(slew_group) }
     repair_design_margins

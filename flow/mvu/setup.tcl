@@ -48,14 +48,12 @@ set hold_unchecked_clocks {clk cfg_clk}
 # (-38.8 ps at FF in flat timing of run third_pass).
 set repair(corners,eco) ff
 
-# Further rounds alternate: SS alone (clock leaves, slew, setup, and hold
-# between the two clocks as well), then hold at FF alone. Each SS round
-# times its own new nets by wire load, so hold is left to the FF round
-# after it, on extracted wires.
+# A second round loads SS alone (clock leaves, slew, setup, and hold
+# between the two clocks as well), and a third repairs hold at FF alone on
+# the second round's extracted wires, since the second times its own new
+# nets by wire load.
 set repair(corners,eco2) ss
 set repair(corners,eco3) ff
-set repair(corners,eco4) ss
-set repair(corners,eco5) ff
 
 # ------------------------------------------------------------------
 # Floorplan
@@ -148,14 +146,9 @@ set design_margin(cap)  10
 set repair(slew_buffer) BUFx4_ASAP7_75t_R
 set repair(slew_group)  8
 
-# In the fourth round, port registers more than 45 ps before the port
-# registers' mean clock arrival wait behind root buffers ahead of their leaf
-# until the earliest is within 20 ps of it, at most eight a leaf. Clock pins over 50 ps of slew at
-# SS get a leaf buffer beside them (the clock limit is 60 ps at TT).
-set repair(port_delay)        [list 45 20 8 $platform(cts_root)]
-set repair(port_delay_rounds) eco4
-set repair(port_skew_skipped) {clk rst_n cfg_rst_n scan_* test_mode}
-set repair(clock_slew)        [list 50 [lindex $platform(cts_buffers) 1]]
+# Clock pins over 50 ps of slew at SS get a leaf buffer beside them (the
+# clock limit is 60 ps at TT).
+set repair(clock_slew) [list 50 [lindex $platform(cts_buffers) 1]]
 
 # Repair puts buffers on the routes of long nets, some of them over a slice,
 # up to 60 um from the nearest row. Every legalization at the top may move a
