@@ -228,6 +228,44 @@ Overflow comes from global routing and DRC from detailed routing.
      - 522 in the router's report, none at sign-off
      - 77827
 
+   * - `fifth_pass`_
+     - mvu_slice
+     - second ECO round (both corners) on the ECO of ``fourth_pass``
+     - +57.9
+     - 0
+     - -23.6
+     - 0
+     - 0
+     - 14657
+   * - `fifth_pass`_
+     - mvu_slice
+     - third ECO round (hold at FF); GDS from it; sign-off PASS
+     - +244.4 at FF in the ECO; +57.1 at sign-off
+     - 0
+     - +10.2 in the ECO; +10.2 at sign-off
+     - 0
+     - 0
+     - 14657
+
+   * - `fifth_pass`_
+     - mvu
+     - second ECO round (SS) on the FF-only ECO of ``fourth_pass``
+     - +18.9
+     - 0
+     - +1.6 (SS)
+     - 0
+     - 2
+     - 77827
+   * - `fifth_pass`_
+     - mvu
+     - third ECO round (hold at FF); GDS from it; sign-off
+     - +279.9 at FF in the ECO; +18.2 at sign-off (SS)
+     - 0
+     - +4.5 in the ECO; +5.3 at sign-off
+     - 0
+     - 2 in the router's report and at sign-off
+     - 77827
+
 .. _slice_placement: slice_placement.rst
 .. _top_placement: top_placement.rst
 .. _clean_placement: clean_placement.rst
@@ -236,3 +274,4 @@ Overflow comes from global routing and DRC from detailed routing.
 .. _second_pass: second_pass.rst
 .. _third_pass: third_pass.rst
 .. _fourth_pass: fourth_pass.rst
+.. _fifth_pass: fifth_pass.rst

@@ -21,50 +21,49 @@ routed slice is in `runs/slice_final.png`.
 
 ## Status
 
-The design is **not signed off**. The figures below come from run
-`fourth_pass` (`runs/fourth_pass.rst`): the top rebuilt from its floorplan
-on the flow of commits 3261355 and c739238, repaired on that of commit
-41421b5 and mended by its FF-only hold ECO on that of commit 1892619, the
-slice's ECO run again on its repaired database of run
-`third_pass` (the second of three trials stands, commit 1892619). Figures
-still marked `third_pass` or `second_pass` come from those runs.
+The design is **not signed off**: the slice passes sign-off, the top does
+not. The figures below come from run `fifth_pass` (`runs/fifth_pass.rst`):
+both levels took further ECO rounds on their databases of run
+`fourth_pass`, on the flow of commits 9a22508 and bd1e591 (the top's
+shift-mode SDC from commit e8a6793). Figures still marked `fourth_pass`,
+`third_pass` or `second_pass` come from those runs.
 
 * Closed: specification, reference model, RTL of both levels, the
   self-checking testbench (12 runs, passing, with mutation and coverage
   checks, both in CI), constraints by level and mode, the four-state reset
   check. The RTL is frozen at commit 6690002 (below).
-* The slice is routed, repaired, mended by a scripted ECO and streamed to
-  GDS. Its whole sign-off run is SIGNOFF OPEN with 26 checks passing:
-  setup (+57.3 ps), hold (+7.1 ps at FF), clocks (port-register skew now
-  within 62.5 ps at every corner), routing, DRC, LVS, IR drop, equivalence,
-  gate-level simulation, crossings and power among them. Open: 4 slew
-  misses up to 359 ps on bank write registers' scan inputs, and the run
-  record.
-* The top is routed with no violations (2 h 9 min; 29 left after 4 h in
-  `third_pass`), repaired after routing, mended by an ECO that repairs
-  hold at FF alone, and streamed to GDS. Its whole sign-off run is SIGNOFF
-  OPEN with 24 checks passing: routing, LVS (no shorts; 5 before), IR drop
-  (1.16% and 1.38% against 1.6%), macros, structure, equivalence and
-  gate-level simulation among them, and functional hold at every corner.
-  Open: setup -15.7 ps (3 endpoints; -95.4 ps before), shift-mode hold
-  -116.9 ps at SS from `s_axil_wdata`, port skew (108.0 ps) and clock slew,
-  271 slew misses, DRC (only M4.W.3, below), levels and the record.
-* The top's DRC finds only M4.W.3, 2,130 markers, each on a bank's M4
-  supply pin inside a slice, where the slice grid's V4 landing pads stand.
-  `signoff` draws the banks' LEF pins in the slice's own run but not
-  inside the slice's GDS at the top; this is a `tool:` row in
-  `signoff/pending`, and `scripts/check_bank_pads.py` (`make
-  check-bank-pads`) stands in: it finds all 2,130 markers on bank pins.
+* The slice is signed off: its whole sign-off run on the database of its
+  third ECO round is SIGNOFF PASS with 28 checks, setup +57.1 ps and hold
+  +10.2 ps at FF among them, and its figures are in `runs/signoff.csv`.
+* The top is routed, repaired after routing, mended by three ECO rounds
+  and streamed to GDS. Its whole sign-off run is SIGNOFF OPEN with 25
+  checks passing: setup (+18.2 ps) and hold (+5.3 ps) in both modes at
+  every corner, clock slew, LVS, IR drop (below), equivalence, gate-level
+  simulation and the levels check (the slice passes) among them. Open:
+  port-register skew (108.2 ps at SS against 62.5 ps), 12 slew misses up
+  to 355 ps (271 before), 2 M2 spacing violations at the edge of slice 2,
+  DRC (only M4.W.3, below) and the record.
+* The top's DRC finds only M4.W.3, 1,700 markers in its sampled windows,
+  each on a bank's M4 supply pin inside a slice, where the slice grid's V4
+  landing pads stand. `signoff` draws the banks' LEF pins in the slice's
+  own run but not inside the slice's GDS at the top; this is a `tool:` row
+  in `signoff/pending` (tried again with signoff 1.6d), and
+  `scripts/check_bank_pads.py` (`make check-bank-pads`) stands in: it
+  finds all 1,700 markers on bank pins.
 * Flat timing across the hierarchy finds a setup miss the top's sign-off
-  does not show: -264.7 ps into slice 0 on the transpose path, whose net
-  crosses slice 1 from a single BUFx4 (112.4 fF).
+  does not show: -185.7 ps into slice 0 on the transpose path. The slices'
+  timing views carry no input slew limit, so neither the flow nor
+  sign-off limits slew at the slices' inputs: a probe with a limit of
+  320 ps on the whole design found 844 slice input pins over it, up to
+  1.81 ns. The views need that limit and the top a rebuild.
 * Requirement 9 is missed: 70.8% of the slice's nets within 10% on
-  capacitance against 90%, and the estimated WNS is 21.8 ps from the
-  extracted one against 20 ps. Requirement 10 passes on the slice's run;
-  the top has no stage margins yet.
-* Not done: the transpose path into slice 0; shift-mode hold at the top;
-  the top's port skew (a register branch of the tree stays early); the
-  slew misses; layer RC refit.
+  capacitance against 90%; the estimated WNS is now within 20 ps of the
+  extracted one (16.6 ps). Requirement 10 passes on the slice's run; the
+  top has no stage margins yet.
+* Not done: the slices' input slew limit and the top's rebuild on it; the
+  top's port skew (the clock stage's root delay must also delay the
+  register tree that the tree builder hangs on the clock port); the last
+  slew misses and the 2 spacing violations; layer RC refit.
 * Every check that a whole run did not pass stands in `signoff/pending`
   with its figure.
 
@@ -75,8 +74,8 @@ Coverage (100% of lines and branches at the slice, passing at the top) and
 mutation runs are part of `make ci`. From here an RTL change needs a reason
 from a report, a review or a failing test. The top's reduction paths missed
 setup by 95.4 ps after routing in run `third_pass`, with no post-route
-repair; repaired after routing in run `fourth_pass`, the top misses by
-15.7 ps on 3 endpoints, so no RTL change is made.
+repair; repaired after routing and mended by ECO rounds in run
+`fifth_pass`, the top meets setup by 18.2 ps, so no RTL change is made.
 
 ## Targets and results
 
@@ -85,26 +84,26 @@ names the run that made it; runs are recorded in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clock | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C | slice, sign-off: +57.3 ps setup; top, sign-off: -15.7 ps (3 endpoints in the reduction path); flat timing: -264.7 ps into slice 0 (transpose path) | `fourth_pass` |
-| hold at FF | met | slice, sign-off: +7.1 ps; top, sign-off: functional hold met at every corner; shift mode -59.5 ps at FF, -116.9 ps at SS (30 endpoints from `s_axil_wdata`) | `fourth_pass` |
+| clock | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C | slice, sign-off: +57.1 ps setup; top, sign-off: +18.2 ps; flat timing: -185.7 ps into slice 0 (transpose path, slews at the slices' inputs) | `fifth_pass` |
+| hold at FF | met | slice, sign-off: +10.2 ps; top, sign-off: +5.3 ps, met in both modes at every corner; flat timing: -3.6 ps at FF out of the slices (18 endpoints) | `fifth_pass` |
 | sustained throughput | 8 complex MACs a cycle (`bench_cmac_per_cycle` >= 8.0) | 8.000, every stored result word checked | testbench `workload` run |
 | operand latency | a row or column read at the lanes 5 cycles after the bundle enters | 5 from the accepting edge; scalar result in the queue at n+14 | testbench `latency` run |
-| cells in each slice | 25,000 (at most 50,000 synthesized, locked) | 32,790 synthesized, 37,898 routed without taps and fill | `fourth_pass` |
-| cells at the top | 13,000 (at most 26,000, locked) | 18,282 synthesized, 27,241 routed without taps and fill | `fourth_pass` |
+| cells in each slice | 25,000 (at most 50,000 synthesized, locked) | 32,790 synthesized, 37,957 routed without taps and fill | `fifth_pass` |
+| cells at the top | 13,000 (at most 26,000, locked) | 18,282 synthesized, 27,580 routed without taps and fill | `fifth_pass` |
 | SRAMs | 18 | 18 (16 fakeram_256x64, 2 fakeram7_256x256) | `second_pass` |
 | multipliers a lane | 2 to 4, 4 planned | 3 (nearest to the planned cell count) | first synthesis |
-| scan chains | 16 a slice, 12 at the top, none over 350 flops | slice 16 of 219, top 12 of 293 to 300; all 76 chains of the top and its slices shifted through at gate level | `fourth_pass` |
+| scan chains | 16 a slice, 12 at the top, none over 350 flops | slice 16 of 219, top 12 of 293 to 300; all 76 chains of the top and its slices shifted through at gate level | `fifth_pass` |
 | outline | 5:1, slices at 52% | 623.916 x 124.740 um (5.002:1); slice 117.504 x 124.740 um at 51.5% routed | `third_pass` |
-| channels between slices | at most 12 um | 9.99 um | `fourth_pass` |
-| SLVT share | at most 35% of cells | slice 9.3%, top 7.4% routed | `fourth_pass` |
+| channels between slices | at most 12 um | 9.99 um | `fifth_pass` |
+| SLVT share | at most 35% of cells | slice 9.3%, top 7.3% routed | `fifth_pass` |
 | testbench | 12 runs, mutants 85% all and 70% control | 12 passed; mutants 96.7% and 85.0% at the slice, passed at the top | `second_pass` |
 | coverage | 90% of lines and branches | slice 100% of lines and branches; top passed | `second_pass` |
 | reset | no control output unknown after reset | passed for six release orders, fails as it must on an unknown reset | `scripts/reset_xcheck.sh` |
-| IR drop | 1.6% top, 0.4% slice per rail | top 1.16% (VDD) and 1.38% (VSS) at 175 mW, fed at its bump pads; slice passes at 34.2 mW, fed at the top's via-stack landings | `fourth_pass` |
-| DRC, LVS, antennas | clean | slice clean (DRC in 36 windows, LVS, no antenna rules in the kit); top: routing and LVS clean, DRC in 164 windows only M4.W.3 (2,130, all on bank pins inside the slices, a `tool:` row) | `fourth_pass` |
-| layer RC fit (requirement 9) | within 10% on 90% of nets, WNS within 20 ps | missed: 70.8% of the slice's nets within 10%; WNS 21.8 ps apart on the final slice | `fourth_pass` |
-| stage margins (requirement 10) | sign-off WNS no worse than each stage's WNS minus its margin | slice passes (placement 170, clock tree 85, global route 15, repair 10 ps; sign-off +57.3 ps); top margins not set | `fourth_pass` |
-| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF OPEN, 26 checks pass, open on electrical (4 slew misses) and the record; top: SIGNOFF OPEN, 24 checks pass, open items on the pending list | `fourth_pass` |
+| IR drop | 1.6% top, 0.4% slice per rail | top 1.16% (VDD) and 1.39% (VSS) at 175 mW, fed at its bump pads; slice passes at 34.2 mW, fed at the top's via-stack landings | `fifth_pass` |
+| DRC, LVS, antennas | clean | slice clean (DRC in 36 windows, LVS, no antenna rules in the kit); top: LVS clean, 2 M2 spacing violations at the edge of slice 2, DRC in 164 windows only M4.W.3 (1,700, all on bank pins inside the slices, a `tool:` row) | `fifth_pass` |
+| layer RC fit (requirement 9) | within 10% on 90% of nets, WNS within 20 ps | missed: 70.8% of the slice's nets within 10%; WNS 16.6 ps apart on the final slice | `fifth_pass` |
+| stage margins (requirement 10) | sign-off WNS no worse than each stage's WNS minus its margin | slice passes (placement 170, clock tree 85, global route 15, repair 10 ps; sign-off +57.1 ps); top margins not set | `fifth_pass` |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 28 checks, recorded; top: SIGNOFF OPEN, 25 checks pass, open items on the pending list | `fifth_pass` |
 
 ## Layout of the repository
 
