@@ -155,7 +155,11 @@ iterations and kept them through the remaining ones of the 20 allowed::
 The 2 are M2 spacing between the edge of slice 2 and the net of a slew
 buffer that the second round placed in the channel beside it, which drives
 a load on the far side of the slice. Sign-off's routing check finds the
-same 2; they stand in ``signoff/pending``.
+same 2; they stand in ``signoff/pending``. A trial fourth round (hold at FF,
+12 threads), which routes the nets of the third round's violations afresh,
+ended on the same net with 2 such violations after 20 iterations (149, 99,
+93, 7, 7, then 2) and was not kept. The buffer itself must move away from
+the slice's edge.
 
 3.3 Port delay, stopped
 -----------------------
