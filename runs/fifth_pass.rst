@@ -11,7 +11,8 @@ Run record: fifth pass
 
 Both levels kept their routed databases of run ``fourth_pass`` and had
 further ECO rounds on them, each from the round before, on the flow of
-commit 9a22508 (stages run from a copy of the flow taken at their start).
+commit 9a22508 for the slice and bd1e591 for the top (each stage ran from a
+copy of the flow taken at its start, whose steps those commits hold).
 The slice now passes sign-off. The figures come from the flow's reports and
 from ``signoff``, as each section names.
 

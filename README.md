@@ -24,9 +24,9 @@ routed slice is in `runs/slice_final.png`.
 The design is **not signed off**: the slice passes sign-off, the top does
 not. The figures below come from run `fifth_pass` (`runs/fifth_pass.rst`):
 both levels took further ECO rounds on their databases of run
-`fourth_pass`, on the flow of commits 9a22508 and bd1e591 (the top's
-shift-mode SDC from commit e8a6793). Figures still marked `fourth_pass`,
-`third_pass` or `second_pass` come from those runs.
+`fourth_pass`, on the flow of commit 9a22508 (slice) and bd1e591 (top),
+with the top's shift-mode SDC of commit e8a6793. Figures still marked
+`fourth_pass`, `third_pass` or `second_pass` come from those runs.
 
 * Closed: specification, reference model, RTL of both levels, the
   self-checking testbench (12 runs, passing, with mutation and coverage
@@ -54,8 +54,8 @@ shift-mode SDC from commit e8a6793). Figures still marked `fourth_pass`,
   does not show: -185.7 ps into slice 0 on the transpose path. The slices'
   timing views carry no input slew limit, so neither the flow nor
   sign-off limits slew at the slices' inputs: a probe with a limit of
-  320 ps on the whole design found 844 slice input pins over it, up to
-  1.81 ns. The views need that limit and the top a rebuild.
+  320 ps on the whole design (the top of `fourth_pass`) found 844 slice
+  input pins over it, up to 1.81 ns. The views need that limit and the top a rebuild.
 * Requirement 9 is missed: 70.8% of the slice's nets within 10% on
   capacitance against 90%; the estimated WNS is now within 20 ps of the
   extracted one (16.6 ps). Requirement 10 passes on the slice's run; the
