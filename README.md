@@ -138,7 +138,7 @@ and is not committed.
 | `bash tb/run_bench.sh` | builds the testbench in Verilator and plays all twelve runs |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
 | `make signoff` | both levels from a clean checkout to GDS and views, each level's whole `signoff` run and its own checks (hours) |
-| `make finish LEVEL=mvu_slice` | one level through a stage (`synth`, `floorplan`, `global_place`, `place`, `clock`, `route`, `repair`, `finish`); `make views` writes a finished level's LEF and Liberty, one corner a session |
+| `make finish LEVEL=mvu_slice` | one level through a stage (`synth`, `floorplan`, `global_place`, `place`, `clock`, `route`, `repair`, `eco`, `finish`); `eco` runs the post-route ECO rounds (to `eco3` at both levels); `make views` writes a finished level's LEF and Liberty, one corner a session |
 | `make own-checks LEVEL=mvu_slice` | the project's own checks of a finished level (layout, port clocks, scan shift, and at the slice the layer RC and stage margins, at the top flat timing) |
 | `make power-sources LEVEL=mvu_slice` | the feed points for sign-off's IR drop |
 | `make fit-rc LEVEL=mvu_slice` | fits the layer RC to the routed level's extraction (`flow/layer_rc.tcl`) |
