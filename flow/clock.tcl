@@ -422,35 +422,47 @@ proc drive_early {iterm target candidates} {
     return [list [clock_arrival_at [get_pins [$inst getName]/[[$iterm getMTerm] getName]]] [[lindex [lindex $best 1] 1] getName]]
 }
 
-# One more buffer between the root buffer and every load of its net but the
-# block chains, placed on the root buffer
+# One more buffer behind each tree buffer on the clock port, between it and
+# every load of its net but the block chains. The tree builder hangs a
+# register branch on the port through its own delay chain beside the root
+# buffer; delayed at the root alone, that branch stayed early and its port
+# registers stood 108.2 ps from the rest at sign-off (run fifth_pass).
 proc delay_root {index} {
     global block clock
     set port_net [[$block findBTerm clk] getNet]
-    set root ""
+    set roots {}
     foreach iterm [$port_net getITerms] {
-        if {[string match clkbuf* [[$iterm getInst] getName]]} { set root [$iterm getInst] }
+        set inst [$iterm getInst]
+        set name [$inst getName]
+        if {([string match clkbuf* $name] || [string match delaybuf* $name]) && ![string match clkbuf_block_* $name]} {
+            lappend roots $inst
+        }
     }
-    if {$root eq ""} { error "clock: no root buffer on the clock port" }
-    foreach iterm [$root getITerms] {
-        if {[$iterm isOutputSignal]} { set root_net [$iterm getNet] }
-    }
+    if {![llength $roots]} { error "clock: no tree buffer on the clock port" }
     set master [[ord::get_db] findMaster $clock(root_buffer)]
-    set buffer [odb::dbInst_create $block $master delaybuf_root_$index]
-    set net [odb::dbNet_create $block clknet_root_delay_$index]
-    $net setSigType CLOCK
-    foreach iterm [$root_net getITerms] {
-        if {[$iterm isOutputSignal] || [string match clkbuf_block_* [[$iterm getInst] getName]]} continue
-        $iterm disconnect
-        $iterm connect $net
+    set branch 0
+    foreach root $roots {
+        foreach iterm [$root getITerms] {
+            if {[$iterm isOutputSignal]} { set root_net [$iterm getNet] }
+        }
+        set buffer [odb::dbInst_create $block $master delaybuf_root_${index}_$branch]
+        set net [odb::dbNet_create $block clknet_root_delay_${index}_$branch]
+        $net setSigType CLOCK
+        foreach iterm [$root_net getITerms] {
+            if {[$iterm isOutputSignal] || [string match clkbuf_block_* [[$iterm getInst] getName]]} continue
+            $iterm disconnect
+            $iterm connect $net
+        }
+        foreach pin [$buffer getITerms] {
+            if {[$pin isInputSignal]} { $pin connect $root_net }
+            if {[$pin isOutputSignal]} { $pin connect $net }
+        }
+        $buffer setLocation [[$root getBBox] xMin] [[$root getBBox] yMin]
+        $buffer setPlacementStatus PLACED
+        incr branch
     }
-    foreach pin [$buffer getITerms] {
-        if {[$pin isInputSignal]} { $pin connect $root_net }
-        if {[$pin isOutputSignal]} { $pin connect $net }
-    }
-    $buffer setLocation [[$root getBBox] xMin] [[$root getBBox] yMin]
-    $buffer setPlacementStatus PLACED
     estimate_parasitics -placement
+    return [llength $roots]
 }
 
 # Block clock pins go on the root net. The top's registers then wait behind
@@ -475,6 +487,7 @@ if {[llength $block_clocks]} {
     }
 
     set added 0
+    set delay_buffers 0
     while 1 {
         set mean [mean_clock_arrival clk ss]
         set total 0.0
@@ -483,7 +496,7 @@ if {[llength $block_clocks]} {
         }
         set late [expr {$total / ([llength $block_arrivals] / 2)}]
         if {$late - $mean <= $clock(block_tolerance) || $added >= $clock(root_delay_limit)} break
-        delay_root $added
+        incr delay_buffers [delay_root $added]
         incr added
     }
 
@@ -500,7 +513,7 @@ if {[llength $block_clocks]} {
         puts $early_report [format "%-32s pin %6.1f ps + insertion %6.1f ps = %6.1f ps, %+6.1f ps from the mean" \
                           $pin_name $arrival $insertion [expr {$arrival + $insertion}] [expr {$arrival + $insertion - $mean}]]
     }
-    puts $early_report [format "%-32s %d buffers" "root delay" $added]
+    puts $early_report [format "%-32s %d steps, %d buffers" "root delay" $added $delay_buffers]
 }
 if {[info exists clock(early_pins)]} {
     set candidates [tree_candidates]

@@ -76,8 +76,39 @@ if {$stage in {route repair final}} {
 # Views
 # ------------------------------------------------------------------
 
-write_timing_model -library_name ${level}_$::env(VIEW_NAME) -cell_name $level \
-    $views/${level}_$::env(VIEW_NAME).lib
+set model $views/${level}_$::env(VIEW_NAME).lib
+write_timing_model -library_name ${level}_$::env(VIEW_NAME) -cell_name $level $model
+
+# The model carries no slew limit, so the level above would drive the
+# level's inputs with any slew: 844 slice inputs of the top stood over 320 ps,
+# up to 1.81 ns (run fifth_pass). The cell library's default limit goes into
+# the model, in the model's time unit.
+proc liberty_header {file} {
+    set handle [open $file]
+    set text [read $handle 20000]
+    close $handle
+    if {![regexp {time_unit\s*:\s*"?1(ps|ns)"?\s*;} $text match unit]} { error "views: no time unit in $file" }
+    set limit ""
+    regexp {default_max_transition\s*:\s*([0-9.]+)\s*;} $text match limit
+    return [list $unit $limit]
+}
+lassign [liberty_header [lindex $platform(libs,ss) 0]] cell_unit cell_limit
+if {$cell_limit eq ""} { error "views: no default slew limit in [lindex $platform(libs,ss) 0]" }
+set limit_ps [expr {$cell_unit eq "ps" ? $cell_limit : $cell_limit * 1000.0}]
+
+set handle [open $model]
+set text [read $handle]
+close $handle
+if {![regexp {\n(\s*)time_unit\s*:\s*"?1(ps|ns)"?\s*;[^\n]*\n} $text line indent unit]} {
+    error "views: no time unit in $model"
+}
+if {[string match "*default_max_transition*" $text]} { error "views: $model already sets a slew limit" }
+set limit [expr {$unit eq "ps" ? $limit_ps : $limit_ps / 1000.0}]
+set text [string map [list $line "$line${indent}default_max_transition : $limit;\n"] $text]
+set handle [open $model w]
+puts -nonewline $handle $text
+close $handle
+puts "views: $model limits slew to $limit $unit"
 
 # The abstract blocks every layer the level uses, so that the level above
 # routes over it only on its own layers.

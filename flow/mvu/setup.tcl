@@ -111,6 +111,20 @@ set power(bump_pitch)    50.0
 set power(bump_pad)      16.0
 
 # ------------------------------------------------------------------
+# Setup margins
+# ------------------------------------------------------------------
+
+# Each stage repairs setup to its own margin, sized from the drift to
+# sign-off measured on the top of runs fourth_pass and fifth_pass. Placement
+# and the clock tree lost 89.6 and 4.8 ps, the clock stage's tree insertion
+# 151.6 ps before its repair. Global and detailed route lost 28.3 and gained
+# 2.6 ps, and the post-route repair met setup again.
+set stage_margin(place)        100
+set stage_margin(clock)        30
+set stage_margin(global_route) 15
+set stage_margin(repair)       10
+
+# ------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------
 
