@@ -133,8 +133,11 @@ route: $(BUILD_DIR)/route.odb
 repair: $(BUILD_DIR)/repair.odb
 finish: $(BUILD_DIR)/final.odb
 
+# The clock pins of hardened blocks and early pins are the top's alone.
+CLOCK_BLOCKS_mvu = flow/clock_blocks.tcl
+
 $(STAMPS)/clock: $(BUILD_DIR)/place.odb FORCE
-	@$(STAMP) $@ flow/clock.tcl flow/$(LEVEL)/clock.tcl $(FLOW_COMMON) $(FUNC_SDC) $<
+	@$(STAMP) $@ flow/clock.tcl $(CLOCK_BLOCKS_$(LEVEL)) flow/$(LEVEL)/clock.tcl $(FLOW_COMMON) $(FUNC_SDC) $<
 
 $(BUILD_DIR)/clock.odb: $(STAMPS)/clock
 	$(OPENROAD) flow/clock.tcl > $(BUILD_DIR)/clock.log 2>&1 || (tail -20 $(BUILD_DIR)/clock.log; false)
@@ -147,10 +150,12 @@ $(BUILD_DIR)/route.odb: $(STAMPS)/route
 	$(OPENROAD) flow/route.tcl > $(BUILD_DIR)/route.log 2>&1 || (tail -20 $(BUILD_DIR)/route.log; false)
 	@cat $(BUILD_DIR)/reports/global_route.summary.txt $(BUILD_DIR)/reports/route.summary.txt
 
+LEVEL_REPAIR = $(wildcard flow/$(LEVEL)/repair.tcl)
+
 # Timing repair on the extracted routed database, with the touched nets
 # routed again
 $(STAMPS)/repair: $(BUILD_DIR)/route.odb FORCE
-	@$(STAMP) $@ flow/repair.tcl flow/$(LEVEL)/clock.tcl flow/$(LEVEL)/route.tcl $(FLOW_COMMON) $(FUNC_SDC) $<
+	@$(STAMP) $@ flow/repair.tcl $(LEVEL_REPAIR) flow/$(LEVEL)/clock.tcl flow/$(LEVEL)/route.tcl $(FLOW_COMMON) $(FUNC_SDC) $<
 
 $(BUILD_DIR)/repair.odb: $(STAMPS)/repair
 	$(OPENROAD) flow/repair.tcl > $(BUILD_DIR)/repair.log 2>&1 || (tail -20 $(BUILD_DIR)/repair.log; false)
@@ -160,7 +165,7 @@ $(BUILD_DIR)/repair.odb: $(STAMPS)/repair
 # own database and extracted SPEF, with the nets of its router violations
 # routed afresh.
 $(STAMPS)/eco: $(BUILD_DIR)/repair.odb FORCE
-	@$(STAMP) $@ flow/repair.tcl flow/$(LEVEL)/clock.tcl flow/$(LEVEL)/route.tcl $(FLOW_COMMON) $(FUNC_SDC) $<
+	@$(STAMP) $@ flow/repair.tcl $(LEVEL_REPAIR) flow/$(LEVEL)/clock.tcl flow/$(LEVEL)/route.tcl $(FLOW_COMMON) $(FUNC_SDC) $<
 
 $(BUILD_DIR)/eco.odb: $(STAMPS)/eco
 	REPAIR_FROM=repair REPAIR_TO=eco $(OPENROAD) flow/repair.tcl > $(BUILD_DIR)/eco.log 2>&1 \
@@ -173,7 +178,7 @@ $(BUILD_DIR)/eco.odb: $(STAMPS)/eco
 # third repairs hold at FF alone.
 define eco_round
 $$(STAMPS)/$(1): $$(BUILD_DIR)/$(2).odb FORCE
-	@$$(STAMP) $$@ flow/repair.tcl flow/$$(LEVEL)/clock.tcl flow/$$(LEVEL)/route.tcl $$(FLOW_COMMON) $$(FUNC_SDC) $$<
+	@$$(STAMP) $$@ flow/repair.tcl $$(LEVEL_REPAIR) flow/$$(LEVEL)/clock.tcl flow/$$(LEVEL)/route.tcl $$(FLOW_COMMON) $$(FUNC_SDC) $$<
 
 $$(BUILD_DIR)/$(1).odb: $$(STAMPS)/$(1)
 	REPAIR_FROM=$(2) REPAIR_TO=$(1) $$(OPENROAD) flow/repair.tcl > $$(BUILD_DIR)/$(1).log 2>&1 \

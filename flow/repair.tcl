@@ -241,6 +241,9 @@ proc split_slow_clock_leaves {limit cell} {
     puts "repair: $count leaf buffers for clock pins over $limit ps"
 }
 
+# A level's own repair steps, which may also replace the procs above
+if {[file exists flow/$level/repair.tcl]} { source flow/$level/repair.tcl }
+
 global_route -start_incremental
 set cells_before [llength [$block getInsts]]
 if {!$hold_only} {

@@ -1,0 +1,316 @@
+# ------------------------------------------------------------------
+# clock_blocks.tcl: hardened block and early clock pins on the tree
+# ------------------------------------------------------------------
+
+# Arrival of clk at a pin at the slow corner, midway between early and late,
+# or nothing where clk does not reach the pin
+proc clock_arrival_at {pin} {
+    sta::worst_slack_cmd max
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $times clk ss]} { return "" }
+    return [sta::time_sta_ui [dict get $times clk ss]]
+}
+
+# Positions of the buffers from a tree net's driver to a pin: one at the
+# driver, then, along a row line level with the pin, each at the farthest
+# row position within a hop of the last, or at the first one past a stretch
+# without rows.
+proc block_chain {from_x from_y to_x to_y} {
+    global block clock dbu
+    set low_y inf
+    set high_y -inf
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set low_y  [expr {min($low_y, [$box yMin])}]
+        set high_y [expr {max($high_y, [$box yMax])}]
+    }
+    set line_y [expr {min(max($to_y, $low_y), $high_y - 1)}]
+    set spans {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] <= $line_y && [$box yMax] > $line_y} {
+            lappend spans [list [expr {[$box xMin] + $dbu}] [expr {[$box xMax] - 2 * $dbu}]]
+        }
+    }
+
+    set hop [expr {round($clock(block_hop) * $dbu)}]
+    set direction [expr {$to_x > $from_x ? 1 : -1}]
+    set positions [list [list $from_x $from_y]]
+    set last $from_x
+    while {abs($to_x - $last) > $hop} {
+        set reach [expr {$last + $direction * $hop}]
+        set farthest ""
+        set beyond ""
+        foreach span $spans {
+            lassign $span left right
+            # farthest legal point between the last buffer and its reach
+            set near [expr {$direction > 0 ? max($left, $last + 1) : min($right, $last - 1)}]
+            set far  [expr {$direction > 0 ? min($right, $reach) : max($left, $reach)}]
+            if {($far - $near) * $direction >= 0} {
+                if {$farthest eq "" || ($far - $farthest) * $direction > 0} { set farthest $far }
+            }
+            # nearest legal point past the reach
+            set first [expr {$direction > 0 ? max($left, $reach) : min($right, $reach)}]
+            if {($first - $reach) * $direction >= 0 && ($first - ($direction > 0 ? $right : $left)) * $direction <= 0
+                && ($to_x - $first) * $direction > 0} {
+                if {$beyond eq "" || ($first - $beyond) * $direction < 0} { set beyond $first }
+            }
+        }
+        if {$farthest ne "" && ($farthest - $last) * $direction > 0} {
+            set next $farthest
+        } elseif {$beyond ne ""} {
+            set next $beyond
+        } else {
+            break
+        }
+        lappend positions [list $next $line_y]
+        set last $next
+    }
+    return $positions
+}
+
+# Whether the clock port reaches a buffer of the builder through buffers alone
+proc on_root_tree {inst} {
+    for {set depth 0} {$depth < 100} {incr depth} {
+        set input ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} { set input [$iterm getNet] }
+        }
+        if {$input eq "" || $input eq "NULL"} { return 0 }
+        if {[llength [$input getBTerms]]} { return 1 }
+        set driver ""
+        foreach iterm [$input getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || !([string match clkbuf* [$driver getName]] || [string match delaybuf* [$driver getName]])} {
+            return 0
+        }
+        set inst $driver
+    }
+    return 0
+}
+
+proc nearest_candidate {candidates arrival} {
+    set chosen [lindex $candidates 0]
+    foreach candidate $candidates {
+        if {abs([lindex $candidate 0] - $arrival) < abs([lindex $chosen 0] - $arrival)} { set chosen $candidate }
+    }
+    return $chosen
+}
+
+# Drives a pin from a tree net through a new chain, in place of any earlier
+# one, and returns the pin's arrival.
+proc drive_block_pin {iterm candidate} {
+    global block clock
+    lassign $candidate source_arrival source_net source_box
+    set inst [$iterm getInst]
+    set name [string map {. _ / _} [$inst getName]]
+    $iterm disconnect
+    foreach buffer [$block getInsts] {
+        if {[string match clkbuf_block_${name}_* [$buffer getName]]} { odb::dbInst_destroy $buffer }
+    }
+    foreach net [$block getNets] {
+        if {[string match clknet_block_${name}_* [$net getName]]} { odb::dbNet_destroy $net }
+    }
+
+    set master [[ord::get_db] findMaster $clock(block_buffer)]
+    set from_x [expr {([$source_box xMin] + [$source_box xMax]) / 2}]
+    set from_y [expr {([$source_box yMin] + [$source_box yMax]) / 2}]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set input $source_net
+    set index 0
+    foreach position [block_chain $from_x $from_y $pin_x $pin_y] {
+        set buffer [odb::dbInst_create $block $master clkbuf_block_${name}_$index]
+        set output [odb::dbNet_create $block clknet_block_${name}_$index]
+        $output setSigType CLOCK
+        foreach pin [$buffer getITerms] {
+            if {[$pin isInputSignal]} { $pin connect $input }
+            if {[$pin isOutputSignal]} { $pin connect $output }
+        }
+        $buffer setLocation {*}$position
+        $buffer setPlacementStatus PLACED
+        set input $output
+        incr index
+    }
+    $iterm connect $input
+    estimate_parasitics -placement
+    set arrival [clock_arrival_at [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]
+    if {$arrival eq ""} { error "clock: clk does not reach [$inst getName] through its new chain" }
+    puts [format "clock: %s from %s at %.1f ps through %d buffers, pin at %.1f ps" \
+              [$inst getName] [$source_net getName] $source_arrival $index $arrival]
+    return $arrival
+}
+
+# Tree nets that may drive a pin early: the clock port's own net, taken at
+# its first tree buffer, and the outputs of the builder's buffers that the
+# port reaches through buffers alone, ahead of any clock gate. The block
+# chains start on the port's net, so that the root delay moves every branch
+# of the builder's tree and none of them: the earliest net of the tree was
+# the register branch's own delay chain, and the root delay then moved the
+# blocks with it.
+proc tree_candidates {} {
+    global block
+    set candidates {}
+    set port_net [[$block findBTerm clk] getNet]
+    foreach iterm [$port_net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match clkbuf_block_* [$inst getName]] || ![$iterm isInputSignal]} continue
+        set arrival [clock_arrival_at [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]
+        if {$arrival ne ""} {
+            lappend candidates [list $arrival $port_net [$inst getBBox]]
+            break
+        }
+    }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match clkbuf* $name] && ![string match delaybuf* $name]} continue
+        if {[string match clkbuf_macro_* $name] || [string match clkbuf_block_* $name]} continue
+        if {![on_root_tree $inst]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set arrival [clock_arrival_at [get_pins $name/[[$iterm getMTerm] getName]]]
+            if {$arrival ne ""} { lappend candidates [list $arrival [$iterm getNet] [$inst getBBox]] }
+        }
+    }
+    if {![llength $candidates]} { error "clock: no tree net of clk to drive early pins from" }
+    return [lsort -real -index 0 $candidates]
+}
+
+# Drives a pin from the tree net that brings it nearest its target: a first
+# guess, then the net that corrects the measured error, at most four times,
+# keeping the best. Returns the pin's arrival.
+proc drive_early {iterm target candidates} {
+    global clock
+    set guess $target
+    set best {}
+    for {set round 0} {$round < 4} {incr round} {
+        set chosen [nearest_candidate $candidates $guess]
+        set error [expr {[drive_block_pin $iterm $chosen] - $target}]
+        if {![llength $best] || abs($error) < abs([lindex $best 0])} { set best [list $error $chosen] }
+        if {abs($error) <= $clock(block_tolerance)} break
+        set guess [expr {[lindex $chosen 0] - $error}]
+    }
+    if {[lindex $best 1] ne $chosen} { drive_block_pin $iterm [lindex $best 1] }
+    set inst [$iterm getInst]
+    return [list [clock_arrival_at [get_pins [$inst getName]/[[$iterm getMTerm] getName]]] [[lindex [lindex $best 1] 1] getName]]
+}
+
+# One more buffer behind each tree buffer on the clock port, between it and
+# every load of its net but the block chains. The tree builder hangs a
+# register branch on the port through its own delay chain beside the root
+# buffer; delayed at the root alone, that branch stayed early and its port
+# registers stood 108.2 ps from the rest at sign-off (run fifth_pass).
+proc delay_root {index} {
+    global block clock
+    set port_net [[$block findBTerm clk] getNet]
+    set roots {}
+    foreach iterm [$port_net getITerms] {
+        set inst [$iterm getInst]
+        set name [$inst getName]
+        if {([string match clkbuf* $name] || [string match delaybuf* $name]) && ![string match clkbuf_block_* $name]} {
+            lappend roots $inst
+        }
+    }
+    if {![llength $roots]} { error "clock: no tree buffer on the clock port" }
+    set master [[ord::get_db] findMaster $clock(root_buffer)]
+    set branch 0
+    foreach root $roots {
+        foreach iterm [$root getITerms] {
+            if {[$iterm isOutputSignal]} { set root_net [$iterm getNet] }
+        }
+        set buffer [odb::dbInst_create $block $master delaybuf_root_${index}_$branch]
+        set net [odb::dbNet_create $block clknet_root_delay_${index}_$branch]
+        $net setSigType CLOCK
+        foreach iterm [$root_net getITerms] {
+            if {[$iterm isOutputSignal] || [string match clkbuf_block_* [[$iterm getInst] getName]]} continue
+            $iterm disconnect
+            $iterm connect $net
+        }
+        foreach pin [$buffer getITerms] {
+            if {[$pin isInputSignal]} { $pin connect $root_net }
+            if {[$pin isOutputSignal]} { $pin connect $net }
+        }
+        $buffer setLocation [[$root getBBox] xMin] [[$root getBBox] yMin]
+        $buffer setPlacementStatus PLACED
+        incr branch
+    }
+    estimate_parasitics -placement
+    return [llength $roots]
+}
+
+# Block clock pins go on the root net. The top's registers then wait behind
+# buffers at the root until they meet the blocks' registers, and each pin
+# that the level names with its clock (the divided clock's gate) is driven
+# early by the arrival at that clock's registers after the pin, measured with
+# the pin on a register leaf.
+set dbu [$block getDbUnitsPerMicron]
+if {[llength $block_clocks] || [info exists clock(early_pins)]} {
+    set early_report [open $reports/clock.early.txt w]
+}
+if {[llength $block_clocks]} {
+    source flow/insertion.tcl
+    set view [lindex $block_views(libs,ss) 0]
+    set candidates [tree_candidates]
+    set block_arrivals {}
+    foreach iterm $block_clocks {
+        set inst [$iterm getInst]
+        set insertion [lindex [view_insertion $view [[$inst getMaster] getName] [[$iterm getMTerm] getName]] 2]
+        drive_block_pin $iterm [lindex $candidates 0]
+        lappend block_arrivals $iterm $insertion
+    }
+
+    set added 0
+    set delay_buffers 0
+    while 1 {
+        set mean [mean_clock_arrival clk ss]
+        set total 0.0
+        foreach {iterm insertion} $block_arrivals {
+            set total [expr {$total + [clock_arrival_at [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]] + $insertion}]
+        }
+        set late [expr {$total / ([llength $block_arrivals] / 2)}]
+        if {$late - $mean <= $clock(block_tolerance) || $added >= $clock(root_delay_limit)} break
+        incr delay_buffers [delay_root $added]
+        incr added
+    }
+
+    # Each block then moves to the net of the root chain or tree that brings
+    # its registers nearest the mean.
+    set candidates [tree_candidates]
+    foreach {iterm insertion} $block_arrivals {
+        drive_early $iterm [expr {$mean - $insertion}] $candidates
+    }
+    set mean [mean_clock_arrival clk ss]
+    foreach {iterm insertion} $block_arrivals {
+        set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        set arrival [clock_arrival_at [get_pins $pin_name]]
+        puts $early_report [format "%-32s pin %6.1f ps + insertion %6.1f ps = %6.1f ps, %+6.1f ps from the mean" \
+                          $pin_name $arrival $insertion [expr {$arrival + $insertion}] [expr {$arrival + $insertion - $mean}]]
+    }
+    puts $early_report [format "%-32s %d steps, %d buffers" "root delay" $added $delay_buffers]
+}
+if {[info exists clock(early_pins)]} {
+    set candidates [tree_candidates]
+    set mean [mean_clock_arrival clk ss]
+    foreach {name clock_name} $clock(early_pins) {
+        set iterm [[$block findInst [file dirname $name]] findITerm [file tail $name]]
+        set arrival [clock_arrival_at [get_pins $name]]
+        if {$arrival eq ""} { error "clock: clk does not reach $name" }
+        set insertion [expr {[mean_clock_arrival $clock_name ss] - $arrival}]
+
+        # The leaf buffer that held the pin for the measurement goes.
+        set net [$iterm getNet]
+        $iterm disconnect
+        if {[string match clknet_macro_* [$net getName]] && [llength [$net getITerms]] == 1} {
+            set buffer [[lindex [$net getITerms] 0] getInst]
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+        }
+        lassign [drive_early $iterm [expr {$mean - $insertion}] $candidates] arrival source
+        puts $early_report [format "%-32s pin %6.1f ps + insertion %6.1f ps = %6.1f ps, %+6.1f ps from the mean, from %s" \
+                          $name $arrival $insertion [expr {$arrival + $insertion}] [expr {$arrival + $insertion - $mean}] $source]
+    }
+}
+if {[info exists early_report]} {
+    puts $early_report [format "%-32s %6.1f ps at SS" "mean register arrival" [mean_clock_arrival clk ss]]
+    close $early_report
+}
