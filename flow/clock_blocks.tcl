@@ -238,8 +238,10 @@ proc delay_root {index} {
     return [llength $roots]
 }
 
-# Block clock pins go on the root net. The top's registers then wait behind
-# buffers at the root until they meet the blocks' registers, and each pin
+# Block clock pins go on the clock port's net. The top's registers then wait
+# behind buffers at the root until they meet the latest block's registers
+# (the outer slices' chains stood 23 and 34 ps after the mean when the
+# blocks' average was met), and each pin
 # that the level names with its clock (the divided clock's gate) is driven
 # early by the arrival at that clock's registers after the pin, measured with
 # the pin on a register leaf.
@@ -263,11 +265,10 @@ if {[llength $block_clocks]} {
     set delay_buffers 0
     while 1 {
         set mean [mean_clock_arrival clk ss]
-        set total 0.0
+        set late -inf
         foreach {iterm insertion} $block_arrivals {
-            set total [expr {$total + [clock_arrival_at [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]] + $insertion}]
+            set late [expr {max($late, [clock_arrival_at [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]] + $insertion)}]
         }
-        set late [expr {$total / ([llength $block_arrivals] / 2)}]
         if {$late - $mean <= $clock(block_tolerance) || $added >= $clock(root_delay_limit)} break
         incr delay_buffers [delay_root $added]
         incr added

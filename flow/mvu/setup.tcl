@@ -160,6 +160,14 @@ set design_margin(cap)  10
 set repair(slew_buffer) BUFx4_ASAP7_75t_R
 set repair(slew_group)  8
 
+# After routing, port registers more than 20 ps after the port registers'
+# mean clock arrival get faster leaf buffers: at the clock stage of a trial
+# on the slice's clock-stage views, 8 AXI4 registers stood 31 ps after the
+# registers' mean. Clock, reset, scan and test ports count no registers, nor
+# do the AXI4-Lite ports, which are timed on cfg_clk.
+set repair(port_skew)         20
+set repair(port_skew_skipped) {clk rst_n cfg_rst_n s_axil_* scan_* test_mode}
+
 # Clock pins over 50 ps of slew at SS get a leaf buffer beside them (the
 # clock limit is 60 ps at TT).
 set repair(clock_slew) [list 50 [lindex $platform(cts_buffers) 1]]
