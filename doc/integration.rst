@@ -215,7 +215,9 @@ project's Makefile. They are listed below with the parts that are estimates.
      - The outline is an estimate until the first floorplan.
    * - Liberty
      - Timing model of the block, written from its functional SDC without
-       driving cells, so the chip's own drivers apply.
+       driving cells, so the chip's own drivers apply. Every pin carries
+       the cell library's default slew limit (320 ps), which the timing
+       model does not write by itself.
      - Estimate, because the SRAM arcs rest on the kit's typical-only views
        with a 10% derate.
    * - Netlist
