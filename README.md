@@ -22,19 +22,23 @@ routed slice is in `runs/slice_final.png`.
 ## Status
 
 The design is **not signed off**: the slice passes sign-off, the top does
-not. The figures below come from run `fifth_pass` (`runs/fifth_pass.rst`):
-both levels took further ECO rounds on their databases of run
-`fourth_pass`, on the flow of commit 9a22508 (slice) and bd1e591 (top),
-with the top's shift-mode SDC of commit e8a6793. Figures still marked
-`fourth_pass`, `third_pass` or `second_pass` come from those runs.
+not. The slice's figures come from run `sixth_pass` (`runs/sixth_pass.rst`),
+the first build of the slice from an empty build folder by the Makefile
+alone, on the flow of commit 3a33d28 (later commits change only the top's
+files and the documents). The top's figures still come from run
+`fifth_pass` (`runs/fifth_pass.rst`), whose top took further ECO rounds on
+its database of run `fourth_pass`, on the flow of commit bd1e591 with the
+shift-mode SDC of commit e8a6793. Figures marked `fourth_pass`,
+`third_pass` or `second_pass` come from those runs.
 
 * Closed: specification, reference model, RTL of both levels, the
   self-checking testbench (12 runs, passing, with mutation and coverage
   checks, both in CI), constraints by level and mode, the four-state reset
   check. The RTL is frozen at commit 6690002 (below).
-* The slice is signed off: its whole sign-off run on the database of its
-  third ECO round is SIGNOFF PASS with 28 checks, setup +57.1 ps and hold
-  +10.2 ps at FF among them, and its figures are in `runs/signoff.csv`.
+* The slice is signed off from a clean build: its whole sign-off run on
+  the database of its third ECO round is SIGNOFF PASS with 27 checks,
+  setup +25.4 ps and hold +9.6 ps at FF among them, and `runs/signoff.csv`
+  now holds its figures.
 * The top is routed, repaired after routing, mended by three ECO rounds
   and streamed to GDS. Its whole sign-off run is SIGNOFF OPEN with 25
   checks passing: setup (+18.2 ps) and hold (+5.3 ps) in both modes at
@@ -51,19 +55,29 @@ with the top's shift-mode SDC of commit e8a6793. Figures still marked
   `scripts/check_bank_pads.py` (`make check-bank-pads`) stands in: it
   finds all 1,700 markers on bank pins.
 * Flat timing across the hierarchy finds a setup miss the top's sign-off
-  does not show: -185.7 ps into slice 0 on the transpose path. The slices'
-  timing views carry no input slew limit, so neither the flow nor
-  sign-off limits slew at the slices' inputs: a probe with a limit of
-  320 ps on the whole design (the top of `fourth_pass`) found 844 slice
-  input pins over it, up to 1.81 ns. The views need that limit and the top a rebuild.
+  does not show: -185.7 ps into slice 0 on the transpose path
+  (`fifth_pass`), from slews of up to 1.81 ns at the slices' inputs. The
+  slices' timing views now carry the cell library's slew limit (320 ps),
+  which the flow and sign-off apply at the slices' pins; the top's
+  rebuild on them is under way (`runs/sixth_pass.rst`, section 3).
+* The top's clock stage now delays every branch that the tree builder
+  hangs on the clock port, and the slices' clock chains start on the
+  port's own net. On a trial on the slice's clock-stage views, the port
+  registers spread 27.7 ps (inputs) and 44.4 ps (outputs) at the clock
+  stage, against 135 ps on the final top of `fifth_pass`. Sign-off has not
+  judged this yet.
 * Requirement 9 is missed: 70.8% of the slice's nets within 10% on
-  capacitance against 90%; the estimated WNS is now within 20 ps of the
-  extracted one (16.6 ps). Requirement 10 passes on the slice's run; the
-  top has no stage margins yet.
-* Not done: the slices' input slew limit and the top's rebuild on it; the
-  top's port skew (the clock stage's root delay must also delay the
-  register tree that the tree builder hangs on the clock port); the last
-  slew misses and the 2 spacing violations; layer RC refit.
+  capacitance against 90%; the estimated WNS is within 20 ps of the
+  extracted one (6.8 ps). Requirement 10 passes on the slice's clean
+  build; the top has stage margins now, not yet judged on a finished top.
+* The repair stages' detailed route stops on unreachable pins (DRT-1231)
+  and routes again in the same session from a worse start: three stops in
+  the slice's post-route repair left 1,428 violations, which the next ECO
+  round cleared (`runs/sixth_pass.rst`, section 2.2). This is open.
+* Not done: a single clean build of the top and its sign-off; the last
+  slew misses and the 2 spacing violations of `fifth_pass`; layer RC refit;
+  the own port-register check at the slice (93.7 ps spread at SS, 30 ps
+  allowed).
 * Every check that a whole run did not pass stands in `signoff/pending`
   with its figure.
 
@@ -84,26 +98,26 @@ names the run that made it; runs are recorded in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clock | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C | slice, sign-off: +57.1 ps setup; top, sign-off: +18.2 ps; flat timing: -185.7 ps into slice 0 (transpose path, slews at the slices' inputs) | `fifth_pass` |
-| hold at FF | met | slice, sign-off: +10.2 ps; top, sign-off: +5.3 ps, met in both modes at every corner; flat timing: -3.6 ps at FF out of the slices (18 endpoints) | `fifth_pass` |
+| clock | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C | slice, sign-off: +25.4 ps setup (`sixth_pass`); top, sign-off: +18.2 ps; flat timing: -185.7 ps into slice 0 (transpose path, slews at the slices' inputs) (`fifth_pass`) | `sixth_pass`, `fifth_pass` |
+| hold at FF | met | slice, sign-off: +9.6 ps (`sixth_pass`); top, sign-off: +5.3 ps, met in both modes at every corner; flat timing: -3.6 ps at FF out of the slices (18 endpoints) | `fifth_pass` |
 | sustained throughput | 8 complex MACs a cycle (`bench_cmac_per_cycle` >= 8.0) | 8.000, every stored result word checked | testbench `workload` run |
 | operand latency | a row or column read at the lanes 5 cycles after the bundle enters | 5 from the accepting edge; scalar result in the queue at n+14 | testbench `latency` run |
-| cells in each slice | 25,000 (at most 50,000 synthesized, locked) | 32,790 synthesized, 37,957 routed without taps and fill | `fifth_pass` |
+| cells in each slice | 25,000 (at most 50,000 synthesized, locked) | 32,790 synthesized, 37,671 routed without taps and fill | `sixth_pass` |
 | cells at the top | 13,000 (at most 26,000, locked) | 18,282 synthesized, 27,580 routed without taps and fill | `fifth_pass` |
 | SRAMs | 18 | 18 (16 fakeram_256x64, 2 fakeram7_256x256) | `second_pass` |
 | multipliers a lane | 2 to 4, 4 planned | 3 (nearest to the planned cell count) | first synthesis |
 | scan chains | 16 a slice, 12 at the top, none over 350 flops | slice 16 of 219, top 12 of 293 to 300; all 76 chains of the top and its slices shifted through at gate level | `fifth_pass` |
 | outline | 5:1, slices at 52% | 623.916 x 124.740 um (5.002:1); slice 117.504 x 124.740 um at 51.5% routed | `third_pass` |
 | channels between slices | at most 12 um | 9.99 um | `fifth_pass` |
-| SLVT share | at most 35% of cells | slice 9.3%, top 7.3% routed | `fifth_pass` |
+| SLVT share | at most 35% of cells | slice 9.4% (`sixth_pass`), top 7.3% routed (`fifth_pass`) | `sixth_pass`, `fifth_pass` |
 | testbench | 12 runs, mutants 85% all and 70% control | 12 passed; mutants 96.7% and 85.0% at the slice, passed at the top | `second_pass` |
 | coverage | 90% of lines and branches | slice 100% of lines and branches; top passed | `second_pass` |
 | reset | no control output unknown after reset | passed for six release orders, fails as it must on an unknown reset | `scripts/reset_xcheck.sh` |
-| IR drop | 1.6% top, 0.4% slice per rail | top 1.16% (VDD) and 1.39% (VSS) at 175 mW, fed at its bump pads; slice passes at 34.2 mW, fed at the top's via-stack landings | `fifth_pass` |
+| IR drop | 1.6% top, 0.4% slice per rail | top 1.16% (VDD) and 1.39% (VSS) at 175 mW, fed at its bump pads; slice 0.25% at 34.2 mW, fed at the top's via-stack landings (`sixth_pass`) | `fifth_pass`, `sixth_pass` |
 | DRC, LVS, antennas | clean | slice clean (DRC in 36 windows, LVS, no antenna rules in the kit); top: LVS clean, 2 M2 spacing violations at the edge of slice 2, DRC in 164 windows only M4.W.3 (1,700, all on bank pins inside the slices, a `tool:` row) | `fifth_pass` |
-| layer RC fit (requirement 9) | within 10% on 90% of nets, WNS within 20 ps | missed: 70.8% of the slice's nets within 10%; WNS 16.6 ps apart on the final slice | `fifth_pass` |
-| stage margins (requirement 10) | sign-off WNS no worse than each stage's WNS minus its margin | slice passes (placement 170, clock tree 85, global route 15, repair 10 ps; sign-off +57.1 ps); top margins not set | `fifth_pass` |
-| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 28 checks, recorded; top: SIGNOFF OPEN, 25 checks pass, open items on the pending list | `fifth_pass` |
+| layer RC fit (requirement 9) | within 10% on 90% of nets, WNS within 20 ps | missed: 70.8% of the slice's nets within 10%; WNS 6.8 ps apart on the final slice | `sixth_pass` |
+| stage margins (requirement 10) | sign-off WNS no worse than each stage's WNS minus its margin | slice passes (placement 170, clock tree 85, global route 15, repair 10 ps; sign-off +25.4 ps, the clock stage binds at +1.0 ps); top margins set (100, 30, 15, 10 ps), not yet judged on a finished top | `sixth_pass` |
+| sign-off | SIGNOFF PASS at both levels | slice, clean build: SIGNOFF PASS, 27 checks, recorded (`sixth_pass`); top: SIGNOFF OPEN, 25 checks pass, open items on the pending list (`fifth_pass`) | `sixth_pass`, `fifth_pass` |
 
 ## Layout of the repository
 
