@@ -266,6 +266,34 @@ Overflow comes from global routing and DRC from detailed routing.
      - 2 in the router's report and at sign-off
      - 77827
 
+   * - `sixth_pass`_
+     - mvu_slice
+     - clean build: clock tree
+     - +86.0
+     - 0
+     - +2.4
+     - not run
+     - not run
+     - 14499
+   * - `sixth_pass`_
+     - mvu_slice
+     - clean build: detailed route, 14 iterations (55 min on 12 threads)
+     - -22.1 routed
+     - -67.8
+     - -5.1
+     - 0
+     - 0
+     - 14499
+   * - `sixth_pass`_
+     - mvu_slice
+     - clean build: post-route repair and three ECO rounds; GDS; sign-off PASS, recorded
+     - +24.5 after the second round; +25.4 at sign-off
+     - 0
+     - +9.5 after the third round; +9.6 at sign-off
+     - 0
+     - 1,428 after the repair, 0 after the third round
+     - 14499
+
 .. _slice_placement: slice_placement.rst
 .. _top_placement: top_placement.rst
 .. _clean_placement: clean_placement.rst
@@ -275,3 +303,4 @@ Overflow comes from global routing and DRC from detailed routing.
 .. _third_pass: third_pass.rst
 .. _fourth_pass: fourth_pass.rst
 .. _fifth_pass: fifth_pass.rst
+.. _sixth_pass: sixth_pass.rst

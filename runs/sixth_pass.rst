@@ -25,7 +25,7 @@ when this record was written. Section 3 gives the stage it reached.
      - ``mvu_slice``, clean build
      - ``mvu_slice``, ``fifth_pass``
    * - SIGNOFF verdict
-     - PASS, 27 checks, with the record written (see 2.3)
+     - PASS, 28 checks, recorded (see 2.3)
      - PASS, 28 checks, recorded
    * - setup WNS at SS, sign-off
      - +25.4 ps
@@ -155,6 +155,11 @@ database was built differently (section 1). The run was repeated with
 
     N/A   record       13 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS mvu_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+A third whole run, without ``--record``, compared the figures with that
+record::
+
+    SIGNOFF PASS mvu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
 The project's own checks on the same database:
 

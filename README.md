@@ -36,7 +36,7 @@ shift-mode SDC of commit e8a6793. Figures marked `fourth_pass`,
   checks, both in CI), constraints by level and mode, the four-state reset
   check. The RTL is frozen at commit 6690002 (below).
 * The slice is signed off from a clean build: its whole sign-off run on
-  the database of its third ECO round is SIGNOFF PASS with 27 checks,
+  the database of its third ECO round is SIGNOFF PASS with 28 checks,
   setup +25.4 ps and hold +9.6 ps at FF among them, and `runs/signoff.csv`
   now holds its figures.
 * The top is routed, repaired after routing, mended by three ECO rounds
@@ -117,7 +117,7 @@ names the run that made it; runs are recorded in `runs/`.
 | DRC, LVS, antennas | clean | slice clean (DRC in 36 windows, LVS, no antenna rules in the kit); top: LVS clean, 2 M2 spacing violations at the edge of slice 2, DRC in 164 windows only M4.W.3 (1,700, all on bank pins inside the slices, a `tool:` row) | `fifth_pass` |
 | layer RC fit (requirement 9) | within 10% on 90% of nets, WNS within 20 ps | missed: 70.8% of the slice's nets within 10%; WNS 6.8 ps apart on the final slice | `sixth_pass` |
 | stage margins (requirement 10) | sign-off WNS no worse than each stage's WNS minus its margin | slice passes (placement 170, clock tree 85, global route 15, repair 10 ps; sign-off +25.4 ps, the clock stage binds at +1.0 ps); top margins set (100, 30, 15, 10 ps), not yet judged on a finished top | `sixth_pass` |
-| sign-off | SIGNOFF PASS at both levels | slice, clean build: SIGNOFF PASS, 27 checks, recorded (`sixth_pass`); top: SIGNOFF OPEN, 25 checks pass, open items on the pending list (`fifth_pass`) | `sixth_pass`, `fifth_pass` |
+| sign-off | SIGNOFF PASS at both levels | slice, clean build: SIGNOFF PASS, 28 checks, recorded (`sixth_pass`); top: SIGNOFF OPEN, 25 checks pass, open items on the pending list (`fifth_pass`) | `sixth_pass`, `fifth_pass` |
 
 ## Layout of the repository
 
