@@ -294,6 +294,25 @@ Overflow comes from global routing and DRC from detailed routing.
      - 1,428 after the repair, 0 after the third round
      - 14499
 
+   * - `sixth_pass`_
+     - mvu
+     - clean build on the slice's final views: clock tree
+     - +37.5
+     - 0
+     - -6.7
+     - not run
+     - not run
+     - 77827
+   * - `sixth_pass`_
+     - mvu
+     - clean build: detailed route, 20 iterations (1 h 46 min on 12 threads); stopped there
+     - -3.8 routed
+     - -3.8
+     - -35.6
+     - 0
+     - 0
+     - 77827
+
 .. _slice_placement: slice_placement.rst
 .. _top_placement: top_placement.rst
 .. _clean_placement: clean_placement.rst

@@ -237,10 +237,82 @@ block's pins.
 3.3 Clean build
 ---------------
 
-TOP_STAGES
+The top's build started at 15:59 on the slice's final views, on 12 threads
+beside the slice's sign-off runs. Its stages read:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 14 36
+
+   * - Stage
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Time
+     - Note
+   * - placement
+     - +112.1
+     - -0.5
+     - 8 min from synthesis
+     - 18,288 cells synthesized; placement margin 100 ps met
+   * - clock tree
+     - +37.5
+     - -6.7
+     - 7 min
+     - 865 tree cells, 3,505 hold buffers; root delay 5 steps of 2
+       buffers; clock-stage margin 30 ps met
+   * - global route
+     - -15.5
+     - -31.5
+     - 2 min
+     - no overflow (M6 34.8%, M7 2.3% used)
+   * - detailed route
+     - -3.8
+     - -35.6
+     - 1 h 46 min
+     - 0 violations after 20 iterations (12,411, 3,484, 2,945, 299, 177,
+       150, 101, 83, 49, 49, 12, 11, 11, 2, 2, 1, 1, 1, 1, 0), extracted
+
+Hold here is the flow's, with both corners in one session. The clock
+stage placed the slices and the divider's gate as follows (SS, from
+``reports/clock.early.txt``)::
+
+    u_slice0/clk    pin 226.2 ps + insertion 227.6 ps = 453.9 ps, -16.9 ps from the mean
+    u_slice1/clk    pin 255.3 ps + insertion 227.6 ps = 482.9 ps, +12.2 ps from the mean
+    u_slice2/clk    pin 260.6 ps + insertion 227.6 ps = 488.3 ps, +17.5 ps from the mean
+    u_slice3/clk    pin 251.4 ps + insertion 227.6 ps = 479.1 ps,  +8.3 ps from the mean
+    u_clkrst.u_cfg_div.u_cell/CLK                      -2.1 ps from the mean
+    mean register arrival 470.8 ps at SS
+
+``check_port_clocks.tcl`` on the clock-stage database, at SS with estimated
+wires, passes every rule: the clk port registers spread 52.0 ps, worst
++28.7 ps from the mean (``s_axi_bid[0]``), and the slices stand -15.7 to
++21.7 ps from it. On the final top of ``fifth_pass`` it failed with a
+spread of 135 ps.
+
+On the routed database, with extracted wires, the same check fails:
+
+    inputs  clk     675 registers  spread 65.2 ps  worst +32.7 ps (s_axi_bid[0]), 10 outside 30 ps
+    outputs clk     815 registers  spread 65.2 ps  worst +32.7 ps, 6 outside 30 ps
+    slices          -22.5, -33.4, -18.4, +19.7 ps from the registers' mean
+
+The late AXI4 registers are what the post-route repair's leaf step (20 ps)
+is for; that stage was not reached (section 4). Slice 1 moved 46 ps
+earlier between the clock stage's estimate and extraction, since its
+chain is one BUFx12 on the port's net.
 
 
 4. Not run
 ==========
 
-TOP_NOT_RUN
+The top's build was stopped after its detailed route. Its post-route
+repair, its three ECO rounds, its GDS, its whole sign-off run and its own
+checks after routing were not run: the top's build started only once the
+slice's views existed, about five hours into the run, and its detailed
+route alone took 1 h 46 min. Flat timing across the hierarchy, which needs the finished top,
+was not run either, so the effect of the slices' slew limit on the
+transpose path into slice 0 (-185.7 ps in ``fifth_pass``) is not yet
+measured. The figures of the top in ``signoff/pending`` and in the README
+remain those of ``fifth_pass``.
+
+The repair stages' router stops (section 2.2), requirement 9 (layer RC
+fit) and the slice's own port-register check stay open.

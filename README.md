@@ -58,14 +58,16 @@ shift-mode SDC of commit e8a6793. Figures marked `fourth_pass`,
   does not show: -185.7 ps into slice 0 on the transpose path
   (`fifth_pass`), from slews of up to 1.81 ns at the slices' inputs. The
   slices' timing views now carry the cell library's slew limit (320 ps),
-  which the flow and sign-off apply at the slices' pins; the top's
-  rebuild on them is under way (`runs/sixth_pass.rst`, section 3).
+  which the flow and sign-off apply at the slices' pins. The top's clean
+  build on them reached its detailed route (0 violations, setup -3.8 ps
+  before repair) and was stopped there (`runs/sixth_pass.rst`, section 3).
 * The top's clock stage now delays every branch that the tree builder
   hangs on the clock port, and the slices' clock chains start on the
-  port's own net. On a trial on the slice's clock-stage views, the port
-  registers spread 27.7 ps (inputs) and 44.4 ps (outputs) at the clock
-  stage, against 135 ps on the final top of `fifth_pass`. Sign-off has not
-  judged this yet.
+  port's own net. In the clean build the own port-register check passes
+  at the clock stage (spread 52.0 ps) and reads 65.2 ps after routing,
+  before the post-route repair that speeds late port registers, against
+  135 ps on the final top of `fifth_pass`. Sign-off has not judged this
+  yet.
 * Requirement 9 is missed: 70.8% of the slice's nets within 10% on
   capacitance against 90%; the estimated WNS is within 20 ps of the
   extracted one (6.8 ps). Requirement 10 passes on the slice's clean
