@@ -272,7 +272,9 @@ beside the slice's sign-off runs. Its stages read:
      - 0 violations after 20 iterations (12,411, 3,484, 2,945, 299, 177,
        150, 101, 83, 49, 49, 12, 11, 11, 2, 2, 1, 1, 1, 1, 0), extracted
 
-Hold here is the flow's, with both corners in one session. The clock
+Hold here is the flow's, with both corners in one session. The routed top
+is pictured in ``runs/top_route.png`` (``scripts/layout_image.py`` on the
+route stage's database). The clock
 stage placed the slices and the divider's gate as follows (SS, from
 ``reports/clock.early.txt``)::
 
