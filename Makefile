@@ -155,21 +155,20 @@ LEVEL_REPAIR = $(wildcard flow/$(LEVEL)/repair.tcl)
 # Timing repair on the extracted routed database, with the touched nets
 # routed again
 $(STAMPS)/repair: $(BUILD_DIR)/route.odb FORCE
-	@$(STAMP) $@ flow/repair.tcl $(LEVEL_REPAIR) flow/$(LEVEL)/clock.tcl flow/$(LEVEL)/route.tcl $(FLOW_COMMON) $(FUNC_SDC) $<
+	@$(STAMP) $@ flow/repair.tcl flow/run_repair.sh $(LEVEL_REPAIR) flow/$(LEVEL)/clock.tcl flow/$(LEVEL)/route.tcl $(FLOW_COMMON) $(FUNC_SDC) $<
 
 $(BUILD_DIR)/repair.odb: $(STAMPS)/repair
-	$(OPENROAD) flow/repair.tcl > $(BUILD_DIR)/repair.log 2>&1 || (tail -20 $(BUILD_DIR)/repair.log; false)
+	flow/run_repair.sh route repair $(OPENROAD)
 	@cat $(BUILD_DIR)/reports/route_extracted.summary.txt $(BUILD_DIR)/reports/repair.summary.txt
 
 # ECO on the repaired database: the repair stage again, from the repair's
 # own database and extracted SPEF, with the nets of its router violations
 # routed afresh.
 $(STAMPS)/eco: $(BUILD_DIR)/repair.odb FORCE
-	@$(STAMP) $@ flow/repair.tcl $(LEVEL_REPAIR) flow/$(LEVEL)/clock.tcl flow/$(LEVEL)/route.tcl $(FLOW_COMMON) $(FUNC_SDC) $<
+	@$(STAMP) $@ flow/repair.tcl flow/run_repair.sh $(LEVEL_REPAIR) flow/$(LEVEL)/clock.tcl flow/$(LEVEL)/route.tcl $(FLOW_COMMON) $(FUNC_SDC) $<
 
 $(BUILD_DIR)/eco.odb: $(STAMPS)/eco
-	REPAIR_FROM=repair REPAIR_TO=eco $(OPENROAD) flow/repair.tcl > $(BUILD_DIR)/eco.log 2>&1 \
-	    || (tail -20 $(BUILD_DIR)/eco.log; false)
+	flow/run_repair.sh repair eco $(OPENROAD)
 	@cat $(BUILD_DIR)/reports/repair_extracted.summary.txt $(BUILD_DIR)/reports/eco.summary.txt
 
 # Further ECO rounds, each from the round before. The slice's second round
@@ -178,11 +177,10 @@ $(BUILD_DIR)/eco.odb: $(STAMPS)/eco
 # third repairs hold at FF alone.
 define eco_round
 $$(STAMPS)/$(1): $$(BUILD_DIR)/$(2).odb FORCE
-	@$$(STAMP) $$@ flow/repair.tcl $$(LEVEL_REPAIR) flow/$$(LEVEL)/clock.tcl flow/$$(LEVEL)/route.tcl $$(FLOW_COMMON) $$(FUNC_SDC) $$<
+	@$$(STAMP) $$@ flow/repair.tcl flow/run_repair.sh $$(LEVEL_REPAIR) flow/$$(LEVEL)/clock.tcl flow/$$(LEVEL)/route.tcl $$(FLOW_COMMON) $$(FUNC_SDC) $$<
 
 $$(BUILD_DIR)/$(1).odb: $$(STAMPS)/$(1)
-	REPAIR_FROM=$(2) REPAIR_TO=$(1) $$(OPENROAD) flow/repair.tcl > $$(BUILD_DIR)/$(1).log 2>&1 \
-	    || (tail -20 $$(BUILD_DIR)/$(1).log; false)
+	flow/run_repair.sh $(2) $(1) $$(OPENROAD)
 	@cat $$(BUILD_DIR)/reports/$(1).summary.txt
 endef
 $(eval $(call eco_round,eco2,eco))
@@ -225,6 +223,7 @@ ci-function:
 	signoff run signoff/mvu_slice.toml --only lock,design,bench,coverage,mutants
 
 ci-flow:
+	tests/run_repair.sh build/run-repair-test
 	$(MAKE) place $(SLICE)
 	$(MAKE) early $(SLICE)
 	$(MAKE) check-floorplan test-check-floorplan $(SLICE) STAGE=place

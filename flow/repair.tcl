@@ -321,12 +321,15 @@ global_connect
 set iterations [expr {[info exists route(end_iteration)] ? [list -droute_end_iter $route(end_iteration)] : {}}]
 # The router may stop on a pin of an untouched net that has no access point
 # left (DRT-1231: the slice's ls1_addr[1] scan input, beside new hold
-# buffers, in run third_pass, each time about 25 minutes in). That net loses
-# its wires too, and the route starts again, a few times at most. The error
-# itself says only DRT-1231, so the router's messages are kept in a file and
-# the pin is read from there. Pins named in REPAIR_REROUTE_PINS lose their
-# nets' wires before the first attempt, which saves the failed attempts when
-# the pins are known; the result is the same.
+# buffers, in run third_pass, each time 10 to 25 minutes in). That net loses
+# its wires too, and the stage starts again from its input database:
+# routing again in the same session started from the failed attempt's state,
+# and the fourth attempt of the slice's repair in run sixth_pass ended with
+# 1,428 violations. The error itself says only DRT-1231, so the router's
+# messages are kept in a file, the pin is read from there and added to
+# $reports/$to.unreachable, and flow/run_repair.sh starts the stage again,
+# which reads that file. Pins named in REPAIR_REROUTE_PINS lose their nets'
+# wires as well.
 proc reroute_pin_net {pin} {
     set inst [[ord::get_db_block] findInst [file dirname $pin]]
     set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $pin]]}]
@@ -336,18 +339,26 @@ proc reroute_pin_net {pin} {
     puts "repair: the net [$net getName] of $pin is routed again"
     return [$net getName]
 }
-set unreachable {}
-if {[info exists ::env(REPAIR_REROUTE_PINS)]} {
-    foreach pin $::env(REPAIR_REROUTE_PINS) { lappend unreachable [reroute_pin_net $pin] }
+set pins [expr {[info exists ::env(REPAIR_REROUTE_PINS)] ? $::env(REPAIR_REROUTE_PINS) : {}}]
+set pin_file $reports/$to.unreachable
+if {[file exists $pin_file]} {
+    set handle [open $pin_file]
+    lappend pins {*}[split [string trim [read $handle]] "\n"]
+    close $handle
 }
-for {set attempt 1} {1} {incr attempt} {
-    set messages $reports/$to.route.$attempt.log
-    if {![catch {tee -file $messages [list detailed_route -output_drc $reports/$to.drc.rpt -verbose 1 {*}$iterations]} failure]} break
+set unreachable [lmap pin $pins { reroute_pin_net $pin }]
+set messages $reports/$to.route.log
+if {[catch {tee -file $messages [list detailed_route -output_drc $reports/$to.drc.rpt -verbose 1 {*}$iterations]} failure]} {
     set handle [open $messages]
     set found [regexp {Pin (\S+) does not have access point} [read $handle] -> pin]
     close $handle
-    if {$attempt > 4 || !$found} { error $failure }
-    lappend unreachable [reroute_pin_net $pin]
+    if {$found} {
+        set handle [open $pin_file a]
+        puts $handle $pin
+        close $handle
+        puts "repair: DRT-1231 on $pin, added to $pin_file"
+    }
+    error $failure
 }
 set handle [open $reports/$to.drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $handle]]
