@@ -174,7 +174,9 @@ $(BUILD_DIR)/eco.odb: $(STAMPS)/eco
 # Further ECO rounds, each from the round before. The slice's second round
 # loads both corners, and its third repairs hold at FF alone on the second
 # round's extracted wires. The top's second round loads SS alone and its
-# third repairs hold at FF alone.
+# third repairs hold at FF alone. Its fourth loads both corners and mends
+# the clock leaves, slew, setup and hold that the second round's routes
+# left.
 define eco_round
 $$(STAMPS)/$(1): $$(BUILD_DIR)/$(2).odb FORCE
 	@$$(STAMP) $$@ flow/repair.tcl flow/run_repair.sh $$(LEVEL_REPAIR) flow/$$(LEVEL)/clock.tcl flow/$$(LEVEL)/route.tcl $$(FLOW_COMMON) $$(FUNC_SDC) $$<
@@ -185,9 +187,10 @@ $$(BUILD_DIR)/$(1).odb: $$(STAMPS)/$(1)
 endef
 $(eval $(call eco_round,eco2,eco))
 $(eval $(call eco_round,eco3,eco2))
+$(eval $(call eco_round,eco4,eco3))
 
 LAST_ECO_mvu_slice = eco3
-LAST_ECO_mvu       = eco3
+LAST_ECO_mvu       = eco4
 LAST_ECO           = $(LAST_ECO_$(LEVEL))
 
 eco: $(BUILD_DIR)/$(LAST_ECO).odb

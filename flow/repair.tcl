@@ -206,11 +206,16 @@ proc speed_late_port_leaves {allowance skipped} {
 
 # Register clock pins over the slew limit at the session's slow corner (the
 # limit for clocks applies at the typical corner, where the slew is a little
-# lower) get a leaf buffer of their own beside them. A leaf buffer drove
+# lower) get leaf buffers of their own, one for each group of such pins
+# within the span (um, bounding box half-perimeter). A leaf buffer drove
 # eight registers 65 um away, with 89.2 ps of slew at TT against 60 ps, and
-# 37 clock pins were over the limit at the top (run fourth_pass).
-proc split_slow_clock_leaves {limit cell} {
+# 37 clock pins were over the limit at the top (run fourth_pass). One buffer
+# at the centre of pins in two groups 124 um apart lengthened their wire:
+# 121 ps of slew at SS and 41.1 ps of hold missed at SS on the transpose
+# registers (run seventh_pass, second ECO round).
+proc split_slow_clock_leaves {limit cell {span 30}} {
     set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
     set leaves [dict create]
     foreach inst [$block getInsts] {
         set iterm [$inst findITerm CLK]
@@ -221,22 +226,45 @@ proc split_slow_clock_leaves {limit cell} {
         dict lappend leaves [[$iterm getNet] getName] $iterm
     }
     set master [lindex [get_lib_cells $cell] 0]
-    set dbu [$block getDbUnitsPerMicron]
     set count 0
     dict for {net iterms} $leaves {
-        set x 0.0
-        set y 0.0
+        set iterms [lsort -command {apply {{a b} {
+            expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
+        }}} $iterms]
+
+        # Groups in x order
+        set groups {}
+        set group {}
         foreach iterm $iterms {
-            lassign [[$iterm getInst] getLocation] ix iy
-            set x [expr {$x + $ix}]
-            set y [expr {$y + $iy}]
+            set trial [concat $group [list $iterm]]
+            set xs [lmap item $trial { lindex [[$item getInst] getLocation] 0 }]
+            set ys [lmap item $trial { lindex [[$item getInst] getLocation] 1 }]
+            set extent [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                               + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+            if {[llength $group] && $extent > $span} {
+                lappend groups $group
+                set group [list $iterm]
+            } else {
+                set group $trial
+            }
         }
-        set location [list [expr {$x / [llength $iterms] / $dbu}] [expr {$y / [llength $iterms] / $dbu}]]
-        set pins [lmap iterm $iterms { get_pins [[$iterm getInst] getName]/CLK }]
-        insert_buffer -net [get_nets $net] -load_pins $pins -buffer_cell $master \
-            -location $location -buffer_name clock_split_$count -net_name clock_split_net_$count
-        [[lindex $iterms 0] getNet] setSigType CLOCK
-        incr count
+        lappend groups $group
+
+        foreach group $groups {
+            set x 0.0
+            set y 0.0
+            foreach iterm $group {
+                lassign [[$iterm getInst] getLocation] ix iy
+                set x [expr {$x + $ix}]
+                set y [expr {$y + $iy}]
+            }
+            set location [list [expr {$x / [llength $group] / $dbu}] [expr {$y / [llength $group] / $dbu}]]
+            set pins [lmap iterm $group { get_pins [[$iterm getInst] getName]/CLK }]
+            insert_buffer -net [get_nets $net] -load_pins $pins -buffer_cell $master \
+                -location $location -buffer_name clock_split_$count -net_name clock_split_net_$count
+            [[lindex $group 0] getNet] setSigType CLOCK
+            incr count
+        }
     }
     puts "repair: $count leaf buffers for clock pins over $limit ps"
 }
