@@ -463,8 +463,12 @@ module mvu_tb;
     end
 
     case (test)
-      "smoke", "access", "arith", "axi":
+      "smoke", "access", "arith":
         u_player.play(test);
+      "axi": begin
+        u_player.play(test);
+        u_directed.run_read_pairs();
+      end
       "hazards": begin
         u_player.play(test);
         u_directed.run_hold_distances();

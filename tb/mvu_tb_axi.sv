@@ -50,6 +50,7 @@ module mvu_tb_axi (
   longint      b_edge       = 0;
   longint      beat_edge[$];
   longint      read_edge[$];
+  longint      pair_edge[$];
   int          beat_gap     = 0;
   int          read_gap     = 0;
   logic [15:0] lfsr_w       = 16'h1D0F;
@@ -261,6 +262,72 @@ module mvu_tb_axi (
       end
       if (ar_done)
         s_axi_arvalid = 1'b0;
+    end
+    s_axi_rready = 1'b0;
+    done         = 1'b1;
+    read_busy    = 1'b0;
+  endtask
+
+  // Two INCR read bursts of whole words. The second address is presented from
+  // the cycle after the first is accepted and stays valid until it is taken,
+  // so the slave sees it throughout the first burst.
+  task automatic read_pair(input logic [3:0] id[2], input logic [15:0] addr[2], input logic [7:0] len[2],
+                           output logic [255:0] data[$], output logic [1:0] resp[$], output bit done);
+    int burst;
+    int beats;
+    int last_beat;
+    bit second;
+
+    burst  = 0;
+    beats  = 0;
+    second = 1'b0;
+    done   = 1'b0;
+    data.delete();
+    resp.delete();
+    if (read_busy)
+      fail("bench: two AXI4 read bursts started together");
+    read_busy = 1'b1;
+    read_edge.delete();
+    pair_edge.delete();
+
+    @(negedge clk);
+    s_axi_arid    = id[0];
+    s_axi_araddr  = addr[0];
+    s_axi_arlen   = len[0];
+    s_axi_arsize  = 3'd5;
+    s_axi_arburst = BURST_INCR;
+    s_axi_arvalid = 1'b1;
+
+    last_beat = int'(len[0]) + int'(len[1]) + 1;
+    while (beats <= last_beat) begin
+      s_axi_rready = pair_edge.size() > 0;
+      #(sample_delay);
+      if (s_axi_arvalid && s_axi_arready)
+        pair_edge.push_back(cycle + 1);
+      if (s_axi_rvalid && s_axi_rready) begin
+        burst = beats > int'(len[0]) ? 1 : 0;
+        if (pair_edge.size() <= burst)
+          fail($sformatf("AXI4 read beat %0d of burst %0d before its address was taken", beats, burst));
+        if (s_axi_rid !== id[burst])
+          fail($sformatf("AXI4 RID %0h on beat %0d of a pair of bursts with IDs %0h and %0h", s_axi_rid, beats,
+                         id[0], id[1]));
+        if (s_axi_rlast !== (beats == int'(len[0]) || beats == last_beat))
+          fail($sformatf("AXI4 RLAST %0b on beat %0d of bursts of %0d and %0d beats", s_axi_rlast, beats,
+                         int'(len[0]) + 1, int'(len[1]) + 1));
+        data.push_back(s_axi_rdata);
+        resp.push_back(s_axi_rresp);
+        read_edge.push_back(cycle + 1);
+        beats++;
+      end
+      @(negedge clk);
+      if (pair_edge.size() == 1 && !second) begin
+        second       = 1'b1;
+        s_axi_arid   = id[1];
+        s_axi_araddr = addr[1];
+        s_axi_arlen  = len[1];
+      end else if (pair_edge.size() == 2) begin
+        s_axi_arvalid = 1'b0;
+      end
     end
     s_axi_rready = 1'b0;
     done         = 1'b1;

@@ -867,6 +867,64 @@ module mvu_tb_directed (
   endtask
 
   // ------------------------------------------------------------------
+  // AXI4 read address waiting behind a read burst
+  // ------------------------------------------------------------------
+
+  // The master presents the next read address during each burst. The slave
+  // takes one read burst at a time, so it takes that address only after the
+  // burst's last beat, and each burst returns its own words with its own ID.
+  task automatic run_read_pairs();
+    logic [255:0] words[$];
+    logic [255:0] back[$];
+    logic [1:0]   resps[$];
+    logic [255:0] expected[$];
+    logic [3:0]   id[2];
+    logic [15:0]  addr[2];
+    logic [7:0]   len[2];
+    bit           done;
+
+    for (int i = 0; i < 8; i++)
+      words.push_back(ramp(70 - 6 * i, 2, -25 + i, 3));
+    for (int i = 0; i < 8; i++)
+      mvu_tb.u_player.vector_write(vm_address(0, 240 + i), words[i]);
+    mvu_tb.u_player.vector_write(vm_address(1, 250), vector_c);
+    mvu_tb.u_player.vector_write(const_address(60), vector_a);
+    mvu_tb.u_player.vector_write(const_address(61), vector_d);
+
+    for (int pair = 0; pair < 2; pair++) begin
+      expected.delete();
+      if (pair == 0) begin
+        id[0]    = 4'h3;
+        id[1]    = 4'hA;
+        addr[0]  = vm_address(0, 240);
+        addr[1]  = vm_address(0, 244);
+        len[0]   = 8'd3;
+        len[1]   = 8'd3;
+        expected = words;
+      end else begin
+        id[0]   = 4'h5;
+        id[1]   = 4'h6;
+        addr[0] = vm_address(1, 250);
+        addr[1] = const_address(60);
+        len[0]  = 8'd0;
+        len[1]  = 8'd1;
+        expected.push_back(vector_c);
+        expected.push_back(vector_a);
+        expected.push_back(vector_d);
+      end
+      mvu_tb.u_axi.read_pair(id, addr, len, back, resps, done);
+      if (!done || back.size() != expected.size())
+        fail($sformatf("axi: read pair %0d returned %0d beats, expected %0d", pair, back.size(), expected.size()));
+      foreach (expected[i])
+        if (back[i] !== expected[i] || resps[i] !== RESP_OKAY)
+          fail($sformatf("axi: read pair %0d beat %0d gave %064h RRESP %0d, expected %064h", pair, i, back[i],
+                         resps[i], expected[i]));
+      $display("[%0t] axi: read pair %0d, first address taken at edge %0d, its last beat at %0d, second address at %0d",
+               $time, pair, mvu_tb.u_axi.pair_edge[0], mvu_tb.u_axi.read_edge[len[0]], mvu_tb.u_axi.pair_edge[1]);
+    end
+  endtask
+
+  // ------------------------------------------------------------------
   // AXI4 beside ops that hold its bank
   // ------------------------------------------------------------------
 

@@ -189,12 +189,15 @@ module mvu_tb_protocol (
           !(s_axi_rvalid && {s_axi_rid, s_axi_rresp, s_axi_rlast, s_axi_rdata} == last_r))
         fail("AXI4 RVALID fell or R payload changed before RREADY");
 
-      // Responses only for accepted requests. Bursts stay open across a core
-      // reset alone, so only both pins low clear the count.
+      // Responses only for accepted requests, and one read burst at a time.
+      // Bursts stay open across a core reset alone, so only both pins low
+      // clear the count.
       if (both_low) begin
         axi_writes = 0;
         axi_reads  = 0;
       end else begin
+        if (s_axi_arvalid && s_axi_arready && axi_reads > int'(s_axi_rvalid && s_axi_rready && s_axi_rlast))
+          fail($sformatf("AXI4 read address taken at edge %0d while a read burst is open", cycle + 1));
         if (s_axi_awvalid && s_axi_awready)
           axi_writes++;
         if (s_axi_arvalid && s_axi_arready)
