@@ -288,6 +288,7 @@ module mvu_tb_resets (
 
     open_bursts();
     rows_across_reset();
+    stores_across_reset();
   endtask
 
   // Core resets whose pin falls at three points inside a cycle while bundles,
@@ -707,6 +708,91 @@ module mvu_tb_resets (
       end
       $display("[%0t] reset_core: reset began at edge %0d, after %0d lane write-backs were accepted; result rows hold old or new elements",
                $time, began, mvu_tb.u_bundle.sent_count() - base);
+    end
+  endtask
+
+  // Core resets in a train of matrix-row stores to banks 1, 1, 3, 1, 1, 3 and
+  // so on, with the pin falling at three points of the train, so that every
+  // pair of neighbouring banks meets the edge at which the reset begins. A
+  // store in flight at a reset may be dropped, but every slice sees the reset
+  // at the same edge, so each vector holds its old words or the stored row in
+  // all four slices.
+  task automatic stores_across_reset();
+    localparam int STORES = 8;
+    logic [255:0] old_words[$];
+    logic [255:0] back[$];
+    logic [1:0]   resps[$];
+    logic [255:0] word;
+    logic [3:0]   stored;
+    logic [3:0]   kept;
+    longint       asserted;
+    longint       began;
+    longint       released;
+    int           base;
+    int           taken;
+    int           written;
+    int           bank;
+    int           first_row;
+    bit           done;
+    string        where;
+
+    load_matrix("reset_core");
+    for (int k = 0; k < STORES; k++) begin
+      old_words.push_back(ramp(-100 - 9 * k, 1, 50 + k, -1));
+      for (int s = 0; s < 4; s++)
+        if (old_words[k][64*s +: 64] == matrix[k][64*s +: 64])
+          fail("reset_core: an old word equals the row stored over it");
+    end
+
+    for (int point = 0; point < 3; point++) begin
+      where     = $sformatf("reset_core, stores at a reset (point %0d)", point);
+      first_row = 200 + STORES * point;
+      write_words(vm_address(1, first_row), old_words);
+      write_words(vm_address(3, first_row), old_words);
+      mvu_tb.u_player.wait_idle(where);
+
+      base = mvu_tb.u_bundle.sent_count();
+      for (int k = 0; k < STORES; k++)
+        mvu_tb.u_bundle.push(bundle('0, store_matrix_op(k % 3 == 2 ? 3 : 1, first_row + k, k)));
+      while (mvu_tb.u_bundle.sent_count() < base + 3 + point)
+        @(negedge clk);
+      mvu_tb.set_resets(1'b0, 1'b1, asserted, 0.3 + 0.2 * point);
+      mvu_tb.reset_begun(1'b1, asserted, began);
+      mvu_tb.u_bundle.flush();
+      repeat (6) @(negedge clk);
+      mvu_tb.set_resets(1'b1, 1'b1, released);
+      mvu_tb.expect_bundle_ready(released, where);
+      taken = mvu_tb.u_bundle.sent_count() - base;
+
+      // every target whole, every other word untouched
+      written = 0;
+      for (int b = 1; b <= 3; b += 2) begin
+        mvu_tb.u_axi.read_burst(4'h7, vm_address(b, first_row), 8'(STORES - 1), 3'd5, BURST_INCR, back, resps, done);
+        if (!done)
+          fail($sformatf("%s: read-back of bank %0d dropped", where, b));
+        for (int k = 0; k < STORES; k++) begin
+          bank = k % 3 == 2 ? 3 : 1;
+          word = back[k];
+          for (int s = 0; s < 4; s++) begin
+            stored[s] = word[64*s +: 64] === matrix[k][64*s +: 64];
+            kept[s]   = word[64*s +: 64] === old_words[k][64*s +: 64];
+          end
+          if (resps[k] !== RESP_OKAY)
+            fail($sformatf("%s: read-back of V[%0d][%0d] got RRESP %0d", where, b, first_row + k, resps[k]));
+          if (b != bank || k >= taken) begin
+            if (kept != 4'b1111)
+              fail($sformatf("%s: V[%0d][%0d] reads %064h, written by no store that was taken", where, b,
+                             first_row + k, word));
+          end else if (stored == 4'b1111) begin
+            written++;
+          end else if (kept != 4'b1111) begin
+            fail($sformatf("%s: the store of row %0d to V[%0d][%0d], taken at edge %0d, landed in slices %04b only (old words in %04b, reset began at %0d)",
+                           where, k, b, first_row + k, mvu_tb.u_bundle.sent_edge[base + k], stored, kept, began));
+          end
+        end
+      end
+      $display("[%0t] %s: reset began at edge %0d, %0d stores taken from edge %0d, %0d written whole and the rest dropped whole",
+               $time, where, began, taken, mvu_tb.u_bundle.sent_edge[base], written);
     end
   endtask
 
