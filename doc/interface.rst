@@ -782,7 +782,9 @@ that reset begins (section 9.1), and stays low until the release.
      - low
    * - intake queue and ops in flight
      - dropped. Their writes to the register matrix, result rows,
-       accumulators and memories may have taken place in part.
+       accumulators and memories may have taken place in part. A memory
+       vector that an op or an AXI4 beat stores as the reset begins is
+       written whole in every slice or not at all.
      - kept. Ops in flight finish with the fields they carried. Queued
        bundles wait and leave after the release.
    * - ``result_valid``, result queue
