@@ -189,8 +189,18 @@ $(eval $(call eco_round,eco2,eco))
 $(eval $(call eco_round,eco3,eco2))
 $(eval $(call eco_round,eco4,eco3))
 
+# The top's last slew misses get drivers of a faster flavour, with no
+# routing (vt_eco).
+$(STAMPS)/vt_eco: $(BUILD_DIR)/eco4.odb FORCE
+	@$(STAMP) $@ flow/vt_eco.tcl $(FLOW_COMMON) $(FUNC_SDC) $<
+
+$(BUILD_DIR)/vt_eco.odb: $(STAMPS)/vt_eco
+	ECO_FROM=eco4 ECO_TO=vt_eco $(OPENROAD) flow/vt_eco.tcl > $(BUILD_DIR)/vt_eco.log 2>&1 \
+	    || (tail -20 $(BUILD_DIR)/vt_eco.log; false)
+	@cat $(BUILD_DIR)/reports/vt_eco.summary.txt
+
 LAST_ECO_mvu_slice = eco3
-LAST_ECO_mvu       = eco4
+LAST_ECO_mvu       = vt_eco
 LAST_ECO           = $(LAST_ECO_$(LEVEL))
 
 eco: $(BUILD_DIR)/$(LAST_ECO).odb
