@@ -300,12 +300,16 @@ power-sources: $(BUILD_DIR)/final.odb
 	LEVEL=$(LEVEL) SOURCES=signoff/$(LEVEL).sources.toml SOURCES_DB=$< $(OPENROAD) scripts/power_sources.tcl
 
 # Layer RC fitted to the routed level's extraction, written to flow/layer_rc.tcl
-# (a changed fit rebuilds every stage)
-fit-rc: $(BUILD_DIR)/final.odb
+# (a changed fit rebuilds every stage). The fit takes the route stage's
+# database and one half of its nets, so that check-rc judges it on another
+# database, and fit_rc.py --judge on the other half of the nets.
+FIT_NETS ?= first
+
+fit-rc: $(BUILD_DIR)/route.odb
 	FIT_DB=$< FIT_TABLE=$(BUILD_DIR)/fit_rc.tsv $(OPENROAD) scripts/fit_rc.tcl > $(BUILD_DIR)/fit_rc.log 2>&1 \
 	    || (tail -20 $(BUILD_DIR)/fit_rc.log; false)
 	python3 scripts/fit_rc.py --table $(BUILD_DIR)/fit_rc.tsv --before build/platform/setrc.tcl \
-	    --database $< --out flow/layer_rc.tcl
+	    --database $< --nets $(FIT_NETS) --out flow/layer_rc.tcl
 
 check-rc: $(BUILD_DIR)/final.odb
 	RC_DB=$< RC_TABLE=$(BUILD_DIR)/check_rc.tsv $(OPENROAD) scripts/check_rc.tcl > $(BUILD_DIR)/check_rc.log 2>&1; \

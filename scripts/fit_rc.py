@@ -1,27 +1,33 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------
-# fit_rc.py: layer RC fitted to extracted nets by least squares
+# fit_rc.py: layer RC fitted to extracted nets
 # ------------------------------------------------------------------
 """Fit per-layer wire RC to the table that scripts/fit_rc.tcl writes.
 
 Usage: scripts/fit_rc.py --table NETS.tsv --before build/platform/setrc.tcl
                          --database ROUTED.odb --out flow/layer_rc.tcl
+                         [--method share] [--nets first|second]
+       scripts/fit_rc.py --judge CHECK.tsv --nets first|second
 """
 
 import argparse
 import hashlib
 import re
 import sys
+import zlib
 
 import numpy
 
-# Nets shorter than this are mostly pin access and are left out of the fit.
+# The check's own limits: nets over 20 um, total capacitance within 10%
 MIN_LENGTH_UM = 20.0
-# A layer is fitted only where it carries this share of the routed length,
-# and a cut layer only with this many vias.
+TOLERANCE = 0.10
+# A layer is fitted only where it carries this share of the estimated
+# length, and a cut layer only with this many vias.
 MIN_LAYER_SHARE = 0.01
 MIN_VIAS = 1000
-TOLERANCE = 0.10
+# Steps of the search on the share within tolerance, as fractions of each
+# layer's capacitance
+SEARCH_STEPS = (0.05, 0.02, 0.01, 0.005, 0.002, 0.001)
 
 
 def fail(message):
@@ -59,34 +65,87 @@ def read_table(path):
     header = lines[0].split("\t")
     rows = [line.split("\t") for line in lines[1:]]
     columns = {name: numpy.array([float(row[i]) for row in rows]) for i, name in enumerate(header) if name != "net"}
+    columns["net"] = [row[0] for row in rows]
     return header, columns
 
 
-def relative_fit(matrix, target):
-    """Least squares on the relative error of each net."""
-    weights = 1.0 / target
-    solution, _, rank, _ = numpy.linalg.lstsq(matrix * weights[:, None], numpy.ones_like(target), rcond=None)
+# Nets are split into two halves by a checksum of their name, so that a fit
+# on one half can be judged on the other, in any database of the level.
+def half_of(names):
+    return numpy.array([zlib.crc32(name.encode()) % 2 for name in names])
+
+
+def relative_fit(matrix, target, scale):
+    """Least squares on each net's error relative to its scale."""
+    weights = 1.0 / scale
+    solution, _, rank, _ = numpy.linalg.lstsq(matrix * weights[:, None], target * weights, rcond=None)
     if rank < matrix.shape[1]:
         fail("the fit is singular, so some layer cannot be told from another")
     return solution
 
 
-def share_within(estimate, target):
-    return float(numpy.mean(numpy.abs(estimate - target) <= TOLERANCE * target))
+def within(estimate, extracted, pins):
+    return numpy.abs(estimate - extracted) <= TOLERANCE * (extracted + pins)
+
+
+def share_search(matrix, target, pins, start):
+    """Coordinate search on the count of nets within tolerance."""
+    values = start.copy()
+    best = int(within(matrix @ values, target, pins).sum())
+    for step in SEARCH_STEPS:
+        improved = True
+        while improved:
+            improved = False
+            for i in range(len(values)):
+                for factor in (1 - step, 1 + step):
+                    trial = values.copy()
+                    trial[i] *= factor
+                    count = int(within(matrix @ trial, target, pins).sum())
+                    if count > best:
+                        best, values, improved = count, trial, True
+    return values
+
+
+def judge(arguments):
+    _, columns = read_table(arguments.judge)
+    halves = half_of(columns["net"])
+    inside = within(columns["estimated_wire_ff"], columns["extracted_wire_ff"], columns["pin_ff"])
+    held = halves != (0 if arguments.nets == "first" else 1)
+    ratio = columns["estimated_wire_ff"][held] / columns["extracted_wire_ff"][held]
+    wire = within(columns["estimated_wire_ff"][held], columns["extracted_wire_ff"][held], 0.0)
+    print(f"fit_rc: held-out nets of {arguments.judge}: {int(held.sum())} of {len(held)}")
+    print(f"fit_rc: held-out total capacitance within {100 * TOLERANCE:.0f}%: {100 * inside[held].mean():.1f}%, "
+          f"all nets {100 * inside.mean():.1f}%")
+    print(f"fit_rc: held-out wire only within {100 * TOLERANCE:.0f}%: {100 * wire.mean():.1f}%, estimate over "
+          f"extraction: median {numpy.percentile(ratio, 50):.3f}, 5% {numpy.percentile(ratio, 5):.3f}, "
+          f"95% {numpy.percentile(ratio, 95):.3f}")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--table", required=True)
-    parser.add_argument("--before", required=True, help="layer RC that the flow uses now")
-    parser.add_argument("--database", required=True)
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--table")
+    parser.add_argument("--before", help="layer RC that the flow uses now")
+    parser.add_argument("--database")
+    parser.add_argument("--out")
+    parser.add_argument("--method", choices=["least-squares", "share"], default="least-squares")
+    parser.add_argument("--nets", choices=["all", "first", "second"], default="all",
+                        help="half of the nets to fit, the other half held out")
+    parser.add_argument("--judge", help="per-net table of scripts/check_rc.tcl, judged on the held-out half")
     arguments = parser.parse_args()
+
+    if arguments.judge:
+        if arguments.nets == "all":
+            fail("--judge needs the half that was fitted, --nets first or second")
+        judge(arguments)
+        return
+    for name in ("table", "before", "database", "out"):
+        if getattr(arguments, name) is None:
+            fail(f"--{name} is not given")
 
     before_layers, before_vias = read_before(arguments.before)
     header, columns = read_table(arguments.table)
-    metals = [name for name in header if re.fullmatch(r"M\d+", name)]
-    cuts = [name for name in header if re.fullmatch(r"V\d+", name)]
+    metals = [name[len("estimate_"):] for name in header if re.fullmatch(r"estimate_M\d+", name)]
+    cuts = [name[len("guide_"):] for name in header if re.fullmatch(r"guide_V\d+", name)]
     for name in metals:
         if name not in before_layers:
             fail(f"{arguments.before} gives no RC for {name}")
@@ -95,44 +154,61 @@ def main():
     # Nets
     # ------------------------------------------------------------------
 
-    length = sum(columns[name] for name in metals)
-    capacitance = columns["ground_ff"] + columns["coupling_ff"]
+    routed = sum(columns[f"routed_{name}"] for name in metals)
+    extracted = columns["extracted_ff"]
+    pins = columns["pin_ff"]
     resistance = columns["resistance_ohm"] / 1000.0
-    chosen = (length >= MIN_LENGTH_UM) & (capacitance > 0) & (resistance > 0)
+    estimated_length = sum(columns[f"estimate_{name}"] for name in metals)
+    judged = (routed > MIN_LENGTH_UM) & (extracted > 0) & (resistance > 0) & (estimated_length > 0)
+    halves = half_of(columns["net"])
+    if arguments.nets == "all":
+        chosen = judged
+        held = numpy.zeros_like(judged)
+    else:
+        fitted_half = 0 if arguments.nets == "first" else 1
+        chosen = judged & (halves == fitted_half)
+        held = judged & (halves != fitted_half)
     if chosen.sum() < 100:
         fail(f"only {int(chosen.sum())} routed nets over {MIN_LENGTH_UM:.0f} um with extracted RC")
-    total = {name: float(columns[name][chosen].sum()) for name in metals}
+
+    def lengths(name):
+        return columns[f"estimate_{name}"][chosen]
+
+    total = {name: float(lengths(name).sum()) for name in metals}
     all_length = sum(total.values())
     fitted_metals = [name for name in metals if total[name] >= MIN_LAYER_SHARE * all_length]
     fixed_metals = [name for name in metals if name not in fitted_metals]
-    fitted_cuts = [name for name in cuts if columns[name][chosen].sum() >= MIN_VIAS and name in before_vias]
+    fitted_cuts = [name for name in cuts if columns[f"guide_{name}"][chosen].sum() >= MIN_VIAS and name in before_vias]
     fixed_cuts = [name for name in cuts if name not in fitted_cuts]
 
     # ------------------------------------------------------------------
     # Capacitance
     # ------------------------------------------------------------------
 
-    # Layers with too little length keep their value, taken off the
-    # target first.
-    def metal_matrix(names):
-        return numpy.column_stack([columns[name][chosen] for name in names])
-
-    fixed_cap = sum(before_layers[name][1] * columns[name][chosen] for name in fixed_metals)
-    cap_target = capacitance[chosen] - fixed_cap
-    cap_fit = relative_fit(metal_matrix(fitted_metals), cap_target)
+    # The check compares total capacitance, pins included, so each net's
+    # error is taken relative to that. Layers with too little length keep
+    # their value, taken off the target first.
+    metal_matrix = numpy.column_stack([lengths(name) for name in fitted_metals])
+    fixed_cap = sum((before_layers[name][1] * lengths(name) for name in fixed_metals), numpy.zeros(int(chosen.sum())))
+    cap_target = extracted[chosen] - fixed_cap
+    cap_fit = relative_fit(metal_matrix, cap_target, extracted[chosen] + pins[chosen])
     if (cap_fit <= 0).any():
         fail("a fitted capacitance is not positive: " + ", ".join(f"{n} {c:.4f}" for n, c in zip(fitted_metals, cap_fit)))
+    if arguments.method == "share":
+        cap_fit = share_search(metal_matrix, cap_target, pins[chosen], cap_fit)
 
     # ------------------------------------------------------------------
     # Resistance
     # ------------------------------------------------------------------
 
-    def via_vector(values):
-        return sum(values[name] * columns[name][chosen] for name in fixed_cuts if name in values)
+    def vias(name):
+        return columns[f"guide_{name}"][chosen]
 
-    fixed_res = sum(before_layers[name][0] * columns[name][chosen] for name in fixed_metals) + via_vector(before_vias)
-    res_matrix = numpy.column_stack([metal_matrix(fitted_metals)] + [columns[name][chosen] for name in fitted_cuts])
-    res_fit = relative_fit(res_matrix, resistance[chosen] - fixed_res)
+    fixed_res = sum((before_layers[name][0] * lengths(name) for name in fixed_metals), numpy.zeros(int(chosen.sum())))
+    fixed_res = fixed_res + sum((before_vias[name] * vias(name) for name in fixed_cuts if name in before_vias),
+                                numpy.zeros(int(chosen.sum())))
+    res_matrix = numpy.column_stack([metal_matrix] + [vias(name) for name in fitted_cuts])
+    res_fit = relative_fit(res_matrix, resistance[chosen] - fixed_res, resistance[chosen])
     if (res_fit <= 0).any():
         names = fitted_metals + fitted_cuts
         fail("a fitted resistance is not positive: " + ", ".join(f"{n} {r:.5f}" for n, r in zip(names, res_fit)))
@@ -146,24 +222,27 @@ def main():
     fitted_vias = {name: float(res) for name, res in zip(fitted_cuts, res_fit[len(fitted_metals):])}
 
     # ------------------------------------------------------------------
-    # Quality on the fitted nets
+    # Quality on the table's nets
     # ------------------------------------------------------------------
 
-    def estimate(values, index):
-        return sum(values[name][index] * columns[name][chosen] for name in metals)
+    def estimate(values, nets):
+        return sum(values[name][1] * columns[f"estimate_{name}"][nets] for name in metals)
 
-    before_share = share_within(estimate(before_layers, 1), capacitance[chosen])
-    fit_share = share_within(estimate(layers, 1), capacitance[chosen])
-    print(f"fit_rc: {int(chosen.sum())} nets over {MIN_LENGTH_UM:.0f} um, {all_length:.0f} um routed")
-    print(f"fit_rc: wire capacitance within {100 * TOLERANCE:.0f}% on routed lengths: "
-          f"before {100 * before_share:.1f}%, fitted {100 * fit_share:.1f}%")
+    print(f"fit_rc: {int(chosen.sum())} nets over {MIN_LENGTH_UM:.0f} um fitted ({arguments.nets}), "
+          f"{int(held.sum())} held out, {all_length:.0f} um estimated, method {arguments.method}")
+    for label, nets in (("fitted", chosen), ("held out", held)):
+        if not nets.any():
+            continue
+        before_share = within(estimate(before_layers, nets), extracted[nets], pins[nets]).mean()
+        fit_share = within(estimate(layers, nets), extracted[nets], pins[nets]).mean()
+        print(f"fit_rc: {label} nets, total capacitance within {100 * TOLERANCE:.0f}% on estimated lengths: "
+              f"before {100 * before_share:.1f}%, fitted {100 * fit_share:.1f}%")
     print(f"{'layer':8}{'share':>8}{'C before':>10}{'fitted':>10}{'R before':>11}{'fitted':>11}   (fF/um, kohm/um)")
-    for name in metals:
-        if name in fitted_metals:
-            print(f"{name:8}{100 * total[name] / all_length:7.1f}%{before_layers[name][1]:10.4f}{layers[name][1]:10.4f}"
-                  f"{before_layers[name][0]:11.5f}{layers[name][0]:11.5f}")
+    for name in fitted_metals:
+        print(f"{name:8}{100 * total[name] / all_length:7.1f}%{before_layers[name][1]:10.4f}{layers[name][1]:10.4f}"
+              f"{before_layers[name][0]:11.5f}{layers[name][0]:11.5f}")
     for name in fitted_cuts:
-        print(f"{name:8}{int(columns[name][chosen].sum()):8d}{'':20}{before_vias[name]:11.5f}{fitted_vias[name]:11.5f}   (kohm a via, not written)")
+        print(f"{name:8}{int(vias(name).sum()):8d}{'':20}{before_vias[name]:11.5f}{fitted_vias[name]:11.5f}   (kohm a via, not written)")
 
     # ------------------------------------------------------------------
     # Layer RC file
@@ -173,6 +252,9 @@ def main():
     weights = numpy.array([total[name] for name in fitted_metals])
     signal_res = float(numpy.dot(weights, [layers[name][0] for name in fitted_metals]) / weights.sum())
     signal_cap = float(numpy.dot(weights, [layers[name][1] for name in fitted_metals]) / weights.sum())
+    method = {"least-squares": "by least squares on each net's relative error",
+              "share": f"for the most nets within {100 * TOLERANCE:.0f}%"}[arguments.method]
+    nets = {"all": "all its", "first": "the first half of its", "second": "the second half of its"}[arguments.nets]
 
     lines = [
         "# ------------------------------------------------------------------",
@@ -181,9 +263,12 @@ def main():
         "#",
         "# Generated by scripts/fit_rc.tcl and scripts/fit_rc.py, do not edit.",
         f"# Source: {arguments.database} (sha256 {digest}),",
-        f"# {int(chosen.sum())} signal nets over {MIN_LENGTH_UM:.0f} um. Units are kohm and fF per um, and",
-        "# kohm a via. Layers marked kept carry too little routed length there and",
-        "# keep the values that the flow used before.",
+        f"# {nets} signal nets over {MIN_LENGTH_UM:.0f} um ({int(chosen.sum())}), against the lengths",
+        "# that the global-route estimate puts on each layer. Capacitance, pins",
+        f"# included, is fitted {method}.",
+        "# Units are kohm and fF per um, and kohm a via.",
+        "# Layers marked kept carry too little estimated length and keep the",
+        "# values that the flow used before.",
         "",
         "# ------------------------------------------------------------------",
         "# Wires",
@@ -202,7 +287,7 @@ def main():
         lines.append(f"set_layer_rc -via {name:3} -resistance {before_vias[name]:.5E}")
     lines += ["", "# ------------------------------------------------------------------",
               "# Estimates before routing", "# ------------------------------------------------------------------", "",
-              "# Signal wires get the fitted layers' mean, weighted by routed length.",
+              "# Signal wires get the fitted layers' mean, weighted by estimated length.",
               "# Clock wires are estimated on M5, where the tree is routed.",
               f"set_wire_rc -signal -resistance {signal_res:.5E} -capacitance {signal_cap:.5E}",
               "set_wire_rc -clock -layer M5", ""]

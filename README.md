@@ -157,7 +157,7 @@ and is not committed.
 | `make finish LEVEL=mvu_slice` | one level through a stage (`synth`, `floorplan`, `global_place`, `place`, `clock`, `route`, `repair`, `eco`, `finish`); `eco` runs the post-route ECO rounds (to `eco3` at both levels); `make views` writes a finished level's LEF and Liberty, one corner a session |
 | `make own-checks LEVEL=mvu_slice` | the project's own checks of a finished level (layout, port clocks, scan shift, and at the slice the layer RC and stage margins, at the top flat timing) |
 | `make power-sources LEVEL=mvu_slice` | the feed points for sign-off's IR drop |
-| `make fit-rc LEVEL=mvu_slice` | fits the layer RC to the routed level's extraction (`flow/layer_rc.tcl`) |
+| `make fit-rc LEVEL=mvu_slice` | fits the layer RC to the route stage's extraction on half of its nets (`flow/layer_rc.tcl`); `scripts/fit_rc.py --judge` gives the check's share on the other half |
 | `make flat-timing` | flat timing of both finished levels in `sta`, SS and FF, both modes |
 | `make test-checks` | the own checks' self-tests, each failing on its bad case |
 | `signoff run signoff/mvu_slice.toml` | the whole sign-off run of a level |
