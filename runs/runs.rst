@@ -312,6 +312,33 @@ Overflow comes from global routing and DRC from detailed routing.
      - 0
      - 0
      - 77827
+   * - `seventh_pass`_
+     - mvu
+     - post-route repair (a DRT-1231 stop, started again), 1 h 57 min
+     - -36.8 routed
+     - -60.1
+     - -37.3
+     - not run
+     - 0
+     - 77827
+   * - `seventh_pass`_
+     - mvu
+     - ECO rounds eco (FF), eco2 (SS), eco3 (FF), eco4 (SS and FF), 1 h 48 min
+     - +8.7 routed
+     - 0
+     - +5.9
+     - not run
+     - 0
+     - 77827
+   * - `seventh_pass`_
+     - mvu
+     - flavour swap, GDS and sign-off: SIGNOFF OPEN, 28 checks pass, drc open (tool)
+     - +8.0 sign-off
+     - 0
+     - +5.9 sign-off
+     - not run
+     - 0
+     - 77827
 
 .. _slice_placement: slice_placement.rst
 .. _top_placement: top_placement.rst
@@ -323,3 +350,4 @@ Overflow comes from global routing and DRC from detailed routing.
 .. _fourth_pass: fourth_pass.rst
 .. _fifth_pass: fifth_pass.rst
 .. _sixth_pass: sixth_pass.rst
+.. _seventh_pass: seventh_pass.rst
