@@ -332,7 +332,7 @@ Overflow comes from global routing and DRC from detailed routing.
      - 77827
    * - `seventh_pass`_
      - mvu
-     - flavour swap, GDS and sign-off: SIGNOFF OPEN, 28 checks pass, drc open (tool)
+     - flavour swap, GDS and sign-off: SIGNOFF OPEN, 29 checks pass, drc open (tool)
      - +8.0 sign-off
      - 0
      - +5.9 sign-off

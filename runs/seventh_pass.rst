@@ -29,7 +29,7 @@ again from its routed database, and the slice from its own.
      - ``mvu``, this run
      - ``mvu``, ``fifth_pass``
    * - SIGNOFF verdict
-     - OPEN, 28 checks; drc open (a ``tool:`` row), recorded (see 4)
+     - OPEN, 29 checks pass; drc open (a ``tool:`` row), recorded (see 4)
      - OPEN, 25 checks; routing, drc, clocks, electrical, record open
    * - setup WNS at SS, sign-off
      - +8.0 ps
@@ -210,15 +210,18 @@ checks of reads during a burst and of stores cut by a core reset. ``check_bank_p
 all 1,438 M4.W.3 markers on bank M4 pins, as in ``fifth_pass``: the
 ``tool:`` row stands, tried again with signoff 1.6d.
 
-With the three rows removed and the top's figures written to
-``runs/signoff.csv``, the run was repeated with ``--record``::
+With those three rows and the record's row removed, the run was repeated
+with ``--record``, which wrote the top's figures to ``runs/signoff.csv``::
 
     N/A   record       14 figures were written to runs/signoff.csv, not compared
     SIGNOFF OPEN mvu (not signed off): 28 passed; open: drc; not applicable: frozen, antenna, rebuilt, faults, record
 
-Every check passes but drc, whose only rule is the ``tool:`` row above.
-No plain run followed the record run, so the record check itself has not
-yet compared a run with the row. The top's layout is pictured in
+A plain whole run then compared the figures with the new row::
+
+    PASS  record       16 of 16 items passed
+    SIGNOFF OPEN mvu (not signed off): 29 passed; open: drc; not applicable: frozen, antenna, rebuilt, faults
+
+Every check passes but drc, whose only rule is the ``tool:`` row above. The top's layout is pictured in
 ``runs/top_final.png``.
 
 5. Own checks

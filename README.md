@@ -47,7 +47,7 @@ levels; no level has been built on it yet.
   (+5.9 ps at FF) in both modes at every corner, port-register skew (26.7 ps
   against 62.5 ps), clock slew (32.4 ps at TT against 60 ps), slew,
   routing, LVS, IR drop (1.38%), equivalence, gate-level simulation and the
-  levels check. That run failed only on three pending rows that no longer matched, and its repeat with `--record` is SIGNOFF OPEN with 28 checks passing and only drc open.
+  levels check. That run failed only on three pending rows that no longer matched, and its repeat with `--record` and a plain run after it are SIGNOFF OPEN, the plain run with 29 checks passing (the record among them) and only drc open.
 * The top's DRC finds only M4.W.3, 1,438 markers in its sampled windows,
   each on a bank's M4 supply pin inside a slice, where the slice grid's V4
   landing pads stand. `signoff` draws the banks' LEF pins in the slice's
@@ -123,7 +123,7 @@ names the run that made it; runs are recorded in `runs/`.
 | DRC, LVS, antennas | clean | slice clean (DRC in 36 windows, LVS, no antenna rules in the kit); top: LVS clean, no router violation, DRC in 164 windows only M4.W.3 (1,438, all on bank pins inside the slices, a `tool:` row) | `sixth_pass`, `seventh_pass` |
 | layer RC fit (requirement 9) | within 10% on 90% of nets, WNS within 20 ps | missed: 70.8% of the slice's nets within 10%, 73.9% with the refit, which no level has been built on; WNS 6.8 ps apart on the final slice | `sixth_pass`, `runs/rc_fit.rst` |
 | stage margins (requirement 10) | sign-off WNS no worse than each stage's WNS minus its margin | slice passes (placement 170, clock tree 85, global route 15, repair 10 ps; sign-off +25.4 ps, the clock stage binds at +1.0 ps); top misses at placement: +8.0 ps at sign-off against +112.1 ps less 100 ps; clock tree, global route and repair pass | `sixth_pass`, `seventh_pass` |
-| sign-off | SIGNOFF PASS at both levels | slice, clean build: SIGNOFF PASS, 28 checks, recorded (`sixth_pass`); top, clean build: SIGNOFF OPEN, 28 checks pass, only drc open (a `tool:` row), recorded | `sixth_pass`, `seventh_pass` |
+| sign-off | SIGNOFF PASS at both levels | slice, clean build: SIGNOFF PASS, 28 checks, recorded (`sixth_pass`); top, clean build: SIGNOFF OPEN, 29 checks pass, only drc open (a `tool:` row), recorded | `sixth_pass`, `seventh_pass` |
 
 ## Layout of the repository
 
