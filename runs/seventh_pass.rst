@@ -260,6 +260,11 @@ levels' final netlists and SPEF).
    * - flat timing, shift
      - fail
      - hold -220.6 ps at SS, -153.4 ps at FF, ``cfg_clk`` to ``clk``
+   * - flat timing, shift, test enables released (later script)
+     - fail
+     - SS passes, hold +9.6 ps over 7,184 top and 28,008 slice endpoints
+       (800 and 1,620 before); FF hold -2.6 ps on the same 19 paths as
+       in function mode
    * - stage margins
      - fail
      - placement +112.1 ps less 100 ps asks for +12.1 ps; sign-off +8.0 ps
@@ -271,7 +276,10 @@ timing view 8.5 ps better than flat timing does. In shift mode, stock
 OpenSTA passes no edge through the divider's clock gate that ``test_mode``
 holds open, so ``cfg_clk`` starts at 0 ps where function mode puts the
 gate's output at about 420 ps at SS, and sign-off times shift hold at
-+5.9 ps or better.
++5.9 ps or better. The script now sets the gates' test enables to 0 in
+shift mode, so that the gates pass the edge along the same arc. Run again
+on this database, shift mode times every register behind a gate and
+passes at SS.
 
 6. Not run
 ==========

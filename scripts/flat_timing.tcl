@@ -130,6 +130,20 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
+# Stock OpenSTA passes no rising edge through a clock gate whose test enable
+# is held at 1, so in shift mode the registers behind the gates, and cfg_clk
+# behind the divider's gate, would start at 0 ps. The test enables are set
+# to 0 here instead. With the enables free the gates pass the edge along the
+# same arc, and the gates' enable checks, which shift does not use, are the
+# only timing that changes.
+if {$mode eq "shift"} {
+    set gates [get_cells -hierarchical -filter "ref_name =~ ICGx*"]
+    set test_enables [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
+    if {![llength $test_enables]} { error "no clock gate test enables found" }
+    set_case_analysis 0 $test_enables
+    figure test_enables "[llength $test_enables] clock gate test enables set to 0"
+}
+
 # The top's SDC derates only its own macros. The banks inside the slices
 # have a typical view too and get the slice's 10%.
 set_timing_derate -early -cell_delay -net_delay 0.95
@@ -182,13 +196,6 @@ if {$mode eq "func"} {
     result clocked [expr {$count == 0}] "$count register clock pins without a clock"
 } else {
     figure clocked "$count register clock pins without a clock"
-}
-
-# OpenSTA passes no rising edge through a clock gate whose test enable is
-# held at 1, so in shift mode the registers behind the gates are not timed
-# here. Sign-off times them.
-if {$mode eq "shift"} {
-    figure clocked "registers behind clock gates are not timed in shift"
 }
 
 # ------------------------------------------------------------------

@@ -57,6 +57,14 @@ expect "hold into slices measured" grep -q "^flat_timing hold into slices  *wors
 expect "hold out of slices measured" grep -q "^flat_timing hold out of slices  *worst" "$folder/flat.whole.log"
 expect "verdict given" grep -q "^flat_timing: \(PASS\|FAIL, [0-9]* rules failed\)" "$folder/flat.whole.log"
 
+# Shift mode, where the clock gates' test enables are released so that
+# the registers behind them are timed
+FLAT_SLICE_SPEF=$folder/mvu_slice.spef FLAT_MODE=shift $flat > "$folder/flat.shift.log" 2>&1
+expect "shift gates released" grep -q "^flat_timing test_enables  *[1-9][0-9]* clock gate test enables set to 0" "$folder/flat.shift.log"
+expect "shift registers clocked" grep -q "^flat_timing clocked  *0 register clock pins without a clock" "$folder/flat.shift.log"
+expect "shift hold inside slices measured" grep -q "^flat_timing hold inside slices  *worst" "$folder/flat.shift.log"
+expect "shift verdict given" grep -q "^flat_timing: \(PASS\|FAIL, [0-9]* rules failed\)" "$folder/flat.shift.log"
+
 # Slice parasitics cut in half, at a net boundary
 nets=$(grep -c '^\*D_NET' "$folder/mvu_slice.spef")
 awk -v keep=$((nets / 2)) '/^\*D_NET/ { count++ } count <= keep' "$folder/mvu_slice.spef" > "$folder/mvu_slice.cut.spef"

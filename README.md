@@ -59,11 +59,12 @@ levels; no level has been built on it yet.
   +11.7 ps, hold +9.6 ps; the -185.7 ps into slice 0 of `fifth_pass` is
   gone since the slices' views carry the slew limit). At FF, 19 paths out
   of slice 3 into the top's transpose registers miss hold by up to 2.6 ps,
-  which the top reads at +5.9 ps with the slice's timing view. In shift
-  mode, stock OpenSTA starts `cfg_clk` at 0 ps, since it passes no edge
-  through the divider's clock gate that `test_mode` holds open, and reads
-  hold misses up to -220.6 ps on `cfg_clk` to `clk` paths that sign-off
-  times at +5.5 ps or better. Both are open.
+  which the top reads at +5.9 ps with the slice's timing view, and the
+  same 19 paths miss in shift mode. Shift mode passes at SS (hold
+  +9.6 ps). Stock OpenSTA passes no edge through a clock gate whose test
+  enable is held at 1, so the script releases the gates' test enables in
+  shift mode, and every register behind a gate is timed. The FF misses
+  are open.
 * The own checks of the top pass but one: channels, SLVT share (7.4%),
   hold buffers, scan shift through all 76 chains, and the top's port
   registers (spread 38.0 ps at SS). Slice 1's clock stands 31.3 ps before
