@@ -38,6 +38,17 @@ set_timing_derate -late  -cell_delay -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x256]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram7_256x256]
 
+# A slice's timing view gives one delay for each clock-to-output arc, the
+# slice's late arrival with its 5% late derate in it, so that hold out of
+# the slices read up to 8.5 ps better here than in flat timing at FF (run
+# seventh_pass). The early derate of 0.90 (0.95 / 1.05) turns it back into an
+# early arrival. Flat timing reads the slices' netlists, where no such cell
+# exists.
+set slice_views [get_lib_cells -quiet */mvu_slice]
+if {[llength $slice_views]} {
+    set_timing_derate -early -cell_delay 0.90 $slice_views
+}
+
 # ------------------------------------------------------------------
 # Drivers and loads
 # ------------------------------------------------------------------

@@ -281,6 +281,31 @@ shift mode, so that the gates pass the edge along the same arc. Run again
 on this database, shift mode times every register behind a gate and
 passes at SS.
 
+5.1 Hold out of the slices
+--------------------------
+
+The slice's timing view gives each output one clock-to-output arc, which
+``write_timing_model`` takes from the slice's late arrival, with the late
+derate of 1.05 in it. The top then derates it early by 0.95, so that hold
+out of the slices reads close to the slice's nominal delay. Compared with
+the slice alone, the fast view's arc at 1.44 fF stands 0.922 to 1.009 times
+the slice's own early arrival at each output (0.912 to 1.012 in the slow
+view), and ``col_wr_out[19]`` reads 201.7 ps at the top against 193.6 ps
+flat.
+
+The top's SDC now derates the views' cell delays early by 0.90, about
+0.95 / 1.05. Sign-off's timing group, run on this run's final database with
+that SDC, reads::
+
+    fail hold/func/SS: -0.006716 ns (at least 0), u_slice1/red_out[6] to u_reduce.pair_re[89]$_DFF_P_/D; 11 of 10056 endpoints miss, by 0.03281 ns in all
+    fail hold/func/FF: -0.004659 ns (at least 0), u_slice3/col_wr_out[19] to col_wr_in[211]$_DFF_P_/D; 40 of 10056 endpoints miss, by 0.09054 ns in all
+
+At FF this is 2.1 ps under flat timing on the same path. At SS it is
+pessimistic, because flat timing there reads that path at +9.8 ps: the
+slower clock edge at the slice's pin delays the slice's first tree buffer,
+which the view does not see. The database was repaired without the
+derate, so these misses stand until the top is built again.
+
 6. Not run
 ==========
 

@@ -118,8 +118,9 @@ set power(bump_pad)      16.0
 # sign-off measured on the top of runs fourth_pass and fifth_pass. Placement
 # and the clock tree lost 89.6 and 4.8 ps, the clock stage's tree insertion
 # 151.6 ps before its repair. Global and detailed route lost 28.3 and gained
-# 2.6 ps, and the post-route repair met setup again.
-set stage_margin(place)        100
+# 2.6 ps, and the post-route repair met setup again. In run seventh_pass the
+# drift from placement to sign-off was 104.1 ps, so placement keeps 110 ps.
+set stage_margin(place)        110
 set stage_margin(clock)        30
 set stage_margin(global_route) 15
 set stage_margin(repair)       10

@@ -64,7 +64,12 @@ levels; no level has been built on it yet.
   +9.6 ps). Stock OpenSTA passes no edge through a clock gate whose test
   enable is held at 1, so the script releases the gates' test enables in
   shift mode, and every register behind a gate is timed. The FF misses
-  are open.
+  are open. Their cause is the slice's timing view, whose clock-to-output
+  arcs carry the slice's late arrival, so the top's SDC now derates them
+  early by 0.90. With that SDC, sign-off reads hold -4.7 ps at FF and
+  -6.7 ps at SS out of the slices on the `seventh_pass` database, which
+  was repaired without it (a `signoff/pending` row until the top is built
+  again).
 * The own checks of the top pass but one: channels, SLVT share (7.4%),
   hold buffers, scan shift through all 76 chains, and the top's port
   registers (spread 38.0 ps at SS). Slice 1's clock stands 31.3 ps before
