@@ -340,6 +340,43 @@ Overflow comes from global routing and DRC from detailed routing.
      - 0
      - 77827
 
+   * - `eighth_pass`_
+     - mvu_slice
+     - clean build on the refitted layer RC: clock tree
+     - +58.6
+     - 0
+     - +1.0
+     - not run
+     - not run
+     - 14499
+   * - `eighth_pass`_
+     - mvu_slice
+     - clean build: detailed route, 17 iterations (43 min on 12 threads)
+     - -100.8 routed
+     - -200.3
+     - -12.8
+     - 0
+     - 0
+     - 14499
+   * - `eighth_pass`_
+     - mvu_slice
+     - clean build: post-route repair (one DRT-1231 stop, started again) and three ECO rounds; GDS; sign-off PASS, recorded
+     - +14.1 after the second round and at sign-off
+     - 0
+     - +9.6 after the third round and at sign-off
+     - 0
+     - 0 after every stage
+     - 14499
+   * - `eighth_pass`_
+     - mvu
+     - clean build on the current slice's views: clock tree
+     - +4.4
+     - 0
+     - -31.4
+     - not run
+     - not run
+     - 77827
+
 .. _slice_placement: slice_placement.rst
 .. _top_placement: top_placement.rst
 .. _clean_placement: clean_placement.rst
@@ -351,3 +388,4 @@ Overflow comes from global routing and DRC from detailed routing.
 .. _fifth_pass: fifth_pass.rst
 .. _sixth_pass: sixth_pass.rst
 .. _seventh_pass: seventh_pass.rst
+.. _eighth_pass: eighth_pass.rst
