@@ -208,7 +208,9 @@ hold on the sign-off figure.
 The top was started on the slice's final views at 03:13, on commit db67ba7,
 with the SDC that derates the slice views' clock-to-output arcs early by
 0.90 and a placement margin of 110 ps. This record was written while its
-detailed route ran.
+post-route repair ran. The repair's first attempt stopped on a pin without
+access point after about ten minutes (``const_row[146]/SE``), and the
+stage started again from the routed database with that net unrouted.
 
 .. list-table::
    :header-rows: 1
@@ -231,6 +233,11 @@ detailed route ran.
      - -14.3
      - -29.8
      - no overflow
+   * - detailed route
+     - -15.6
+     - -34.5
+     - 0 violations after 14 iterations, 1 h 18 min on 12 threads
+       (1 h 46 min in ``sixth_pass``)
 
 The clock stage's hold misses lie on paths from slice 2's ``col_wr_out``
 into the top's transpose registers (-31.4 ps), where the derated view

@@ -376,6 +376,15 @@ Overflow comes from global routing and DRC from detailed routing.
      - not run
      - not run
      - 77827
+   * - `eighth_pass`_
+     - mvu
+     - clean build: detailed route, 14 iterations (1 h 18 min on 12 threads)
+     - -15.6 routed
+     - -15.6
+     - -34.5
+     - 0
+     - 0
+     - 77827
 
 .. _slice_placement: slice_placement.rst
 .. _top_placement: top_placement.rst
