@@ -385,6 +385,15 @@ Overflow comes from global routing and DRC from detailed routing.
      - 0
      - 0
      - 77827
+   * - `eighth_pass`_
+     - mvu
+     - post-route repair (a DRT-1231 stop, started again), 41 min
+     - +12.3 routed
+     - 0
+     - -50.1
+     - not run
+     - 0
+     - 77827
 
 .. _slice_placement: slice_placement.rst
 .. _top_placement: top_placement.rst
