@@ -208,7 +208,7 @@ hold on the sign-off figure.
 The top was started on the slice's final views at 03:13, on commit db67ba7,
 with the SDC that derates the slice views' clock-to-output arcs early by
 0.90 and a placement margin of 110 ps. This record was written while its
-first ECO round ran. The repair's first attempt stopped on a pin without
+second ECO round ran. The repair's first attempt stopped on a pin without
 access point after about ten minutes (``const_row[146]/SE``), and the
 stage started again from the routed database with that net unrouted.
 
@@ -244,6 +244,10 @@ stage started again from the routed database with that net unrouted.
      - 687 cells added, 1,475 nets routed afresh, 0 violations, 41 min
        with one router stop and restart (1 h 57 min in ``seventh_pass``);
        hold at FF is left to the ECO rounds
+   * - first ECO round (FF)
+     - +267.5 at FF
+     - +0.6
+     - 152 cells added, 293 nets, 0 violations, 39 min
 
 The clock stage's hold misses lie on paths from slice 2's ``col_wr_out``
 into the top's transpose registers (-31.4 ps), where the derated view

@@ -394,6 +394,15 @@ Overflow comes from global routing and DRC from detailed routing.
      - not run
      - 0
      - 77827
+   * - `eighth_pass`_
+     - mvu
+     - first ECO round (FF), 39 min
+     - +267.5 at FF
+     - 0
+     - +0.6
+     - not run
+     - 0
+     - 77827
 
 .. _slice_placement: slice_placement.rst
 .. _top_placement: top_placement.rst
