@@ -247,7 +247,7 @@ stage started again from the routed database with that net unrouted.
    * - first ECO round (FF)
      - +267.5 at FF
      - +0.6
-     - 152 cells added, 293 nets, 0 violations, 39 min
+     - 152 cells added, 293 nets, 0 violations, 26 min
 
 The clock stage's hold misses lie on paths from slice 2's ``col_wr_out``
 into the top's transpose registers (-31.4 ps), where the derated view

@@ -396,7 +396,7 @@ Overflow comes from global routing and DRC from detailed routing.
      - 77827
    * - `eighth_pass`_
      - mvu
-     - first ECO round (FF), 39 min
+     - first ECO round (FF), 26 min
      - +267.5 at FF
      - 0
      - +0.6
