@@ -208,7 +208,7 @@ hold on the sign-off figure.
 The top was started on the slice's final views at 03:13, on commit db67ba7,
 with the SDC that derates the slice views' clock-to-output arcs early by
 0.90 and a placement margin of 110 ps. This record was written while its
-second ECO round ran. The repair's first attempt stopped on a pin without
+third ECO round ran. The repair's first attempt stopped on a pin without
 access point after about ten minutes (``const_row[146]/SE``), and the
 stage started again from the routed database with that net unrouted.
 
@@ -248,6 +248,11 @@ stage started again from the routed database with that net unrouted.
      - +267.5 at FF
      - +0.6
      - 152 cells added, 293 nets, 0 violations, 26 min
+   * - second ECO round (SS)
+     - +12.1
+     - +1.9 at SS
+     - 171 cells added, 353 nets, 0 violations, 52 min with one router
+       stop and restart
 
 The clock stage's hold misses lie on paths from slice 2's ``col_wr_out``
 into the top's transpose registers (-31.4 ps), where the derated view

@@ -403,6 +403,15 @@ Overflow comes from global routing and DRC from detailed routing.
      - not run
      - 0
      - 77827
+   * - `eighth_pass`_
+     - mvu
+     - second ECO round (SS; a DRT-1231 stop, started again), 52 min
+     - +12.1 routed
+     - 0
+     - +1.9 at SS
+     - not run
+     - 0
+     - 77827
 
 .. _slice_placement: slice_placement.rst
 .. _top_placement: top_placement.rst
