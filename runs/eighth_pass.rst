@@ -207,8 +207,9 @@ hold on the sign-off figure.
 
 The top was started on the slice's final views at 03:13, on commit db67ba7,
 with the SDC that derates the slice views' clock-to-output arcs early by
-0.90 and a placement margin of 110 ps. This record was written while its
-third ECO round ran. The repair's first attempt stopped on a pin without
+0.90 and a placement margin of 110 ps. This record was written as its
+fourth ECO round started, and the fourth round, the flavour swap, GDS,
+sign-off and the own checks of the top were not run in this run. The repair's first attempt stopped on a pin without
 access point after about ten minutes (``const_row[146]/SE``), and the
 stage started again from the routed database with that net unrouted.
 
@@ -253,6 +254,10 @@ stage started again from the routed database with that net unrouted.
      - +1.9 at SS
      - 171 cells added, 353 nets, 0 violations, 52 min with one router
        stop and restart
+   * - third ECO round (FF)
+     - +269.0 at FF
+     - +5.8
+     - 54 cells added, 108 nets, 0 violations, 28 min
 
 The clock stage's hold misses lie on paths from slice 2's ``col_wr_out``
 into the top's transpose registers (-31.4 ps), where the derated view

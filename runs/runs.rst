@@ -412,6 +412,15 @@ Overflow comes from global routing and DRC from detailed routing.
      - not run
      - 0
      - 77827
+   * - `eighth_pass`_
+     - mvu
+     - third ECO round (FF), 28 min; stopped there
+     - +269.0 at FF
+     - 0
+     - +5.8
+     - not run
+     - 0
+     - 77827
 
 .. _slice_placement: slice_placement.rst
 .. _top_placement: top_placement.rst
