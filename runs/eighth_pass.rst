@@ -15,8 +15,9 @@ repair stages with their DRT-1231 restart and the refitted layer RC, which
 no level had been built on. Commit db67ba7 changes only the top's SDC and
 setup, the flat timing script and documents, so the slice's stage stamps
 match it too. The slice passes sign-off from this clean build. The top was
-then started on the slice's final views, on db67ba7, and had not finished
-when this record was written. Section 3 gives the stage that it reached.
+then built on the slice's final views, on db67ba7, to GDS; its whole
+sign-off run fails only drc, on the sign-off command's own limit (section
+3.2), and its flat timing passes in both modes at SS and FF.
 
 The following table compares the slice with that of ``sixth_pass``.
 
@@ -207,9 +208,10 @@ hold on the sign-off figure.
 
 The top was started on the slice's final views at 03:13, on commit db67ba7,
 with the SDC that derates the slice views' clock-to-output arcs early by
-0.90 and a placement margin of 110 ps. This record was written as its
-fourth ECO round started, and the fourth round, the flavour swap, GDS,
-sign-off and the own checks of the top were not run in this run. The repair's first attempt stopped on a pin without
+0.90 and a placement margin of 110 ps. The build stopped once, during the
+fourth ECO round, and was resumed from the third round's database by the
+same ``make finish`` (the stage stamps of all earlier stages matched).
+The repair's first attempt stopped on a pin without
 access point after about ten minutes (``const_row[146]/SE``), and the
 stage started again from the routed database with that net unrouted.
 
@@ -258,6 +260,18 @@ stage started again from the routed database with that net unrouted.
      - +269.0 at FF
      - +5.8
      - 54 cells added, 108 nets, 0 violations, 28 min
+   * - fourth ECO round (SS)
+     - +11.7
+     - +5.4 at FF
+     - 47 cells added, 94 nets, 0 violations, about 42 min
+   * - flavour swap
+     - +12.0
+     - +5.4 at FF
+     - 1 driver swapped to a faster flavour, no routing
+   * - sign-off
+     - +8.1
+     - +5.8 at FF
+     - 21,014 endpoints timed; 0 router violations; GDS of 132 MB
 
 The clock stage's hold misses lie on paths from slice 2's ``col_wr_out``
 into the top's transpose registers (-31.4 ps), where the derated view

@@ -1,18 +1,18 @@
 name,figure,value
 mvu,bench_cmac_per_cycle,8
-mvu,cell_area_um2,3610.08
+mvu,cell_area_um2,3616.07
 mvu,core_area_um2,77827.3
 mvu,die_area_um2,77827.3
 mvu,excepted_endpoints,40
 mvu,exceptions,8
-mvu,hold_slack_ns,0.005906
+mvu,hold_slack_ns,0.00581
 mvu,max_delays_ns,1.25
 mvu,period_ns,1.25
-mvu,power_mw,174.953
-mvu,setup_slack_ns,0.007968
+mvu,power_mw,175.577
+mvu,setup_slack_ns,0.008116
 mvu,synth_cells,18282
 mvu,timed_endpoints,21014
-mvu,wire_length_um,731052
+mvu,wire_length_um,729728
 mvu_slice,bench_cmac_per_cycle,8
 mvu_slice,cell_area_um2,4698.38
 mvu_slice,core_area_um2,14498.8
