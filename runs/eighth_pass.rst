@@ -280,9 +280,52 @@ now reads the slice's early arrival. The clock stage repaired hold at
 setup at +4.4 ps against its margin of 30 ps (+37.5 ps in ``sixth_pass``).
 
 
+3.1 Sign-off and own checks
+---------------------------
+
+``signoff run signoff/mvu.toml`` from the project's checkout on the final
+database, first whole, then whole with ``--record`` once the stale rows
+``mvu:slack`` and ``flat_timing`` had left ``signoff/pending`` (the first
+run failed only on them, with every timing item passing)::
+
+    PASS  slack        42 of 42 items passed, 75 s
+    PASS  ir           2 of 2 items passed, 406 s
+    OPEN  drc          3 of 4 items passed, 787 s
+            fail rule/M4.W.3: 1080 of 'M4 vertical width may not be an even integer multiple of its minimum width' ...
+    SIGNOFF OPEN mvu (not signed off): 28 passed; open: drc; not applicable: frozen, antenna, rebuilt, faults, record
+
+Figures of that run: setup +8.1 ps at SS, hold +5.8 ps at FF, 21,014
+endpoints timed, port-register skew 30.6 ps against 62.5 ps at SS, IR drop
+1.17% on VDD and 1.39% on VSS against 1.6%, wire length 729,730 um.
+
+Own checks on the same database:
+
+* ``make flat-timing``: PASS in func and shift mode at SS and FF. Func at
+  SS: setup +4.2 ps (``s_axi_wvalid`` to ``u_axi.u_rdata_gate``), hold
+  +8.9 ps. Func at FF: hold +3.7 ps, inside slice 1; out of the slices
+  +6.6 ps (``u_slice3/col_wr_out[37]`` to ``col_wr_in[229]``), where
+  seventh_pass read -2.6 ps. Shift: hold +8.9 ps at SS and +3.7 ps at FF,
+  237 clock gate test enables set to 0.
+* ``make check-bank-pads``: PASS, all 1,080 M4.W.3 markers on bank M4 pins
+  of the 16 banks in the four slices.
+* ``make check-layout``: PASS; channels 9.99 um, SLVT 2,051 of 27,742 cells
+  (7.4%), 4,142 hold buffers against a ceiling of 5,376.
+* ``make scan-shift``: PASS, 76 chains of 219 to 300 flops, 17,609 scan
+  flops, in 146 s.
+* ``make check-port-clocks``: FAIL. At SS, 4 of 815 output-port
+  registers lie outside the 30 ps allowance (worst ``op_ls1_bank[1]``,
+  +30.6 ps) and slice 1 stands 33.1 ps before the top registers' mean; at
+  FF, slice 3 stands 33.2 ps after it. Input-port registers pass.
+* ``python3 scripts/check_margins.py mvu``: FAIL at placement by 0.1 ps
+  (+118.2 ps less 110 ps asks for +8.2 ps; sign-off +8.1 ps, drift
+  110.1 ps); clock tree, global route and repair pass.
+
+The layout picture of this database is ``runs/top_final.png``.
+
+
 4. Not run
 ==========
 
 The slice's port-register spread was not worked on, and stays open. The
-top was not finished in this run, so its sign-off, flat timing and own
-checks on the current slice were not run.
+top's port-clock offsets of the slices and its placement margin were
+measured but not worked on.

@@ -414,12 +414,30 @@ Overflow comes from global routing and DRC from detailed routing.
      - 77827
    * - `eighth_pass`_
      - mvu
-     - third ECO round (FF), 28 min; stopped there
+     - third ECO round (FF), 28 min
      - +269.0 at FF
      - 0
      - +5.8
      - not run
      - 0
+     - 77827
+   * - `eighth_pass`_
+     - mvu
+     - fourth ECO round (SS), about 42 min; flavour swap; GDS
+     - +12.0 routed
+     - 0
+     - +5.4
+     - not run
+     - 0
+     - 77827
+   * - `eighth_pass`_
+     - mvu
+     - sign-off, whole run: SIGNOFF OPEN, 28 passed, drc open (tool row)
+     - +8.1
+     - 0
+     - +5.8
+     - not run
+     - 1,080 M4.W.3 (tool row)
      - 77827
 
 .. _slice_placement: slice_placement.rst

@@ -14,81 +14,60 @@ fills and drains and an AXI4-Lite slave.
 
 ![Routed top level](runs/top_final.png)
 
-The routed top level of run `seventh_pass` (623.9 x 124.7 um): the four slices (orange, as
+The routed top level of run `eighth_pass` (623.9 x 124.7 um): the four slices (orange, as
 abstracts) in mirrored pairs with 10 um channels, and the top's own area in
 the middle with the two constant-memory macros on its central spine. The
 routed slice of run `eighth_pass` is in `runs/slice_final.png`.
 
 ## Status
 
-The design is **not signed off**. The slice passes sign-off from a clean
-build on the current flow. The top's last finished build passed every
-sign-off check but DRC, where the sign-off command cannot draw the pins of
-the banks nested in the slice (a `tool:` row, below), but it stands on an
-earlier build of the slice and on constraints that have since been
-tightened, and its rebuild on the current slice had not finished when this
-was written.
-
-The slice's figures come from run `eighth_pass` (`runs/eighth_pass.rst`):
-a fresh clone of commit e320839 built it from an empty build folder by
-`make finish` and `make views`, and later commits up to the one that
-records this run change only the top's files, the flat timing script and
-documents. The top's figures come from run `seventh_pass`
-(`runs/seventh_pass.rst`), on the slice of `sixth_pass`, with repair stages
-of commits dae6fa1 to 38b2d0e. The top was started again in `eighth_pass`
-on the current slice's views and commit db67ba7, and section 3 of its
-record gives the stage that it had reached.
+The design is **not signed off**. Both levels were built to GDS on the
+current flow in run `eighth_pass` (`runs/eighth_pass.rst`), the slice from
+an empty build folder in a fresh clone of commit e320839 and the top on
+that slice's views and commit db67ba7; later commits up to the one that
+records this run change only run records, documents and `signoff/pending`.
+The slice passes sign-off. The top passes every sign-off check but DRC,
+where the sign-off command cannot draw the pins of the banks nested in the
+slice (a `tool:` row, below).
 
 * Closed: specification, reference model, RTL of both levels, the
   self-checking testbench (12 runs, passing, with mutation and coverage
   checks, both in CI), constraints by level and mode, the four-state reset
   check. The RTL is frozen at commit 6690002 (below).
-* The slice is signed off from a clean build on the current flow: SIGNOFF
-  PASS with 28 checks, setup +14.1 ps at SS and hold +9.6 ps at FF among
-  them, recorded in `runs/signoff.csv` (`eighth_pass`). It took 2 h 50 min
-  from synthesis to views on 12 threads. The post-route repair stopped once
-  on a pin without access point (DRT-1231), started again from its input
-  database with that net unrouted, and routed clean.
-* The top of `seventh_pass` passed setup (+8.0 ps at SS) and hold
-  (+5.9 ps at FF) in both modes at every corner, port-register skew
-  (26.7 ps against 62.5 ps), clock slew, slew, routing, LVS, IR drop
-  (1.38%), equivalence, gate-level simulation and the levels check, with
-  only drc open (SIGNOFF OPEN, 29 checks, recorded).
-* The top's DRC finds only M4.W.3, 1,438 markers in its sampled windows,
+* The slice: SIGNOFF PASS with 28 checks, setup +14.1 ps at SS and hold
+  +9.6 ps at FF among them, recorded in `runs/signoff.csv`. It took
+  2 h 50 min from synthesis to views on 12 threads.
+* The top: SIGNOFF OPEN, 28 checks pass and only drc is open, recorded in
+  `runs/signoff.csv`: setup +8.1 ps at SS and hold +5.8 ps at FF in both
+  modes, port-register skew 30.6 ps against 62.5 ps, IR drop 1.17% (VDD)
+  and 1.39% (VSS) against 1.6%, LVS, equivalence, gate-level simulation and
+  the levels check. Its SDC derates the slice views' clock-to-output arcs
+  early by 0.90, since the views carry the slice's late arrival.
+* The top's DRC finds only M4.W.3, 1,080 markers in its sampled windows,
   each on a bank's M4 supply pin inside a slice, where the slice grid's V4
   landing pads stand. `signoff` draws the banks' LEF pins in the slice's
   own run but not inside the slice's GDS at the top. This is a `tool:` row
-  in `signoff/pending`, tried again with signoff 1.6d in `eighth_pass` on
-  the `seventh_pass` GDS with the same count, and
-  `scripts/check_bank_pads.py` (`make check-bank-pads`) stands in: it finds
-  all 1,438 markers on bank pins.
-* Hold out of the slices: flat timing of `seventh_pass` missed hold by up
-  to 2.6 ps at FF on 19 paths out of slice 3, which the top read at +5.9 ps
-  with the slice's timing view. The view's clock-to-output arcs carry the
-  slice's late arrival, so the top's SDC now derates them early by 0.90.
-  With that SDC, sign-off reads hold -4.7 ps at FF and -6.7 ps at SS out of
-  the slices on the `seventh_pass` database, which was repaired without it
-  (a `signoff/pending` row until the top is built again).
-* Flat timing in shift mode now releases the clock gates' test enables,
-  since stock OpenSTA passes no edge through a gate whose test enable is
-  held at 1. On `seventh_pass` it then times every register behind a gate
-  and passes at SS (hold +9.6 ps), where it had read -220.6 ps on
-  `cfg_clk` paths that started at 0 ps.
+  in `signoff/pending`, tried again with signoff 1.6d on the `eighth_pass`
+  GDS, and `scripts/check_bank_pads.py` (`make check-bank-pads`) stands in:
+  it finds all 1,080 markers on bank pins.
+* Flat timing across both levels (`make flat-timing`) passes in both modes
+  at SS and FF on `eighth_pass`: setup +4.2 ps at SS, hold +8.9 ps at SS
+  and +3.7 ps at FF (inside slice 1), hold out of the slices +6.6 ps at FF.
 * Own checks: at the slice, layout, scan shift and stage margins pass, and
   the input-port registers spread 96.1 ps at SS against the 30 ps
-  allowance (`eighth_pass`). At the top (`seventh_pass`), layout, scan
-  shift through all 76 chains and the top's port registers pass, and
-  slice 1's clock stood 31.3 ps before the top registers' mean at SS,
-  against 30 ps.
+  allowance. At the top, layout and scan shift through all 76 chains pass;
+  the port-clock check fails: slice 1's clock stands 33.1 ps before the top
+  registers' mean at SS and slice 3's 33.2 ps after it at FF, against
+  30 ps, and 4 of 815 top output-port registers lie outside it at SS
+  (worst +30.6 ps).
 * Requirement 9 is missed: 76.5% of the slice's nets within 10% on
-  capacitance against 90%, on the refitted layer RC (`eighth_pass`; 70.8%
-  before the refit). No layer RC that OpenROAD can express reaches 90% on
-  this slice, since most of the spread is coupling (`runs/rc_fit.rst`).
-  The estimated WNS is within 5.5 ps of the extracted one.
-* Requirement 10 passes on the slice (`eighth_pass`). On the top of
-  `seventh_pass`, sign-off's +8.0 ps missed the placement stage's
-  +112.1 ps less its margin of 100 ps by 4.1 ps. The top's placement
-  margin is now 110 ps, from that run's drift of 104.1 ps.
+  capacitance against 90%, on the refitted layer RC. No layer RC that
+  OpenROAD can express reaches 90% on this slice, since most of the spread
+  is coupling (`runs/rc_fit.rst`). The estimated WNS is within 5.5 ps of the
+  extracted one.
+* Requirement 10 passes on the slice. On the top, sign-off's +8.1 ps
+  misses the placement stage's +118.2 ps less its margin of 110 ps by
+  0.1 ps (drift 110.1 ps); the other stages pass.
 * Every check that a whole run did not pass stands in `signoff/pending`
   with its figure.
 
@@ -110,26 +89,26 @@ names the run that made it; runs are recorded in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clock | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C | slice, sign-off: +14.1 ps setup (`eighth_pass`); top, sign-off: +8.0 ps; flat timing: +11.7 ps (`seventh_pass`) | `eighth_pass`, `seventh_pass` |
-| hold at FF | met | slice, sign-off: +9.6 ps (`eighth_pass`); top, sign-off: +5.9 ps, met in both modes at every corner, -4.7 ps at FF with the current SDC's derate on the slice views; flat timing: -2.6 ps at FF out of the slices (19 endpoints) | `eighth_pass`, `seventh_pass` |
+| clock | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C | slice, sign-off: +14.1 ps setup (`eighth_pass`); top, sign-off: +8.1 ps; flat timing: +4.2 ps (`eighth_pass`) | `eighth_pass` |
+| hold at FF | met | slice, sign-off: +9.6 ps (`eighth_pass`); top, sign-off: +5.8 ps, met in both modes at every corner; flat timing: +3.7 ps at FF, +6.6 ps out of the slices | `eighth_pass` |
 | sustained throughput | 8 complex MACs a cycle (`bench_cmac_per_cycle` >= 8.0) | 8.000, every stored result word checked | testbench `workload` run |
 | operand latency | a row or column read at the lanes 5 cycles after the bundle enters | 5 from the accepting edge; scalar result in the queue at n+14 | testbench `latency` run |
 | cells in each slice | 25,000 (at most 50,000 synthesized, locked) | 32,790 synthesized, 38,005 routed without taps and fill | `eighth_pass` |
-| cells at the top | 13,000 (at most 26,000, locked) | 18,282 synthesized, 27,710 routed without taps and fill | `seventh_pass` |
+| cells at the top | 13,000 (at most 26,000, locked) | 18,282 synthesized, 27,742 routed without taps and fill | `eighth_pass` |
 | SRAMs | 18 | 18 (16 fakeram_256x64, 2 fakeram7_256x256) | `second_pass` |
 | multipliers a lane | 2 to 4, 4 planned | 3 (nearest to the planned cell count) | first synthesis |
-| scan chains | 16 a slice, 12 at the top, none over 350 flops | slice 16 of 219, top 12 of 293 to 300; all 76 chains of the top and its slices shifted through at gate level | `seventh_pass` |
+| scan chains | 16 a slice, 12 at the top, none over 350 flops | slice 16 of 219, top 12 of 293 to 300; all 76 chains of the top and its slices shifted through at gate level | `eighth_pass` |
 | outline | 5:1, slices at 52% | 623.916 x 124.740 um (5.002:1); slice 117.504 x 124.740 um at 51.5% routed | `third_pass` |
 | channels between slices | at most 12 um | 9.99 um | `fifth_pass` |
-| SLVT share | at most 35% of cells | slice 9.4% (`eighth_pass`), top 7.4% routed (`seventh_pass`) | `eighth_pass`, `seventh_pass` |
+| SLVT share | at most 35% of cells | slice 9.4%, top 7.4% routed | `eighth_pass` |
 | testbench | 12 runs, mutants 85% all and 70% control | 12 passed; mutants 96.7% and 85.0% at the slice, 96.7% and 100% at the top, on the testbench of commit 2d80ef8 | `seventh_pass` |
 | coverage | 90% of lines and branches | slice 100% of lines and branches (`second_pass`); top 100% of lines and 99.7% of branches (`seventh_pass`) | `second_pass`, `seventh_pass` |
 | reset | no control output unknown after reset | passed for six release orders, fails as it must on an unknown reset | `scripts/reset_xcheck.sh` |
-| IR drop | 1.6% top, 0.4% slice per rail | top 1.38% at 175 mW, fed at its bump pads (`seventh_pass`); slice 0.25% at 34.3 mW, fed at the top's via-stack landings (`eighth_pass`) | `seventh_pass`, `eighth_pass` |
-| DRC, LVS, antennas | clean | slice clean (DRC in 36 windows, LVS, no antenna rules in the kit); top: LVS clean, no router violation, DRC in 164 windows only M4.W.3 (1,438, all on bank pins inside the slices, a `tool:` row) | `eighth_pass`, `seventh_pass` |
+| IR drop | 1.6% top, 0.4% slice per rail | top 1.17% VDD, 1.39% VSS at 175.6 mW, fed at its bump pads; slice 0.25% at 34.3 mW, fed at the top's via-stack landings | `eighth_pass` |
+| DRC, LVS, antennas | clean | slice clean (DRC in 36 windows, LVS, no antenna rules in the kit); top: LVS clean, no router violation, DRC in 164 windows only M4.W.3 (1,080, all on bank pins inside the slices, a `tool:` row) | `eighth_pass` |
 | layer RC fit (requirement 9) | within 10% on 90% of nets, WNS within 20 ps | missed: 76.5% of the slice's nets within 10% on the refitted layer RC (70.8% before it); WNS 5.5 ps apart on the final slice | `eighth_pass`, `runs/rc_fit.rst` |
-| stage margins (requirement 10) | sign-off WNS no worse than each stage's WNS minus its margin | slice passes (placement 170, clock tree 85, global route 15, repair 10 ps; sign-off +14.1 ps, placement binds at -2.9 ps); top misses at placement: +8.0 ps at sign-off against +112.1 ps less 100 ps (its margin is now 110 ps); clock tree, global route and repair pass | `eighth_pass`, `seventh_pass` |
-| sign-off | SIGNOFF PASS at both levels | slice, clean build on the current flow: SIGNOFF PASS, 28 checks, recorded (`eighth_pass`); top on the earlier slice: SIGNOFF OPEN, 29 checks pass, only drc open (a `tool:` row), recorded; not yet rebuilt on the current slice and SDC | `eighth_pass`, `seventh_pass` |
+| stage margins (requirement 10) | sign-off WNS no worse than each stage's WNS minus its margin | slice passes (placement 170, clock tree 85, global route 15, repair 10 ps; sign-off +14.1 ps, placement binds at -2.9 ps); top misses at placement by 0.1 ps: +8.1 ps at sign-off against +118.2 ps less 110 ps; clock tree, global route and repair pass | `eighth_pass` |
+| sign-off | SIGNOFF PASS at both levels | slice, clean build on the current flow: SIGNOFF PASS, 28 checks, recorded (`eighth_pass`); top on that slice: SIGNOFF OPEN, 28 checks pass, only drc open (a `tool:` row), recorded | `eighth_pass` |
 
 ## Layout of the repository
 
