@@ -286,7 +286,7 @@ setup at +4.4 ps against its margin of 30 ps (+37.5 ps in ``sixth_pass``).
 ``signoff run signoff/mvu.toml`` from the project's checkout on the final
 database, first whole, then whole with ``--record`` once the stale rows
 ``mvu:slack`` and ``flat_timing`` had left ``signoff/pending`` (the first
-run failed only on them, with every timing item passing)::
+run failed only on the stale row ``mvu:slack``, with every timing item passing)::
 
     PASS  slack        42 of 42 items passed, 75 s
     PASS  ir           2 of 2 items passed, 406 s
