@@ -109,3 +109,13 @@ load_ff   = 5.0
 [[goal]]
 figure = "bench_cmac_per_cycle"
 min    = 8.0
+
+# ------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------
+
+# 5:1 outline at 52% slice utilization, from the frozen RTL's measured areas:
+# 623.916 x 124.740 um
+[[goal]]
+figure = "die_area_um2"
+max    = 77830

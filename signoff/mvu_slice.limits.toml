@@ -31,3 +31,13 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# ------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------
+
+# slice outline at 52% utilization, from the frozen RTL's measured area:
+# 117.504 x 124.740 um
+[[goal]]
+figure = "die_area_um2"
+max    = 14660
