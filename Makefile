@@ -231,6 +231,7 @@ ci:
 
 ci-function:
 	python3 -m pytest -q model/test_model.py
+	sh tests/check_margins.sh
 	scripts/reset_xcheck.sh
 	signoff run signoff/mvu.toml --only lock,design,bench,coverage,mutants
 	signoff run signoff/mvu_slice.toml --only lock,design,bench,coverage,mutants

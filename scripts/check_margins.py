@@ -2,7 +2,7 @@
 # ------------------------------------------------------------------
 # check_margins.py: sign-off setup slack against stage margins
 # ------------------------------------------------------------------
-"""Check that sign-off WNS is no worse than each stage's WNS less its margin.
+"""Check that each stage closes to its margin and sign-off to each stage's WNS less its margin.
 
 Usage: scripts/check_margins.py LEVEL [--reports DIR] [--signoff REPORT.json] [--margins SETUP.tcl]
 """
@@ -81,11 +81,13 @@ def main():
         if signoff_wns is None:
             continue
         floor = stage_wns - margin
-        passed = signoff_wns >= floor
-        failed += not passed
-        closure = "closed to its margin" if stage_wns >= margin else f"{margin - stage_wns:.1f} ps short of its margin"
-        print(f"check_margins {stage:14} {'pass' if passed else 'FAIL'} stage {stage_wns:7.1f} ps, margin {margin:6.1f} ps, "
-              f"sign-off at least {floor:7.1f} ps, drift {stage_wns - signoff_wns:+7.1f} ps; {closure}")
+        closed = stage_wns >= margin
+        held = signoff_wns >= floor
+        failed += not (closed and held)
+        closure = "closed to its margin" if closed else f"{margin - stage_wns:.1f} ps short of its margin"
+        inequality = "sign-off holds" if held else f"sign-off {floor - signoff_wns:.1f} ps short"
+        print(f"check_margins {stage:14} {'pass' if closed and held else 'FAIL'} stage {stage_wns:7.1f} ps, margin {margin:6.1f} ps, "
+              f"sign-off at least {floor:7.1f} ps, drift {stage_wns - signoff_wns:+7.1f} ps; {closure}, {inequality}")
 
     for fault in faults:
         print(f"check_margins: FAIL, {fault}")

@@ -4,9 +4,9 @@
 # ------------------------------------------------------------------
 #
 # Usage: tests/check_margins.sh
-# The recorded stage summaries and sign-off report must pass against the
-# recorded margins. Sign-off slack below one stage's floor, a missing stage
-# summary, a summary without its slack, a report without its slack figure
+# Stage summaries at their margins with sign-off above every floor must
+# pass. Sign-off slack below one stage's floor, stages short of their
+# margins, a missing stage summary, a summary without its slack, a report without its slack figure
 # and a table without margins must each fail.
 
 set -u
@@ -40,17 +40,23 @@ status() {
     cat "$work/$1.status"
 }
 
-# Recorded run
-run good.log --reports $cases/reports --signoff $cases/signoff.json --margins $cases/margins.tcl
-expect "recorded run exits zero" test "$(status good.log)" -eq 0
-expect "recorded run passes" grep -q "^check_margins: PASS, 4 stages" "$work/good.log"
+# Stages closed to their margins, sign-off above every floor
+run good.log --reports $cases/reports_closed --signoff $cases/signoff_closed.json --margins $cases/margins.tcl
+expect "closed run exits zero" test "$(status good.log)" -eq 0
+expect "closed run passes" grep -q "^check_margins: PASS, 4 stages" "$work/good.log"
 expect "every stage judged" test "$(grep -c '^check_margins [a-z_]* *pass stage' "$work/good.log")" -eq 4
 
-# Sign-off slack below the clock stage's floor alone
-run late.log --reports $cases/reports --signoff $cases/signoff_late.json --margins $cases/margins.tcl
+# Sign-off slack below the placement stage's floor alone
+run late.log --reports $cases/reports_closed --signoff $cases/signoff_closed_late.json --margins $cases/margins.tcl
 expect "late sign-off exits non-zero" test "$(status late.log)" -ne 0
-expect "late sign-off fails the clock stage" grep -q "^check_margins clock *FAIL" "$work/late.log"
+expect "late sign-off fails placement" grep -q "^check_margins place *FAIL.*sign-off 1.0 ps short" "$work/late.log"
 expect "late sign-off fails one stage" test "$(grep -c '^check_margins [a-z_]* *FAIL stage' "$work/late.log")" -eq 1
+
+# Recorded run whose stages end short of their margins, though sign-off
+# holds every floor
+run short.log --reports $cases/reports --signoff $cases/signoff.json --margins $cases/margins.tcl
+expect "short stages exit non-zero" test "$(status short.log)" -ne 0
+expect "short stages fail all four" test "$(grep -c '^check_margins [a-z_]* *FAIL stage.*short of its margin, sign-off holds' "$work/short.log")" -eq 4
 
 # Missing stage summary
 mkdir -p "$work/reports"
