@@ -35,7 +35,7 @@ FUNC_SDC    = constraints/$(LEVEL).func.sdc
 .PHONY: all platform synth floorplan global_place place views clock route repair finish eco \
         timing ci ci-function ci-flow early check-floorplan test-check-floorplan image clean-level FORCE \
         check-layout check-port-clocks flat-timing scan-shift power-sources test-checks \
-        fit-rc check-rc check-margins check-bank-pads own-checks signoff signoff-level
+        fit-rc check-rc check-margins check-bank-pads own-checks signoff signoff-level hold-classes
 
 all: place
 
@@ -351,6 +351,8 @@ test-checks: build/mvu_slice/final.odb build/mvu/final.odb
 	    build/mvu_slice/views/mvu_slice_slow.lib build/flat-test
 	tests/check_scan_shift.sh build/mvu_slice/final.v build/mvu/final.v build/scan-shift-test
 	tests/check_bank_pads.sh build/signoff/mvu/drc/violations.txt build/mvu/final.def build/mvu_slice/final.def
+
+include flow/hold_classes.mk
 
 FORCE:
 
