@@ -51,6 +51,7 @@ if {[info exists clock(offtree_pins)]} {
 }
 
 set macro_clocks {}
+set macro_nets [dict create]
 foreach iterm $offtree {
     set inst [$iterm getInst]
     set pin [[$iterm getMTerm] getName]
@@ -63,6 +64,7 @@ foreach iterm $offtree {
     }
     if {![llength $sinks]} { error "clock: [$inst getName]/$pin shares its clock with no register" }
     lappend macro_clocks $iterm $sinks
+    dict set macro_nets $iterm [$iterm getNet]
     $iterm disconnect
 }
 puts "clock: [expr {[llength $macro_clocks] / 2}] clock pins taken off the tree"
@@ -103,6 +105,86 @@ clock_tree_synthesis -root_buf $clock(root_buffer) -buf_list $clock(buffers) \
     -sink_clustering_enable -repair_clock_nets {*}$clustering
 
 # ------------------------------------------------------------------
+# Macro clock pins on a branch of their own
+# ------------------------------------------------------------------
+
+set dbu [$block getDbUnitsPerMicron]
+set handle [open $reports/clock.macros.txt w]
+
+# Buffer placed just outside a macro's halo, level with its clock pin
+proc place_beside_macro {buffer iterm} {
+    global floorplan dbu
+    lassign [$iterm getAvgXY] found x y
+    set box [[$iterm getInst] getBBox]
+    set halo [expr {round($floorplan(halo) * $dbu)}]
+    set width [[$buffer getMaster] getWidth]
+    set buffer_x [expr {$x > ([$box xMin] + [$box xMax]) / 2 ? [$box xMax] + $halo : [$box xMin] - $halo - $width}]
+    $buffer setLocation $buffer_x $y
+    $buffer setPlacementStatus PLACED
+}
+
+proc drive_net {buffer input output} {
+    foreach pin [$buffer getITerms] {
+        if {[$pin isInputSignal]} { $pin connect $input }
+        if {[$pin isOutputSignal]} { $pin connect $output }
+    }
+}
+
+# A level may clock its SRAMs from a branch of their own, taken from the
+# clock's root net ahead of the tree: one buffer at the SRAMs' centroid and
+# one beside each clock pin. On the register tree, the slice's banks were
+# clocked 55 to 70 ps after the gated write registers at FF, which with the
+# banks' 50 ps hold time put five to seven hold buffers on every bank input
+# (4,560 hold buffers at the clock stage of run eighth_pass). Paths out of
+# the banks had over 200 ps of hold slack and over 560 ps of setup slack at
+# SS, and paths into them 795 ps of setup slack, so an early bank clock
+# costs neither.
+if {[info exists clock(macro_branch)]} {
+    lassign $clock(macro_branch) branch_name leaf_name
+    set branch_master [[ord::get_db] findMaster $branch_name]
+    set leaf_master   [[ord::get_db] findMaster $leaf_name]
+    set groups [dict create]
+    set kept {}
+    foreach {iterm sinks} $macro_clocks {
+        if {[[[$iterm getInst] getMaster] getName] in $clock(macro_masters)} {
+            dict lappend groups [[dict get $macro_nets $iterm] getName] $iterm
+        } else {
+            lappend kept $iterm $sinks
+        }
+    }
+    set macro_clocks $kept
+
+    set count 0
+    dict for {root_name iterms} $groups {
+        set root [$block findNet $root_name]
+        set branch [odb::dbInst_create $block $branch_master clkbuf_macro_branch_$count]
+        set branch_net [odb::dbNet_create $block clknet_macro_branch_$count]
+        $branch_net setSigType CLOCK
+        drive_net $branch $root $branch_net
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $iterms {
+            set name [string map {. _ / _} [[$iterm getInst] getName]]
+            set buffer [odb::dbInst_create $block $leaf_master clkbuf_macro_$name]
+            set net [odb::dbNet_create $block clknet_macro_$name]
+            $net setSigType CLOCK
+            drive_net $buffer $branch_net $net
+            $iterm connect $net
+            place_beside_macro $buffer $iterm
+            lassign [$buffer getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            puts $handle [format "%-32s buffer %-36s on %-28s from root net %s" \
+                              "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [$buffer getName] \
+                              [$branch_net getName] $root_name]
+        }
+        $branch setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+        $branch setPlacementStatus PLACED
+        incr count
+    }
+}
+
+# ------------------------------------------------------------------
 # Macro clock pins on the register tree
 # ------------------------------------------------------------------
 
@@ -111,9 +193,7 @@ clock_tree_synthesis -root_buf $clock(root_buffer) -buf_list $clock(buffers) \
 # clock, so it is clocked with the registers. A macro clock pin is about
 # 25 fF, and hung straight on a register leaf 34 to 68 um away it arrived
 # 68 ps after the leaf buffer at FF, which added hold buffers at its inputs.
-set dbu [$block getDbUnitsPerMicron]
 set macro_buffer [[ord::get_db] findMaster [lindex $clock(buffers) 0]]
-set handle [open $reports/clock.macros.txt w]
 foreach {iterm sinks} $macro_clocks {
     lassign [$iterm getAvgXY] found x y
     set nearest {}
@@ -142,18 +222,9 @@ foreach {iterm sinks} $macro_clocks {
     set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$name]
     set net [odb::dbNet_create $block clknet_macro_$name]
     $net setSigType CLOCK
-    foreach pin [$buffer getITerms] {
-        if {[$pin isInputSignal]} { $pin connect $parent }
-        if {[$pin isOutputSignal]} { $pin connect $net }
-    }
+    drive_net $buffer $parent $net
     $iterm connect $net
-
-    # Placed just outside the macro's halo, level with its clock pin
-    set box [[$iterm getInst] getBBox]
-    set halo [expr {round($floorplan(halo) * $dbu)}]
-    set buffer_x [expr {$x > ([$box xMin] + [$box xMax]) / 2 ? [$box xMax] + $halo : [$box xMin] - $halo - [$macro_buffer getWidth]}]
-    $buffer setLocation $buffer_x $y
-    $buffer setPlacementStatus PLACED
+    place_beside_macro $buffer $iterm
     puts $handle [format "%-32s buffer %-36s on %-28s nearest register %-40s %6.1f um" \
                       "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [$buffer getName] \
                       [$parent getName] [[$nearest getInst] getName] [expr {$best / double($dbu)}]]

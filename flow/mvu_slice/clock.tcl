@@ -3,13 +3,15 @@
 # ------------------------------------------------------------------
 
 # The tree is estimated on M5 and built of LVT buffers. The banks' clock pins
-# hang on the register tree rather than on a macro tree of their own, so that
-# their hold repair stays small.
+# stay off the builder's tree and are clocked from the root net ahead of it,
+# through a branch buffer and a buffer beside each bank, so that they arrive
+# before the gated write registers that feed them.
 set clock(root_buffer)   $platform(cts_root)
 set clock(buffers)       $platform(cts_buffers)
 set clock(wire_layer)    M5
 set clock(macro_pins)    {clk}
 set clock(macro_masters) {fakeram_256x64}
+set clock(macro_branch)  {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
 # Leaf clusters stay narrower than a bank. With the builder's own choice of
 # 50 um, a leaf of a bank port's clock reached registers on both sides of
