@@ -144,7 +144,7 @@ $(BUILD_DIR)/clock.odb: $(STAMPS)/clock
 	@cat $(BUILD_DIR)/reports/clock.summary.txt $(BUILD_DIR)/reports/clock.tree.txt
 
 $(STAMPS)/route: $(BUILD_DIR)/clock.odb FORCE
-	@$(STAMP) $@ flow/route.tcl flow/$(LEVEL)/route.tcl $(FLOW_COMMON) $(FUNC_SDC) $<
+	@$(STAMP) $@ flow/route.tcl flow/$(LEVEL)/route.tcl flow/$(LEVEL)/clock.tcl $(FLOW_COMMON) $(FUNC_SDC) $<
 
 $(BUILD_DIR)/route.odb: $(STAMPS)/route
 	$(OPENROAD) flow/route.tcl > $(BUILD_DIR)/route.log 2>&1 || (tail -20 $(BUILD_DIR)/route.log; false)
@@ -353,6 +353,7 @@ test-checks: build/mvu_slice/final.odb build/mvu/final.odb
 	tests/check_bank_pads.sh build/signoff/mvu/drc/violations.txt build/mvu/final.def build/mvu_slice/final.def
 
 include flow/hold_classes.mk
+include flow/handoff.mk
 
 FORCE:
 

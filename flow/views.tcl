@@ -31,6 +31,13 @@ if {$corner eq "tt"} {
     set libs [concat $platform(libs,$corner) $platform(macro_libs,$corner)]
 }
 
+# A level built on hardened blocks reads their models at the same corner,
+# or the paths through them would be missing from its own.
+if {[info exists block_views(abstracts)]} {
+    if {![info exists block_views(libs,$corner)]} { error "views: no block view at $corner" }
+    lappend libs {*}$block_views(libs,$corner)
+}
+
 read_db $build/$stage.odb
 suppress_message STA 1212
 suppress_message STA 1111

@@ -29,6 +29,7 @@ set block_views(lefs)          {build/mvu/views/mvu_slice.top.lef}
 set block_views(moved_layers)  {M5}
 set block_views(libs,ss) {build/mvu_slice/views/mvu_slice_slow.lib}
 set block_views(libs,ff) {build/mvu_slice/views/mvu_slice_fast.lib}
+set block_views(libs,tt) {build/mvu_slice/views/mvu_slice_typical.lib}
 set block_views(gds)     {build/mvu_slice/final.gds}
 
 # ------------------------------------------------------------------
