@@ -5,7 +5,7 @@
 LEVEL       ?= mvu_slice
 BUILD_DIR   ?= build/$(LEVEL)
 DESIGN_JSON ?= designs/$(LEVEL).json
-THREADS     ?= 8
+THREADS     ?= 12
 PERIOD_PS   ?= 1250
 KIT_DIR     ?= $(FLOW_HOME)/platforms/asap7
 

@@ -375,28 +375,40 @@ if {[file exists $pin_file]} {
     close $handle
 }
 set unreachable [lmap pin $pins { reroute_pin_net $pin }]
-set messages $reports/$to.route.log
-if {[catch {tee -file $messages [list detailed_route -output_drc $reports/$to.drc.rpt -verbose 1 {*}$iterations]} failure]} {
-    set handle [open $messages]
-    set found [regexp {Pin (\S+) does not have access point} [read $handle] -> pin]
-    close $handle
-    if {$found} {
-        set handle [open $pin_file a]
-        puts $handle $pin
+
+# A round that changes nothing keeps its input's wires and extraction, which
+# saves a detailed route and an extraction of the whole level.
+set unchanged [expr {$added == 0 && ![llength $touched] && ![llength $unreachable]}]
+if {$unchanged} {
+    puts "repair: nothing changed, the routes and SPEF of $from are kept"
+    file copy -force $reports/$from.drc.rpt $reports/$to.drc.rpt
+    file copy -force $build/$from.spef $build/$to.spef
+} else {
+    set messages $reports/$to.route.log
+    if {[catch {tee -file $messages [list detailed_route -output_drc $reports/$to.drc.rpt -verbose 1 {*}$iterations]} failure]} {
+        set handle [open $messages]
+        set found [regexp {Pin (\S+) does not have access point} [read $handle] -> pin]
         close $handle
-        puts "repair: DRT-1231 on $pin, added to $pin_file"
+        if {$found} {
+            set handle [open $pin_file a]
+            puts $handle $pin
+            close $handle
+            puts "repair: DRT-1231 on $pin, added to $pin_file"
+        }
+        error $failure
     }
-    error $failure
 }
 set handle [open $reports/$to.drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $handle]]
 close $handle
 write_db $build/$to.odb
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform(kit)/rcx_patterns.rules
-write_spef $build/$to.spef
-read_spef $build/$to.spef
+if {!$unchanged} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform(kit)/rcx_patterns.rules
+    write_spef $build/$to.spef
+    read_spef $build/$to.spef
+}
 report_stage_timing $to
 set handle [open $reports/$to.summary.txt a]
 puts $handle [format "%-14s router violations %d, cells added %d, nets rerouted %d" $to $violations $added [expr {[llength $touched] + [llength $unreachable]}]]

@@ -5,6 +5,7 @@
 source flow/common.tcl
 source flow/$level/setup.tcl
 source flow/$level/route.tcl
+source flow/$level/clock.tcl
 
 read_views
 read_db $build/clock.odb
@@ -33,13 +34,48 @@ if {[catch {global_route -congestion_iterations $passes -verbose {*}$congestion 
     error "route: global route left overflow, see $reports/global_route.congestion.rpt: $failure"
 }
 
-# Timing is repaired at the clock tree stage only. Setup and hold repair on
-# global routes both stopped the router's incremental update with GRT-0228
-# (an edge usage of 65535), so the global routes are only judged here.
-estimate_parasitics -global_routing
-
 # The port budgets count from a register chosen at the mean clock arrival,
 # so the SDC is read again with the global routes' arrivals (see repair.tcl).
+estimate_parasitics -global_routing
+read_constraints constraints/$level.func.sdc
+free_test_inputs $place(test_input_budget)
+report_stage_timing global_route_unrepaired
+
+# ------------------------------------------------------------------
+# Repair on global routes
+# ------------------------------------------------------------------
+
+# Setup and slew are repaired on the global routes' parasitics, to the
+# stage's own margin. The slice lost 158 ps from the clock stage to its
+# global routes (run eighth_pass), on long column nets whose slew the
+# placement estimate missed. Only the legalization runs inside the
+# incremental bracket: with the repair inside it too, the router's update
+# stopped with GRT-0228 (an edge usage of 65535).
+repair_design_margins
+set setup_margin [expr {[info exists stage_margin(global_route)] ? $stage_margin(global_route) : 0}]
+repair_timing -setup -setup_margin $setup_margin -verbose
+
+# Hold buffers come from their own list alone, as at the clock stage.
+set_dont_use [get_lib_cells {BUF* HB*}]
+unset_dont_use [get_lib_cells $clock(hold_buffers)]
+repair_timing -hold -hold_margin $clock(hold_margin) -verbose
+unset_dont_use [get_lib_cells {BUF* HB*}]
+set_dont_use $platform(dont_use)
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/global_route.incremental.rpt
+
+# Setup once more on the legalized cells and the hold buffers' routes
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/global_route.incremental.rpt
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
 read_constraints constraints/$level.func.sdc
 free_test_inputs $place(test_input_budget)
 report_stage_timing global_route

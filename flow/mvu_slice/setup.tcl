@@ -49,10 +49,10 @@ set power(strap_offset)  1.44
 # Setup margins
 # ------------------------------------------------------------------
 
-# Each stage repairs setup to its own margin, sized from the drift to
-# sign-off measured on the routed slice of run full_pass. Placement and the
-# clock tree lost 154.8 and 73.3 ps. Global and detailed route gained 8.3 and
-# 3.5 ps, and keep a small margin for extraction differences.
+# Each stage repairs setup to its own margin and must end at or above it.
+# The margins are the largest drift from the stage to sign-off over runs
+# full_pass and eighth_pass, with a guard band, as the constraints document
+# derives them. The detailed route stage ends with its own post-route repair.
 set stage_margin(place)        170
 set stage_margin(clock)        85
 set stage_margin(global_route) 15
