@@ -232,3 +232,90 @@ There is no false path between clocks and no clock group.
    * - ``set_false_path -hold -from {rst_n cfg_rst_n}`` (top)
      - release is synchronized in each clock domain, so removal is not
        checked at the pins
+
+7. Stage margins
+================
+
+Every stage of the flow repairs setup to a margin of its own and must end at
+or above it. Each margin covers the largest drift from the end of that stage
+to sign-off that the recorded runs show, with a guard band of at least 10 ps,
+so that sign-off setup slack is no worse than any stage's slack less its
+margin. The detailed route stage ends with its own post-route repair. A
+negative drift means that sign-off read more slack than the stage.
+
+Before the margins were set, two causes of drift were removed. In the
+slice, the banks' clock pins hung on the register tree and arrived after the
+gated write registers, and the bank enable paths fell by 158 ps from the
+clock stage to global route (run ``eighth_pass``). The banks are now clocked
+from the root ahead of the tree, and global route repairs slew, setup and
+hold on its own parasitics. At the top, clock gate enables were timed at
+placement against ideal clocks, while the tree clocks each gate 29 to 250 ps
+ahead of its registers. Placement now gives each gate an earlier ideal
+latency of 15 ps for every doubling of its registers.
+
+The following table gives the drifts of the lane slice and the margins that
+``flow/mvu_slice/setup.tcl`` sets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18
+
+   * - Stage
+     - ``full_pass``
+     - ``eighth_pass``
+     - Margin
+   * - placement
+     - 154.8 ps
+     - 153.0 ps
+     - 170 ps
+   * - clock tree
+     - 73.3 ps
+     - 44.5 ps
+     - 85 ps
+   * - global route
+     - -8.3 ps
+     - -113.2 ps
+     - 15 ps
+   * - detailed route and repair
+     - -3.5 ps
+     - -30.3 ps
+     - 10 ps
+
+The following table gives the drifts of the top and the margins that
+``flow/mvu/setup.tcl`` sets. Runs ``fourth_pass`` and ``fifth_pass`` were
+measured together, and only to the clock tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Stage
+     - ``fourth_pass``, ``fifth_pass``
+     - ``seventh_pass``
+     - ``eighth_pass``
+     - Margin
+   * - placement
+     - 89.6 ps
+     - 104.1 ps
+     - 110.1 ps
+     - 125 ps
+   * - clock tree
+     - 4.8 ps
+     - not recorded
+     - -3.7 ps
+     - 30 ps
+   * - global route
+     - not recorded
+     - not recorded
+     - -22.4 ps
+     - 15 ps
+   * - detailed route and repair
+     - not recorded
+     - not recorded
+     - 4.2 ps
+     - 15 ps
+
+``scripts/check_margins.py`` fails a level when a stage ends below its
+margin or when sign-off slack falls below a stage's slack less its margin.
+The margins were set before the run that they judge and are never raised
+after it.

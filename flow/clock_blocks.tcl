@@ -2,13 +2,13 @@
 # clock_blocks.tcl: hardened block and early clock pins on the tree
 # ------------------------------------------------------------------
 
-# Arrival of clk at a pin at the slow corner, midway between early and late,
-# or nothing where clk does not reach the pin
-proc clock_arrival_at {pin} {
+# Arrival of clk at a pin at a corner, midway between early and late, or
+# nothing where clk does not reach the pin
+proc clock_arrival_at {pin {corner ss}} {
     sta::worst_slack_cmd max
     set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-    if {![dict exists $times clk ss]} { return "" }
-    return [sta::time_sta_ui [dict get $times clk ss]]
+    if {![dict exists $times clk $corner]} { return "" }
+    return [sta::time_sta_ui [dict get $times clk $corner]]
 }
 
 # Positions of the buffers from a tree net's driver to a pin: one at the
@@ -195,6 +195,99 @@ proc drive_early {iterm target candidates} {
     return [list [clock_arrival_at [get_pins [$inst getName]/[[$iterm getMTerm] getName]]] [[lindex [lindex $best 1] 1] getName]]
 }
 
+# Errors of a block's registers from the top's registers' mean at SS and
+# FF, given the block's insertion at each. The mean moves as the chains load
+# the tree, so it is measured each time.
+proc block_errors {pin insertions} {
+    set errors {}
+    foreach corner {ss ff} {
+        dict set errors $corner [expr {[clock_arrival_at $pin $corner] + [dict get $insertions $corner]
+                                       - [mean_clock_arrival clk $corner]}]
+    }
+    return $errors
+}
+
+proc worse_error {errors} {
+    return [expr {max(abs([dict get $errors ss]), abs([dict get $errors ff]))}]
+}
+
+proc mean_error {errors} {
+    return [expr {([dict get $errors ss] + [dict get $errors ff]) / 2.0}]
+}
+
+# Drives a block's clock pin from the tree net that brings its registers
+# nearest the top's registers' mean at SS and FF alike, then pads the chain
+# with buffers at the pin while that brings them nearer. Tree nets lie 15 to
+# 60 ps apart at SS, and balanced at SS alone on the nearest net, slice 1
+# stood 33.1 ps early at SS and slice 3 33.2 ps late at FF (run
+# eighth_pass). The net kept is the latest that leaves the registers early
+# on the mean of both corners, where one does.
+proc drive_block_both {iterm insertions candidates} {
+    global block clock
+    set inst [$iterm getInst]
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set guess [expr {[mean_clock_arrival clk ss] - [dict get $insertions ss]}]
+    set tried {}
+    for {set round 0} {$round < 6} {incr round} {
+        set chosen [nearest_candidate $candidates $guess]
+        if {[dict exists $tried [lindex $chosen 1]]} break
+        drive_block_pin $iterm $chosen
+        set errors [block_errors $pin $insertions]
+        dict set tried [lindex $chosen 1] [list $chosen $errors]
+        if {[worse_error $errors] <= $clock(block_tolerance)} break
+        set guess [expr {[lindex $chosen 0] - [mean_error $errors]}]
+    }
+
+    set early {}
+    set best {}
+    dict for {net entry} $tried {
+        lassign $entry candidate errors
+        set mean [mean_error $errors]
+        if {$mean <= 0 && (![llength $early] || $mean > [lindex $early 0])} { set early [list $mean $candidate] }
+        if {![llength $best] || [worse_error $errors] < [lindex $best 0]} { set best [list [worse_error $errors] $candidate] }
+    }
+    set kept [expr {[llength $early] ? [lindex $early 1] : [lindex $best 1]}]
+    drive_block_pin $iterm $kept
+    set errors [block_errors $pin $insertions]
+
+    set name [string map {. _ / _} [$inst getName]]
+    set master [[ord::get_db] findMaster $clock(block_pad_buffer)]
+    # Pads go at the head of the chain, each driving the one after it, so
+    # that the long wires keep their strong drivers.
+    set head [$block findInst clkbuf_block_${name}_0]
+    foreach terminal [$head getITerms] {
+        if {[$terminal isInputSignal]} { set head_input $terminal }
+    }
+    for {set pad 0} {$pad < 8 && [mean_error $errors] < 0} {incr pad} {
+        set input [$head_input getNet]
+        set buffer [odb::dbInst_create $block $master clkbuf_block_${name}_pad$pad]
+        set output [odb::dbNet_create $block clknet_block_${name}_pad$pad]
+        $output setSigType CLOCK
+        $head_input disconnect
+        foreach terminal [$buffer getITerms] {
+            if {[$terminal isInputSignal]} { $terminal connect $input }
+            if {[$terminal isOutputSignal]} { $terminal connect $output }
+        }
+        $head_input connect $output
+        $buffer setLocation {*}[$head getLocation]
+        $buffer setPlacementStatus PLACED
+        estimate_parasitics -placement
+        set padded [block_errors $pin $insertions]
+        if {[worse_error $padded] > [worse_error $errors]} {
+            $head_input disconnect
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $output
+            $head_input connect $input
+            estimate_parasitics -placement
+            break
+        }
+        set errors $padded
+    }
+    puts [format "clock: %s from %s and %d pad buffers, %+.1f ps at SS and %+.1f ps at FF" [$inst getName] \
+              [[lindex $kept 1] getName] $pad [dict get $errors ss] [dict get $errors ff]]
+    return [worse_error $errors]
+}
+
 # One more buffer behind each tree buffer on the clock port, between it and
 # every load of its net but the block chains. The tree builder hangs a
 # register branch on the port through its own delay chain beside the root
@@ -252,24 +345,33 @@ if {[llength $block_clocks] || [info exists clock(early_pins)]} {
 if {[llength $block_clocks]} {
     source flow/insertion.tcl
     set view [lindex $block_views(libs,ss) 0]
+    set fast_view [lindex $block_views(libs,ff) 0]
     set candidates [tree_candidates]
     set block_arrivals {}
+    set fast_insertions {}
     foreach iterm $block_clocks {
         set inst [$iterm getInst]
-        set insertion [lindex [view_insertion $view [[$inst getMaster] getName] [[$iterm getMTerm] getName]] 2]
+        set master [[$inst getMaster] getName]
+        set insertion [lindex [view_insertion $view $master [[$iterm getMTerm] getName]] 2]
+        dict set fast_insertions $iterm [lindex [view_insertion $fast_view $master [[$iterm getMTerm] getName]] 2]
         drive_block_pin $iterm [lindex $candidates 0]
         lappend block_arrivals $iterm $insertion
     }
 
     set added 0
     set delay_buffers 0
+    # The root delay is added until the latest block can meet the registers
+    # at both corners.
     while 1 {
         set mean [mean_clock_arrival clk ss]
+        set fast_mean [mean_clock_arrival clk ff]
         set late -inf
         foreach {iterm insertion} $block_arrivals {
-            set late [expr {max($late, [clock_arrival_at [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]] + $insertion)}]
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set late [expr {max($late, [clock_arrival_at $pin ss] + $insertion - $mean,
+                                [clock_arrival_at $pin ff] + [dict get $fast_insertions $iterm] - $fast_mean)}]
         }
-        if {$late - $mean <= $clock(block_tolerance) || $added >= $clock(root_delay_limit)} break
+        if {$late <= $clock(block_tolerance) || $added >= $clock(root_delay_limit)} break
         incr delay_buffers [delay_root $added]
         incr added
     }
@@ -277,16 +379,26 @@ if {[llength $block_clocks]} {
     # Each block then moves to the net of the root chain or tree that brings
     # its registers nearest the mean.
     set candidates [tree_candidates]
-    foreach {iterm insertion} $block_arrivals {
-        drive_early $iterm [expr {$mean - $insertion}] $candidates
+    # A second pass mends the blocks that the later ones' chains moved.
+    for {set pass 0} {$pass < 2} {incr pass} {
+        foreach {iterm insertion} $block_arrivals {
+            set insertions [dict create ss $insertion ff [dict get $fast_insertions $iterm]]
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            if {$pass && [worse_error [block_errors $pin $insertions]] <= $clock(block_tolerance)} continue
+            drive_block_both $iterm $insertions $candidates
+        }
+    }
+    foreach corner {ss ff} {
+        set mean [mean_clock_arrival clk $corner]
+        foreach {iterm insertion} $block_arrivals {
+            if {$corner eq "ff"} { set insertion [dict get $fast_insertions $iterm] }
+            set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            set arrival [clock_arrival_at [get_pins $pin_name] $corner]
+            puts $early_report [format "%-32s %s pin %6.1f ps + insertion %6.1f ps = %6.1f ps, %+6.1f ps from the mean" \
+                              $pin_name $corner $arrival $insertion [expr {$arrival + $insertion}] [expr {$arrival + $insertion - $mean}]]
+        }
     }
     set mean [mean_clock_arrival clk ss]
-    foreach {iterm insertion} $block_arrivals {
-        set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-        set arrival [clock_arrival_at [get_pins $pin_name]]
-        puts $early_report [format "%-32s pin %6.1f ps + insertion %6.1f ps = %6.1f ps, %+6.1f ps from the mean" \
-                          $pin_name $arrival $insertion [expr {$arrival + $insertion}] [expr {$arrival + $insertion - $mean}]]
-    }
     puts $early_report [format "%-32s %d steps, %d buffers" "root delay" $added $delay_buffers]
 }
 if {[info exists clock(early_pins)]} {

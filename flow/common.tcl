@@ -103,6 +103,30 @@ proc read_constraints {sdc} {
         error "constraints: $sdc gave [llength $::constraint_warnings] warnings: [join $::constraint_warnings {; }]"
     }
 
+    # Before the tree, a level may give each clock gate the earlier arrival
+    # that the tree will give it: the gate sits ahead of its own subtree,
+    # and its enable paths lost up to 130 ps at the top's clock stage where
+    # ideal clocks had timed them against the registers. Its registers keep
+    # the clock's own latency.
+    # Read again in the same session once the tree is built, the SDC keeps
+    # these latencies, so they are taken off there.
+    if {[info exists ::place(gate_latency_step)]} {
+        set built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+        foreach gate [get_cells -quiet -filter "ref_name =~ ICGx*" *] {
+            if {[get_full_name $gate] in $::place(gate_latency_skipped)} continue
+            set input [get_pins -of_objects $gate -filter "direction == input && is_clock"]
+            set output [get_pins -of_objects $gate -filter "direction == output"]
+            if {$built} {
+                unset_clock_latency $input
+                unset_clock_latency $output
+                continue
+            }
+            set loads [llength [sta::get_fanout -from $output -flat -endpoints_only -only_cells]]
+            set_clock_latency [expr {-$::place(gate_latency_step) * log(max(2, $loads)) / log(2)}] $input
+            set_clock_latency 0 $output
+        }
+    }
+
     # Hold between the clocks that a level names is left to sign-off once
     # the tree is built, in sessions with both corners (see the level's setup).
     if {[info exists ::hold_unchecked_clocks] && [info exists ::clock_tree_built] && $::clock_tree_built &&

@@ -18,6 +18,7 @@ set clock(offtree_pins)      {u_clkrst.u_cfg_div.u_cell/CLK}
 set clock(block_masters)     {mvu_slice}
 set clock(block_pin)         clk
 set clock(block_buffer)      BUFx12_ASAP7_75t_L
+set clock(block_pad_buffer)  BUFx4_ASAP7_75t_L
 set clock(block_hop)         130.0
 set clock(early_pins)        {u_clkrst.u_cfg_div.u_cell/CLK cfg_clk}
 set clock(block_tolerance)   10.0

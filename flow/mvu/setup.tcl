@@ -115,16 +115,15 @@ set power(bump_pad)      16.0
 # Setup margins
 # ------------------------------------------------------------------
 
-# Each stage repairs setup to its own margin, sized from the drift to
-# sign-off measured on the top of runs fourth_pass and fifth_pass. Placement
-# and the clock tree lost 89.6 and 4.8 ps, the clock stage's tree insertion
-# 151.6 ps before its repair. Global and detailed route lost 28.3 and gained
-# 2.6 ps, and the post-route repair met setup again. In run seventh_pass the
-# drift from placement to sign-off was 104.1 ps, so placement keeps 110 ps.
-set stage_margin(place)        110
+# Each stage repairs setup to its own margin and must end at or above it.
+# The margins are the largest drift from the stage to sign-off over runs
+# fourth_pass to eighth_pass, with at least 10 ps of guard band, as the
+# constraints document derives them. The detailed route stage ends with its
+# own post-route repair.
+set stage_margin(place)        125
 set stage_margin(clock)        30
 set stage_margin(global_route) 15
-set stage_margin(repair)       10
+set stage_margin(repair)       15
 
 # ------------------------------------------------------------------
 # Scan
@@ -147,6 +146,14 @@ set scan(slice_base) 12
 
 set place(density)           0.60
 set place(test_input_budget) 625
+
+# Before the tree each clock gate is timed 15 ps earlier for every doubling
+# of its registers. In a clock-stage trial on the slice's clock-stage views,
+# the gates stood 29 to 250 ps ahead of the registers' mean at SS, median
+# 90 ps: about 45 ps at 8 registers, 90 ps at 70 and 120 ps at 280. The
+# divided clock's gate is driven early by the clock stage itself.
+set place(gate_latency_step)    15
+set place(gate_latency_skipped) {u_clkrst.u_cfg_div.u_cell}
 
 # Every port gets a buffer of its own at placement (226 ports met logic
 # without one at sign-off of run second_pass).
