@@ -7,6 +7,7 @@
 Usage: scripts/fit_rc.py --table NETS.tsv --before build/platform/setrc.tcl
                          --database ROUTED.odb --out flow/layer_rc.tcl
                          [--method share] [--nets first|second]
+                         [--estimate placement]
        scripts/fit_rc.py --judge CHECK.tsv --nets first|second
 """
 
@@ -121,6 +122,150 @@ def judge(arguments):
           f"95% {numpy.percentile(ratio, 95):.3f}")
 
 
+def fit_placement(arguments, layers, vias):
+    """set_wire_rc by direction, fitted to each net's Steiner lengths."""
+    _, columns = read_table(arguments.table)
+    for name in ("steiner_h", "steiner_v"):
+        if name not in columns:
+            fail(f"{arguments.table} has no column {name}, so it predates the placement estimate")
+
+    # ------------------------------------------------------------------
+    # Nets
+    # ------------------------------------------------------------------
+
+    routed = sum(values for name, values in columns.items() if re.fullmatch(r"routed_M\d+", name))
+    extracted = columns["extracted_ff"]
+    pins = columns["pin_ff"]
+    resistance = columns["resistance_ohm"] / 1000.0
+    horizontal = columns["steiner_h"]
+    vertical = columns["steiner_v"]
+    judged = (routed > MIN_LENGTH_UM) & (extracted > 0) & (resistance > 0) & (horizontal + vertical > 0)
+    halves = half_of(columns["net"])
+    if arguments.nets == "all":
+        chosen = judged
+        held = numpy.zeros_like(judged)
+    else:
+        fitted_half = 0 if arguments.nets == "first" else 1
+        chosen = judged & (halves == fitted_half)
+        held = judged & (halves != fitted_half)
+    if chosen.sum() < 100:
+        fail(f"only {int(chosen.sum())} routed nets over {MIN_LENGTH_UM:.0f} um with extracted RC")
+
+    # ------------------------------------------------------------------
+    # Capacitance and resistance by direction
+    # ------------------------------------------------------------------
+
+    # Capacitance is fitted on total capacitance, as the check compares it.
+    # The pin count stands in for the vias in the resistance fit and is not
+    # written, because the placement estimate adds its own via to each pin.
+    matrix = numpy.column_stack([horizontal, vertical])
+    cap_fit = relative_fit(matrix[chosen], extracted[chosen], extracted[chosen] + pins[chosen])
+    if (cap_fit <= 0).any():
+        fail(f"a fitted capacitance is not positive: h {cap_fit[0]:.4f}, v {cap_fit[1]:.4f}")
+    if arguments.method == "share":
+        cap_fit = share_search(matrix[chosen], extracted[chosen], pins[chosen], cap_fit)
+    res_matrix = numpy.column_stack([horizontal, vertical, columns["pins"]])
+    res_fit = relative_fit(res_matrix[chosen], resistance[chosen], resistance[chosen])
+    if (res_fit[:2] <= 0).any():
+        fail(f"a fitted resistance is not positive: h {res_fit[0]:.5f}, v {res_fit[1]:.5f}")
+
+    # ------------------------------------------------------------------
+    # Quality on the table's nets
+    # ------------------------------------------------------------------
+
+    before = read_wire_rc(arguments.before)
+    steiner = horizontal + vertical
+    print(f"fit_rc: {int(chosen.sum())} nets over {MIN_LENGTH_UM:.0f} um fitted ({arguments.nets}), "
+          f"{int(held.sum())} held out, {steiner[chosen].sum():.0f} um of Steiner length "
+          f"({100 * horizontal[chosen].sum() / steiner[chosen].sum():.1f}% horizontal), method {arguments.method}")
+    ratio = steiner[judged] / routed[judged]
+    print(f"fit_rc: Steiner over routed length: median {numpy.percentile(ratio, 50):.3f}, "
+          f"5% {numpy.percentile(ratio, 5):.3f}, 95% {numpy.percentile(ratio, 95):.3f}")
+    for label, nets in (("fitted", chosen), ("held out", held)):
+        if not nets.any():
+            continue
+        before_share = within(before[1] * steiner[nets], extracted[nets], pins[nets]).mean()
+        fit_share = within(matrix[nets] @ cap_fit, extracted[nets], pins[nets]).mean()
+        print(f"fit_rc: {label} nets, total capacitance within {100 * TOLERANCE:.0f}% on Steiner lengths: "
+              f"before {100 * before_share:.1f}%, fitted {100 * fit_share:.1f}%")
+    print(f"{'direction':11}{'C before':>10}{'fitted':>10}{'R before':>11}{'fitted':>11}   (fF/um, kohm/um)")
+    for index, name in enumerate(("horizontal", "vertical")):
+        print(f"{name:11}{before[1]:10.4f}{cap_fit[index]:10.4f}{before[0]:11.5f}{res_fit[index]:11.5f}")
+    print(f"{'a pin':11}{'':31}{res_fit[2]:11.5f}   (kohm, not written)")
+
+    # ------------------------------------------------------------------
+    # Layer RC file
+    # ------------------------------------------------------------------
+
+    signal = (f"set_wire_rc -signal -h_resistance {res_fit[0]:.5E} -v_resistance {res_fit[1]:.5E} \\\n"
+              f"    -h_capacitance {cap_fit[0]:.5E} -v_capacitance {cap_fit[1]:.5E}")
+    method = {"least-squares": "by least squares on each net's relative error",
+              "share": f"for the most nets within {100 * TOLERANCE:.0f}%"}[arguments.method]
+    nets = {"all": "all its", "first": "the first half of its", "second": "the second half of its"}[arguments.nets]
+    source = [
+        f"# {nets} signal nets over {MIN_LENGTH_UM:.0f} um ({int(chosen.sum())}), against the horizontal",
+        "# and vertical Steiner lengths of the placement estimate. Capacitance,",
+        f"# pins included, is fitted {method}. Layer and via",
+        "# values are the flow's own and are not refitted.",
+    ]
+    comment = ["# Signal wires get the values fitted by direction. Clock wires are",
+               "# estimated on M5, where the tree is routed."]
+    write_layer_rc(arguments, layers, vias, set(), source, comment, signal, kept_note=False)
+
+
+def read_wire_rc(path):
+    """Signal wire RC of the last plain set_wire_rc -signal line."""
+    values = None
+    for line in open(path).read().splitlines():
+        words = line.split()
+        if words[:2] == ["set_wire_rc", "-signal"] and "-capacitance" in words:
+            options = dict(zip(words[2::2], words[3::2]))
+            values = (float(options["-resistance"]), float(options["-capacitance"]))
+    if values is None:
+        fail(f"{path} has no set_wire_rc -signal line with one resistance and capacitance")
+    return values
+
+
+def write_layer_rc(arguments, layers, vias, fitted_metals, source, comment, signal, kept_note=True):
+    digest = hashlib.sha256(open(arguments.database, "rb").read()).hexdigest()[:16]
+    lines = [
+        "# ------------------------------------------------------------------",
+        "# layer_rc.tcl: layer RC fitted to OpenRCX extraction",
+        "# ------------------------------------------------------------------",
+        "#",
+        "# Generated by scripts/fit_rc.tcl and scripts/fit_rc.py, do not edit.",
+        f"# Source: {arguments.database} (sha256 {digest}),",
+    ] + source + [
+        "# Units are kohm and fF per um, and kohm a via.",
+    ]
+    if kept_note:
+        lines += ["# Layers marked kept carry too little estimated length and keep the",
+                  "# values that the flow used before."]
+    lines += [
+        "",
+        "# ------------------------------------------------------------------",
+        "# Wires",
+        "# ------------------------------------------------------------------",
+        "",
+    ]
+    for name in sorted(layers, key=lambda layer: int(layer[1:])):
+        res, cap = layers[name]
+        note = "" if name in fitted_metals or not kept_note else "  ;# kept"
+        lines.append(f"set_layer_rc -layer {name:3} -resistance {res:.5E} -capacitance {cap:.5E}{note}")
+    lines += ["", "# ------------------------------------------------------------------",
+              "# Vias", "# ------------------------------------------------------------------", "",
+              "# Kept as before, because OpenRCX reads via resistance from these lines",
+              "# and sign-off uses the kit's values.", ""]
+    for name in sorted(vias, key=lambda via: int(via[1:])):
+        lines.append(f"set_layer_rc -via {name:3} -resistance {vias[name]:.5E}")
+    lines += ["", "# ------------------------------------------------------------------",
+              "# Estimates before routing", "# ------------------------------------------------------------------", ""]
+    lines += comment + [signal, "set_wire_rc -clock -layer M5", ""]
+    with open(arguments.out, "w") as handle:
+        handle.write("\n".join(lines))
+    print(f"fit_rc: wrote {arguments.out}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--table")
@@ -128,6 +273,8 @@ def main():
     parser.add_argument("--database")
     parser.add_argument("--out")
     parser.add_argument("--method", choices=["least-squares", "share"], default="least-squares")
+    parser.add_argument("--estimate", choices=["global-route", "placement"], default="global-route",
+                        help="estimate to fit: layer RC on global routes, or set_wire_rc on Steiner trees")
     parser.add_argument("--nets", choices=["all", "first", "second"], default="all",
                         help="half of the nets to fit, the other half held out")
     parser.add_argument("--judge", help="per-net table of scripts/check_rc.tcl, judged on the held-out half")
@@ -143,6 +290,9 @@ def main():
             fail(f"--{name} is not given")
 
     before_layers, before_vias = read_before(arguments.before)
+    if arguments.estimate == "placement":
+        fit_placement(arguments, before_layers, before_vias)
+        return
     header, columns = read_table(arguments.table)
     metals = [name[len("estimate_"):] for name in header if re.fullmatch(r"estimate_M\d+", name)]
     cuts = [name[len("guide_"):] for name in header if re.fullmatch(r"guide_V\d+", name)]
@@ -248,52 +398,21 @@ def main():
     # Layer RC file
     # ------------------------------------------------------------------
 
-    digest = hashlib.sha256(open(arguments.database, "rb").read()).hexdigest()[:16]
     weights = numpy.array([total[name] for name in fitted_metals])
     signal_res = float(numpy.dot(weights, [layers[name][0] for name in fitted_metals]) / weights.sum())
     signal_cap = float(numpy.dot(weights, [layers[name][1] for name in fitted_metals]) / weights.sum())
     method = {"least-squares": "by least squares on each net's relative error",
               "share": f"for the most nets within {100 * TOLERANCE:.0f}%"}[arguments.method]
     nets = {"all": "all its", "first": "the first half of its", "second": "the second half of its"}[arguments.nets]
-
-    lines = [
-        "# ------------------------------------------------------------------",
-        "# layer_rc.tcl: layer RC fitted to OpenRCX extraction",
-        "# ------------------------------------------------------------------",
-        "#",
-        "# Generated by scripts/fit_rc.tcl and scripts/fit_rc.py, do not edit.",
-        f"# Source: {arguments.database} (sha256 {digest}),",
+    source = [
         f"# {nets} signal nets over {MIN_LENGTH_UM:.0f} um ({int(chosen.sum())}), against the lengths",
         "# that the global-route estimate puts on each layer. Capacitance, pins",
         f"# included, is fitted {method}.",
-        "# Units are kohm and fF per um, and kohm a via.",
-        "# Layers marked kept carry too little estimated length and keep the",
-        "# values that the flow used before.",
-        "",
-        "# ------------------------------------------------------------------",
-        "# Wires",
-        "# ------------------------------------------------------------------",
-        "",
     ]
-    for name in sorted(layers, key=lambda layer: int(layer[1:])):
-        res, cap = layers[name]
-        note = "" if name in fitted_metals else "  ;# kept"
-        lines.append(f"set_layer_rc -layer {name:3} -resistance {res:.5E} -capacitance {cap:.5E}{note}")
-    lines += ["", "# ------------------------------------------------------------------",
-              "# Vias", "# ------------------------------------------------------------------", "",
-              "# Kept as before, because OpenRCX reads via resistance from these lines",
-              "# and sign-off uses the kit's values.", ""]
-    for name in sorted(before_vias, key=lambda via: int(via[1:])):
-        lines.append(f"set_layer_rc -via {name:3} -resistance {before_vias[name]:.5E}")
-    lines += ["", "# ------------------------------------------------------------------",
-              "# Estimates before routing", "# ------------------------------------------------------------------", "",
-              "# Signal wires get the fitted layers' mean, weighted by estimated length.",
-              "# Clock wires are estimated on M5, where the tree is routed.",
-              f"set_wire_rc -signal -resistance {signal_res:.5E} -capacitance {signal_cap:.5E}",
-              "set_wire_rc -clock -layer M5", ""]
-    with open(arguments.out, "w") as handle:
-        handle.write("\n".join(lines))
-    print(f"fit_rc: wrote {arguments.out}")
+    comment = ["# Signal wires get the fitted layers' mean, weighted by estimated length.",
+               "# Clock wires are estimated on M5, where the tree is routed."]
+    signal = f"set_wire_rc -signal -resistance {signal_res:.5E} -capacitance {signal_cap:.5E}"
+    write_layer_rc(arguments, layers, before_vias, fitted_metals, source, comment, signal)
 
 
 if __name__ == "__main__":

@@ -199,6 +199,20 @@ close $handle
 file delete $trace
 
 # ------------------------------------------------------------------
+# Estimate on placement
+# ------------------------------------------------------------------
+
+# The placement estimate puts each Steiner branch's horizontal and vertical
+# run at the signal wire RC of set_wire_rc. With 1 fF/um in one direction
+# and almost none in the other, it gives each net's Steiner length in that
+# direction in um.
+foreach {direction horizontal vertical} {h 1.0 1e-9 v 1e-9 1.0} {
+    set_wire_rc -signal -resistance 1e-3 -h_capacitance $horizontal -v_capacitance $vertical
+    estimate_parasitics -placement
+    set steiner($direction) [wire_caps]
+}
+
+# ------------------------------------------------------------------
 # Table
 # ------------------------------------------------------------------
 
@@ -207,6 +221,7 @@ foreach layer [concat $estimate_metals $estimate_cuts] { lappend header routed_$
 foreach layer [concat $estimate_metals $estimate_cuts] { lappend header guide_$layer }
 foreach layer $estimate_metals { lappend header stub_$layer }
 foreach layer $estimate_metals { lappend header estimate_$layer }
+lappend header steiner_h steiner_v
 
 set handle [open $::env(FIT_TABLE) w]
 puts $handle [join $header "\t"]
@@ -229,6 +244,10 @@ dict for {name net} $names {
     }
     foreach layer $estimate_metals {
         set length [expr {[dict exists $estimate($layer) $name] ? [lindex [dict get $estimate($layer) $name] 0] : 0.0}]
+        lappend row [format %.4f $length]
+    }
+    foreach direction {h v} {
+        set length [expr {[dict exists $steiner($direction) $name] ? [lindex [dict get $steiner($direction) $name] 0] : 0.0}]
         lappend row [format %.4f $length]
     }
     puts $handle [join $row "\t"]
