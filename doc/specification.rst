@@ -285,6 +285,85 @@ on-chip variation              5%, SS for setup, SS and FF for hold
 SRAM derate                    10% on the macro arcs (section 6)
 =============================  =====================================
 
+Each level's port budgets count from the mean clock arrival at its
+registers, so the trees below balance every register of a level, its
+macros and the registers behind its hardened blocks about one mean.
+
+The slice's tree is built on M5 from LVT buffers (``BUFx16f`` at the root,
+``BUFx4``, ``BUFx8`` and ``BUFx12`` below it), with leaf clusters at most
+15 um across, so that no leaf spans a bank. The banks' clock pins are taken
+off the net for the build. Each then gets a leaf buffer of its own beside
+its clock pin, driven from the net above the leaf buffer of the nearest
+register, so the banks are clocked with the registers and need few hold
+buffers. Registers that lie beyond a bank from their leaf buffer get a leaf
+buffer of their own among them.
+
+The top's tree is built in the same way for the top's own registers, with the
+constant macros in place of the banks. The slices' clock pins and the
+divider's gate are taken off the tree for the build. Each slice pin is then
+driven from the clock port's net through a chain of ``BUFx12`` that starts at
+that net, with at most 130 um between buffers where rows allow. The root is
+delayed in steps, each of which adds a ``BUFx16f`` behind every tree buffer on
+the clock port, until the latest slice's registers (its pin arrival plus the
+insertion delay of the slice's Liberty view) stand within 10 ps of the mean
+arrival at the top's registers, for at most 12 steps. Each slice pin then
+moves to the tree net that brings its registers nearest that mean. The
+divider's gate is driven early by the delay of its own tree, so that the
+``cfg_clk`` registers meet the mean as well. Leaves that reach registers
+beyond a slice or a constant macro are split as in the slice.
+
+After routing, every repair and ECO round gives a port register that stands
+later than the port registers' mean by more than 45 ps in the slice or
+20 ps at the top the SLVT flavour of its leaf buffers. At the top, each
+group of clock pins within 30 um that has over 50 ps of slew at SS gets a
+leaf buffer (``BUFx8``) of its own. Hold is repaired with ``BUFx2`` (RVT)
+past zero, to 10 ps in the slice and 6 ps at the top, because flat timing
+of both levels reads hold a few picoseconds worse than each level alone.
+
+The trees of run eighth_pass are described by the figures below. The
+sign-off command allows 62.5 ps of port-register skew, and the project's own
+check allows each port register and each slice's registers 30 ps about the
+mean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``mvu_slice``
+     - ``mvu``
+   * - tree cells, clock stage
+     - 736
+     - 881
+   * - hold buffers, clock stage and final
+     - 4,560 and 4,832
+     - 3,609 and 4,142
+   * - root delay
+     - none
+     - 3 steps of 2 buffers
+   * - slices about the top registers' mean at SS, clock stage estimate
+     -
+     - -5.3 to +14.4 ps
+   * - slices about the mean, final
+     -
+     - slice 1 at -33.1 ps (SS), slice 3 at +33.2 ps (FF)
+   * - port-register skew at SS, sign-off
+     - 51.7 ps
+     - 30.6 ps
+   * - port registers about their mean at SS, own check
+     - inputs spread 96.1 ps, 145 outside 30 ps; outputs 16.6 ps
+     - inputs pass; 4 of 815 outputs outside 30 ps
+   * - clock slew at TT, sign-off (60 ps allowed)
+     - 42.3 ps
+     - passed, figure not recorded
+   * - clock insertion delay
+     - not recorded (227.6 ps at SS in run sixth_pass)
+     - not recorded
+
+The slice's input-port registers and the slices' places about the top's mean
+miss the project's own 30 ps check in run eighth_pass, while sign-off's
+port-register skew passes at both levels.
+
 4.2 Resets
 ----------
 
@@ -560,35 +639,50 @@ testbench uses its own models of the same ports with plain writes.
 -----------
 
 The outline is 5:1, between the scalar core to the north and the data-memory
-fabric to the south. Each region is sized from its measured area after the
-scan swap, grown by 15% for repair, the clock tree and hold buffers, with its
-macros at 52% utilization. The figures below are those of the run from a clean
-checkout with three multipliers a lane (``clean_placement`` in the run table).
+fabric to the south. Each region is sized from the area of its cells after
+the scan swap, grown by 15% for repair, the clock tree and hold buffers,
+together with its macros at 52% utilization. The slices set the height of
+the die, and each width follows from that height.
 
-A slice holds 4,180 um2 of cells after the scan swap, which grow to
-4,807 um2, and four banks of 2,809 um2. Its 7,616 um2 at 52% need
-14,647 um2. The top area holds 2,704 um2 of cells, grown to 3,110 um2, and
-two constant macros of 5,586 um2. Its 8,696 um2 at 52% need 16,722 um2. With
-four slices, the top area and two channels of 9.99 um in a row at 5:1, the
-height h satisfies 5h^2 = 75,310 um2 + 19.98 um x h, which gives h =
-124.74 um, exactly 462 rows of 0.27 um. That is also the slice's height. Each
-width is then rounded up to eight placement sites (0.432 um), as listed below.
+The height was derived in run clean_placement, built from a clean checkout
+with three multipliers a lane. A slice held 4,180 um2 of cells after the scan
+swap, which grow to 4,807 um2, and four banks of 2,809 um2. Its 7,616 um2 at
+52% need 14,647 um2. The top area held 2,704 um2 of cells, grown to 3,110 um2,
+and two constant macros of 5,586 um2. Its 8,696 um2 at 52% need 16,722 um2.
+With four slices, the top area and two channels of 9.99 um in a row at 5:1,
+the height h satisfies 5h^2 = 75,310 um2 + 19.98 um x h, which gives h =
+124.74 um, exactly 462 rows of 0.27 um. The slice's setup fixes this height,
+and each floorplan rounds its width up to eight placement sites (0.432 um).
 
-=============  ==================================================  ==================  ===========
-Region         Content                                             Size (um)           Utilization
-=============  ==================================================  ==================  ===========
-slice          4,807 um2 of cells, 2,809 um2 of SRAM               117.504 x 124.74    52.0%
-top area       3,110 um2 of cells, 5,586 um2 of SRAM               134.352 x 124.74    51.9%
-channel        repeaters of the outer slice's nets                 9.990 x 124.74
-die            4 slices, 2 channels, top area                      624.348 x 124.74    5.01:1
-=============  ==================================================  ==================  ===========
+The outline is fixed from the frozen RTL's areas, as run eighth_pass built
+them. Its slice synthesized to the same 32,794 cells and came to the same
+117.504 um. The top's own logic shrank to 18,288 synthesized cells (18,442 in
+run clean_placement), and its area came to 133.920 um, eight sites narrower.
+That width places the top's cells after the scan swap between 2,672 and 2,696
+um2, whose exact figure is not recorded. With the top area's 16,705 um2, the
+same equation gives 124.73 um, so the height of 462 rows stands. The regions
+as built are listed below.
+
+=============  ===========================================  ===================  ==========  ============
+Region         Content                                      Size (um)            Area (um2)  Utilization
+=============  ===========================================  ===================  ==========  ============
+slice          4,807 um2 of cells, 2,809 um2 of SRAM        117.504 x 124.740    14,657.4    52.0%
+top area       cells grown by 15%, 5,586 um2 of SRAM        133.920 x 124.740    16,705.2    51.8 to 52.0%
+channel        repeaters of the outer slices' nets          9.990 x 124.740      1,246.2
+die            4 slices, 2 channels, top area               623.916 x 124.740    77,827.3    5.002:1
+=============  ===========================================  ===================  ==========  ============
+
+The utilization above is the floorplan's. The routed slice of run eighth_pass
+fills 51.6% of its area. The die-area goals of sign-off are these areas
+rounded up to 10 um2: at most 14,660 um2 for the slice and at most 77,830 um2
+for the top. Because each floorplan derives its width from the netlist, a
+netlist that outgrows the frozen areas widens the outline and fails those
+goals.
 
 The plan's estimate was 121 um of height. The scan netlists are larger than
 the 0.15 um2 a cell that it assumed (the slice's 4,180 um2 against
-3,750 um2, the top's 2,704 um2 against 1,950 um2), so a die at 121 um would be
-wider than 5:1. The slice is therefore floorplanned at 124.74 um, and its
-width is derived from that height. The outline is derived again from the
-measured areas whenever the netlists change, and is fixed at RTL freeze.
+3,750 um2, the top's 2,704 um2 against 1,950 um2), so a die at 121 um would
+have been wider than 5:1.
 
 7.2 Placement of the slices
 ---------------------------
@@ -597,17 +691,19 @@ From west to east the die holds slice 0, a channel, slice 1, the top area,
 slice 2, a channel and slice 3. Slices 2 and 3 are mirrored (MY), so the inner
 edge of every slice faces the top area. The top area is in the centre because
 the transpose and reduction paths then span two slices on each side, not
-four. Each channel is 10 um wide and never more than 12 um.
+four. Each channel is 10 um rounded down to the site grid, 9.99 um, against
+the limit of 12 um, and run eighth_pass measured 9.99 um.
 
 In the top area the two constant macros stand side by side in the middle, the
 west one mirrored (MY), so that both pin sides face a central spine, 20 um
 wide, holding the read multiplexer and the AXI4 write path. The spine carries
-1,558 macro pins and the AXI4 write data into them; at 12 um its south mouth
-held the router's last violations. The macros take 66.5 um of the 133.9 um
-width and 84 um of the height, and leave 23.7 um to each side. The logic serving slices 0 and 1 lies west of
-them, and that serving slices 2 and 3 east of them. Intake, decode and the
-AXI4-Lite slave lie along the north edge, and the AXI4 slave along the south
-edge, in the 40.7 um of height that the macros leave, under their pins.
+1,558 macro pins and the AXI4 write data into them. At 12 um its south mouth
+held the router's last violations. The macros take 66.5 um of the 133.92 um
+width and 84 um of the height, and leave 23.7 um to each side. The logic
+serving slices 0 and 1 lies west of them, and that serving slices 2 and 3
+east of them. Intake, decode and the AXI4-Lite slave lie along the north
+edge, and the AXI4 slave along the south edge, in the 40.7 um of height that
+the macros leave, under their pins.
 
 7.3 Inside a slice
 ------------------
@@ -644,8 +740,12 @@ and the inner edge.
 --------
 
 The slice's signal pins stand on its inner edge on M4, two tracks (0.096 um)
-apart. Its 1,026 pins take 98.5 um of the 124.74 um edge. Clock, reset
-and scan pins stand on the north and south edges on M5.
+apart. Its 1,026 pins take 98.5 um of the 124.74 um edge. The clock, reset
+and scan pins stand on M5: ``clk``, ``rst_n`` and the scan inputs on the
+north edge, and ``scan_en``, ``test_mode`` and the scan outputs on the south
+edge.
+Scan port k stands over the k-th strip of the logic area, in which its chain
+is stitched.
 
 The top's pins stand on the edges listed below. The north and south pins
 stand over the top area, under which their logic lies.
@@ -659,7 +759,7 @@ south           ``s_axi_``                                                  634
 west and east   ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``       154
 ==============  ==========================================================  =====
 
-The 634 AXI4 pins on the 130.4 um of the top area's south edge between its
+The 634 AXI4 pins on the 129.9 um of the top area's south edge between its
 halos stand about 0.2 um apart. North and south pins are on M5, clear of the
 top area's M5 straps. West and east pins are on M6, because M1 to M5 over a
 slice belong to the slice, and they keep clear of the via rows under the M8
@@ -680,11 +780,13 @@ channel. With the top area at one end of the die instead, the nets of three
 slices (about 3,100) would cross the nearest slice, which is not possible on
 1,949 tracks.
 
-The grid's via stacks from M8 to the slice's M5 straps use narrow M6 and M7
-landings of 0.32 um, under M8 straps of the same width, so a row of stacks
-takes five M6 tracks. The M8 straps stand every 5.4 um, alternating between
-the rails, so 23 rows take 115 tracks. Together with the 1,026 nets that is
-59% of M6 over a slice, against the ceiling of 75% (1,461 tracks).
+The grid's via stacks from M8 to the slice's M5 straps land on M6 and M7
+under M8 straps of 0.64 um, so a row of stacks takes about eleven M6 tracks.
+The M8 straps stand every 5.4 um, alternating between the rails, so their 23
+rows over a slice take about 253 tracks. Together with the 1,026 nets that is
+66% of M6 over a slice, against the ceiling of 75% (1,461 tracks). The
+straps were 0.32 um wide, with five tracks a row, until sign-off read 1.80%
+of drop on ``VDD`` against the top's 1.6% (run second_pass).
 
 8. Power
 ========
