@@ -377,3 +377,64 @@ the plan, and what became of each, are listed below.
      - reset_core, write, read and both bursts cut by ``rst_n`` with the
        master running
 
+
+4. Findings in the implementation
+=================================
+
+The records of run ``eighth_pass`` showed the following faults in the flow
+and the clock trees. The RTL was not changed for any of them. Each row names
+the run and the check that cover the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 33 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-36
+     - Requirement 10 held only on the final inequality. The slice's
+       global route and detailed route ended at -99.1 and -100.8 ps against
+       margins of 15 and 10 ps, and the top's clock stage at +4.4 ps against
+       30 ps.
+     - serious
+     - Global route repairs slew, setup and hold on its own parasitics, and
+       the clock stage repairs setup again after its hold buffers. Top
+       placement times each clock gate at the latency its subtree will give
+       it. The margins are derived in the Uluru-MVU constraints, section 7,
+       and ``scripts/check_margins.py`` fails a stage that ends below its
+       margin.
+     - ``check_margins`` on run ``ninth_pass``, and
+       ``tests/check_margins.sh``
+   * - DR-37
+     - The slice carried 4,832 hold buffers for 3,504 flops. Its banks were
+       clocked 38 to 62 ps after their gated write registers at FF, and with
+       the banks' 50 ps hold time every bank input took five to eight
+       buffers (1,520 at the clock stage).
+     - moderate
+     - The banks are clocked from the root net through a branch buffer and
+       a buffer beside each bank, ahead of their write registers. Paths out
+       of the banks kept over 200 ps of hold slack.
+     - ``hold_classes`` and ``check_layout`` on run ``ninth_pass``
+   * - DR-38
+     - The slice's input-port registers spread 96.1 ps at SS against the
+       30 ps allowance, and at the top slice 1 stood 33.1 ps early at SS
+       and slice 3 33.2 ps late at FF, because the top balanced the slices
+       at SS alone.
+     - moderate
+     - The top balances each slice at SS and FF together, with pad buffers
+       at the head of its chain, and adds root delay until the latest slice
+       meets both corners. The slice's own spread is not fixed yet and
+       stands in the list of open items.
+     - ``check_port_clocks`` on run ``ninth_pass``
+   * - DR-39
+     - Requirement 9 is missed: 76.5% of the slice's nets within 10% of
+       extracted capacitance against 90%.
+     - moderate
+     - A third fit of another method (placement estimate by direction)
+       reached 66.6%. No estimate that the flow can express reaches 90% on
+       this slice, because coupling varies with position. The item stands
+       open with its three attempts.
+     - ``check_rc`` on run ``ninth_pass``, run record of the layer RC fit
