@@ -171,9 +171,7 @@ $(BUILD_DIR)/eco.odb: $(STAMPS)/eco
 	flow/run_repair.sh repair eco $(OPENROAD)
 	@cat $(BUILD_DIR)/reports/repair_extracted.summary.txt $(BUILD_DIR)/reports/eco.summary.txt
 
-# Further ECO rounds, each from the round before. The slice's second round
-# loads both corners, and its third repairs hold at FF alone on the second
-# round's extracted wires. The top's second round loads SS alone and its
+# Further ECO rounds, each from the round before. The top's second round loads SS alone and its
 # third repairs hold at FF alone. Its fourth loads both corners and mends
 # the clock leaves, slew, setup and hold that the second round's routes
 # left.
@@ -199,7 +197,11 @@ $(BUILD_DIR)/vt_eco.odb: $(STAMPS)/vt_eco
 	    || (tail -20 $(BUILD_DIR)/vt_eco.log; false)
 	@cat $(BUILD_DIR)/reports/vt_eco.summary.txt
 
-LAST_ECO_mvu_slice = eco3
+# The slice ends after its first ECO round, which met setup at +15.8 ps
+# (margin 10 ps) and hold at +8.9 ps at FF; its second and third rounds
+# only chased the hold margin and cost a detailed route each (run
+# ninth_pass).
+LAST_ECO_mvu_slice = eco
 LAST_ECO_mvu       = vt_eco
 LAST_ECO           = $(LAST_ECO_$(LEVEL))
 
