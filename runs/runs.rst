@@ -439,6 +439,42 @@ Overflow comes from global routing and DRC from detailed routing.
      - not run
      - 1,080 M4.W.3 (tool row)
      - 77827
+   * - `ninth_pass`_
+     - mvu_slice
+     - global route, repaired on its own parasitics
+     - +26.4
+     - 0
+     - -17.7
+     - 0
+     - not run
+     - 14657
+   * - `ninth_pass`_
+     - mvu_slice
+     - first ECO round; GDS and views
+     - +15.8 routed
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 14657
+   * - `ninth_pass`_
+     - mvu_slice
+     - sign-off, whole run: SIGNOFF FAIL, 27 passed, clocks (one pin's slew) and record fail
+     - +15.8
+     - 0
+     - +8.8
+     - not run
+     - clean
+     - 14657
+   * - `ninth_pass`_
+     - mvu
+     - placement on the ninth_pass slice views
+     - +137.6
+     - 0
+     - -0.5
+     - not run
+     - not run
+     - 77827
 
 .. _slice_placement: slice_placement.rst
 .. _top_placement: top_placement.rst
@@ -452,3 +488,4 @@ Overflow comes from global routing and DRC from detailed routing.
 .. _sixth_pass: sixth_pass.rst
 .. _seventh_pass: seventh_pass.rst
 .. _eighth_pass: eighth_pass.rst
+.. _ninth_pass: ninth_pass.rst

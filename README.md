@@ -21,53 +21,48 @@ routed slice of run `eighth_pass` is in `runs/slice_final.png`.
 
 ## Status
 
-The design is **not signed off**. Both levels were built to GDS on the
-current flow in run `eighth_pass` (`runs/eighth_pass.rst`), the slice from
-an empty build folder in a fresh clone of commit e320839 and the top on
-that slice's views and commit db67ba7; later commits up to the one that
-records this run change only run records, documents and `signoff/pending`.
-The slice passes sign-off. The top passes every sign-off check but DRC,
-where the sign-off command cannot draw the pins of the banks nested in the
-slice (a `tool:` row, below).
+The design is **not signed off**. The figures below come from run
+`ninth_pass` for the slice (`runs/ninth_pass.rst`, flow of commit 85451e4,
+figures recorded at the commit that adds that record) and from run
+`eighth_pass` for the top (`runs/eighth_pass.rst`). The top has not yet been
+built to GDS on the slice of `ninth_pass` and on the top's new clock and
+placement flow: its placement ended at +137.6 ps (margin 125 ps) when the
+run was recorded.
 
 * Closed: specification, reference model, RTL of both levels, the
   self-checking testbench (12 runs, passing, with mutation and coverage
   checks, both in CI), constraints by level and mode, the four-state reset
   check. The RTL is frozen at commit 6690002 (below).
-* The slice: SIGNOFF PASS with 28 checks, setup +14.1 ps at SS and hold
-  +9.6 ps at FF among them, recorded in `runs/signoff.csv`. It took
-  2 h 50 min from synthesis to views on 12 threads.
-* The top: SIGNOFF OPEN, 28 checks pass and only drc is open, recorded in
-  `runs/signoff.csv`: setup +8.1 ps at SS and hold +5.8 ps at FF in both
-  modes, port-register skew 30.6 ps against 62.5 ps, IR drop 1.17% (VDD)
-  and 1.39% (VSS) against 1.6%, LVS, equivalence, gate-level simulation and
-  the levels check. Its SDC derates the slice views' clock-to-output arcs
-  early by 0.90, since the views carry the slice's late arrival.
-* The top's DRC finds only M4.W.3, 1,080 markers in its sampled windows,
-  each on a bank's M4 supply pin inside a slice, where the slice grid's V4
-  landing pads stand. `signoff` draws the banks' LEF pins in the slice's
-  own run but not inside the slice's GDS at the top. This is a `tool:` row
-  in `signoff/pending`, tried again with signoff 1.6d on the `eighth_pass`
-  GDS, and `scripts/check_bank_pads.py` (`make check-bank-pads`) stands in:
-  it finds all 1,080 markers on bank pins.
-* Flat timing across both levels (`make flat-timing`) passes in both modes
-  at SS and FF on `eighth_pass`: setup +4.2 ps at SS, hold +8.9 ps at SS
-  and +3.7 ps at FF (inside slice 1), hold out of the slices +6.6 ps at FF.
-* Own checks: at the slice, layout, scan shift and stage margins pass, and
-  the input-port registers spread 96.1 ps at SS against the 30 ps
-  allowance. At the top, layout and scan shift through all 76 chains pass;
-  the port-clock check fails: slice 1's clock stands 33.1 ps before the top
-  registers' mean at SS and slice 3's 33.2 ps after it at FF, against
-  30 ps, and 4 of 815 top output-port registers lie outside it at SS
-  (worst +30.6 ps).
-* Requirement 9 is missed: 76.5% of the slice's nets within 10% on
-  capacitance against 90%, on the refitted layer RC. No layer RC that
-  OpenROAD can express reaches 90% on this slice, since most of the spread
-  is coupling (`runs/rc_fit.rst`). The estimated WNS is within 5.5 ps of the
-  extracted one.
-* Requirement 10 passes on the slice. On the top, sign-off's +8.1 ps
-  misses the placement stage's +118.2 ps less its margin of 110 ps by
-  0.1 ps (drift 110.1 ps); the other stages pass.
+* The slice (`ninth_pass`): SIGNOFF FAIL with 27 checks passing, setup
+  +15.8 ps at SS and hold +8.8 ps at FF among them. One register clock pin
+  (`u_vmem.bank_ce[2]`) sees 64.8 ps of slew at TT against 60 ps, and the
+  record check fails because cell area and wire length fell against the
+  recorded `eighth_pass` (the run was not repeated with `--record`). The
+  banks are now clocked from the root ahead of their write registers, which
+  took hold buffers from 4,832 to 3,201 and bank inputs to none, and global
+  route repairs on its own parasitics (+26.4 ps, where `eighth_pass` read
+  -99.1 ps).
+* The top (`eighth_pass`): SIGNOFF OPEN, 28 checks pass and only drc is
+  open: setup +8.1 ps at SS and hold +5.8 ps at FF in both modes,
+  port-register skew 30.6 ps against 62.5 ps, IR drop 1.17% (VDD) and 1.39%
+  (VSS) against 1.6%. Flat timing across both levels passed on
+  `eighth_pass`.
+* The top's DRC finds only M4.W.3, 1,080 markers, each on a bank's M4
+  supply pin inside a slice, where the slice grid's V4 landing pads stand.
+  `signoff` draws the banks' LEF pins in the slice's own run but not inside
+  the slice's GDS at the top. This is a `tool:` row in `signoff/pending`,
+  and `scripts/check_bank_pads.py` (`make check-bank-pads`) stands in.
+* Requirement 10: at the slice the clock tree, global route and detailed
+  route (with its repair) close to their margins and sign-off holds every
+  floor; placement ends 2.9 ps short of its 170 ps margin. The top's
+  margins were re-derived (constraints document, section 7) and are judged
+  only once its build reaches sign-off.
+* Requirement 9 is missed: 72.0% of the slice's nets within 10% on
+  capacitance against 90%; three fits were made (`runs/rc_fit.rst`).
+* Own checks at the slice: layout, scan shift and hold classes pass; the
+  input-port registers spread 82.7 ps at SS against the 30 ps allowance.
+* `make handoff` writes the hand-off views of both levels with a manifest;
+  it has not been run, since the top has no final database on this flow.
 * Every check that a whole run did not pass stands in `signoff/pending`
   with its figure.
 
@@ -89,32 +84,32 @@ names the run that made it; runs are recorded in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clock | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C | slice, sign-off: +14.1 ps setup (`eighth_pass`); top, sign-off: +8.1 ps; flat timing: +4.2 ps (`eighth_pass`) | `eighth_pass` |
-| hold at FF | met | slice, sign-off: +9.6 ps (`eighth_pass`); top, sign-off: +5.8 ps, met in both modes at every corner; flat timing: +3.7 ps at FF, +6.6 ps out of the slices | `eighth_pass` |
+| clock | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C | slice, sign-off: +15.8 ps setup (`ninth_pass`); top, sign-off: +8.1 ps; flat timing: +4.2 ps (`eighth_pass`) | `ninth_pass`, `eighth_pass` |
+| hold at FF | met | slice, sign-off: +8.8 ps (`ninth_pass`); top, sign-off: +5.8 ps, met in both modes at every corner; flat timing: +3.7 ps at FF, +6.6 ps out of the slices | `eighth_pass` |
 | sustained throughput | 8 complex MACs a cycle (`bench_cmac_per_cycle` >= 8.0) | 8.000, every stored result word checked | testbench `workload` run |
 | operand latency | a row or column read at the lanes 5 cycles after the bundle enters | 5 from the accepting edge; scalar result in the queue at n+14 | testbench `latency` run |
-| cells in each slice | 25,000 (at most 50,000 synthesized, locked) | 32,790 synthesized, 38,005 routed without taps and fill | `eighth_pass` |
+| cells in each slice | 25,000 (at most 50,000 synthesized, locked) | 32,790 synthesized, 36,445 routed without taps and fill, 3,201 of them hold buffers | `ninth_pass` |
 | cells at the top | 13,000 (at most 26,000, locked) | 18,282 synthesized, 27,742 routed without taps and fill | `eighth_pass` |
 | SRAMs | 18 | 18 (16 fakeram_256x64, 2 fakeram7_256x256) | `second_pass` |
 | multipliers a lane | 2 to 4, 4 planned | 3 (nearest to the planned cell count) | first synthesis |
 | scan chains | 16 a slice, 12 at the top, none over 350 flops | slice 16 of 219, top 12 of 293 to 300; all 76 chains of the top and its slices shifted through at gate level | `eighth_pass` |
 | outline | 5:1, slices at 52% | 623.916 x 124.740 um (5.002:1); slice 117.504 x 124.740 um at 51.5% routed | `third_pass` |
 | channels between slices | at most 12 um | 9.99 um | `fifth_pass` |
-| SLVT share | at most 35% of cells | slice 9.4%, top 7.4% routed | `eighth_pass` |
+| SLVT share | at most 35% of cells | slice 9.8% (`ninth_pass`), top 7.4% (`eighth_pass`) routed | `ninth_pass`, `eighth_pass` |
 | testbench | 12 runs, mutants 85% all and 70% control | 12 passed; mutants 96.7% and 85.0% at the slice, 96.7% and 100% at the top, on the testbench of commit 2d80ef8 | `seventh_pass` |
 | coverage | 90% of lines and branches | slice 100% of lines and branches (`second_pass`); top 100% of lines and 99.7% of branches (`seventh_pass`) | `second_pass`, `seventh_pass` |
 | reset | no control output unknown after reset | passed for six release orders, fails as it must on an unknown reset | `scripts/reset_xcheck.sh` |
-| IR drop | 1.6% top, 0.4% slice per rail | top 1.17% VDD, 1.39% VSS at 175.6 mW, fed at its bump pads; slice 0.25% at 34.3 mW, fed at the top's via-stack landings | `eighth_pass` |
-| DRC, LVS, antennas | clean | slice clean (DRC in 36 windows, LVS, no antenna rules in the kit); top: LVS clean, no router violation, DRC in 164 windows only M4.W.3 (1,080, all on bank pins inside the slices, a `tool:` row) | `eighth_pass` |
-| layer RC fit (requirement 9) | within 10% on 90% of nets, WNS within 20 ps | missed: 76.5% of the slice's nets within 10% on the refitted layer RC (70.8% before it); WNS 5.5 ps apart on the final slice | `eighth_pass`, `runs/rc_fit.rst` |
-| stage margins (requirement 10) | sign-off WNS no worse than each stage's WNS minus its margin | slice passes (placement 170, clock tree 85, global route 15, repair 10 ps; sign-off +14.1 ps, placement binds at -2.9 ps); top misses at placement by 0.1 ps: +8.1 ps at sign-off against +118.2 ps less 110 ps; clock tree, global route and repair pass | `eighth_pass` |
-| sign-off | SIGNOFF PASS at both levels | slice, clean build on the current flow: SIGNOFF PASS, 28 checks, recorded (`eighth_pass`); top on that slice: SIGNOFF OPEN, 28 checks pass, only drc open (a `tool:` row), recorded | `eighth_pass` |
+| IR drop | 1.6% top, 0.4% slice per rail | top 1.17% VDD, 1.39% VSS at 175.6 mW, fed at its bump pads (`eighth_pass`); slice 0.27% at 34.3 mW, fed at the top's via-stack landings (`ninth_pass`) | `ninth_pass`, `eighth_pass` |
+| DRC, LVS, antennas | clean | slice clean (DRC, LVS, no antenna rules in the kit; `ninth_pass`); top: LVS clean, no router violation, DRC in 164 windows only M4.W.3 (1,080, all on bank pins inside the slices, a `tool:` row; `eighth_pass`) | `ninth_pass`, `eighth_pass` |
+| layer RC fit (requirement 9) | within 10% on 90% of nets, WNS within 20 ps | missed: 72.0% of the slice's nets within 10%, WNS 10.5 ps apart; a third fit of another method reached 66.6% | `ninth_pass`, `runs/rc_fit.rst` |
+| stage margins (requirement 10) | each stage closes to its margin, and sign-off WNS is no worse than each stage's WNS minus its margin | slice: clock tree +87.0 (85), global route +26.4 (15), repair +15.9 (10) ps close, placement +167.1 ps misses its 170 ps by 2.9 ps; sign-off +15.8 ps holds every floor. Top: not judged on this flow | `ninth_pass` |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF FAIL, 27 checks pass, one clock pin's slew (64.8 ps at TT against 60) and the record fail (`ninth_pass`); top on the `eighth_pass` slice: SIGNOFF OPEN, 28 checks pass, only drc open (a `tool:` row) | `ninth_pass`, `eighth_pass` |
 
 ## Layout of the repository
 
 | Folder | Content |
 |---|---|
-| `doc/` | specification, interface specification, constraints, design review, integration notes |
+| `doc/` | specification, interface specification, constraints, design review, integration notes, flow library |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | bit-accurate reference model and the generator of `tests/cases/` |
 | `tb/` | self-checking testbench, own SRAM and clock-gate simulation models, four-state reset bench |
@@ -143,8 +138,10 @@ and is not committed.
 | `bash tb/run_bench.sh` | builds the testbench in Verilator and plays all twelve runs |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
 | `make signoff` | both levels from a clean checkout to GDS and views, each level's whole `signoff` run and its own checks (hours) |
-| `make finish LEVEL=mvu_slice` | one level through a stage (`synth`, `floorplan`, `global_place`, `place`, `clock`, `route`, `repair`, `eco`, `finish`); `eco` runs the post-route ECO rounds (to `eco3` at the slice, to `eco4` and the flavour swap `vt_eco` at the top); `make views` writes a finished level's LEF and Liberty, one corner a session |
+| `make finish LEVEL=mvu_slice` | one level through a stage (`synth`, `floorplan`, `global_place`, `place`, `clock`, `route`, `repair`, `eco`, `finish`); `eco` runs the post-route ECO rounds (one round, `eco`, at the slice, to `eco4` and the flavour swap `vt_eco` at the top); `make views` writes a finished level's LEF and Liberty, one corner a session |
 | `make own-checks LEVEL=mvu_slice` | the project's own checks of a finished level (layout, port clocks, scan shift, and at the slice the layer RC and stage margins, at the top flat timing) |
+| `make handoff RUN=name` | the hand-off views of both finished levels (GDS, abstract, Liberty and SPEF at SS and FF, netlist, mode SDCs) in `build/handoff/` with a manifest of run and commit |
+| `make hold-classes LEVEL=mvu_slice STAGE=final` | hold buffers by the class of endpoint they serve |
 | `make power-sources LEVEL=mvu_slice` | the feed points for sign-off's IR drop |
 | `make fit-rc LEVEL=mvu_slice` | fits the layer RC to the route stage's extraction on half of its nets (`flow/layer_rc.tcl`); `scripts/fit_rc.py --judge` gives the check's share on the other half |
 | `make flat-timing` | flat timing of both finished levels in `sta`, SS and FF, both modes |
