@@ -17,7 +17,7 @@ fills and drains and an AXI4-Lite slave.
 The routed top level of run `eighth_pass` (623.9 x 124.7 um): the four slices (orange, as
 abstracts) in mirrored pairs with 10 um channels, and the top's own area in
 the middle with the two constant-memory macros on its central spine. The
-routed slice of run `eighth_pass` is in `runs/slice_final.png`.
+routed slice of run `ninth_pass` is in `runs/slice_final.png`.
 
 ## Status
 
