@@ -252,9 +252,38 @@ clock-stage views before this run's slice was final:
   before repair and +21.3 ps after it (margin 15 ps), hold +2.3 ps.
 
 The top's build on this run's slice views was started at 20:13 on 4
-threads. Its placement ended at +137.6 ps setup at SS (margin 125 ps) and
--0.5 ps hold at FF, and it was building the clock tree when the run was
-recorded. It has no routed database,
+threads. The following table gives its stages up to the clock tree, which
+is as far as it ran before the run was recorded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 14 36
+
+   * - Stage
+     - Setup WNS
+     - Hold WNS (FF)
+     - Margin
+     - Note
+   * - placement
+     - +137.6 ps
+     - -0.5 ps
+     - 125 ps
+     - eighth_pass: +118.2 ps against 110 ps, without gate latency
+   * - clock tree
+     - +35.5 ps
+     - -9.2 ps
+     - 30 ps
+     - +29.4 ps before repair; 889 tree cells, 3,515 hold buffers;
+       eighth_pass: +4.4 ps, 3,609 hold buffers
+
+The clock stage's own estimate put the slices 8.3 to 24.4 ps before the
+top registers' mean at SS and 13.1 to 32.3 ps after it at FF (slice 2),
+behind six steps of root delay, against the 30 ps allowance. Balanced at
+SS alone, ``eighth_pass`` read 33.1 ps early at SS and 33.2 ps late at FF
+after routing. The slices' views of this run give 194.7 ps of insertion at
+SS and 131.8 ps at FF. The gap between the corners, about 45 ps on slice
+2, leaves little room inside 30 ps, so the balance is not yet shown to
+pass after routing. It has no routed database,
 GDS or sign-off run, so flat timing, the top's own checks and
 ``make handoff`` were not run.
 

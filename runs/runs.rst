@@ -475,6 +475,15 @@ Overflow comes from global routing and DRC from detailed routing.
      - not run
      - not run
      - 77827
+   * - `ninth_pass`_
+     - mvu
+     - clock tree, balanced at SS and FF
+     - +35.5
+     - 0
+     - -9.2
+     - not run
+     - not run
+     - 77827
 
 .. _slice_placement: slice_placement.rst
 .. _top_placement: top_placement.rst

@@ -26,8 +26,9 @@ The design is **not signed off**. The figures below come from run
 figures recorded at the commit that adds that record) and from run
 `eighth_pass` for the top (`runs/eighth_pass.rst`). The top has not yet been
 built to GDS on the slice of `ninth_pass` and on the top's new clock and
-placement flow: its placement ended at +137.6 ps (margin 125 ps) when the
-run was recorded.
+placement flow: its placement ended at +137.6 ps (margin 125 ps) and its
+clock stage at +35.5 ps (margin 30 ps) with 3,515 hold buffers, and it ran
+no further in this run.
 
 * Closed: specification, reference model, RTL of both levels, the
   self-checking testbench (12 runs, passing, with mutation and coverage
