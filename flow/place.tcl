@@ -23,6 +23,20 @@ if {[info exists stage_margin(place)]} {
     repair_timing -setup -setup_margin $stage_margin(place) -verbose
 }
 detailed_placement
+
+# Legalization moves cells off the spots that repair timed them at: in run
+# ninth_pass the slice's repair reached +175.1 ps and legalization left
+# +167.1 ps against its margin of 170. Repair runs again on the legalized
+# placement, and the cells that it changes are legalized once more.
+if {[info exists stage_margin(place)]} {
+    estimate_parasitics -placement
+    set legalized [worst_slack -max]
+    puts [format "place: setup slack after legalization %.1f ps (margin %s)" $legalized $stage_margin(place)]
+    if {$legalized < $stage_margin(place)} {
+        repair_timing -setup -setup_margin $stage_margin(place) -verbose
+        detailed_placement
+    }
+}
 optimize_mirroring
 check_placement -verbose
 global_connect

@@ -102,6 +102,13 @@ set repair(slew_group)  8
 set repair(port_skew)         45
 set repair(port_skew_skipped) {clk rst_n scan_* test_mode}
 
+# After routing, register clock pins over 55 ps of slew at SS get a leaf
+# buffer of their own (the clock limit is 60 ps at TT, where the slew is
+# about 11% lower). In run ninth_pass one register hung on a net above the
+# leaf buffers and saw 73.0 ps at SS and 64.8 ps at TT; the next pin was at
+# 51.1 ps at SS.
+set repair(clock_slew) [list 55 [lindex $platform(cts_buffers) 1]]
+
 # The second ECO's slew buffers took the long scan wires off bank write
 # and address registers, whose paths into the banks then missed hold at FF
 # by 23.6 ps once routed, since the ECO times new nets by wire load. A third
