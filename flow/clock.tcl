@@ -283,8 +283,22 @@ if {[info exists clock(split_masters)]} {
         set buffer [odb::dbInst_create $block $driver_master clkbuf_split_$name]
         set split [odb::dbNet_create $block clknet_split_$name]
         $split setSigType CLOCK
+
+        # Where a level asks for it, the split buffer is driven from the net
+        # above the driver, beside it, so that the registers beyond the macro
+        # keep their depth in the tree. Driven from the leaf net itself, it
+        # put one BUFx16f more on their path: in run ninth_pass the slice's
+        # bank write registers behind such buffers came 31 to 48 ps after the
+        # registers' mean at SS, and the 100 late ones of its 111 input-port
+        # registers outside the 30 ps allowance all stood behind one.
+        set source $net
+        if {[info exists clock(split_from_parent)] && $clock(split_from_parent)} {
+            foreach pin [[$driver getInst] getITerms] {
+                if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} { set source [$pin getNet] }
+            }
+        }
         foreach pin [$buffer getITerms] {
-            if {[$pin isInputSignal]} { $pin connect $net }
+            if {[$pin isInputSignal]} { $pin connect $source }
             if {[$pin isOutputSignal]} { $pin connect $split }
         }
         foreach iterm $far {
@@ -293,8 +307,8 @@ if {[info exists clock(split_masters)]} {
         }
         $buffer setLocation [expr {round($sum_x / [llength $far])}] [expr {round($sum_y / [llength $far])}]
         $buffer setPlacementStatus PLACED
-        puts $split_report [format "%-56s %3d of %3d registers beyond a macro, to %s" [$net getName] \
-                                [llength $far] $sink_count [$buffer getName]]
+        puts $split_report [format "%-56s %3d of %3d registers beyond a macro, to %s from %s" [$net getName] \
+                                [llength $far] $sink_count [$buffer getName] [$source getName]]
     }
 }
 close $split_report

@@ -23,6 +23,12 @@ set clock(cluster_diameter) 15
 # leaf buffer get a leaf buffer of their own among them.
 set clock(split_masters) {fakeram_256x64}
 
+# The split buffer is driven from the net above the leaf's driver, so that
+# the registers beyond a bank keep their depth in the tree (port registers
+# behind split buffers stood up to 48 ps after the registers' mean at SS in
+# run ninth_pass).
+set clock(split_from_parent) 1
+
 # Hold is repaired past zero because the flat timing of both levels reads
 # hold inside the slice a few picoseconds worse than the slice alone. With
 # 6 ps, sign-off still read -8.0 ps at FF on three scan paths (run
