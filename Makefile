@@ -137,7 +137,7 @@ finish: $(BUILD_DIR)/final.odb
 CLOCK_BLOCKS_mvu = flow/clock_blocks.tcl
 
 $(STAMPS)/clock: $(BUILD_DIR)/place.odb FORCE
-	@$(STAMP) $@ flow/clock.tcl $(CLOCK_BLOCKS_$(LEVEL)) flow/$(LEVEL)/clock.tcl $(FLOW_COMMON) $(FUNC_SDC) $<
+	@$(STAMP) $@ flow/clock.tcl flow/scan_order.tcl $(CLOCK_BLOCKS_$(LEVEL)) flow/$(LEVEL)/clock.tcl $(FLOW_COMMON) $(FUNC_SDC) $<
 
 $(BUILD_DIR)/clock.odb: $(STAMPS)/clock
 	$(OPENROAD) flow/clock.tcl > $(BUILD_DIR)/clock.log 2>&1 || (tail -20 $(BUILD_DIR)/clock.log; false)

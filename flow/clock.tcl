@@ -341,6 +341,13 @@ if {[llength $block_clocks] || [info exists clock(early_pins)]} {
 set ::clock_tree_built 1
 read_constraints constraints/$level.func.sdc
 free_test_inputs $place(test_input_budget)
+
+# Scan chains ordered by clock leaf, where a level asks for it
+if {[info exists clock(scan_order)]} {
+    source flow/scan_order.tcl
+    order_scan_chains $scan(chains) $scan(first_bit) $clock(scan_order) $reports/clock.scan_order.txt
+    estimate_parasitics -placement
+}
 report_stage_timing clock_tree
 
 # ------------------------------------------------------------------

@@ -35,3 +35,12 @@ set clock(split_from_parent) 1
 # second_pass).
 set clock(hold_buffers)  $platform(hold_buffers)
 set clock(hold_margin)   10
+
+# Scan chains are ordered by clock leaf once the tree is built, in 5 ps bins
+# of arrival (flow/scan_order.tcl). With ideal clocks the scan inputs have
+# 16.5 ps of hold slack at FF (median) against the 10 ps hold margin, so
+# chain neighbours on different leaves took 1,592 of the 3,201 hold buffers
+# of run ninth_pass. On the placement of the closing commit the clock stage
+# placed 1,726 hold buffers with the order and 2,932 without, at the same
+# setup slack (+88.6 ps), for 11.3 mm more scan wire.
+set clock(scan_order) 5
