@@ -46,12 +46,16 @@ before it and writes its own to ``build/LEVEL/``.
    * - ``place``
      - ``place.tcl``
      - Port buffers, design repair within the level's margins, setup repair
-       to the placement margin, legalization.
+       to the placement margin, legalization, and setup repair again with a
+       second legalization where legalization left the stage below its
+       margin.
    * - ``clock``
-     - ``clock.tcl``, ``clock_blocks.tcl``
-     - Clock tree, macro clock pins on the register tree, split leaves
-       beyond macros, hardened blocks and early pins driven from the tree
-       (top), setup repair to the clock margin, hold repair.
+     - ``clock.tcl``, ``clock_blocks.tcl``, ``scan_order.tcl``
+     - Clock tree, macro clock pins on a branch from the root or on the
+       register tree, split leaves beyond macros (in the slice driven from
+       the net above the leaf's driver), hardened blocks and early pins
+       driven from the tree (top), scan chains ordered by clock leaf (slice),
+       setup repair to the clock margin, hold repair, setup repair again.
    * - ``route``
      - ``route.tcl``
      - Global route, antenna check, detailed route, OpenRCX extraction.
@@ -159,6 +163,12 @@ with the reason for each choice that differs from the kit's.
      - root ``BUFx16f_ASAP7_75t_L``; ``BUFx4``, ``BUFx8``, ``BUFx12``
        (``_L``)
      - The kit names none. LVT buffers keep the tree's slew and delay low.
+   * - bank clock branch
+     - ``BUFx16f_ASAP7_75t_L`` branch, ``BUFx12_ASAP7_75t_L`` beside each
+       bank
+     - Slice only. The banks are clocked from the root net ahead of the
+       register tree, so that they arrive before their gated write
+       registers and their inputs need no hold buffers.
    * - block clock chains
      - ``BUFx12_ASAP7_75t_L``
      - Top only. Drives each slice's clock pin, with at most 130 um
@@ -166,8 +176,8 @@ with the reason for each choice that differs from the kit's.
    * - clock leaf repair
      - ``BUFx8_ASAP7_75t_L``; SLVT flavour of a late port register's leaf
        buffers
-     - The leaf buffers are for groups of clock pins over 50 ps of slew at
-       SS, at the top only. The SLVT flavour takes 4 to 9 ps off a late port
+     - The leaf buffers are for groups of clock pins over the level's slew
+       limit at SS (50 ps at the top, 55 ps in the slice). The SLVT flavour takes 4 to 9 ps off a late port
        register's clock on the same wires.
    * - hold fix
      - ``BUFx2_ASAP7_75t_R``
@@ -242,8 +252,10 @@ by query, so a new level needs no change to them.
      - Outline from the scan netlist's area, macro places, halos, taps,
        power grid and pins.
    * - ``flow/LEVEL/clock.tcl``
-     - Tree buffers, macro clock pins, cluster size, split masters, hold
-       buffers and hold margin, and at the top the block clock chains.
+     - Tree buffers, macro clock pins and their branch buffers, cluster
+       size, split masters and where split buffers are driven from, the scan
+       order bin, hold buffers and hold margin, and at the top the block
+       clock chains.
    * - ``flow/LEVEL/route.tcl``
      - Global-route derating by layer, the router's last iteration, and
        whether detailed routing may take on overflow.
@@ -258,16 +270,18 @@ The main settings of the two levels differ as follows.
 ==============================  ======================  ======================
 Setting                         ``mvu_slice``           ``mvu``
 ==============================  ======================  ======================
-setup margin, placement         170 ps                  110 ps
+setup margin, placement         170 ps                  125 ps
 setup margin, clock tree        85 ps                   30 ps
 setup margin, global route      15 ps                   15 ps
-setup margin, repair            10 ps                   10 ps
+setup margin, repair            10 ps                   15 ps
 placement density               0.46, routability       0.60
 hold margin                     10 ps                   6 ps
 late port leaf allowance        45 ps                   20 ps
 design margin, slew and load    20%, 10%                20%, 10%
-ECO rounds (corners)            eco, eco2 (both),       eco (FF), eco2 (SS),
-                                eco3 (FF)               eco3 (FF), eco4 (both)
+clock slew split after route    55 ps at SS             50 ps at SS
+scan order by clock leaf        5 ps bins               not set
+ECO rounds (corners)            eco (both)              eco (FF), eco2 (SS),
+                                                        eco3 (FF), eco4 (both)
 ==============================  ======================  ======================
 
 The Makefile names a level's last ECO round (``LAST_ECO_LEVEL``), its early
