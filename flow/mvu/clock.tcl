@@ -33,3 +33,11 @@ set clock(split_masters)     {mvu_slice fakeram7_256x256}
 # timing reads hold a few picoseconds worse than the level alone.
 set clock(hold_buffers)      $platform(hold_buffers)
 set clock(hold_margin)       6
+
+# The top's own scan chains are ordered by clock leaf once the tree is built,
+# in 5 ps bins of arrival (flow/scan_order.tcl). In a clock-stage trial on
+# the placement of run ninth_pass, 231 hops to a flop clocked over 5 ps later
+# fell to none, scan hop length from 26.1 to 15.6 mm (110 placement buffers
+# on scan nets swept), hold buffers from 3,515 to 2,693, and the stage ended
+# at +47.5 ps setup where it had ended at +35.5 ps.
+set clock(scan_order) 5
