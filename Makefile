@@ -24,12 +24,24 @@ RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_J
 SYNTH_KEY = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); \
               print(d["top"], *d["files"], *d.get("inc", []), *d.get("defines", []), sep=":")')
 
-# The top is built on the slice's views.
+# The top is built on the slice's views. Its stages up to detailed routing
+# read the views of the slice's clock stage, so that the top is placed and
+# routed while the slice is routed; its repair stages and all after them
+# read the slice's final views (flow library document, build time).
+SLICE_EARLY_STAGE = clock
+SLICE_EARLY_VIEWS = build/mvu_slice/views_$(SLICE_EARLY_STAGE)
 BLOCK_VIEWS_mvu = build/mvu_slice/views/mvu_slice.lef build/mvu_slice/views/mvu_slice_slow.lib \
                   build/mvu_slice/views/mvu_slice_fast.lib
+BLOCK_VIEWS_EARLY_mvu = $(SLICE_EARLY_VIEWS)/mvu_slice.lef $(SLICE_EARLY_VIEWS)/mvu_slice_slow.lib \
+                        $(SLICE_EARLY_VIEWS)/mvu_slice_fast.lib
 BLOCK_GDS_mvu   = build/mvu_slice/final.gds
 
+# flow/mvu/setup.tcl reads the slice's views from SLICE_VIEWS.
+SLICE_VIEWS_EARLY_mvu = SLICE_VIEWS=$(SLICE_EARLY_VIEWS)
+EARLY_ENV = $(SLICE_VIEWS_EARLY_$(LEVEL))
+
 FLOW_COMMON = flow/common.tcl flow/scan.tcl flow/$(LEVEL)/setup.tcl $(PLATFORM) $(BLOCK_VIEWS_$(LEVEL))
+FLOW_EARLY  = flow/common.tcl flow/scan.tcl flow/$(LEVEL)/setup.tcl $(PLATFORM) $(BLOCK_VIEWS_EARLY_$(LEVEL))
 FUNC_SDC    = constraints/$(LEVEL).func.sdc
 
 .PHONY: all platform synth floorplan global_place place views clock route repair finish eco \
@@ -70,23 +82,23 @@ $(BUILD_DIR)/synth.v: $(STAMPS)/synth
 	yosys -c flow/synth.tcl > $(BUILD_DIR)/synth.log 2>&1 || (tail -20 $(BUILD_DIR)/synth.log; false)
 	@cat $(BUILD_DIR)/synth_cells.txt
 
-$(STAMPS)/floorplan: $(BUILD_DIR)/synth.v $(BLOCK_VIEWS_$(LEVEL)) FORCE
-	@$(STAMP) $@ flow/floorplan.tcl flow/$(LEVEL)/floorplan.tcl $(FLOW_COMMON) $(FUNC_SDC) $<
+$(STAMPS)/floorplan: $(BUILD_DIR)/synth.v $(BLOCK_VIEWS_EARLY_$(LEVEL)) FORCE
+	@$(STAMP) $@ flow/floorplan.tcl flow/$(LEVEL)/floorplan.tcl $(FLOW_EARLY) $(FUNC_SDC) $<
 
 $(BUILD_DIR)/floorplan.odb: $(STAMPS)/floorplan
-	$(OPENROAD) flow/floorplan.tcl > $(BUILD_DIR)/floorplan.log 2>&1 || (tail -20 $(BUILD_DIR)/floorplan.log; false)
+	$(EARLY_ENV) $(OPENROAD) flow/floorplan.tcl > $(BUILD_DIR)/floorplan.log 2>&1 || (tail -20 $(BUILD_DIR)/floorplan.log; false)
 
 $(STAMPS)/global_place: $(BUILD_DIR)/floorplan.odb FORCE
-	@$(STAMP) $@ flow/global_place.tcl $(FLOW_COMMON) $(FUNC_SDC) $<
+	@$(STAMP) $@ flow/global_place.tcl $(FLOW_EARLY) $(FUNC_SDC) $<
 
 $(BUILD_DIR)/global_place.odb: $(STAMPS)/global_place
-	$(OPENROAD) flow/global_place.tcl > $(BUILD_DIR)/global_place.log 2>&1 || (tail -20 $(BUILD_DIR)/global_place.log; false)
+	$(EARLY_ENV) $(OPENROAD) flow/global_place.tcl > $(BUILD_DIR)/global_place.log 2>&1 || (tail -20 $(BUILD_DIR)/global_place.log; false)
 
 $(STAMPS)/place: $(BUILD_DIR)/global_place.odb FORCE
-	@$(STAMP) $@ flow/place.tcl $(FLOW_COMMON) $(FUNC_SDC) $<
+	@$(STAMP) $@ flow/place.tcl $(FLOW_EARLY) $(FUNC_SDC) $<
 
 $(BUILD_DIR)/place.odb: $(STAMPS)/place
-	$(OPENROAD) flow/place.tcl > $(BUILD_DIR)/place.log 2>&1 || (tail -20 $(BUILD_DIR)/place.log; false)
+	$(EARLY_ENV) $(OPENROAD) flow/place.tcl > $(BUILD_DIR)/place.log 2>&1 || (tail -20 $(BUILD_DIR)/place.log; false)
 	@cat $(BUILD_DIR)/reports/place.summary.txt
 
 # Timing of a stage's database in each mode, with the mode's own SDC
@@ -105,25 +117,27 @@ timing: $(BUILD_DIR)/$(STAGE).odb
 # (the landing checks take them from the placed one). Each corner's model is
 # written in a session of its own.
 VIEW_STAGE ?= final
-VIEWS_DIR  := $(BUILD_DIR)/views
+VIEWS_NAME ?= views
+VIEWS_DIR  := $(BUILD_DIR)/$(VIEWS_NAME)
+export VIEWS_DIR
 
 views: $(VIEWS_DIR)/$(LEVEL).lef $(VIEWS_DIR)/$(LEVEL)_slow.lib $(VIEWS_DIR)/$(LEVEL)_typical.lib \
        $(VIEWS_DIR)/$(LEVEL)_fast.lib
 
-$(STAMPS)/views: $(BUILD_DIR)/$(VIEW_STAGE).odb FORCE
+$(STAMPS)/$(VIEWS_NAME): $(BUILD_DIR)/$(VIEW_STAGE).odb FORCE
 	@$(STAMP) $@ flow/views.tcl flow/common.tcl flow/$(LEVEL)/setup.tcl $(FUNC_SDC) $< VIEW_STAGE=$(VIEW_STAGE)
 
-$(VIEWS_DIR)/$(LEVEL).lef $(VIEWS_DIR)/$(LEVEL)_slow.lib &: $(STAMPS)/views
+$(VIEWS_DIR)/$(LEVEL).lef $(VIEWS_DIR)/$(LEVEL)_slow.lib &: $(STAMPS)/$(VIEWS_NAME)
 	@mkdir -p $(VIEWS_DIR)
 	VIEW_CORNER=ss VIEW_NAME=slow VIEW_STAGE=$(VIEW_STAGE) $(OPENROAD) flow/views.tcl > $(VIEWS_DIR)/views.slow.log 2>&1 \
 	    || (tail -20 $(VIEWS_DIR)/views.slow.log; false)
 
-$(VIEWS_DIR)/$(LEVEL)_typical.lib: $(STAMPS)/views
+$(VIEWS_DIR)/$(LEVEL)_typical.lib: $(STAMPS)/$(VIEWS_NAME)
 	@mkdir -p $(VIEWS_DIR)
 	VIEW_CORNER=tt VIEW_NAME=typical VIEW_STAGE=$(VIEW_STAGE) $(OPENROAD) flow/views.tcl > $(VIEWS_DIR)/views.typical.log 2>&1 \
 	    || (tail -20 $(VIEWS_DIR)/views.typical.log; false)
 
-$(VIEWS_DIR)/$(LEVEL)_fast.lib: $(STAMPS)/views
+$(VIEWS_DIR)/$(LEVEL)_fast.lib: $(STAMPS)/$(VIEWS_NAME)
 	@mkdir -p $(VIEWS_DIR)
 	VIEW_CORNER=ff VIEW_NAME=fast VIEW_STAGE=$(VIEW_STAGE) $(OPENROAD) flow/views.tcl > $(VIEWS_DIR)/views.fast.log 2>&1 \
 	    || (tail -20 $(VIEWS_DIR)/views.fast.log; false)
@@ -137,17 +151,17 @@ finish: $(BUILD_DIR)/final.odb
 CLOCK_BLOCKS_mvu = flow/clock_blocks.tcl
 
 $(STAMPS)/clock: $(BUILD_DIR)/place.odb FORCE
-	@$(STAMP) $@ flow/clock.tcl flow/scan_order.tcl $(CLOCK_BLOCKS_$(LEVEL)) flow/$(LEVEL)/clock.tcl $(FLOW_COMMON) $(FUNC_SDC) $<
+	@$(STAMP) $@ flow/clock.tcl flow/scan_order.tcl $(CLOCK_BLOCKS_$(LEVEL)) flow/$(LEVEL)/clock.tcl $(FLOW_EARLY) $(FUNC_SDC) $<
 
 $(BUILD_DIR)/clock.odb: $(STAMPS)/clock
-	$(OPENROAD) flow/clock.tcl > $(BUILD_DIR)/clock.log 2>&1 || (tail -20 $(BUILD_DIR)/clock.log; false)
+	$(EARLY_ENV) $(OPENROAD) flow/clock.tcl > $(BUILD_DIR)/clock.log 2>&1 || (tail -20 $(BUILD_DIR)/clock.log; false)
 	@cat $(BUILD_DIR)/reports/clock.summary.txt $(BUILD_DIR)/reports/clock.tree.txt
 
 $(STAMPS)/route: $(BUILD_DIR)/clock.odb FORCE
-	@$(STAMP) $@ flow/route.tcl flow/$(LEVEL)/route.tcl flow/$(LEVEL)/clock.tcl $(FLOW_COMMON) $(FUNC_SDC) $<
+	@$(STAMP) $@ flow/route.tcl flow/$(LEVEL)/route.tcl flow/$(LEVEL)/clock.tcl $(FLOW_EARLY) $(FUNC_SDC) $<
 
 $(BUILD_DIR)/route.odb: $(STAMPS)/route
-	$(OPENROAD) flow/route.tcl > $(BUILD_DIR)/route.log 2>&1 || (tail -20 $(BUILD_DIR)/route.log; false)
+	$(EARLY_ENV) $(OPENROAD) flow/route.tcl > $(BUILD_DIR)/route.log 2>&1 || (tail -20 $(BUILD_DIR)/route.log; false)
 	@cat $(BUILD_DIR)/reports/global_route.summary.txt $(BUILD_DIR)/reports/route.summary.txt
 
 LEVEL_REPAIR = $(wildcard flow/$(LEVEL)/repair.tcl)
@@ -341,8 +355,19 @@ signoff-level:
 	status=0; signoff run signoff/$(LEVEL).toml || status=1; \
 	    $(MAKE) own-checks || status=1; exit $$status
 
+# Both levels from an empty build. Once the slice's clock stage has written
+# its views, the top's stages up to detailed routing run beside the rest of
+# the slice, with the threads split between the two; the top's repair stages
+# then wait for the slice's final views.
+SLICE_THREADS ?= 8
+TOP_EARLY_THREADS ?= 7
+
 signoff:
-	status=0; $(MAKE) signoff-level $(SLICE) || status=1; \
+	$(MAKE) views $(SLICE) THREADS=$(SLICE_THREADS) VIEW_STAGE=$(SLICE_EARLY_STAGE) VIEWS_NAME=views_$(SLICE_EARLY_STAGE)
+	status=0; \
+	    $(MAKE) route $(TOP) THREADS=$(TOP_EARLY_THREADS) > build/mvu.early.log 2>&1 & top=$$!; \
+	    $(MAKE) signoff-level $(SLICE) THREADS=$(SLICE_THREADS) || status=1; \
+	    wait $$top || status=1; cat build/mvu.early.log; \
 	    $(MAKE) signoff-level $(TOP) || status=1; exit $$status
 
 # Each own check must fail on its recorded bad cases.

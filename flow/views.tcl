@@ -11,7 +11,9 @@ source flow/$level/setup.tcl
 
 set corner $::env(VIEW_CORNER)
 set stage  $::env(VIEW_STAGE)
-set views  $build/views
+# The views go to VIEWS_DIR (the Makefile's), by default the level's views
+# folder; the top's early stages read a slice's views from another folder.
+set views  [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$build/views"}]
 file mkdir $views
 
 # The flow itself loads SS and FF only. The typical model, which sign-off

@@ -24,12 +24,16 @@ set synth_blackboxes {mvu_slice}
 # obstruction, made from the slice's own as the views are read, and its
 # floorplan blocks M5 over each slice. Sign-off reads the slice's own
 # abstract.
-set block_views(abstracts)     {build/mvu_slice/views/mvu_slice.lef}
+# The stages up to detailed routing read the views of the slice's clock
+# stage, which the Makefile names in SLICE_VIEWS; the repair stages and all
+# after them read the final ones.
+set slice_views [expr {[info exists ::env(SLICE_VIEWS)] ? $::env(SLICE_VIEWS) : "build/mvu_slice/views"}]
+set block_views(abstracts)     [list $slice_views/mvu_slice.lef]
 set block_views(lefs)          {build/mvu/views/mvu_slice.top.lef}
 set block_views(moved_layers)  {M5}
-set block_views(libs,ss) {build/mvu_slice/views/mvu_slice_slow.lib}
-set block_views(libs,ff) {build/mvu_slice/views/mvu_slice_fast.lib}
-set block_views(libs,tt) {build/mvu_slice/views/mvu_slice_typical.lib}
+set block_views(libs,ss) [list $slice_views/mvu_slice_slow.lib]
+set block_views(libs,ff) [list $slice_views/mvu_slice_fast.lib]
+set block_views(libs,tt) [list $slice_views/mvu_slice_typical.lib]
 set block_views(gds)     {build/mvu_slice/final.gds}
 
 # ------------------------------------------------------------------
