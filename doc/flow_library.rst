@@ -322,7 +322,12 @@ The targets below take ``LEVEL`` (``mvu_slice`` by default) and ``THREADS``.
      - The project's own checks of a finished level.
    * - ``signoff``
      - Both levels from the checkout to GDS and views, each level's whole
-       sign-off run and its own checks.
+       sign-off run and its own checks. The slice is built to its clock
+       stage, whose views go to ``build/mvu_slice/views_clock``; the top's
+       stages up to detailed routing then run beside the rest of the slice
+       on those views (``SLICE_THREADS`` 8 and ``TOP_EARLY_THREADS`` 7 by
+       default), and the top's repair stages and all after them wait for
+       the slice's final views.
    * - ``fit-rc``
      - Layer RC fitted to the routed level's extraction, written to
        ``flow/layer_rc.tcl``.
@@ -351,11 +356,13 @@ floorplan          stage script, level floorplan, common files, functional SDC,
 each later stage   stage script, level files that it reads, common files,
                    functional SDC where it reads it, database of the stage before
 views              ``flow/views.tcl``, ``flow/common.tcl``, level setup, functional
-                   SDC, database of ``VIEW_STAGE``
+                   SDC, database of ``VIEW_STAGE`` (stamp named ``VIEWS_NAME``)
 =================  ==================================================================
 
 The common files are ``flow/common.tcl``, ``flow/scan.tcl``, the level setup,
-``build/platform/platform.tcl`` and the views of the level's hardened blocks.
+``build/platform/platform.tcl`` and the views of the level's hardened blocks:
+at the top, the slice's clock-stage views for the stages up to routing and
+its final views for the repair stages and all after them.
 A stage writes its database once its work is done, so a build that stops part-
 way resumes from the last stage whose database and stamp are current when the
 same target is run again. The route stage is the exception: it writes its
