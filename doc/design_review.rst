@@ -381,8 +381,9 @@ the plan, and what became of each, are listed below.
 4. Findings in the implementation
 =================================
 
-The records of run ``eighth_pass`` showed the following faults in the flow
-and the clock trees. The RTL was not changed for any of them. Each row names
+The records of runs ``eighth_pass`` (DR-36 to DR-39), ``ninth_pass``
+(DR-40 to DR-43) and ``tenth_pass`` (DR-44 and DR-45) showed the following
+faults in the flow and the clock trees. The RTL was not changed for any of them. Each row names
 the run and the check that cover the fix.
 
 .. list-table::
@@ -438,3 +439,74 @@ the run and the check that cover the fix.
        this slice, because coupling varies with position. The item stands
        open with its three attempts.
      - ``check_rc`` on run ``ninth_pass``, run record of the layer RC fit
+   * - DR-40
+     - The slice's input-port registers spread 82.7 ps at SS after routing,
+       111 of 1,005 outside the 30 ps allowance. 100 of the 111 were late,
+       and every one of those stood behind a split buffer that the clock
+       stage hangs on a leaf net for registers beyond a bank, one BUFx16f
+       more on their path (the ``g_port[1]`` write registers 43 to 48 ps
+       after the registers' mean).
+     - moderate
+     - The slice's split buffers are driven from the net above the leaf's
+       driver, beside it, so that the registers beyond a bank keep their
+       depth in the tree.
+     - ``check_port_clocks`` on the final slice; not yet run, since run
+       ``tenth_pass`` did not reach it
+   * - DR-41
+     - Scan chains were stitched by location before the tree existed, and
+       chain neighbours on later leaves took hold buffers: 1,592 of the
+       slice's 3,201 in run ``ninth_pass``. With ideal clocks the scan
+       inputs keep 16.5 ps of hold slack at FF (median) against the 10 ps
+       hold margin, so a few picoseconds of skew between neighbours is
+       enough.
+     - moderate
+     - After the tree, each chain is ordered leaf by leaf in decreasing
+       5 ps bins of clock arrival (``flow/scan_order.tcl``), at both levels.
+       On the same placement the slice's clock stage placed 1,726 hold
+       buffers where it had placed 2,932, and in a trial on the top's
+       placement 2,693 where it had placed 3,515.
+     - ``hold_classes`` on the clock stage of run ``tenth_pass`` (scan
+       inputs 185 hold buffers); ``check_layout`` and ``scan_shift`` on the
+       final slice not yet run
+   * - DR-42
+     - Legalization took the slice's placement from +175.1 to +167.1 ps,
+       below its 170 ps margin, after repair had met it.
+     - minor
+     - Placement repairs setup again on the legalized cells and legalizes
+       the changed ones once more where the first legalization left it
+       below its margin (+175.6 ps on the same global placement).
+     - placement stage of run ``tenth_pass`` (+175.6 ps against 170 ps);
+       ``check_margins`` on the final slice not yet run
+   * - DR-43
+     - One slice register hung on a net above the leaf buffers saw 64.8 ps
+       of clock slew at TT against 60 ps, the only clock miss of the slice's
+       sign-off in run ``ninth_pass``.
+     - minor
+     - The slice's post-route repair gives clock pins over 55 ps at SS a
+       leaf buffer of their own, as the top's does at 50 ps.
+     - sign-off ``clocks`` on the final slice; not yet run, since run
+       ``tenth_pass`` did not reach it
+   * - DR-44
+     - The slice's detailed route took 2 h 54 min and left 336 violations,
+       where run ``eighth_pass`` routed clean in 43 min. Every violation
+       lies at x = 108 to 113 um, y = 40 to 82 um, beside the pin wall,
+       where the column write registers, their gated tree and the input
+       ports' hold chains fill 70 to 81% of the cell area against 35 to 55%
+       elsewhere. The post-route repair's route stalled at about 460.
+     - serious
+     - Open. Moving the port hold buffers inward overflowed global routing;
+       a wider edge band packed the column inside it to 103%; padding the
+       hold buffers is being judged (run record ``tenth_pass``, section
+       2.2).
+     - run ``tenth_pass``, route and repair stages
+   * - DR-45
+     - The top's stages up to routing now read the slice's clock-stage
+       views, so that they run beside the slice. Those views gave 178.7 ps
+       of slice insertion at SS and 114.8 ps at FF, where the final views
+       of run ``ninth_pass`` gave 194.7 and 131.8 ps; a top balanced to the
+       early views leaves the slices about 16 ps later on the final ones,
+       up to about 46 ps after the registers' mean at FF against 30 ps.
+     - moderate
+     - Open: the top's repair stage must balance the slices' clock chains
+       again on the final views.
+     - not yet covered; ``check_port_clocks`` on the top's final database

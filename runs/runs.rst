@@ -485,6 +485,25 @@ Overflow comes from global routing and DRC from detailed routing.
      - not run
      - 77827
 
+   * - `tenth_pass`_
+     - mvu_slice
+     - detailed route (24 iterations) from an empty build
+     - +13.2
+     - 0
+     - +7.6
+     - 0
+     - 336
+     - 14657
+   * - `tenth_pass`_
+     - mvu
+     - detailed route on the slice's clock-stage views
+     - +34.4
+     - 0
+     - -26.6
+     - 0
+     - 0
+     - 77827
+
 .. _slice_placement: slice_placement.rst
 .. _top_placement: top_placement.rst
 .. _clean_placement: clean_placement.rst
@@ -498,3 +517,4 @@ Overflow comes from global routing and DRC from detailed routing.
 .. _seventh_pass: seventh_pass.rst
 .. _eighth_pass: eighth_pass.rst
 .. _ninth_pass: ninth_pass.rst
+.. _tenth_pass: tenth_pass.rst

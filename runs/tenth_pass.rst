@@ -1,0 +1,287 @@
+.. ------------------------------------------------------------------
+.. tenth_pass.rst: tenth pass, closing flow from an empty build
+.. ------------------------------------------------------------------
+
+==========================================
+Run record: tenth pass
+==========================================
+
+1. Result
+=========
+
+This run was meant as the closing run: one ``make signoff`` from a clean
+checkout of one commit. It did not close. The slice was built from a clean
+clone of commit 302f9cb into an empty build folder by ``make signoff`` on
+12 threads, started at 01:25:52 UTC. Its detailed routing took 2 h 54 min
+and ended with 336 violations, all in one area beside the pin wall
+(section 2.2), and its post-route repair's detailed route stalled at about 460 violations
+(section 2.3). The top was not part of that ``make signoff``: a make
+started after the slice would have finished the top hours after the end of
+the working day. The top's stages up to detailed routing were built instead
+beside the slice, from commit 42c41ef in a checkout of its own, on the views
+of this run's slice clock stage (section 3). That commit is the flow
+change which has ``make signoff`` do so. The top has no repair stage, GDS or
+sign-off run in this run.
+
+At the time of this record the slice's post-route repair was in its
+twenty-second iteration of detailed routing, with its ECO round, final
+database, views, sign-off run and own checks still to come; section 5
+lists what was not reached. The stages that finished met their own
+margins: placement +175.6 ps (170 ps), clock stage +88.6 ps (85 ps), global
+route +22.5 ps (15 ps) and detailed route +13.2 ps (10 ps).
+
+2. Slice
+========
+
+2.1 Stages
+----------
+
+Each figure comes from the stage's summary report, with the extracted SPEF
+after routing. Times are wall-clock times from the databases' dates. The
+diagnostic detailed route of section 2.2 ran beside the route stage from
+01:44 to 02:30 on 3 threads, and the top's stages ran beside it from 02:57.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 12 10 12 34
+
+   * - Stage
+     - Setup WNS
+     - Hold WNS (FF)
+     - Margin
+     - Time
+     - Note
+   * - synthesis to floorplan
+     - 
+     - 
+     - 
+     - 1 min 34 s
+     - 32,794 cells, 3,504 flops, 51 clock gates
+   * - global placement
+     - +106.6 ps
+     - -11.5 ps
+     - 
+     - 2 min 39 s
+     - 
+   * - placement
+     - +175.6 ps
+     - -11.1 ps
+     - 170 ps
+     - 59 s
+     - second repair after legalization (run ninth_pass: +167.1 ps)
+   * - clock tree
+     - +50.1 ps
+     - -41.2 ps
+     - 
+     - 
+     - after the scan order, before repair
+   * - clock stage
+     - +88.6 ps
+     - +8.1 ps
+     - 85 ps
+     - 1 min 44 s
+     - 735 tree cells, 1,726 hold buffers
+   * - global route
+     - +22.5 ps
+     - +10.0 ps
+     - 15 ps
+     - 3 min 41 s
+     - +5.4 ps before repair; 314 buffers on 187 nets for slew, 111
+       resized, 138 hold buffers; 332,855 um, no overflow
+   * - detailed route
+     - +13.2 ps
+     - +7.6 ps
+     - 10 ps
+     - 2 h 54 min
+     - 24 iterations, 336 violations left (15,622, 4,713, 4,436, 2,161,
+       1,871, 1,676, 1,541, 1,355, 1,259, 1,016, ... 478, 466, 438,
+       2,827, 1,055, 602, 573, 461, 408, 408)
+   * - post-route repair
+     - not reached
+     - not reached
+     - 10 ps
+     - over 2 h 15 min
+     - 52 cells added, 101 nets routed afresh; detailed route in progress
+       (section 2.3)
+
+2.2 Router violations beside the pin wall
+-----------------------------------------
+
+Every one of the route stage's 336 violations lies between x = 108 and
+113 um and y = 40 and 82 um, just inside the 3 um band along the inner
+edge (the slice is 117.5 um wide): 147 end-of-line keep-outs (77 on M4, 42
+on M2), 65 metal spacings (42 on M3), 61 shorts (36 on M2), 35
+end-of-line spacings and 28 cut spacings on V3 and V4. The sources are
+repair-made nets (437 of 667 net sources), other signal nets (216) and
+clock nets (14); no violation lies at a bank. In 5 by 10 um bins of the
+routed database the cells fill 70 to 81% of that strip at y = 30 to 80 um,
+where the rest of the slice stands at 35 to 55%, and each of those bins
+holds 150 to 220 BUFx2.
+
+The strip holds the write path from the column ports: the 254
+``col_wr_in`` pins lie at y = 50 to 80 um, and the 257 registers of the
+``u_regcol.u_w_vector_gate`` clock gate (sinks centred at x = 107.4,
+y = 63.9 um) and the 64 of ``u_w_data_gate`` (x = 111.7, y = 46.0 um) stand
+beside them, with five BUFx16f of the latter's tree at x = 110.6 to
+113.2 um. Input ports take hold buffers for the 0 ps minimum input delay
+that the constraints document sets at the registers' mean arrival: 1,419
+buffers on 412 port endpoints at the clock stage
+(``make hold-classes``). They stand at their ports: of the BUFx2 on the
+port nets' buffer chains, 1,399 stand at x = 110 um or more and 519 at
+x = 100 to 110 um, wherever their loads are (264 loads at x = 50 to
+60 um).
+
+Three trials on this run's placement looked for a fix; each ran the clock
+stage and global route on 4 or 5 threads beside the run:
+
+* Port hold buffers moved into a band 12 to 24 um inside their edge after
+  the clock stage's hold repair: 1,014 buffers moved, the strip's cells
+  fell to 61 to 69%, but the detours took global routing from 332,855 to
+  366,214 um and it ended with 11 overflows in the same area. Rejected.
+* The edge band widened from 3 um at 30% to 10 um at 50%: global placement
+  left the band nearly empty and packed the column just inside it to 75 to
+  103%. Stopped at the clock stage. Rejected.
+* One site of padding on each side of every hold buffer at the clock
+  stage's and global route's legalization: the strip fell to 71 to 77% at
+  the clock stage (setup +88.5 ps, hold +8.1 ps). Its detailed route gave 15,097, 4,237 and
+  3,948 violations in its first three iterations, against 15,622, 4,713 and
+  4,436 in this run: about a tenth fewer, not yet a cure.
+
+The cause is therefore the density of the port write path and its hold
+chains beside the pin wall, and it stands open (section 5).
+
+2.3 Post-route repair
+---------------------
+
+The repair stage read the route stage's extraction (setup +13.2 ps, hold
++7.6 ps), added 52 cells and removed the wires of 101 nets, those of its
+changed cells and of the route stage's 336 violations. Its detailed route
+then gave 1,569, 913, 884, 521, 503, 494, 486, 474, 474, 473, 462, 454,
+454, 462, 462, 462 and 450 violations in its first 17 iterations, and
+2,329, 937, 701 and 594 after the router's rip-up of everything in the
+eighteenth. It stalled; the router writes where its violations lie only at
+the stage's end, which this record did not reach.
+
+3. Top, placement to detailed route on the slice's clock-stage views
+====================================================================
+
+Commit 42c41ef has the top's stages up to detailed routing read the slice's
+clock-stage views (``build/mvu_slice/views_clock``), so that they run while
+the slice routes, and the top's repair stages and all after them read the
+slice's final views. In this run the slice's clock-stage views were written
+from this run's ``clock.odb`` by ``flow/views.tcl`` of that commit, one
+corner a session, and ``make route LEVEL=mvu`` ran on 8 threads from 02:57
+(a first start from commit 302f9cb at 02:30 was stopped at its global route
+and started again on the new commit). It reached its routed database at
+04:15:44, 1 h 18 min later, while the slice's route stage was still in its
+detailed route.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 14 36
+
+   * - Stage
+     - Setup WNS
+     - Hold WNS (FF)
+     - Margin
+     - Note
+   * - placement
+     - +130.1 ps
+     - -0.3 ps
+     - 125 ps
+     - 18,288 cells synthesized; run ninth_pass: +137.6 ps
+   * - clock tree
+     - +27.6 ps
+     - -62.3 ps
+     - 
+     - before repair
+   * - clock stage
+     - +34.6 ps
+     - -4.9 ps
+     - 30 ps
+     - 896 tree cells, 3,078 hold buffers
+   * - global route
+     - +19.5 ps
+     - -2.3 ps
+     - 15 ps
+     - +15.2 ps before repair; 750,348 um, no overflow
+   * - detailed route
+     - +34.4 ps
+     - -26.6 ps
+     - 15 ps
+     - 0 violations after 9 iterations (16,982, 3,653, 3,096, 268, 44,
+       18, 17, 17, 0), 59 min on 8 threads beside the slice
+
+Hold at FF is left to the repair and ECO rounds, as in run eighth_pass.
+The clock stage's own estimate put the slices 3.1 to 16.7 ps before the
+top registers' mean at SS and 9.7 to 29.9 ps after it at FF, on a slice
+insertion of 178.7 ps at SS and 114.8 ps at FF from the clock-stage views.
+The final views of run ninth_pass gave 194.7 and 131.8 ps, about 16 ps
+more at both corners. The top's balance to the clock-stage views would then
+leave the slices about 16 ps later on the final ones, up to about 46 ps
+after the mean at FF against the 30 ps allowance. This run's final slice views were not yet
+written when this was recorded.
+This is the trap that the pipelined build carries, and the top's repair
+stages must balance the slices again on the final views before the
+pipelined build can close ``top_port_clocks``.
+
+The top's hold buffers at the clock stage, by class (``make hold-classes
+STAGE=clock``): level ports 1,877 on 4,306 endpoints (3,593 of them the
+scan-enable fan-out), slice pins 353, bank inputs 312, mixed 312, other
+110, register data 67, scan inputs 47; 3,078 in all, equal to the layout
+check's count. Run eighth_pass finished with 4,142.
+
+4. Hold buffers
+===============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Class
+     - Slice, clock stage, this run
+     - Slice, final, ``ninth_pass``
+     - Slice, final, ``eighth_pass``
+   * - bank inputs
+     - 0
+     - 0
+     - 1,520 (clock stage)
+   * - scan inputs
+     - 185
+     - 1,592
+     - 1,253 (clock stage)
+   * - input ports
+     - 1,419
+     - 1,449
+     - 1,362 (clock stage)
+   * - register data
+     - 111
+     - 50
+     - 
+   * - mixed
+     - 11
+     - 104
+     - 
+   * - total
+     - 1,726
+     - 3,201
+     - 4,832
+
+The chain order by clock leaf (``flow/scan_order.tcl``) took the scan
+inputs' hold buffers from 1,592 to 185. The final count of this run is not yet known; the
+route stage added 138 hold buffers at global route and the repair stage 52
+cells, so the slice stands at about 1,900 against 4,832 in run
+``eighth_pass``, if the ECO round adds few.
+
+5. Not run, open and failed
+===========================
+
+* The slice's ECO round, final database, views, sign-off run and own
+  checks (scan shift, layout, port clocks, layer RC, stage margins), and
+  so ``check_margins`` on this run: not reached when recorded.
+* The top's repair and ECO rounds on the final slice views, its GDS,
+  sign-off run, flat timing and own checks, and ``make handoff``.
+* The cause of the slice's slow detailed route (section 2.2) stands open;
+  the padding trial had reached only its third iteration.
+* The top's balance of the slices on the final views (DR-45) is not built.
+* The release run of 1.0 and its tag.

@@ -24,11 +24,16 @@ routed slice of run `ninth_pass` is in `runs/slice_final.png`.
 The design is **not signed off**. The figures below come from run
 `ninth_pass` for the slice (`runs/ninth_pass.rst`, flow of commit 85451e4,
 figures recorded at the commit that adds that record) and from run
-`eighth_pass` for the top (`runs/eighth_pass.rst`). The top has not yet been
-built to GDS on the slice of `ninth_pass` and on the top's new clock and
-placement flow: its placement ended at +137.6 ps (margin 125 ps) and its
-clock stage at +35.5 ps (margin 30 ps) with 3,515 hold buffers, and it ran
-no further in this run.
+`eighth_pass` for the top (`runs/eighth_pass.rst`). Run `tenth_pass`
+(`runs/tenth_pass.rst`, slice from commit 302f9cb, top from commit 42c41ef)
+was meant as the closing run and did not reach sign-off at either level:
+the slice's stages closed to their margins through detailed routing
+(placement +175.6 ps, clock stage +88.6 ps with 1,726 hold buffers, global
+route +22.5 ps, detailed route +13.2 ps), but its detailed route took
+2 h 54 min and left 336 violations in one crowded strip beside the pin wall,
+and its post-route repair's route stalled at about 460. The top was placed
+and routed beside the slice on the slice's clock-stage views (detailed
+route +34.4 ps, 0 violations, 1 h 18 min from synthesis on 8 threads).
 
 * Closed: specification, reference model, RTL of both levels, the
   self-checking testbench (12 runs, passing, with mutation and coverage
@@ -64,6 +69,12 @@ no further in this run.
   input-port registers spread 82.7 ps at SS against the 30 ps allowance.
 * `make handoff` writes the hand-off views of both levels with a manifest;
   it has not been run, since the top has no final database on this flow.
+* Build time: `make signoff` now starts the top once the slice's clock
+  stage has written its views, so the top's placement and routing run
+  beside the slice's. Those views put the slice's insertion delay about
+  16 ps under the final ones, so the top's repair stage must balance the
+  slices again before `top_port_clocks` can close (design review, DR-45).
+  The slice's slow detailed route (DR-44) is open and is the longest stage.
 * Every check that a whole run did not pass stands in `signoff/pending`
   with its figure.
 
