@@ -495,9 +495,11 @@ the run and the check that cover the fix.
        elsewhere. The post-route repair's route stalled at about 460.
      - serious
      - Open. Moving the port hold buffers inward overflowed global routing;
-       a wider edge band packed the column inside it to 103%; padding the
-       hold buffers is being judged (run record ``tenth_pass``, section
-       2.2).
+       a wider edge band packed the column inside it to 103%. One free
+       site on each side of every hold buffer halved the route stage's
+       violations from its fourth iteration on in a trial (476 against
+       1,016 after ten), and the slice's flow now takes it (run record
+       ``tenth_pass``, section 2.2).
      - run ``tenth_pass``, route and repair stages
    * - DR-45
      - The top's stages up to routing now read the slice's clock-stage

@@ -367,6 +367,8 @@ unset_dont_use [get_lib_cells {BUF* HB*}]
 set_dont_use $platform(dont_use)
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
 
+apply_hold_padding
+
 # Hold buffers and their legalization took the slice's setup from +96.4 ps
 # back to +79.2 ps, against a margin of 85 ps, on its clock gates' enables.
 # Setup is repaired once more on the legalized cells.

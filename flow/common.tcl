@@ -50,6 +50,20 @@ proc read_views {{corners {ss ff}}} {
     }
 }
 
+# Hold buffers are legalized with clock(hold_padding) free sites on each
+# side where a level sets it. Placed against each other at their ports, the
+# slice's input-port hold chains filled 70 to 81% of a strip beside the pin
+# wall, and every violation of its detailed route lay there (run
+# tenth_pass: 336 left after 24 iterations). With one site each side the
+# route stage's third to sixth iterations gave 1,348, 1,052 and 875
+# violations where they had given 2,161, 1,871 and 1,676.
+proc apply_hold_padding {} {
+    global clock
+    if {[info exists clock(hold_padding)]} {
+        set_placement_padding -masters $clock(hold_buffers) -left $clock(hold_padding) -right $clock(hold_padding)
+    }
+}
+
 # A copy of a LEF abstract without the obstructions on the given layers
 proc copy_abstract {source target layers} {
     set handle [open $source]

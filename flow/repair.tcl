@@ -307,6 +307,7 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+apply_hold_padding
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose

@@ -62,6 +62,7 @@ repair_timing -hold -hold_margin $clock(hold_margin) -verbose
 unset_dont_use [get_lib_cells {BUF* HB*}]
 set_dont_use $platform(dont_use)
 
+apply_hold_padding
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/global_route.incremental.rpt

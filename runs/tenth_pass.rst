@@ -143,9 +143,14 @@ stage and global route on 4 or 5 threads beside the run:
   103%. Stopped at the clock stage. Rejected.
 * One site of padding on each side of every hold buffer at the clock
   stage's and global route's legalization: the strip fell to 71 to 77% at
-  the clock stage (setup +88.5 ps, hold +8.1 ps). Its detailed route gave 15,097, 4,237 and
-  3,948 violations in its first three iterations, against 15,622, 4,713 and
-  4,436 in this run: about a tenth fewer, not yet a cure.
+  the clock stage (setup +88.5 ps, hold +8.1 ps), and global route ended
+  at +18.5 ps with hold +4.6 ps at FF (this run: +22.5 and +10.0 ps). Its
+  detailed route on 5 threads gave 15,097, 4,237, 3,948, 1,348, 1,052, 875,
+  795, 587, 559 and 476 violations in its first ten iterations, against
+  15,622, 4,713, 4,436, 2,161, 1,871, 1,676, 1,541, 1,355, 1,259 and 1,016
+  in this run: about half from the fourth iteration on, but not yet a
+  clean route. The flow takes this padding for the slice
+  (``clock(hold_padding)``); it is not yet judged past detailed routing.
 
 The cause is therefore the density of the port write path and its hold
 chains beside the pin wall, and it stands open (section 5).
@@ -282,6 +287,7 @@ cells, so the slice stands at about 1,900 against 4,832 in run
 * The top's repair and ECO rounds on the final slice views, its GDS,
   sign-off run, flat timing and own checks, and ``make handoff``.
 * The cause of the slice's slow detailed route (section 2.2) stands open;
-  the padding trial had reached only its third iteration.
+  the padding trial halves its violations from the fourth iteration on and
+  had reached its tenth iteration when recorded.
 * The top's balance of the slices on the final views (DR-45) is not built.
 * The release run of 1.0 and its tag.

@@ -44,3 +44,7 @@ set clock(hold_margin)   10
 # placed 1,726 hold buffers with the order and 2,932 without, at the same
 # setup slack (+88.6 ps), for 11.3 mm more scan wire.
 set clock(scan_order) 5
+
+# Hold buffers are legalized with one free site on each side
+# (apply_hold_padding in flow/common.tcl).
+set clock(hold_padding) 1
