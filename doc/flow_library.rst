@@ -54,8 +54,10 @@ before it and writes its own to ``build/LEVEL/``.
      - Clock tree, macro clock pins on a branch from the root or on the
        register tree, split leaves beyond macros (in the slice driven from
        the net above the leaf's driver), hardened blocks and early pins
-       driven from the tree (top), scan chains ordered by clock leaf (slice),
-       setup repair to the clock margin, hold repair, setup repair again.
+       driven from the tree (top), scan chains ordered by clock leaf,
+       setup repair to the clock margin, hold repair with the hold buffers
+       legalized with free sites beside them where a level asks for it
+       (slice), setup repair again.
    * - ``route``
      - ``route.tcl``
      - Global route, antenna check, detailed route, OpenRCX extraction.
@@ -279,7 +281,8 @@ hold margin                     10 ps                   6 ps
 late port leaf allowance        45 ps                   20 ps
 design margin, slew and load    20%, 10%                20%, 10%
 clock slew split after route    55 ps at SS             50 ps at SS
-scan order by clock leaf        5 ps bins               not set
+scan order by clock leaf        5 ps bins               5 ps bins
+hold buffer padding             1 site each side        not set
 ECO rounds (corners)            eco (both)              eco (FF), eco2 (SS),
                                                         eco3 (FF), eco4 (both)
 ==============================  ======================  ======================
