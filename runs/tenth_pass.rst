@@ -10,7 +10,8 @@ Run record: tenth pass
 =========
 
 This run was meant as the closing run: one ``make signoff`` from a clean
-checkout of one commit. It did not close. The slice was built from a clean
+checkout of one commit. It did not close, and it was stopped in the slice's
+ECO round. The slice was built from a clean
 clone of commit 302f9cb into an empty build folder by ``make signoff`` on
 12 threads, started at 01:25:52 UTC. Its detailed routing took 2 h 54 min
 and ended with 336 violations, all in one area beside the pin wall
@@ -23,12 +24,14 @@ of this run's slice clock stage (section 3). That commit is the flow
 change which has ``make signoff`` do so. The top has no repair stage, GDS or
 sign-off run in this run.
 
-At the time of this record the slice's post-route repair was in its
-twenty-second iteration of detailed routing, with its ECO round, final
-database, views, sign-off run and own checks still to come; section 5
-lists what was not reached. The stages that finished met their own
-margins: placement +175.6 ps (170 ps), clock stage +88.6 ps (85 ps), global
-route +22.5 ps (15 ps) and detailed route +13.2 ps (10 ps).
+The slice's post-route repair ended at 07:22:56 UTC with setup +16.3 ps
+(margin 10 ps), hold -7.7 ps at FF and 312 router violations in the same
+strip. Its ECO round was started, and stopped at 07:30 with the run, since
+its detailed route could not end before the end of the working day; the
+slice has no final database, views, sign-off run or own checks from this
+run. The stages that finished met their own setup margins: placement
++175.6 ps (170 ps), clock stage +88.6 ps (85 ps), global route +22.5 ps
+(15 ps), detailed route +13.2 ps (10 ps) and repair +16.3 ps (10 ps).
 
 2. Slice
 ========
@@ -97,12 +100,18 @@ diagnostic detailed route of section 2.2 ran beside the route stage from
        1,871, 1,676, 1,541, 1,355, 1,259, 1,016, ... 478, 466, 438,
        2,827, 1,055, 602, 573, 461, 408, 408)
    * - post-route repair
-     - not reached
-     - not reached
+     - +16.3 ps
+     - -7.7 ps
      - 10 ps
-     - over 2 h 15 min
-     - 52 cells added, 101 nets routed afresh; detailed route in progress
-       (section 2.3)
+     - 2 h 52 min
+     - 52 cells added, 101 nets routed afresh; 312 violations left after
+       24 iterations (section 2.3)
+   * - ECO round
+     - 
+     - 
+     - 
+     - 
+     - stopped in its detailed route
 
 2.2 Router violations beside the pin wall
 -----------------------------------------
@@ -164,8 +173,10 @@ changed cells and of the route stage's 336 violations. Its detailed route
 then gave 1,569, 913, 884, 521, 503, 494, 486, 474, 474, 473, 462, 454,
 454, 462, 462, 462 and 450 violations in its first 17 iterations, and
 2,329, 937, 701 and 594 after the router's rip-up of everything in the
-eighteenth. It stalled; the router writes where its violations lie only at
-the stage's end, which this record did not reach.
+eighteenth, 463 and 335 in the last two, and 312 at the stage's end: 124
+end-of-line keep-outs (57 on M2, 45 on M4), 68 metal spacings (46 on M3),
+50 shorts, 34 end-of-line spacings, 21 cut spacings and 15 others, all but
+one at x = 100 to 117 um and y = 40 to 80 um, the route stage's strip.
 
 3. Top, placement to detailed route on the slice's clock-stage views
 ====================================================================
@@ -221,11 +232,14 @@ Hold at FF is left to the repair and ECO rounds, as in run eighth_pass.
 The clock stage's own estimate put the slices 3.1 to 16.7 ps before the
 top registers' mean at SS and 9.7 to 29.9 ps after it at FF, on a slice
 insertion of 178.7 ps at SS and 114.8 ps at FF from the clock-stage views.
-The final views of run ninth_pass gave 194.7 and 131.8 ps, about 16 ps
-more at both corners. The top's balance to the clock-stage views would then
-leave the slices about 16 ps later on the final ones, up to about 46 ps
-after the mean at FF against the 30 ps allowance. This run's final slice views were not yet
-written when this was recorded.
+Views written from this run's repaired slice (``flow/views.tcl`` with
+``VIEW_STAGE=repair``, SS and FF each in its own session, extracted) give
+191.8 ps at SS and 128.4 ps at FF: 13.1 and 13.6 ps more than the
+clock-stage views, as the final views of run ninth_pass (194.7 and
+131.8 ps) gave about 16 ps more. The top's balance to the clock-stage
+views would then leave the slices about 13 ps later on the routed ones, up
+to about 43 ps after the registers' mean at FF against the 30 ps
+allowance.
 This is the trap that the pipelined build carries, and the top's repair
 stages must balance the slices again on the final views before the
 pipelined build can close ``top_port_clocks``.
@@ -272,18 +286,22 @@ check's count. Run eighth_pass finished with 4,142.
      - 3,201
      - 4,832
 
-The chain order by clock leaf (``flow/scan_order.tcl``) took the scan
-inputs' hold buffers from 1,592 to 185. The final count of this run is not yet known; the
-route stage added 138 hold buffers at global route and the repair stage 52
-cells, so the slice stands at about 1,900 against 4,832 in run
-``eighth_pass``, if the ECO round adds few.
+The columns compare different stages: this run has no final slice. On
+this run's placement the clock stage without the chain order by clock leaf
+(``flow/scan_order.tcl``) placed 2,932 hold buffers, and with it 1,726 (the
+trial of the commit that added it). At the repair stage the slice held 2,015
+hold buffers (input ports 1,600 on 413 endpoints, scan inputs 227, register
+data 125, bank inputs 48, mixed 14, other 1; ``make hold-classes
+STAGE=repair``, equal to the layout check's count): 58% fewer than the
+4,832 of run ``eighth_pass``. The ECO round that would have added the last
+ones was stopped.
 
 5. Not run, open and failed
 ===========================
 
-* The slice's ECO round, final database, views, sign-off run and own
-  checks (scan shift, layout, port clocks, layer RC, stage margins), and
-  so ``check_margins`` on this run: not reached when recorded.
+* The slice's ECO round (stopped), final database, views, sign-off run and
+  own checks (scan shift, layout, port clocks, layer RC, stage margins),
+  and so ``check_margins`` on this run.
 * The top's repair and ECO rounds on the final slice views, its GDS,
   sign-off run, flat timing and own checks, and ``make handoff``.
 * The cause of the slice's slow detailed route (section 2.2) stands open;
