@@ -504,10 +504,11 @@ the run and the check that cover the fix.
    * - DR-45
      - The top's stages up to routing now read the slice's clock-stage
        views, so that they run beside the slice. Those views gave 178.7 ps
-       of slice insertion at SS and 114.8 ps at FF, where the final views
-       of run ``ninth_pass`` gave 194.7 and 131.8 ps; a top balanced to the
-       early views leaves the slices about 16 ps later on the final ones,
-       up to about 46 ps after the registers' mean at FF against 30 ps.
+       of slice insertion at SS and 114.8 ps at FF, where views of the
+       same run's routed slice gave 191.8 and 128.4 ps (and the final views
+       of run ``ninth_pass`` 194.7 and 131.8 ps); a top balanced to the
+       early views leaves the slices about 13 ps later on the routed ones,
+       up to about 43 ps after the registers' mean at FF against 30 ps.
      - moderate
      - Open: the top's repair stage must balance the slices' clock chains
        again on the final views.

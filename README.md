@@ -72,7 +72,7 @@ route +34.4 ps, 0 violations, 1 h 18 min from synthesis on 8 threads).
 * Build time: `make signoff` now starts the top once the slice's clock
   stage has written its views, so the top's placement and routing run
   beside the slice's. Those views put the slice's insertion delay about
-  16 ps under the final ones, so the top's repair stage must balance the
+  13 ps under the routed ones (run `tenth_pass`), so the top's repair stage must balance the
   slices again before `top_port_clocks` can close (design review, DR-45).
   The slice's slow detailed route (DR-44) is open and is the longest stage.
 * Every check that a whole run did not pass stands in `signoff/pending`
