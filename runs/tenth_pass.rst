@@ -164,6 +164,10 @@ stage and global route on 4 or 5 threads beside the run:
 The cause is therefore the density of the port write path and its hold
 chains beside the pin wall, and it stands open (section 5).
 
+``runs/tenth_slice_repair.png`` is the layout picture of the repaired
+slice (``make image STAGE=repair``): the inner edge is on the right, and
+the crowded strip shows as the dark band along it, widest at mid-height.
+
 2.3 Post-route repair
 ---------------------
 
