@@ -74,7 +74,11 @@ route +34.4 ps, 0 violations, 1 h 18 min from synthesis on 8 threads).
   beside the slice's. Those views put the slice's insertion delay about
   13 ps under the routed ones (run `tenth_pass`), so the top's repair stage must balance the
   slices again before `top_port_clocks` can close (design review, DR-45).
-  The slice's slow detailed route (DR-44) is open and is the longest stage.
+  The slice's slow detailed route (DR-44) is open and is the longest stage:
+  hold buffers are now legalized with a free site on each side, which in a
+  trial on the `tenth_pass` placement halved the route stage's violations
+  from its fourth iteration on (75 after 16 iterations, against 466); it is
+  not yet judged past detailed routing.
 * Every check that a whole run did not pass stands in `signoff/pending`
   with its figure.
 
