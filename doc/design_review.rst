@@ -497,19 +497,21 @@ the run and the check that cover the fix.
      - Open. Moving the port hold buffers inward overflowed global routing;
        a wider edge band packed the column inside it to 103%. One free
        site on each side of every hold buffer halved the route stage's
-       violations from its fourth iteration on in a trial (476 against
-       1,016 after ten), and the slice's flow now takes it (run record
+       violations from its fourth iteration on in a trial and left 11
+       after 24 iterations where the run left 336, but at +5.6 ps of setup
+       against the 10 ps margin; the slice's flow now takes it (run record
        ``tenth_pass``, section 2.2).
      - run ``tenth_pass``, route and repair stages
    * - DR-45
      - The top's stages up to routing now read the slice's clock-stage
-       views, so that they run beside the slice. Those views gave 178.7 ps
-       of slice insertion at SS and 114.8 ps at FF, where views of the
-       same run's routed slice gave 191.8 and 128.4 ps (and the final views
-       of run ``ninth_pass`` 194.7 and 131.8 ps); a top balanced to the
-       early views leaves the slices about 13 ps later on the routed ones,
-       up to about 43 ps after the registers' mean at FF against 30 ps.
-     - moderate
-     - Open: the top's repair stage must balance the slices' clock chains
-       again on the final views.
-     - not yet covered; ``check_port_clocks`` on the top's final database
+       views, so that they run beside the slice. Those views gave 13 ps
+       less slice insertion than views of the routed slice (178.7 against
+       191.8 ps at SS). In a trial of the top's repair stage on the routed
+       slice views, the slices stood -61.0 to +5.1 ps from the top
+       registers' mean at SS against the 30 ps allowance, their clock pins
+       57 to 63 ps earlier than the clock stage had estimated.
+     - serious
+     - Open: the slices' clock chains must be balanced again after the
+       top's routing, on the final views.
+     - trial of the top's repair stage in run ``tenth_pass``
+       (``check_port_clocks``)

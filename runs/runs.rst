@@ -504,6 +504,25 @@ Overflow comes from global routing and DRC from detailed routing.
      - 0
      - 77827
 
+   * - `tenth_pass`_
+     - mvu_slice
+     - post-route repair (24 iterations)
+     - +16.3
+     - 0
+     - -7.7
+     - 0
+     - 312
+     - 14657
+   * - `tenth_pass`_
+     - mvu
+     - post-route repair, trial on the routed slice's views
+     - +34.5
+     - 0
+     - +1.2
+     - 0
+     - 0
+     - 77827
+
 .. _slice_placement: slice_placement.rst
 .. _top_placement: top_placement.rst
 .. _clean_placement: clean_placement.rst

@@ -157,9 +157,12 @@ stage and global route on 4 or 5 threads beside the run:
   detailed route on 5 threads gave 15,097, 4,237, 3,948, 1,348, 1,052, 875,
   795, 587, 559 and 476 violations in its first ten iterations, against
   15,622, 4,713, 4,436, 2,161, 1,871, 1,676, 1,541, 1,355, 1,259 and 1,016
-  in this run: about half from the fourth iteration on, but not yet a
-  clean route. The flow takes this padding for the slice
-  (``clock(hold_padding)``); it is not yet judged past detailed routing.
+  in this run: about half from the fourth iteration on. It ended after 24
+  iterations with 11 violations, in the same strip, where this run left
+  336, and its route stage ended at +5.6 ps of setup (margin 10 ps) and
+  +5.8 ps of hold. The flow takes this padding for the slice
+  (``clock(hold_padding)``); it is not yet judged past the route stage,
+  and its route stage misses its setup margin by 4.4 ps.
 
 The cause is therefore the density of the port write path and its hold
 chains beside the pin wall, and it stands open (section 5).
@@ -244,9 +247,24 @@ clock-stage views, as the final views of run ninth_pass (194.7 and
 views would then leave the slices about 13 ps later on the routed ones, up
 to about 43 ps after the registers' mean at FF against the 30 ps
 allowance.
-This is the trap that the pipelined build carries, and the top's repair
-stages must balance the slices again on the final views before the
-pipelined build can close ``top_port_clocks``.
+The top's repair stage was then run on those routed slice views, as a
+trial (``make repair LEVEL=mvu`` on 10 threads from 07:33 to 08:06, the
+views standing in for final ones, since the slice's ECO round was
+stopped): it added 350 cells (222 buffers for slew, 98 hold buffers, 8
+leaf buffers for clock pins, 12 clock buffers made SLVT) and routed 779 nets
+again, with 0 violations after 8 iterations (9,131, 1,012, 752, 52, 11, 13,
+7, 0), setup +34.5 ps (margin 15 ps) and hold +1.2 ps at FF.
+``scripts/check_port_clocks.tcl`` on its database read the slices at
+-61.0 (``u_slice2``), -32.6, -20.5 and +5.1 ps from the top registers'
+mean at SS, and -15.8 to +21.9 ps at FF: two slices fail the 30 ps
+allowance at SS. The slices' clock pins arrived 57 to 63 ps earlier than
+the clock stage's estimate (``u_slice2``: 279.7 to 216.7 ps at SS, 190.9
+to 133.3 ps at FF), so the drift comes mostly from the top's own clock
+routing and repair, and the 13 ps of the early views is the smaller part.
+The top's output-port registers spread 88.4 ps at SS (8 outside the
+allowance) and 65.7 ps at FF (4 outside), and 8 input-port registers at
+SS stand outside it. ``top_port_clocks`` stays open, and the balance of
+the slices must be made again after routing.
 
 The top's hold buffers at the clock stage, by class (``make hold-classes
 STAGE=clock``): level ports 1,877 on 4,306 endpoints (3,593 of them the
@@ -308,8 +326,11 @@ ones was stopped.
   and so ``check_margins`` on this run.
 * The top's repair and ECO rounds on the final slice views, its GDS,
   sign-off run, flat timing and own checks, and ``make handoff``.
-* The cause of the slice's slow detailed route (section 2.2) stands open;
-  the padding trial halves its violations from the fourth iteration on and
-  had reached its tenth iteration when recorded.
-* The top's balance of the slices on the final views (DR-45) is not built.
+* The cause of the slice's slow detailed route (section 2.2) stands open.
+  The padding trial's route stage ended after 24 iterations with 11
+  violations (this run: 336), in the same strip, and at +5.6 ps of setup
+  against its 10 ps margin (this run: +13.2 ps); it took 2 h 17 min on 5
+  threads beside the other runs.
+* The top's balance of the slices after routing (DR-45) is not built; the
+  repair-stage trial of section 3 fails it at SS.
 * The release run of 1.0 and its tag.

@@ -71,14 +71,16 @@ route +34.4 ps, 0 violations, 1 h 18 min from synthesis on 8 threads).
   it has not been run, since the top has no final database on this flow.
 * Build time: `make signoff` now starts the top once the slice's clock
   stage has written its views, so the top's placement and routing run
-  beside the slice's. Those views put the slice's insertion delay about
-  13 ps under the routed ones (run `tenth_pass`), so the top's repair stage must balance the
-  slices again before `top_port_clocks` can close (design review, DR-45).
+  beside the slice's. In a trial of the top's repair stage on the routed
+  slice's views two slices stood 32.6 and 61.0 ps early at SS against the
+  30 ps allowance, mostly from the top's own clock routing (the early views
+  give 13 ps less insertion); the slices must be balanced again after the
+  top's routing before `top_port_clocks` can close (design review, DR-45).
   The slice's slow detailed route (DR-44) is open and is the longest stage:
   hold buffers are now legalized with a free site on each side, which in a
-  trial on the `tenth_pass` placement halved the route stage's violations
-  from its fourth iteration on (75 after 16 iterations, against 466); it is
-  not yet judged past detailed routing.
+  trial on the `tenth_pass` placement left 11 violations after the route
+  stage's 24 iterations, against 336, but ended that stage 4.4 ps under its
+  setup margin; it is not yet judged past the route stage.
 * Every check that a whole run did not pass stands in `signoff/pending`
   with its figure.
 
