@@ -289,23 +289,24 @@ module mvu (
   logic [255:0] mem_wdata;
 
   mvu_const u_const (
-    .clk          (clk),
-    .rst_n        (core_rst_n),
-    .test_en      (test_en),
-    .issue_cread  (issue_cread),
-    .issue_cbuf   (issue_cbuf),
-    .issue_caddr  (issue_caddr),
-    .const_row    (const_row),
-    .swap_request (swap_request),
-    .cfg_phase    (cfg_phase),
-    .cbuf_active  (cbuf_active),
-    .axi_en       (cm_en),
-    .axi_we       (cm_we),
-    .axi_addr     (cm_addr),
-    .axi_wdata    (mem_wdata),
-    .axi_wait     (cm_wait),
-    .axi_go       (cm_go),
-    .axi_rdata    (cm_rdata)
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .core_cfg_rst_n (core_cfg_rst_n),
+    .test_en        (test_en),
+    .issue_cread    (issue_cread),
+    .issue_cbuf     (issue_cbuf),
+    .issue_caddr    (issue_caddr),
+    .const_row      (const_row),
+    .swap_request   (swap_request),
+    .cfg_phase      (cfg_phase),
+    .cbuf_active    (cbuf_active),
+    .axi_en         (cm_en),
+    .axi_we         (cm_we),
+    .axi_addr       (cm_addr),
+    .axi_wdata      (mem_wdata),
+    .axi_wait       (cm_wait),
+    .axi_go         (cm_go),
+    .axi_rdata      (cm_rdata)
   );
 
   mvu_axi u_axi (

@@ -70,10 +70,22 @@ module mvu_clkrst (
   );
 
   // Core reset as the AXI4-Lite port sees it
+  // A core reset that lasts only the clk cycle after a cfg_clk edge is held
+  // over the next cfg_clk edge, because u_core_cfg_sync samples at cfg_clk
+  // edges alone and would miss it.
+  logic core_hold_n;
+  logic core_seen_n;
+
+  always_ff @(posedge clk) begin
+    core_hold_n <= phase || core_rst_n;
+  end
+
+  assign core_seen_n = core_rst_n && core_hold_n;
+
   mvu_sync u_core_cfg_sync (
     .clk        (cfg_clk),
     .arst_n     (pins_low_n),
-    .rst_in_n   (core_rst_n),
+    .rst_in_n   (core_seen_n),
     .sync_rst_n (core_cfg_rst_n)
   );
 

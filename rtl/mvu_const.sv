@@ -7,6 +7,7 @@ module mvu_const
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             core_cfg_rst_n,
   input  logic             test_en,
 
   // Op read from the issue register (E1)
@@ -78,9 +79,22 @@ module mvu_const
   // most two edges after the swap, so AXI4 waits four cycles before it
   // reaches the newly inactive buffer.
   logic       swap_take;
+  logic       swap_block;
   logic [2:0] swap_count;
 
-  assign swap_take = swap_request && !cfg_phase;
+  // A core reset clears ACTIVE, and the AXI4-Lite readies fall only once
+  // core_cfg_rst_n has followed it, so a swap accepted in between may reach
+  // this point after the reset has ended. It is dropped: swap_block is set by
+  // the core reset and cleared once core_cfg_rst_n is low.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      swap_block <= 1'b1;
+    end else if (!core_cfg_rst_n) begin
+      swap_block <= 1'b0;
+    end
+  end
+
+  assign swap_take = swap_request && !cfg_phase && !swap_block;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
