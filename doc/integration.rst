@@ -231,12 +231,11 @@ next ``cfg_clk`` edge, which the budgets do not cover.
 ``rst_n`` resets the core domain and ``cfg_rst_n`` the configuration domain.
 Both are active low and asynchronous, and each is synchronized inside the block
 on assertion as well as on release. Either may be asserted at any time, also in
-mid-traffic, and they may be released in either order. A pin that falls alone
-must stay low for at least two cycles of its domain's clock. A reset of one
-domain alone begins at the second rising edge of that domain's clock after its
-pin falls, and the ready and valid outputs of its ports fall at that edge, so a
-master sees a transfer accepted or refused consistently. Only while both pins
-are low do the outputs fall at once, without a clock edge.
+mid-traffic, and they may be released in either order. The minimum widths of
+the reset pulses, the edges at which a reset begins and the outputs fall, and
+what a reset of both pins means for the AXI4 master are given in the
+Uluru-MVU interface specification, section 9.1. A master sees every transfer
+accepted or refused consistently on both sides of a port.
 
 The domains are listed below.
 
@@ -263,15 +262,16 @@ integration.
   remaining write beats of an open burst and answers it with ``SLVERR``, and
   returns the remaining beats of an open read burst with zero data and
   ``SLVERR``. Beats accepted before the reset may or may not have been
-  written. Only a reset of both pins together clears the burst tracking.
+  written. A reset of both pins together clears the burst tracking.
 * A configuration reset alone drops pending AXI4-Lite transactions, and the
   master must abandon them likewise. Queued bundles wait and leave after the
   release, and ops in flight finish with the configuration that they carried.
 * The register matrix, the result rows and the memories keep their contents
   through either reset, apart from the writes of ops that a core reset drops.
-* A configuration reset returns every register to its reset value except
-  ``CBUF.ACTIVE``, which it keeps. A core reset keeps the registers except
-  ``CBUF.ACTIVE``, which it clears, so a swap written just before is lost.
+* The registers that each reset keeps or clears, and the register writes that
+  take effect around a reset, are listed in the Uluru-MVU interface
+  specification, sections 9.1 and 9.2. A swap written just before or during a
+  core reset is lost.
 
 5. Scan
 =======

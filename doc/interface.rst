@@ -94,6 +94,7 @@ edges.
 
 Both interfaces are valid/ready handshakes on ``clk``. A transfer takes place
 on a rising edge of ``clk`` at which both valid and ready are high.
+``bundle_valid`` may fall again without a transfer.
 
 .. list-table::
    :header-rows: 1
@@ -448,7 +449,8 @@ addition is exact, so it needs 44 bits for a 43-bit sum.
 
 The intake is a queue of two bundles. ``bundle_ready`` is registered and is
 high while an entry is free, so with no hold the unit takes a bundle in every
-cycle. A bundle is decoded and checked at the head of the queue and leaves it,
+cycle. A bundle frees its entry at the edge at which its last part leaves. A
+bundle is decoded and checked at the head of the queue and leaves it,
 whole or in parts, straight into the issue register. The clock edge at which a
 part leaves is its E1, and the edge one cycle before is its E0. For a bundle
 accepted into an empty queue with no hold, E0 is the edge that accepts it at
@@ -523,7 +525,8 @@ need one resource twice leaves the queue in parts on consecutive cycles. Parts
 are formed in slot order: an op joins the current part unless it needs a
 resource that the part already uses, in which case it starts the next part.
 Each part has its own E0. The hazard check of section 6.2 and the holds of
-section 6.4 apply once, to the whole bundle, before its first part leaves.
+section 6.4 apply once, to the whole bundle, before its first part leaves,
+with every read of the bundle checked against the E0 of its first part.
 The later parts then leave on the following cycles without any hold, so a
 later part is never held by an earlier part of its own bundle or by a reset
 of the configuration domain. The matrix op is always in the first part.
@@ -564,9 +567,10 @@ of their bundles.
 6.6 Idle state
 --------------
 
-The unit is idle when the queue is empty and no op is in flight, and
-``STATUS.IDLE`` shows it at the edge at which the register read is accepted.
-Every write of every op whose bundle was accepted before that edge has then
+The unit is idle when the intake queue is empty and no part is in flight. A
+part counts as in flight up to and including its E14, whatever its ops. Scalar
+results waiting in the result queue do not count. ``STATUS.IDLE`` shows the
+idle state at the edge at which the register read is accepted. Every write of every op whose bundle was accepted before that edge has then
 taken effect.
 
 7. Memories on AXI4
@@ -670,7 +674,7 @@ Each op carries the active buffer in force in the cycle before the edge at
 which it leaves the queue (its E1), and reads that buffer at E3. The active-buffer bit belongs to the core domain:
 a core reset clears it, and a configuration reset leaves it unchanged. Writing 1 to ``CBUF.SWAP`` makes the other buffer
 active. The swap takes effect at one clock edge between the register write's W
-handshake and its B response. Ops leave the queue in order, so every op that
+handshake and its B handshake. Ops leave the queue in order, so every op that
 leaves at or before that edge reads the old buffer and every later op reads
 the new one. Every bundle accepted after the B response reads the new buffer. AXI4
 accesses to the constant memory always reach the inactive buffer, so no AXI4
@@ -725,17 +729,19 @@ read-only or unmapped offset changes nothing and gets ``SLVERR``, and a read of
 an unmapped offset returns zero with ``SLVERR``. The slave accepts a write when
 both ``s_axil_awvalid`` and ``s_axil_wvalid`` are high and no response is
 pending, and then raises ``s_axil_awready`` and ``s_axil_wready`` together. It
-accepts a read when no read response is pending. A response follows on the
-next edge of ``cfg_clk``. A read accepted at the same edge as a write returns
-the value from before the write.
+accepts a read when no read response is pending. ``s_axil_bvalid`` or
+``s_axil_rvalid`` rises at the edge that accepts the request, so the response
+can transfer at the next edge of ``cfg_clk``. A read accepted at the same edge
+as a write returns the value from before the write.
 
 A register write (including a swap) takes effect at one clock edge e between
-its W handshake and its B response. Ops that leave the queue after e use the
-new value, and ops that leave at e or before it the old one. The testbench cannot
-see e, so it accepts any e in that interval. Each op takes the ``SCALE`` fields and active
-buffer in force in the cycle before the edge at which it leaves the queue, so every bundle
-accepted after the B response uses the new value, and ops that leave the queue
-in order switch from the old value to the new one exactly once.
+its W handshake and its B handshake. Ops that leave the queue after e use the
+new value, and ops that leave at e or before it the old one. The testbench
+cannot see e, so it accepts any e in that interval. Each op takes the ``SCALE``
+fields and active buffer in force in the cycle before the edge at which it
+leaves the queue, so every bundle accepted after the B response uses the new
+value, and ops that leave the queue in order switch from the old value to the
+new one exactly once.
 
 9. Resets
 =========
@@ -745,9 +751,10 @@ in order switch from the old value to the new one exactly once.
 
 ``rst_n`` resets the core domain: intake, pipeline, slices, AXI4 slave,
 constant memory control and result queue, apart from the AXI4 slave's burst
-tracking, which only a reset of both pins together clears (section 9.2). ``cfg_rst_n`` resets the configuration domain: the
-AXI4-Lite slave and the registers, and is the AXI4-Lite interface's
-``ARESETn``. The AXI4 master need not be reset with ``rst_n``.
+tracking, which only a reset of both pins together clears (section 9.2).
+``cfg_rst_n`` resets the configuration domain: the AXI4-Lite slave and the
+registers, and is the AXI4-Lite interface's ``ARESETn``. The AXI4 master need
+not be reset with ``rst_n``.
 
 Each reset pin is synchronized on assertion as well as on release, by a
 two-stage synchronizer on its own clock, so a reset of one domain alone
@@ -757,11 +764,14 @@ accepted on one side of a port only. A reset of one domain alone begins at the
 second rising edge of the domain's clock after its pin falls, and the AXI4-Lite
 readies, which a core reset also lowers, fall at the second rising edge of
 ``cfg_clk`` after the core reset has begun. A register write that is accepted
-in that interval takes effect, except that a swap is lost, because the core
-reset clears ``CBUF.ACTIVE``. A pin that falls alone must stay low for at least
-two cycles of its domain's clock. Only while both pins are low does
-every ready and valid output fall at once, without a clock edge, and stay low
-while the clock is stopped. The divider that makes ``cfg_clk`` stops only
+in that interval, including at the edge at which the readies fall, takes
+effect, except that a swap is lost and ``CBUF.ACTIVE`` reads 0 after the
+reset. A pin that falls alone must stay low for at least two cycles of its
+domain's clock. Once both pins are low together, neither rises within two
+cycles of ``clk``. A reset of both pins clears the AXI4 burst tracking, so the
+AXI4 master must be reset with it or abandon its open bursts. Only while both
+pins are low does every ready and valid output fall at once, without a clock
+edge, and stay low while the clock is stopped. The divider that makes ``cfg_clk`` stops only
 while both reset pins are low, so a core reset alone never stops ``cfg_clk``.
 
 9.2 Effects of each reset alone
@@ -781,8 +791,10 @@ that reset begins (section 9.1), and stays low until the release.
      - low
      - low
    * - intake queue and ops in flight
-     - dropped. Their writes to the register matrix, result rows,
-       accumulators and memories may have taken place in part. A memory
+     - dropped. Bundles that have not left the queue by the edge at which
+       the reset begins have no effect. The writes of ops in flight to the
+       register matrix, result rows, accumulators and memories may have
+       taken place in part. A memory
        vector that an op or an AXI4 beat stores as the reset begins is
        written whole in every slice or not at all.
      - kept. Ops in flight finish with the fields they carried. Queued
@@ -805,7 +817,9 @@ that reset begins (section 9.1), and stays low until the release.
      - low
    * - AXI4-Lite ``bvalid``, ``rvalid``
      - unaffected; a pending response is still given
-     - low. Pending transactions are dropped.
+     - low. Pending transactions are dropped. A write whose handshake took
+       place before the edge at which the reset begins still takes effect.
+       A swap accepted at that edge is lost.
    * - Registers
      - kept, except ``CBUF.ACTIVE``, which is cleared
      - reset values, except ``CBUF.ACTIVE``, which is kept
@@ -818,12 +832,13 @@ that reset begins (section 9.1), and stays low until the release.
 
 After both reset pins are high, ``bundle_ready`` rises within 8 cycles of
 ``clk``, the AXI4 ``awready`` and ``arready`` within 4 cycles of ``clk`` after
-``rst_n`` rises (``awready`` or ``arready`` after the open burst of its
-direction, if any, has been completed), and the AXI4-Lite slave accepts a request within 12 cycles of
-``clk`` after both pins are high. Each port accepts a transfer in the first
-cycle in which its ready is high. ``cfg_phase`` is low while the divider is
-stopped, and after the divider is released it is high in the cycle before
-every rising edge of ``cfg_clk``.
+the later of the rise of ``rst_n`` and the last transfer of the open burst of
+its direction, if any, and the AXI4-Lite slave accepts a request within 12
+cycles of ``clk`` after both pins are high. Each port accepts a transfer in the first
+cycle in which its ready is high. ``cfg_phase`` falls at the first rising edge of
+``clk`` at which both pins are low and stays low until the divider is
+released. After that it is high in the cycle before every rising edge of
+``cfg_clk``.
 
 10. Sustained workload
 ======================

@@ -380,15 +380,16 @@ Instance               Clock        Input                      Resets
 =====================  ===========  =========================  ==========================================
 ``u_rst_sync``         ``clk``      ``rst_n``                  core domain and slice ``rst_n``
 ``u_cfg_rst_sync``     ``cfg_clk``  ``cfg_rst_n``              configuration domain
-``u_core_cfg_sync``    ``cfg_clk``  output of ``u_rst_sync``   AXI4-Lite readies
+``u_core_cfg_sync``    ``cfg_clk``  ``core_seen_n``            AXI4-Lite readies
 ``u_div_rst_sync``     ``clk``      tied high                  divider enable register, AXI4 burst tracking
 =====================  ===========  =========================  ==========================================
 
 The reset pins reach only these synchronizers, and only the synchronizer flops
 have an asynchronous clear. Every other flop takes a synchronous reset from a
-synchronizer output, because no ASAP7 scan flop has an asynchronous reset. A
-pin that falls alone must stay low for at least two cycles of its domain's
-clock, or the synchronizer may miss it.
+synchronizer output, because no ASAP7 scan flop has an asynchronous reset. The
+minimum widths of the reset pulses are given in the Uluru-MVU interface
+specification, section 9.1, because a shorter pulse may be missed by a
+synchronizer.
 
 Every ready and valid output is a flop, or a gate of flops, in the clock of
 its port and of the synchronized resets that hold it. A reset of one domain
@@ -396,7 +397,14 @@ alone therefore lowers these outputs right after the edge at which it begins,
 and the domain's flops take their reset values at the next edge. A transfer
 at the edge at which the reset begins is taken by both sides of the port. The
 AXI4-Lite readies, which a core reset also lowers, follow ``u_core_cfg_sync``
-and fall at the second ``cfg_clk`` edge after the core reset begins. Only
+and fall at the second ``cfg_clk`` edge after the core reset begins. Its input
+``core_seen_n`` is the output of ``u_rst_sync``, held low over the next
+``cfg_clk`` edge by a ``clk`` register (``core_hold_n``) when the core reset
+begins just after a ``cfg_clk`` edge, so that a core reset of one ``clk`` edge
+is not missed. A swap that is accepted while the readies are still high can
+reach the constant memory control after a short core reset has ended. That
+control therefore sets ``swap_block`` at the core reset, clears it once
+``u_core_cfg_sync`` is asserted, and drops every swap request in between. Only
 while both pins are low do the outputs fall without a clock edge, and they
 stay low while ``cfg_clk`` is stopped. The divider stops only while both pins
 are low, so a core reset alone never stops ``cfg_clk``, and the configuration
@@ -457,8 +465,9 @@ integration notes, section 2.
 5. Pipeline
 ===========
 
-The intake is a queue of two bundles whose registered ``bundle_ready`` stays
-high while an entry is free, so a bundle is taken in every cycle. A bundle is
+The intake is a queue of two bundles with a registered ``bundle_ready``
+(Uluru-MVU interface specification, section 6.1), so a bundle can be taken in
+every cycle. A bundle is
 decoded and checked at the head of the queue and leaves it, whole or in parts,
 straight into the issue register. A part leaves at its edge E1, and E0 is the
 edge before, which for a bundle accepted into an empty queue is the edge that
