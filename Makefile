@@ -337,13 +337,13 @@ check-margins:
 
 # Sign-off draws no pins for the banks nested in the slice, so the top's DRC
 # report flags the slice grid's V4 pads on them (M4.W.3). Each such marker must
-# lie on a bank M4 pin.
+# lie on a bank M4 pin, and a marker of any other rule fails.
 check-bank-pads:
 	python3 scripts/check_bank_pads.py
 
 # Every own check of a finished level, each run even when another fails
 OWN_CHECKS_mvu_slice = check-layout check-port-clocks scan-shift check-rc check-margins
-OWN_CHECKS_mvu       = check-layout check-port-clocks scan-shift flat-timing
+OWN_CHECKS_mvu       = check-layout check-port-clocks scan-shift flat-timing check-bank-pads
 
 own-checks: $(BUILD_DIR)/final.odb
 	status=0; for check in $(OWN_CHECKS_$(LEVEL)); do $(MAKE) $$check || status=1; done; exit $$status

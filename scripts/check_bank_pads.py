@@ -230,6 +230,7 @@ def main():
     # ------------------------------------------------------------------
 
     markers = []
+    other_rules = 0
     try:
         with open(arguments.markers) as lines:
             for number, line in enumerate(lines, 1):
@@ -241,6 +242,10 @@ def main():
                 elif match.group(1) == arguments.rule:
                     x1, y1, x2, y2 = map(float, match.groups()[1:])
                     markers.append((number, (min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))))
+                else:
+                    other_rules += 1
+                    faults.append(f"line {number} of {arguments.markers} is a marker of rule {match.group(1)}, "
+                                  f"which this check does not stand in for")
     except OSError as error:
         faults.append(f"cannot read {arguments.markers} ({error.strerror})")
     else:
@@ -268,7 +273,7 @@ def main():
     if len(faults) > SHOWN_FAULTS:
         print(f"check_bank_pads: FAIL, {len(faults) - SHOWN_FAULTS} more not shown")
     counts = (f"{len(markers)} {arguments.rule} markers, {on_pins} on bank M4 pins, "
-              f"{len(bank_shapes)} banks")
+              f"{other_rules} of other rules, {len(bank_shapes)} banks")
     if faults:
         print(f"check_bank_pads: FAIL, {counts}")
         sys.exit(1)

@@ -63,6 +63,13 @@ run short.log --markers "$work/short.txt" --top-def "$top_def" --slice-def "$sli
 expect "short line exits non-zero" test "$(status short.log)" -ne 0
 expect "short line fails" grep -q "^check_bank_pads: FAIL, line 1 of .* is not RULE" "$work/short.log"
 
+# Marker of another rule
+cat "$markers" > "$work/other.txt"
+awk '$1 == "M4.W.3" && !copied { $1 = "M2.S.1"; print; copied = 1 }' "$markers" >> "$work/other.txt"
+run other.log --markers "$work/other.txt" --top-def "$top_def" --slice-def "$slice_def"
+expect "other rule exits non-zero" test "$(status other.log)" -ne 0
+expect "other rule fails alone" test "$(grep -c 'which this check does not stand in for' "$work/other.log")" -eq 1
+
 # Missing DEF
 run missing.log --markers "$markers" --top-def "$work/absent.def" --slice-def "$slice_def"
 expect "missing DEF exits non-zero" test "$(status missing.log)" -ne 0
