@@ -273,6 +273,8 @@ proc split_slow_clock_leaves {limit cell {span 30}} {
 if {[file exists flow/$level/repair.tcl]} { source flow/$level/repair.tcl }
 
 global_route -start_incremental
+# A level's own steps on the routed database, such as the top's slice clock balance
+if {[llength [info procs repair_level]]} { repair_level }
 set cells_before [llength [$block getInsts]]
 if {!$hold_only} {
     if {[info exists repair(port_skew)]} { speed_late_port_leaves $repair(port_skew) $repair(port_skew_skipped) }
