@@ -481,8 +481,12 @@ module mvu_tb;
         u_directed.run_swap();
       "latency":
         u_directed.run_latency();
-      "reset_core":
+      "reset_core": begin
         u_resets.run_core();
+        u_resets.run_swap_at_reset();
+      end
+      "reset_swap":
+        u_resets.run_swap_at_reset();
       "reset_cfg":
         u_resets.run_config();
       "reset_order":

@@ -797,6 +797,183 @@ module mvu_tb_resets (
   endtask
 
   // ------------------------------------------------------------------
+  // Swap taken during a core reset
+  // ------------------------------------------------------------------
+
+  localparam int SWAP_CASES = 15;
+
+  bit         cfg_seen[longint];
+  logic [2:0] lite_seen[longint];
+
+  // Raises AWVALID and WVALID of a swap just after cfg_clk edge raise_edge and
+  // returns the edge at which the slave took it.
+  task automatic timed_swap(input longint raise_edge, output longint taken, output logic [1:0] resp);
+    longint raised;
+    bit     done;
+
+    if (mvu_tb.cycle > raise_edge - 2)
+      fail($sformatf("bench: a swap due after edge %0d cannot be raised at edge %0d", raise_edge, mvu_tb.cycle));
+    while (mvu_tb.cycle < raise_edge - 2)
+      @(negedge clk);
+
+    raised = -1;
+    fork
+      begin
+        @(posedge mvu_tb.s_axil_awvalid);
+        raised = mvu_tb.cycle;
+      end
+      mvu_tb.u_axil.write(REG_CBUF, 32'h2, 4'hF, resp, done);
+    join
+    taken = mvu_tb.u_axil.write_request;
+    if (raised != raise_edge || !done)
+      fail($sformatf("bench: swap raised after edge %0d, planned after %0d", raised, raise_edge));
+  endtask
+
+  // Holds rst_n alone low from just after fall_edge for length cycles of clk.
+  task automatic pulse_core(input longint fall_edge, input int length, output logic phase, output longint began,
+                            output longint released);
+    longint asserted;
+
+    while (mvu_tb.cycle < fall_edge - 1)
+      @(negedge clk);
+    mvu_tb.set_resets(1'b0, 1'b1, asserted);
+    phase = mvu_tb.cfg_phase;
+    if (asserted != fall_edge)
+      fail($sformatf("bench: rst_n fell after edge %0d, planned after %0d", asserted, fall_edge));
+
+    fork
+      mvu_tb.reset_begun(1'b1, asserted, began);
+      begin
+        repeat (length - 1)
+          @(posedge clk);
+        mvu_tb.set_resets(1'b1, 1'b1, released);
+      end
+    join
+  endtask
+
+  // Records, before each edge up to last_edge, whether it is a cfg_clk edge
+  // and the AXI4-Lite readies (aw, w, ar) that it sees.
+  task automatic watch_lite(input longint last_edge);
+    cfg_seen.delete();
+    lite_seen.delete();
+    while (mvu_tb.cycle < last_edge - 1) begin
+      sample_point();
+      cfg_seen[mvu_tb.cycle + 1]  = mvu_tb.cfg_phase === 1'b1;
+      lite_seen[mvu_tb.cycle + 1] = {mvu_tb.s_axil_awready, mvu_tb.s_axil_wready, mvu_tb.s_axil_arready};
+    end
+  endtask
+
+  // One core reset of length cycles, its pin falling while cfg_phase is at
+  // phase, with a swap taken at cfg_clk edge slot of the interval from the
+  // reset's first edge to the fall of the AXI4-Lite readies. lead is the
+  // number of edges from raising the valids to the handshake.
+  task automatic swap_case(input int length, input bit phase, input int slot, input int lead, inout int cases);
+    logic [31:0] active;
+    logic [1:0]  resp;
+    logic        fall_phase;
+    longint      first_cfg;
+    longint      fall_edge;
+    longint      began;
+    longint      lite_edge;
+    longint      target;
+    longint      taken;
+    longint      released;
+    string       where;
+
+    // plan from the next cfg_clk edge
+    do
+      sample_point();
+    while (mvu_tb.cfg_phase !== 1'b1);
+    first_cfg = mvu_tb.cycle + 1;
+    fall_edge = first_cfg + lead + 2 + phase;
+    lite_edge = fall_edge + 6 - phase;
+    target    = fall_edge + 2 + phase + 2 * slot;
+    where     = $sformatf("reset_swap, %0d-cycle core reset with cfg_phase %0d at the fall, swap taken at edge %0d",
+                          length, phase, target);
+
+    fork
+      watch_lite(lite_edge + 1);
+      timed_swap(target - lead, taken, resp);
+      pulse_core(fall_edge, length, fall_phase, began, released);
+    join
+
+    // edges as planned
+    if (fall_phase !== phase)
+      fail($sformatf("%s: cfg_phase was %b as rst_n fell", where, fall_phase));
+    for (longint e = began; e <= lite_edge + 1; e++)
+      if (cfg_seen[e] != ((e - first_cfg) % 2 == 0))
+        fail($sformatf("%s: cfg_phase %s edge %0d as a cfg_clk edge, against the plan", where,
+                       cfg_seen[e] ? "marked" : "did not mark", e));
+    if (taken != target)
+      fail($sformatf("%s: the slave took the swap at edge %0d instead (core reset began at %0d, readies due to fall at %0d)",
+                     where, taken, began, lite_edge));
+    if (resp !== RESP_OKAY)
+      fail($sformatf("%s: BRESP %0d", where, resp));
+
+    // readies up to the edge at which they fall, and low after it
+    for (longint e = began; e <= lite_edge; e++)
+      if (cfg_seen[e] && lite_seen[e][0] !== 1'b1)
+        fail($sformatf("%s: s_axil_arready low before edge %0d, ahead of edge %0d at which the readies fall", where,
+                       e, lite_edge));
+    if (lite_seen[lite_edge + 1] !== 3'b000)
+      fail($sformatf("%s: AXI4-Lite readies aw/w/ar %03b after edge %0d, the second cfg_clk edge after the core reset began at %0d",
+                     where, lite_seen[lite_edge + 1], lite_edge, began));
+
+    // lost swap, then one after the release
+    mvu_tb.u_player.reg_read(REG_CBUF, active);
+    if (active !== 32'h0)
+      fail($sformatf("%s: CBUF reads %08h after the release, expected ACTIVE cleared by the core reset", where, active));
+    mvu_tb.u_player.reg_write(REG_CBUF, 32'h2);
+    mvu_tb.u_player.reg_read(REG_CBUF, active);
+    if (active !== 32'h1)
+      fail($sformatf("%s: CBUF reads %08h after a swap written after the release, expected 1", where, active));
+    mvu_tb.u_player.reg_write(REG_CBUF, 32'h2);
+    mvu_tb.u_player.reg_check(REG_CBUF, 32'h0);
+
+    cases++;
+    $display("[%0t] %s: pin fell after edge %0d, reset began at %0d, released after %0d, readies fell at %0d; ACTIVE 0 after the release",
+             $time, where, fall_edge, began, released, lite_edge);
+  endtask
+
+  // Core resets of two to four cycles, the pin falling at either phase of
+  // cfg_clk, and a swap taken at each cfg_clk edge from the reset's first
+  // edge up to and including the edge at which the AXI4-Lite readies fall.
+  // Every such swap is lost.
+  task automatic run_swap_at_reset();
+    logic [1:0] resp;
+    longint     first_cfg;
+    longint     taken;
+    int         lead;
+    int         cases;
+
+    // handshake lead with no reset
+    mvu_tb.u_player.reg_check(REG_CBUF, 32'h0);
+    do
+      sample_point();
+    while (mvu_tb.cfg_phase !== 1'b1);
+    first_cfg = mvu_tb.cycle + 1;
+    timed_swap(first_cfg + 2, taken, resp);
+    lead = int'(taken - first_cfg - 2);
+    if (resp !== RESP_OKAY || lead < 2 || lead > 8 || lead % 2 != 0)
+      fail($sformatf("reset_swap: swap raised after edge %0d taken at edge %0d with BRESP %0d", first_cfg + 2, taken,
+                     resp));
+    mvu_tb.u_player.reg_check(REG_CBUF, 32'h1);
+    mvu_tb.u_player.reg_write(REG_CBUF, 32'h2);
+    mvu_tb.u_player.reg_check(REG_CBUF, 32'h0);
+
+    // sweep
+    cases = 0;
+    for (int length = 2; length <= 4; length++)
+      for (int phase = 0; phase < 2; phase++)
+        for (int slot = 0; slot < 3 - phase; slot++)
+          swap_case(length, phase[0], slot, lead, cases);
+    $display("[%0t] reset_swap: %0d of %0d swaps taken during a core reset were lost, a swap after each release took effect (handshake %0d edges after the valids)",
+             $time, cases, SWAP_CASES, lead);
+    if (cases != SWAP_CASES)
+      fail($sformatf("reset_swap: %0d of %0d cases ran", cases, SWAP_CASES));
+  endtask
+
+  // ------------------------------------------------------------------
   // Configuration reset alone
   // ------------------------------------------------------------------
 
