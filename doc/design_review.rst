@@ -515,3 +515,40 @@ the run and the check that cover the fix.
        top's routing, on the final views.
      - trial of the top's repair stage in run ``tenth_pass``
        (``check_port_clocks``)
+
+5. Findings in the RTL after layout
+===================================
+
+The following fault in the reset of the configuration path was found by
+working a short core reset through the RTL of the laid-out design. Its fix
+changes the top's own units alone, so the slice is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 33 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-46
+     - A core reset alone of two clk cycles begins at a cfg_clk edge while
+       a CBUF swap write waits. The AXI4-Lite readies follow the core reset
+       through a second synchronizer on cfg_clk and fall only four clk
+       edges later, so the write is accepted while the core is in reset.
+       The constant memory control takes the swap request at the next clk
+       edge, after its reset has ended, and ``CBUF.ACTIVE`` reads 1 after
+       the reset, where the interface specification (section 9.1) loses
+       the swap. Resets of up to four cycles fail at either phase. A core
+       reset that lasts one clk edge after a cfg_clk edge is never seen by
+       that synchronizer, so the readies do not fall at all.
+     - serious
+     - The constant memory control sets ``swap_block`` at a core reset,
+       clears it once the AXI4-Lite side has seen the reset, and drops
+       every swap request in between. The core reset is held over the next
+       cfg_clk edge (``core_hold_n``) before that synchronizer, so that no
+       core reset is missed. The readies still fall at the second cfg_clk
+       edge after the core reset begins.
+     - testbench run ``reset_swap`` (also inside ``reset_core``): fails
+       on the RTL before the fix (6 of 15 cases), passes after it
