@@ -551,4 +551,6 @@ changes the top's own units alone, so the slice is unchanged.
        core reset is missed. The readies still fall at the second cfg_clk
        edge after the core reset begins.
      - testbench run ``reset_swap`` (also inside ``reset_core``): fails
-       on the RTL before the fix (6 of 15 cases), passes after it
+       on the RTL before the fix (6 of 15 cases), passes after it. The core
+       reset of one clk edge is not covered, because a pin pulse of two
+       cycles always gives a core reset of two edges in simulation.
