@@ -351,7 +351,7 @@ module mvu_tb;
         if (config_low_edges == 2)
           config_begin = edge_number;
       end
-    end else begin
+    end else if (cfg_edge) begin
       config_low_edges = 0;
     end
   endtask
@@ -360,8 +360,12 @@ module mvu_tb;
     return !rst_n && core_low_edges >= 2;
   endfunction
 
+  // The pin of a two-cycle configuration reset can rise a quarter cycle after
+  // the edge at which the reset begins, before any sample point. The reset is
+  // taken as held up to the next cfg_clk edge, which its synchronizer
+  // reaches before it can release.
   function automatic bit config_held();
-    return !cfg_rst_n && config_low_edges >= 2;
+    return config_low_edges >= 2;
   endfunction
 
   function automatic bit lite_held();
@@ -487,8 +491,12 @@ module mvu_tb;
       end
       "reset_swap":
         u_resets.run_swap_at_reset();
-      "reset_cfg":
+      "reset_cfg": begin
         u_resets.run_config();
+        u_resets.run_swap_at_config_reset();
+      end
+      "reset_cfg_swap":
+        u_resets.run_swap_at_config_reset();
       "reset_order":
         u_resets.run_order();
       default:

@@ -804,6 +804,7 @@ module mvu_tb_resets (
 
   bit         cfg_seen[longint];
   logic [2:0] lite_seen[longint];
+  logic       bvalid_seen[longint];
 
   // Raises AWVALID and WVALID of a swap just after cfg_clk edge raise_edge and
   // returns the edge at which the slave took it.
@@ -851,15 +852,17 @@ module mvu_tb_resets (
     join
   endtask
 
-  // Records, before each edge up to last_edge, whether it is a cfg_clk edge
-  // and the AXI4-Lite readies (aw, w, ar) that it sees.
+  // Records, before each edge up to last_edge, whether it is a cfg_clk edge,
+  // and the AXI4-Lite readies (aw, w, ar) and bvalid that it sees.
   task automatic watch_lite(input longint last_edge);
     cfg_seen.delete();
     lite_seen.delete();
+    bvalid_seen.delete();
     while (mvu_tb.cycle < last_edge - 1) begin
       sample_point();
-      cfg_seen[mvu_tb.cycle + 1]  = mvu_tb.cfg_phase === 1'b1;
-      lite_seen[mvu_tb.cycle + 1] = {mvu_tb.s_axil_awready, mvu_tb.s_axil_wready, mvu_tb.s_axil_arready};
+      cfg_seen[mvu_tb.cycle + 1]    = mvu_tb.cfg_phase === 1'b1;
+      lite_seen[mvu_tb.cycle + 1]   = {mvu_tb.s_axil_awready, mvu_tb.s_axil_wready, mvu_tb.s_axil_arready};
+      bvalid_seen[mvu_tb.cycle + 1] = mvu_tb.s_axil_bvalid;
     end
   endtask
 
@@ -1284,6 +1287,190 @@ module mvu_tb_resets (
           fail($sformatf("AXI4 read beat %0d beside a configuration reset gave %064h RRESP %0d", i, back[i], resps[i]));
       round++;
     end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Swap taken at a configuration reset
+  // ------------------------------------------------------------------
+
+  localparam int CONFIG_SWAP_CASES = 8;
+
+  // Holds cfg_rst_n alone low from just after fall_edge for length cycles of
+  // cfg_clk, and drops the AXI4-Lite requests once the reset has begun.
+  task automatic pulse_config(input longint fall_edge, input int length, output logic phase, output longint began,
+                              output longint released);
+    longint asserted;
+
+    while (mvu_tb.cycle < fall_edge - 1)
+      @(negedge clk);
+    mvu_tb.set_resets(1'b1, 1'b0, asserted);
+    phase = mvu_tb.cfg_phase;
+    if (asserted != fall_edge)
+      fail($sformatf("bench: cfg_rst_n fell after edge %0d, planned after %0d", asserted, fall_edge));
+
+    fork
+      begin
+        mvu_tb.reset_begun(1'b0, asserted, began);
+        mvu_tb.u_axil.drop();
+      end
+      begin
+        repeat (2 * length - 1)
+          @(posedge clk);
+        mvu_tb.set_resets(1'b1, 1'b1, released);
+      end
+    join
+  endtask
+
+  // One configuration reset of length cfg_clk cycles, its pin falling while
+  // cfg_phase is at phase, with ACTIVE at start and a swap taken at the
+  // cfg_clk edge before the reset's first edge, or at that edge when at_edge
+  // is set. lead is as in swap_case.
+  task automatic config_swap_case(input int length, input bit phase, input bit at_edge, input logic start,
+                                  input int lead, inout int cases);
+    logic [31:0] active;
+    logic [31:0] expected;
+    logic [1:0]  resp;
+    logic        fall_phase;
+    longint      first_cfg;
+    longint      fall_edge;
+    longint      planned_begin;
+    longint      began;
+    longint      target;
+    longint      raised;
+    longint      taken;
+    longint      released;
+    longint      last_edge;
+    bit          done;
+    string       moment;
+    string       where;
+
+    // known ACTIVE
+    mvu_tb.u_player.reg_read(REG_CBUF, active);
+    if (active[0] !== start)
+      mvu_tb.u_player.reg_write(REG_CBUF, 32'h2);
+    mvu_tb.u_player.reg_check(REG_CBUF, {31'd0, start});
+
+    // plan from the next cfg_clk edge
+    do
+      sample_point();
+    while (mvu_tb.cfg_phase !== 1'b1);
+    first_cfg     = mvu_tb.cycle + 1;
+    fall_edge     = first_cfg + lead + 2 + phase;
+    planned_begin = fall_edge + 4 - phase;
+    target        = at_edge ? planned_begin : planned_begin - 2;
+    last_edge     = fall_edge + 2 * length + 14;
+    moment        = at_edge ? "as the reset begins" : "one cfg_clk edge before it";
+    where         = $sformatf("reset_cfg, configuration reset of %0d cfg_clk cycles with cfg_phase %0d at the fall, swap taken at edge %0d %s",
+                              length, phase, target, moment);
+
+    // The B response is held back, so that in the early case it is still
+    // pending when the reset begins and must be dropped.
+    raised = -1;
+    mvu_tb.u_axil.bready_delay = 1000;
+    fork
+      watch_lite(last_edge);
+      begin
+        while (mvu_tb.cycle < target - lead - 2)
+          @(negedge clk);
+        fork
+          begin
+            @(posedge mvu_tb.s_axil_awvalid);
+            raised = mvu_tb.cycle;
+          end
+          mvu_tb.u_axil.write(REG_CBUF, 32'h2, 4'hF, resp, done);
+        join
+      end
+      pulse_config(fall_edge, length, fall_phase, began, released);
+    join
+    mvu_tb.u_axil.bready_delay = 0;
+    taken = mvu_tb.u_axil.write_request;
+
+    // edges as planned
+    if (fall_phase !== phase)
+      fail($sformatf("%s: cfg_phase was %b as cfg_rst_n fell", where, fall_phase));
+    if (began != planned_begin)
+      fail($sformatf("%s: the configuration reset began at edge %0d, planned at %0d", where, began, planned_begin));
+    for (longint e = first_cfg + 1; e <= last_edge; e++)
+      if (cfg_seen[e] != ((e - first_cfg) % 2 == 0))
+        fail($sformatf("%s: cfg_phase %s edge %0d as a cfg_clk edge, against the plan", where,
+                       cfg_seen[e] ? "marked" : "did not mark", e));
+    if (raised != target - lead)
+      fail($sformatf("bench: swap raised after edge %0d, planned after %0d", raised, target - lead));
+    if (taken != target)
+      fail($sformatf("%s: the slave took the swap at edge %0d instead (pin fell after edge %0d, reset began at %0d)",
+                     where, taken, fall_edge, began));
+
+    // bvalid pending up to the reset in the early case, then low; readies low until the release
+    if (!at_edge && bvalid_seen[began] !== 1'b1)
+      fail($sformatf("%s: s_axil_bvalid %b before edge %0d, with the response to the swap taken at edge %0d pending",
+                     where, bvalid_seen[began], began, target));
+    for (longint e = began + 1; e <= last_edge; e++)
+      if (bvalid_seen[e] !== 1'b0)
+        fail($sformatf("%s: s_axil_bvalid %b before edge %0d, after the configuration reset began at edge %0d (released after %0d)",
+                       where, bvalid_seen[e], e, began, released));
+    for (longint e = began + 1; e <= released; e++)
+      if (lite_seen[e] !== 3'b000)
+        fail($sformatf("%s: AXI4-Lite readies aw/w/ar %03b before edge %0d, inside the configuration reset (edges %0d to %0d)",
+                       where, lite_seen[e], e, began, released));
+
+    // the early swap took effect, the one at the reset's first edge was lost
+    expected = {31'd0, at_edge ? start : !start};
+    mvu_tb.u_player.reg_read(REG_CBUF, active);
+    if (active !== expected)
+      fail($sformatf("%s: CBUF reads %08h after the release, expected %08h (ACTIVE %0d before the swap; pin fell after edge %0d, swap taken at %0d, reset began at %0d, released after %0d)",
+                     where, active, expected, start, fall_edge, taken, began, released));
+    if (active[0] !== start) begin
+      mvu_tb.u_player.reg_write(REG_CBUF, 32'h2);
+      mvu_tb.u_player.reg_check(REG_CBUF, {31'd0, start});
+    end
+
+    cases++;
+    $display("[%0t] %s: pin fell after edge %0d, reset began at %0d, released after %0d; ACTIVE %0d before, %0d after",
+             $time, where, fall_edge, began, released, start, active[0]);
+  endtask
+
+  // Configuration resets of two and three cfg_clk cycles, the pin falling at
+  // either phase of cfg_clk, and a swap taken at the cfg_clk edge before the
+  // reset's first edge, which takes effect, or at that edge, which is lost.
+  // Each kind of case starts once from either value of ACTIVE.
+  task automatic run_swap_at_config_reset();
+    logic [31:0] entry;
+    logic [31:0] active;
+    logic [1:0]  resp;
+    longint      first_cfg;
+    longint      taken;
+    int          lead;
+    int          cases;
+
+    // handshake lead with no reset
+    mvu_tb.u_player.reg_read(REG_CBUF, entry);
+    do
+      sample_point();
+    while (mvu_tb.cfg_phase !== 1'b1);
+    first_cfg = mvu_tb.cycle + 1;
+    timed_swap(first_cfg + 2, taken, resp);
+    lead = int'(taken - first_cfg - 2);
+    if (resp !== RESP_OKAY || lead < 2 || lead > 8 || lead % 2 != 0)
+      fail($sformatf("reset_cfg: swap raised after edge %0d taken at edge %0d with BRESP %0d", first_cfg + 2, taken,
+                     resp));
+    mvu_tb.u_player.reg_check(REG_CBUF, {31'd0, !entry[0]});
+
+    // sweep
+    cases = 0;
+    for (int length = 2; length <= 3; length++)
+      for (int phase = 0; phase < 2; phase++)
+        for (int at_edge = 0; at_edge < 2; at_edge++)
+          config_swap_case(length, phase[0], at_edge[0], (length + phase) % 2 == 1, lead, cases);
+    $display("[%0t] reset_cfg: %0d of %0d swaps at a configuration reset ran, those taken before its first edge took effect and those at it were lost",
+             $time, cases, CONFIG_SWAP_CASES);
+    if (cases != CONFIG_SWAP_CASES)
+      fail($sformatf("reset_cfg: %0d of %0d swap cases ran", cases, CONFIG_SWAP_CASES));
+
+    // ACTIVE as found
+    mvu_tb.u_player.reg_read(REG_CBUF, active);
+    if (active[0] !== entry[0])
+      mvu_tb.u_player.reg_write(REG_CBUF, 32'h2);
+    mvu_tb.u_player.reg_check(REG_CBUF, entry);
   endtask
 
   // ------------------------------------------------------------------

@@ -12,7 +12,7 @@ cd "$(dirname "$0")/.."
 out=${BENCH_OUT:-build/bench}
 rtl_dir=${BENCH_RTL:-rtl}
 period_ns=1.25
-all_runs=(smoke access arith hazards axi workload backpressure swap latency reset_core reset_swap reset_cfg reset_order)
+all_runs=(smoke access arith hazards axi workload backpressure swap latency reset_core reset_swap reset_cfg reset_cfg_swap reset_order)
 runs=("$@")
 if [ $# -eq 0 ]; then
   runs=("${all_runs[@]}")
