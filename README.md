@@ -86,8 +86,11 @@ route +34.4 ps, 0 violations, 1 h 18 min from synthesis on 8 threads).
 
 ### RTL freeze
 
-The RTL is frozen at commit 6690002, the last commit that changed `rtl/`.
-Coverage (100% of lines and branches at the slice, 100% of lines and 99.7%
+The RTL is frozen at commit 21469b0, the last commit that changed `rtl/`.
+That commit changed the top's reset of the configuration path alone
+(design review, DR-46): a CBUF swap accepted between the start of a short
+core reset and the fall of the AXI4-Lite readies took effect after the
+reset. The slice's RTL is unchanged since commit 6690002. Coverage (100% of lines and branches at the slice, 100% of lines and 99.7%
 of branches at the top) and mutation runs are part of `make ci`. From here
 an RTL change needs a reason from a report, a review or a failing test. The
 top's reduction paths missed setup by 95.4 ps after routing in run
@@ -114,7 +117,7 @@ names the run that made it; runs are recorded in `runs/`.
 | outline | 5:1, slices at 52% | 623.916 x 124.740 um (5.002:1); slice 117.504 x 124.740 um at 51.5% routed | `third_pass` |
 | channels between slices | at most 12 um | 9.99 um | `fifth_pass` |
 | SLVT share | at most 35% of cells | slice 9.8% (`ninth_pass`), top 7.4% (`eighth_pass`) routed | `ninth_pass`, `eighth_pass` |
-| testbench | 12 runs, mutants 85% all and 70% control | 12 passed; mutants 96.7% and 85.0% at the slice, 96.7% and 100% at the top, on the testbench of commit 2d80ef8 | `seventh_pass` |
+| testbench | 12 runs, mutants 85% all and 70% control | 12 sign-off runs passed, with the swap sweeps of DR-46 inside `reset_core` and `reset_cfg` (14 runs in `tb/run_bench.sh`); mutants 96.7% and 85.0% at the slice, 96.7% and 100% at the top, on the testbench of commit 2d80ef8; at the top, mutants, bench and coverage pass again on commit 9775275 | `seventh_pass`, `signoff run --only` |
 | coverage | 90% of lines and branches | slice 100% of lines and branches (`second_pass`); top 100% of lines and 99.7% of branches (`seventh_pass`) | `second_pass`, `seventh_pass` |
 | reset | no control output unknown after reset | passed for six release orders, fails as it must on an unknown reset | `scripts/reset_xcheck.sh` |
 | IR drop | 1.6% top, 0.4% slice per rail | top 1.17% VDD, 1.39% VSS at 175.6 mW, fed at its bump pads (`eighth_pass`); slice 0.27% at 34.3 mW, fed at the top's via-stack landings (`ninth_pass`) | `ninth_pass`, `eighth_pass` |
@@ -153,7 +156,7 @@ and is not committed.
 | Command | Effect |
 |---|---|
 | `make ci` | the landing checks (the test command of CI, about 20 minutes on 15 cores): model tests, four-state reset check, `signoff` lock, design, bench, coverage and mutants at both levels, the slice through placement with its early sign-off and floorplan check, and the top's early sign-off |
-| `bash tb/run_bench.sh` | builds the testbench in Verilator and plays all twelve runs |
+| `bash tb/run_bench.sh` | builds the testbench in Verilator and plays all fourteen runs (the twelve of sign-off, and the swap sweeps `reset_swap` and `reset_cfg_swap` alone) |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
 | `make signoff` | both levels from a clean checkout to GDS and views, each level's whole `signoff` run and its own checks (hours) |
 | `make finish LEVEL=mvu_slice` | one level through a stage (`synth`, `floorplan`, `global_place`, `place`, `clock`, `route`, `repair`, `eco`, `finish`); `eco` runs the post-route ECO rounds (one round, `eco`, at the slice, to `eco4` and the flavour swap `vt_eco` at the top); `make views` writes a finished level's LEF and Liberty, one corner a session |
