@@ -63,9 +63,10 @@ before it and writes its own to ``build/LEVEL/``.
      - Global route, antenna check, detailed route, OpenRCX extraction.
    * - ``repair``
      - ``repair.tcl``, ``run_repair.sh``
-     - On the extracted routes: late port leaves, slow clock leaves, slow
-       loads, design, setup and hold repair. Only new and resized cells are
-       legalized, and touched nets are routed again.
+     - On the extracted routes: the level's own steps (at the top, the
+       slices' clock pins balanced again), late port leaves, slow clock
+       leaves, slow loads, design, setup and hold repair. Only new and
+       resized cells are legalized, and touched nets are routed again.
    * - ``eco``, ``eco2`` to ``eco4``
      - ``repair.tcl``, ``run_repair.sh``
      - The repair again, each round from the round before, at the corners
@@ -81,7 +82,7 @@ before it and writes its own to ``build/LEVEL/``.
      - ``views.tcl``
      - Abstract and Liberty at SS, TT and FF, one corner a session.
 
-The slice's ECO rounds end at ``eco3`` and the top's at ``vt_eco``. The
+The slice's ECO rounds end at ``eco`` and the top's at ``vt_eco``. The
 repair and ECO stages start again from their input database when the
 detailed route stops on a pin without an access point (DRT-1231), with that
 pin's net unrouted, at most five times.
@@ -263,7 +264,11 @@ by query, so a new level needs no change to them.
        whether detailed routing may take on overflow.
    * - ``flow/LEVEL/repair.tcl``
      - Optional. Repair steps of the level's own, read by every repair and
-       ECO round. Neither MVU level has one.
+       ECO round, in a proc ``repair_level`` that runs once the incremental
+       global route has started. The top's measures each slice's clock pin
+       on the extracted wires and the final slice views, and adds buffers
+       after the last buffer of an early slice's chain while that brings
+       the slice's registers nearer the top registers' mean at SS and FF.
    * - ``signoff/LEVEL.toml``, ``LEVEL.limits.toml``
      - Sign-off configuration and its limits.
 
