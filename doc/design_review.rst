@@ -383,8 +383,8 @@ the plan, and what became of each, are listed below.
 
 The records of runs ``eighth_pass`` (DR-36 to DR-39), ``ninth_pass``
 (DR-40 to DR-43) and ``tenth_pass`` (DR-44 and DR-45) showed the following
-faults in the flow and the clock trees. The RTL was not changed for any of them. Each row names
-the run and the check that cover the fix.
+faults in the flow and the clock trees. The RTL was not changed for any of
+them. Each row names the run and the check that cover the fix.
 
 .. list-table::
    :header-rows: 1
@@ -500,8 +500,12 @@ the run and the check that cover the fix.
        violations from its fourth iteration on in a trial and left 11
        after 24 iterations where the run left 336, but at +5.6 ps of setup
        against the 10 ps margin; the slice's flow now takes it (run record
-       ``tenth_pass``, section 2.2).
-     - run ``tenth_pass``, route and repair stages
+       ``tenth_pass``, section 2.2). In run ``eleventh_pass`` the route
+       stage with the padding left the same 11, at +5.6 ps, and took
+       4 h 8 min on 8 threads, its last ten iterations each on one or two
+       threads in that strip. The crowding itself stays open.
+     - runs ``tenth_pass`` and ``eleventh_pass``, route stage; repair and
+       ECO stages not yet run to the end
    * - DR-45
      - The top's stages up to routing now read the slice's clock-stage
        views, so that they run beside the slice. Those views gave 13 ps
@@ -511,10 +515,16 @@ the run and the check that cover the fix.
        registers' mean at SS against the 30 ps allowance, their clock pins
        57 to 63 ps earlier than the clock stage had estimated.
      - serious
-     - Open: the slices' clock chains must be balanced again after the
-       top's routing, on the final views.
-     - trial of the top's repair stage in run ``tenth_pass``
-       (``check_port_clocks``)
+     - The top's first repair round measures each slice on the route
+       stage's SPEF and the final slice views and adds buffers after an
+       early slice's chain (``flow/mvu/repair.tcl``). In a trial on the
+       clock-stage views it took ``u_slice2`` from -86.7 to -2.6 ps at SS
+       by its own measure, and the check then read the slices at -31.2 to
+       -16.6 ps at SS and -6.3 to +5.5 ps at FF (run record
+       ``eleventh_pass``, section 3.2). Open until the final views.
+     - trials of the top's repair stage in runs ``tenth_pass`` and
+       ``eleventh_pass`` (``check_port_clocks``); not yet run on final
+       slice views
 
 5. Findings in the RTL after layout
 ===================================

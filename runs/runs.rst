@@ -523,6 +523,25 @@ Overflow comes from global routing and DRC from detailed routing.
      - 0
      - 77827
 
+   * - `eleventh_pass`_
+     - mvu_slice
+     - detailed route (24 iterations) with hold buffer padding
+     - +5.6
+     - 0
+     - +5.8
+     - 0
+     - 11
+     - 14657
+   * - `eleventh_pass`_
+     - mvu
+     - detailed route on the slice's clock-stage views, RTL of 21469b0
+     - +25.2
+     - 0
+     - -35.8
+     - 0
+     - 0
+     - 77827
+
 .. _slice_placement: slice_placement.rst
 .. _top_placement: top_placement.rst
 .. _clean_placement: clean_placement.rst
@@ -537,3 +556,4 @@ Overflow comes from global routing and DRC from detailed routing.
 .. _eighth_pass: eighth_pass.rst
 .. _ninth_pass: ninth_pass.rst
 .. _tenth_pass: tenth_pass.rst
+.. _eleventh_pass: eleventh_pass.rst
