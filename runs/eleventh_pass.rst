@@ -134,11 +134,10 @@ run ``tenth_pass`` took 1 h 18 min on 8 threads.
 3.2 Slice clock balance after routing, trial
 --------------------------------------------
 
-Commit 1b3cd9d and ``flow/mvu/repair.tcl`` (committed with this record's
-figures) have the top's first repair round measure each slice's clock pin
-on the route stage's SPEF and the slice views, and add BUFx12 buffers after
-the last buffer of an early slice's chain while that brings its registers
-nearer the top registers' mean at SS and FF alike. The round was run as a
+Commits 1b3cd9d and 3fb8a99 have the top's first repair round measure each
+slice's clock pin on the route stage's SPEF and the slice views, and add
+BUFx12 buffers after the last buffer of an early slice's chain while that
+brings its registers nearer the top registers' mean at SS and FF alike. The round was run as a
 trial on this run's routed top, with the slice's clock-stage views standing
 in for final ones (``flow/run_repair.sh route repair`` on 7 threads, from
 19:22 to 21:02 beside the slice, in a build folder of its own). The
