@@ -199,6 +199,13 @@ the ECO rounds, which this trial did not run. The output-port registers
 spread 64.1 ps at SS (2 outside the allowance) and 59.9 ps at FF (3
 outside), and 5 input-port registers stand outside it at FF.
 
+The trial's repaired top is shown below (``scripts/layout_boxes.tcl`` and
+``scripts/layout_image.py`` on its database): the four slices as abstracts
+(orange) and the top's cells in the middle around the two constant-memory
+macros.
+
+.. image:: eleventh_top_repair_trial.png
+
 4. RTL, testbench and documents
 ===============================
 
