@@ -21,24 +21,26 @@ routed slice of run `ninth_pass` is in `runs/slice_final.png`.
 
 ## Status
 
-The design is **not signed off**. The figures below come from run
+The design is **not signed off**. The sign-off figures below come from run
 `ninth_pass` for the slice (`runs/ninth_pass.rst`, flow of commit 85451e4,
 figures recorded at the commit that adds that record) and from run
-`eighth_pass` for the top (`runs/eighth_pass.rst`). Run `tenth_pass`
-(`runs/tenth_pass.rst`, slice from commit 302f9cb, top from commit 42c41ef)
-was meant as the closing run and did not reach sign-off at either level:
-the slice's stages closed to their margins through detailed routing
-(placement +175.6 ps, clock stage +88.6 ps with 1,726 hold buffers, global
-route +22.5 ps, detailed route +13.2 ps), but its detailed route took
-2 h 54 min and left 336 violations in one crowded strip beside the pin wall,
-and its post-route repair's route stalled at about 460. The top was placed
-and routed beside the slice on the slice's clock-stage views (detailed
-route +34.4 ps, 0 violations, 1 h 18 min from synthesis on 8 threads).
+`eighth_pass` for the top (`runs/eighth_pass.rst`), which was built on the
+RTL before commit 21469b0. That commit changed the top's own reset of the
+configuration path (DR-46), so the top's sign-off figures are not yet those
+of the current RTL. Run `eleventh_pass` (`runs/eleventh_pass.rst`, slice
+from commit 2cb3de8, top from commit 21469b0, whose slice flow is the same)
+rebuilt both levels and did not reach sign-off at either: the top on the
+new RTL was placed and routed on the slice's clock-stage views (detailed
+route +25.2 ps against its 15 ps margin, 0 violations), and the slice's
+detailed route, with a free site beside every hold buffer, left 11
+violations (336 in run `tenth_pass`) at +5.6 ps against its 10 ps margin
+after 4 h 8 min, so its post-route repair was still running when the run
+was stopped. The figures in this section are those of commit fd69bd3.
 
 * Closed: specification, reference model, RTL of both levels, the
-  self-checking testbench (12 runs, passing, with mutation and coverage
+  self-checking testbench (12 sign-off runs, passing, with mutation and coverage
   checks, both in CI), constraints by level and mode, the four-state reset
-  check. The RTL is frozen at commit 6690002 (below).
+  check. The RTL is frozen at commit 21469b0 (below).
 * The slice (`ninth_pass`): SIGNOFF FAIL with 27 checks passing, setup
   +15.8 ps at SS and hold +8.8 ps at FF among them. One register clock pin
   (`u_vmem.bank_ce[2]`) sees 64.8 ps of slew at TT against 60 ps, and the
@@ -69,18 +71,20 @@ route +34.4 ps, 0 violations, 1 h 18 min from synthesis on 8 threads).
   input-port registers spread 82.7 ps at SS against the 30 ps allowance.
 * `make handoff` writes the hand-off views of both levels with a manifest;
   it has not been run, since the top has no final database on this flow.
-* Build time: `make signoff` now starts the top once the slice's clock
-  stage has written its views, so the top's placement and routing run
-  beside the slice's. In a trial of the top's repair stage on the routed
-  slice's views two slices stood 32.6 and 61.0 ps early at SS against the
-  30 ps allowance, mostly from the top's own clock routing (the early views
-  give 13 ps less insertion); the slices must be balanced again after the
-  top's routing before `top_port_clocks` can close (design review, DR-45).
-  The slice's slow detailed route (DR-44) is open and is the longest stage:
-  hold buffers are now legalized with a free site on each side, which in a
-  trial on the `tenth_pass` placement left 11 violations after the route
-  stage's 24 iterations, against 336, but ended that stage 4.4 ps under its
-  setup margin; it is not yet judged past the route stage.
+* Build time: `make signoff` starts the top once the slice's clock stage
+  has written its views, so the top's placement and routing run beside the
+  slice's. The top's first repair round now balances the slices' clock
+  pins again on the extracted wires (DR-45). In a trial on the clock-stage
+  views it put the slices at -31.2 to -16.6 ps from the top registers' mean
+  at SS and -6.3 to +5.5 ps at FF against the 30 ps allowance, where the
+  same trial without it read -61.0 ps; it has not run on final slice views.
+  The slice's detailed route (DR-44) is the longest stage: the hold buffer
+  padding cut its violations to 11, but its last iterations run on one or
+  two threads in the crowded strip beside the pin wall.
+* `signoff/pending` narrows the slice's clock row to its slew items and the
+  top's DRC row to rule M4.W.3, and `make own-checks` at the top now runs
+  `check-bank-pads`, which fails on a marker of any other rule; neither has
+  been judged in a whole run yet.
 * Every check that a whole run did not pass stands in `signoff/pending`
   with its figure.
 
@@ -101,7 +105,9 @@ by ECO rounds, the top meets setup by 8.0 ps in the clean build of run
 ## Targets and results
 
 The following table compares each target with its measured figure. A figure
-names the run that made it; runs are recorded in `runs/`.
+names the run that made it; runs are recorded in `runs/`. The top's layout
+figures come from run `eighth_pass`, on the RTL before commit 21469b0, and
+no top has been signed off on the current RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
