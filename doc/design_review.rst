@@ -503,7 +503,8 @@ them. Each row names the run and the check that cover the fix.
        ``tenth_pass``, section 2.2). In run ``eleventh_pass`` the route
        stage with the padding left the same 11, at +5.6 ps, and took
        4 h 8 min on 8 threads, its last ten iterations each on one or two
-       threads in that strip. The crowding itself stays open.
+       threads in that strip, and the post-route repair's route fell only
+       to 264 after 7 iterations. The crowding itself stays open.
      - runs ``tenth_pass`` and ``eleventh_pass``, route stage; repair and
        ECO stages not yet run to the end
    * - DR-45

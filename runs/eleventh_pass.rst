@@ -73,7 +73,8 @@ after routing. Times are wall-clock times from the databases' dates.
      -
      - 10 ps
      -
-     - stopped in its detailed route
+     - stopped in its detailed route after 7 iterations (1,918, 875, 798,
+       321, 302, 279, 264 violations), from 20:38 to 21:50
 
 The hold buffer padding of commit a67c959 took the route stage's
 violations from 336 (run ``tenth_pass``) to 11, in the same strip beside
@@ -83,7 +84,11 @@ threads beside the top, against 2 h 54 min on 12 threads in run
 ``tenth_pass``. The first four iterations took 19 to 21 min each, and from
 the 14th on, with under 100 violations left in the strip, each iteration
 ran on one or two threads for 7 to 18 min. The stage ended at +5.6 ps of
-setup against its 10 ps margin, as in the trial (DR-44).
+setup against its 10 ps margin, as in the trial (DR-44). The post-route
+repair's detailed route then met 1,918 violations in its first iteration
+and fell only to 264 by its seventh, as the repair of run ``tenth_pass``
+stalled at about 460 without the padding, so the padding alone does not
+clear the strip once the repair's cells and rerouted nets are added.
 
 3. Top
 ======

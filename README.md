@@ -34,8 +34,10 @@ new RTL was placed and routed on the slice's clock-stage views (detailed
 route +25.2 ps against its 15 ps margin, 0 violations), and the slice's
 detailed route, with a free site beside every hold buffer, left 11
 violations (336 in run `tenth_pass`) at +5.6 ps against its 10 ps margin
-after 4 h 8 min, so its post-route repair was still running when the run
-was stopped. The figures in this section are those of commit fd69bd3.
+after 4 h 8 min. Its post-route repair's route fell only to 264
+violations in 7 iterations and was stopped with the run. The figures in
+this section are those of `runs/eleventh_pass.rst` as committed with this
+paragraph.
 
 * Closed: specification, reference model, RTL of both levels, the
   self-checking testbench (12 sign-off runs, passing, with mutation and coverage
