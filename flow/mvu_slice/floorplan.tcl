@@ -118,11 +118,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch [expr {2 * $row_height}]
 add_pdn_stripe -grid core -layer M5 -width $power(strap_width) -spacing $power(strap_spacing) \
     -pitch $power(strap_pitch) -offset $power(strap_offset) -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
-# Two cuts a rail in each stack. The kit's full arrays (six V2 cuts, four V3)
-# left an M3 pad 0.198 um wide at every rail under every strap, six M3 tracks
-# of each strap closed to any wire that crosses a rail, and the detailed
-# route's last violations stood against those pads beside the pin wall.
-add_pdn_connect -grid core -layers {M2 M5} -max_columns $power(stack_cuts)
+add_pdn_connect -grid core -layers {M2 M5}
 
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells $floorplan(bank_master) \
     -halo [lrepeat 4 $floorplan(halo)]

@@ -44,7 +44,6 @@ set power(strap_width)   0.216
 set power(strap_spacing) 0.096
 set power(strap_pitch)   2.88
 set power(strap_offset)  1.44
-set power(stack_cuts)    2
 
 # ------------------------------------------------------------------
 # Setup margins
