@@ -312,6 +312,45 @@ if {[info exists clock(split_masters)]} {
     }
 }
 close $split_report
+
+# ------------------------------------------------------------------
+# Early clock gates
+# ------------------------------------------------------------------
+
+# A clock gate that a level names is driven from the net above its leaf
+# buffer, so that its registers come one tree level earlier. The builder
+# puts a gate's own subtree after a leaf of the main tree, and its
+# registers then stand late against the registers' mean.
+set early_report [open $reports/clock.early_gates.txt w]
+if {[info exists clock(early_gates)]} {
+    foreach name $clock(early_gates) {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { error "clock: no clock gate $name" }
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "clock: $name has no connected CLK" }
+        set leaf [$iterm getNet]
+        set driver ""
+        foreach other [$leaf getITerms] {
+            if {[$other isOutputSignal]} { set driver [$other getInst] }
+        }
+        if {$driver eq "" || [[$driver getMaster] getName] ni [concat $clock(buffers) $clock(root_buffer)]} {
+            error "clock: $name is not driven by a tree buffer"
+        }
+        set parent ""
+        foreach pin [$driver getITerms] {
+            if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} { set parent [$pin getNet] }
+        }
+        if {$parent eq ""} { error "clock: [$driver getName] has no input net" }
+        $iterm disconnect
+        $iterm connect $parent
+        if {[llength [$leaf getITerms]] == 1} {
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $leaf
+        }
+        puts $early_report [format "%-40s from %s, leaf %s" $name [$parent getName] [$leaf getName]]
+    }
+}
+close $early_report
 set tree_cells [expr {[llength [$block getInsts]] - $cells_before}]
 
 # ------------------------------------------------------------------

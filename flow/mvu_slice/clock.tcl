@@ -29,6 +29,12 @@ set clock(split_masters) {fakeram_256x64}
 # run ninth_pass).
 set clock(split_from_parent) 1
 
+# The column write registers' gate is driven one tree level earlier. Behind
+# it the 256 registers stood 17.1 ps after the registers' mean at FF (up to
+# 27.8 ps), and their paths from col_wr_in took 1,045 of the clock stage's
+# 1,726 hold buffers beside the pin wall (run eleventh_pass).
+set clock(early_gates) {u_regcol.u_w_vector_gate.u_cell}
+
 # Hold is repaired past zero because the flat timing of both levels reads
 # hold inside the slice a few picoseconds worse than the slice alone. With
 # 6 ps, sign-off still read -8.0 ps at FF on three scan paths (run
