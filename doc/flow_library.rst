@@ -53,7 +53,8 @@ before it and writes its own to ``build/LEVEL/``.
      - ``clock.tcl``, ``clock_blocks.tcl``, ``scan_order.tcl``
      - Clock tree, macro clock pins on a branch from the root or on the
        register tree, split leaves beyond macros (in the slice driven from
-       the net above the leaf's driver), hardened blocks and early pins
+       the net above the leaf's driver), named clock gates driven from the
+       net above their leaf buffer (slice), hardened blocks and early pins
        driven from the tree (top), scan chains ordered by clock leaf,
        setup repair to the clock margin, hold repair with the hold buffers
        legalized with free sites beside them where a level asks for it
@@ -256,8 +257,8 @@ by query, so a new level needs no change to them.
        power grid and pins.
    * - ``flow/LEVEL/clock.tcl``
      - Tree buffers, macro clock pins and their branch buffers, cluster
-       size, split masters and where split buffers are driven from, the scan
-       order bin, hold buffers and hold margin, and at the top the block
+       size, split masters and where split buffers are driven from, clock
+       gates driven one level earlier, the scan order bin, hold buffers and hold margin, and at the top the block
        clock chains.
    * - ``flow/LEVEL/route.tcl``
      - Global-route derating by layer, the router's last iteration, and

@@ -296,7 +296,10 @@ off the net for the build. Each then gets a leaf buffer of its own beside
 its clock pin, driven from the net above the leaf buffer of the nearest
 register, so the banks are clocked with the registers and need few hold
 buffers. Registers that lie beyond a bank from their leaf buffer get a leaf
-buffer of their own among them.
+buffer of their own among them. The builder hangs a clock gate's subtree
+after a leaf of the main tree, so the gate of the column write registers
+(``u_w_vector_gate``) is driven from the net above its leaf buffer, and
+those registers, which capture the ``col_wr_in`` ports, stand near the mean.
 
 The top's tree is built in the same way for the top's own registers, with the
 constant macros in place of the banks. The slices' clock pins and the
