@@ -494,19 +494,19 @@ them. Each row names the run and the check that cover the fix.
        ports' hold chains fill 70 to 81% of the cell area against 35 to 55%
        elsewhere. The post-route repair's route stalled at about 460.
      - serious
-     - Open. Moving the port hold buffers inward overflowed global routing;
-       a wider edge band packed the column inside it to 103%. One free
-       site on each side of every hold buffer halved the route stage's
-       violations from its fourth iteration on in a trial and left 11
-       after 24 iterations where the run left 336, but at +5.6 ps of setup
-       against the 10 ps margin; the slice's flow now takes it (run record
-       ``tenth_pass``, section 2.2). In run ``eleventh_pass`` the route
-       stage with the padding left the same 11, at +5.6 ps, and took
-       4 h 8 min on 8 threads, its last ten iterations each on one or two
-       threads in that strip, and the post-route repair's route fell only
-       to 264 after 7 iterations. The crowding itself stays open.
-     - runs ``tenth_pass`` and ``eleventh_pass``, route stage; repair and
-       ECO stages not yet run to the end
+     - The cause is the late clock of the column write registers. Behind
+       ``u_w_vector_gate`` they stood 17.1 ps after the registers' mean at
+       FF, so each ``col_wr_in`` port took about four hold buffers (1,045
+       of the clock stage's 1,726) beside the pin wall. That gate is now
+       driven from the net above its leaf buffer. On the placement of run
+       ``eleventh_pass`` the clock stage then placed 1,367 hold buffers
+       (644 on those paths), and the detailed route ended clean after
+       12 iterations (13,184, 2,408, 2,003, 323, 128 violations in the
+       first five) in 1 h 26 min on 8 threads, at +31.4 ps of setup. Two
+       cuts a rail in the grid's stacks (M3 pads 0.080 um wide) were tried
+       first and doubled the violations from the fourth iteration on, and
+       the padding of each hold buffer by one site stays in the flow.
+     - run ``twelfth_pass``, slice route stage
    * - DR-45
      - The top's stages up to routing now read the slice's clock-stage
        views, so that they run beside the slice. Those views gave 13 ps

@@ -542,6 +542,25 @@ Overflow comes from global routing and DRC from detailed routing.
      - 0
      - 77827
 
+   * - `twelfth_pass`_
+     - mvu_slice
+     - detailed route with two cuts a rail in the grid's stacks, stopped in its seventh iteration
+     - +24.5 (global route)
+     - 0
+     - -10.6 (global route)
+     - 0
+     - 2,107
+     - 14657
+   * - `twelfth_pass`_
+     - mvu_slice
+     - detailed route with the column write gate one level earlier
+     - +31.4
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 14657
+
 .. _slice_placement: slice_placement.rst
 .. _top_placement: top_placement.rst
 .. _clean_placement: clean_placement.rst
@@ -557,3 +576,4 @@ Overflow comes from global routing and DRC from detailed routing.
 .. _ninth_pass: ninth_pass.rst
 .. _tenth_pass: tenth_pass.rst
 .. _eleventh_pass: eleventh_pass.rst
+.. _twelfth_pass: twelfth_pass.rst

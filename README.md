@@ -27,17 +27,20 @@ figures recorded at the commit that adds that record) and from run
 `eighth_pass` for the top (`runs/eighth_pass.rst`), which was built on the
 RTL before commit 21469b0. That commit changed the top's own reset of the
 configuration path (DR-46), so the top's sign-off figures are not yet those
-of the current RTL. Run `eleventh_pass` (`runs/eleventh_pass.rst`, slice
-from commit 2cb3de8, top from commit 21469b0, whose slice flow is the same)
-rebuilt both levels and did not reach sign-off at either: the top on the
-new RTL was placed and routed on the slice's clock-stage views (detailed
-route +25.2 ps against its 15 ps margin, 0 violations), and the slice's
-detailed route, with a free site beside every hold buffer, left 11
-violations (336 in run `tenth_pass`) at +5.6 ps against its 10 ps margin
-after 4 h 8 min. Its post-route repair's route fell only to 264
-violations in 7 iterations and was stopped with the run. The figures in
-this section are those of `runs/eleventh_pass.rst` as committed with this
-paragraph.
+of the current RTL. Run `eleventh_pass` (`runs/eleventh_pass.rst`)
+rebuilt both levels and reached sign-off at neither: the slice's detailed
+route took 4 h 8 min and left 11 violations, and the top on the new RTL was
+routed only on the slice's clock-stage views. Run `twelfth_pass`
+(`runs/twelfth_pass.rst`) found the cause of the slice's slow route
+(DR-44): the column write registers were clocked late behind their gate,
+so their 256 input ports took about four hold buffers each beside the pin
+wall. With that gate driven one tree level earlier (commit 9feeadb), the
+slice's clock stage placed 1,367 hold buffers instead of 1,726 and its
+detailed route ended clean in 1 h 26 min at +31.4 ps against its 10 ps
+margin. That run's slice was built from run `eleventh_pass`'s placement,
+not from an empty build, and the top's repair stages have not run past a
+trial. The figures in this section are those of `runs/twelfth_pass.rst`
+as committed with this paragraph.
 
 * Closed: specification, reference model, RTL of both levels, the
   self-checking testbench (12 sign-off runs, passing, with mutation and coverage
@@ -79,10 +82,12 @@ paragraph.
   pins again on the extracted wires (DR-45). In a trial on the clock-stage
   views it put the slices at -31.2 to -16.6 ps from the top registers' mean
   at SS and -6.3 to +5.5 ps at FF against the 30 ps allowance, where the
-  same trial without it read -61.0 ps; it has not run on final slice views.
-  The slice's detailed route (DR-44) is the longest stage: the hold buffer
-  padding cut its violations to 11, but its last iterations run on one or
-  two threads in the crowded strip beside the pin wall.
+  same trial without it read -61.0 ps. On views of a routed slice
+  (`twelfth_pass`, by the round's own measure) it left `u_slice2` at
+  -20.3 ps at SS and +8.8 ps at FF; it has not run on final slice views.
+  The slice's detailed route (DR-44) was the longest stage; with the
+  column write gate one level earlier it took 1 h 26 min on 8 threads
+  (`twelfth_pass`), against 4 h 8 min in `eleventh_pass`.
 * `signoff/pending` narrows the slice's clock row to its slew items and the
   top's DRC row to rule M4.W.3, and `make own-checks` at the top now runs
   `check-bank-pads`, which fails on a marker of any other rule; neither has
