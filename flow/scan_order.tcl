@@ -38,7 +38,9 @@ proc scan_loads {net} {
 }
 
 # The load on a net that leads to the port, directly or behind buffers: the
-# port itself (a BTerm) or the input pin of the first buffer on the way.
+# port itself (a BTerm) or the input pin of the first buffer on the way that
+# drives nothing else. A buffer that also drives functional loads stays on
+# its flop, since moving it to another flop changes those loads' function.
 proc scan_tail_load {net port} {
     foreach bterm [$net getBTerms] {
         if {$bterm eq $port} { return [list bterm $bterm] }
@@ -48,10 +50,12 @@ proc scan_tail_load {net port} {
         set inst [$iterm getInst]
         if {![string match BUF* [[$inst getMaster] getName]]} continue
         foreach out [$inst getITerms] {
-            if {[$out isOutputSignal] && [$out getNet] ne "NULL" &&
-                [llength [scan_tail_load [$out getNet] $port]]} {
-                return [list iterm $iterm]
-            }
+            if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+            set deeper [scan_tail_load [$out getNet] $port]
+            if {![llength $deeper]} continue
+            set loads [llength [[$out getNet] getBTerms]]
+            foreach other [[$out getNet] getITerms] { if {![$other isOutputSignal]} { incr loads } }
+            return [expr {$loads == 1 ? [list iterm $iterm] : $deeper}]
         }
     }
     return {}
