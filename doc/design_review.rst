@@ -382,8 +382,8 @@ the plan, and what became of each, are listed below.
 =================================
 
 The records of runs ``eighth_pass`` (DR-36 to DR-39), ``ninth_pass``
-(DR-40 to DR-43) and ``tenth_pass`` (DR-44 and DR-45) showed the following
-faults in the flow and the clock trees. The RTL was not changed for any of
+(DR-40 to DR-43), ``tenth_pass`` (DR-44 and DR-45) and ``twelfth_pass``
+(DR-47) showed the following faults in the flow and the clock trees. The RTL was not changed for any of
 them. Each row names the run and the check that cover the fix.
 
 .. list-table::
@@ -526,6 +526,23 @@ them. Each row names the run and the check that cover the fix.
      - trials of the top's repair stage in runs ``tenth_pass`` and
        ``eleventh_pass`` (``check_port_clocks``); not yet run on final
        slice views
+   * - DR-47
+     - The slice of run ``twelfth_pass`` failed sign-off's equivalence
+       check: 187 of 3,504 registers' next states differed from the
+       synthesized netlist (lane 1 multiplier, accumulators, rounding and
+       ``red_out``), and gate-level simulation failed every bench run. The
+       clock stage's re-ordering of the scan chains moved a chain's last
+       buffer to the new last flop even where that buffer also drove
+       functional loads, which then read another register. The re-ordering
+       came with run ``tenth_pass``, and no run since reached sign-off.
+     - critical
+     - The re-ordering moves only the part of the scan-out path that
+       drives nothing else. The clock stage's netlist of the earlier code
+       failed the check with the same 187 registers, without the
+       re-ordering it passed, and with the fix it passed, at the same 1,367 hold buffers.
+     - sign-off ``equiv`` (``--only``) on the clock-stage database of run
+       ``twelfth_pass``; a whole sign-off run of a layout with the fix is
+       not yet made
 
 5. Findings in the RTL after layout
 ===================================

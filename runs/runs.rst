@@ -560,6 +560,15 @@ Overflow comes from global routing and DRC from detailed routing.
      - 0
      - 0
      - 14657
+   * - `twelfth_pass`_
+     - mvu_slice
+     - sign-off, whole run: SIGNOFF FAIL, 21 passed; equivalence, RTL check and gate-level simulation fail through the scan re-ordering (DR-47)
+     - +30.5
+     - 0
+     - +9.0
+     - not run
+     - clean
+     - 14657
 
 .. _slice_placement: slice_placement.rst
 .. _top_placement: top_placement.rst

@@ -14,7 +14,11 @@ its pin wall (DR-44) and took the top on the RTL of commit 21469b0 past its
 routed stage for the first time. It did not close. Two slice trials ran
 from the flow of run ``eleventh_pass`` with one change each, and the top's
 repair stages ran as a trial on the routed databases of run
-``eleventh_pass``.
+``eleventh_pass``. The second slice trial routed clean in 1 h 26 min and
+met every stage margin, and its sign-off run found that the clock stage's
+scan re-ordering, in the flow since run ``tenth_pass``, had changed the
+netlist's function (section 2.5, DR-47). That fault is mended in the flow,
+and checked at the clock stage only.
 
 Start times are UTC. The machine has 15 cores, and the runs beside each
 other used 15 threads in all.
@@ -152,9 +156,69 @@ stopped at 02:48 on a pin without access point (``row_data[32]$_DFF_P_/D``,
 DRT-1231) after 867 and 397 violations in two iterations, and
 ``flow/run_repair.sh`` started it again with that pin's net unrouted. The
 second attempt gave 867, 397 and 375 violations in its first three
-iterations.
+iterations, then 15, 3, 3 and 0, and the stage ended at 03:37 at +30.0 ps
+of setup and +9.6 ps of hold at FF. The ECO round added 4 hold buffers and
+ended clean at 04:29 at +30.5 ps and +9.7 ps.
 
-The run was still in this detailed route when this record was committed.
+2.4 Sign-off
+------------
+
+``signoff run signoff/mvu_slice.toml`` on the final database gave::
+
+    FAIL  equiv        5 of 6 items passed, 300 s
+            fail registers: 187 of 3504 registers' next states differ from the synthesised netlist: acc1_im[12], ...
+    FAIL  rtl          5 of 6 items passed, 523 s
+            fail registers: 794 of 3504 registers' next states differ from the RTL: acc1_im[12], ...
+    FAIL  clocks       10 of 11 items passed, 614 s
+            fail pending/slew/*: nothing fails under the pending row mvu_slice:clocks:slew/*: remove the row
+    ERROR power        0 of 1 items passed, 669 s
+            error run: the workload test=workload fails on the final netlist: BENCH FAIL: result 0 mismatch: ...
+    ERROR ir           0 of 1 items passed, 669 s
+    FAIL  gatesim      13 of 24 items passed, 692 s
+    FAIL  record       11 of 14 items passed, 0 s
+    SIGNOFF FAIL mvu_slice (not signed off): 21 passed; failed: gatesim, equiv, rtl, power, ir, clocks, record
+
+Slack (setup +30.5 ps at SS, hold +9.0 ps at FF), port-register skew
+(43.3 ps against 62.5 ps), clocks (the clock pin slew of DR-43 now passes,
+so the pending row was removed), DRC, LVS, routing and the bench on RTL
+passed. The layout's netlist, however, computes another function: gate-level
+simulation fails every bench run, and power and IR drop could not run
+because they simulate the workload on that netlist. The record check fails
+on the missing power figure and on cell area and wire length, 4.7% and 2.3%
+under the recorded ``eighth_pass``.
+
+The project's own checks gave: layout PASS (utilization 50.1%, SLVT 10.3%,
+1,508 hold buffers), scan shift PASS, stage margins PASS (every stage
+closes to its margin and sign-off holds every floor), port clocks FAIL
+(input-port registers spread 81.9 ps at SS, 75 of 1,005 outside the 30 ps
+allowance), layer RC FAIL (73.7% of nets within 10% against 90%).
+
+2.5 The scan re-ordering fault
+------------------------------
+
+``signoff run --only equiv``, each in its own folder, on the trial's
+databases read with their stage's netlist, located the fault: the placed
+database passed, and the clock stage, global route, route and repair
+databases each failed on the same 187 registers. Two clock stages were
+then built on the same placement, one without the scan re-ordering and one
+without the early gate. The first passed and the second failed on the same
+187 registers.
+
+The re-ordering (``flow/scan_order.tcl``, from run ``tenth_pass``) takes
+each chain's scan-out load off the old last flop and puts it on the new
+one. Where a chain's last flop fed the scan-out port through a buffer that
+also drove functional loads, that buffer moved with it, and its loads
+read another register: the chains' tails in lane 1's multiplier and
+accumulators, the rounding and ``red_out``. Runs ``tenth_pass`` and
+``eleventh_pass`` carried the same fault, but neither reached sign-off.
+The re-ordering now moves only the part of the scan-out path that drives
+nothing else (design review, DR-47). On the same placement, the clock
+stage with the fix (14 threads) ended at +90.4 ps setup and +7.0 ps hold
+at FF with the same 1,367 hold buffers and chain order, and its database
+passed the equivalence check (``--only equiv``, 6 of 6 items). No route,
+sign-off run or scan shift simulation of a layout with the fix was made,
+so the route figures of sections 2.2 and 2.3 belong to a netlist whose
+chain tails carry the fault.
 
 3. Top
 ======
@@ -192,9 +256,14 @@ new RTL from this run.
 4. Not run, open and failed
 ===========================
 
-* A slice from an empty build with the column write gate one level
-  earlier: the trial reused run ``eleventh_pass``'s placement and built
-  its clock stage on 3 threads, where ``make signoff`` uses 8.
+* A slice from an empty build with the fix of DR-47. A build of commit
+  6383a19 from an empty folder on 8 threads repeated the trial's clock
+  stage (+89.0 ps, 1,367 hold buffers) and the first two iterations of its
+  detailed route (13,184 and 2,408 violations) exactly, and was stopped
+  then.
+* The slice's sign-off: equivalence, RTL check, gate-level simulation,
+  power and IR drop fail on the trial's netlist (DR-47); port-register
+  clocks and layer RC fail the project's own checks.
 * The top's repair stage on the new RTL (stopped), its ECO rounds, GDS,
   sign-off run with ``check-bank-pads``, flat timing and own checks, and
   the trial of the ``tool:`` row for rule M4.W.3 with this sign-off

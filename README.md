@@ -37,15 +37,27 @@ so their 256 input ports took about four hold buffers each beside the pin
 wall. With that gate driven one tree level earlier (commit 9feeadb), the
 slice's clock stage placed 1,367 hold buffers instead of 1,726 and its
 detailed route ended clean in 1 h 26 min at +31.4 ps against its 10 ps
-margin. That run's slice was built from run `eleventh_pass`'s placement,
-not from an empty build, and the top's repair stages have not run past a
-trial. The figures in this section are those of `runs/twelfth_pass.rst`
+margin, and every stage closed to its margin. Its sign-off run then
+failed equivalence on 187 registers, with gate-level simulation: the
+clock stage's scan re-ordering, in the flow since run `tenth_pass`, had
+moved buffers that also drove functional loads (DR-47). The flow is
+mended (commit 3581f1a) and its clock stage passes equivalence, but
+no layout with the mend has been routed or signed off, and the top's
+repair stages have not run past a trial. The figures in this section are those of `runs/twelfth_pass.rst`
 as committed with this paragraph.
 
 * Closed: specification, reference model, RTL of both levels, the
   self-checking testbench (12 sign-off runs, passing, with mutation and coverage
   checks, both in CI), constraints by level and mode, the four-state reset
   check. The RTL is frozen at commit 21469b0 (below).
+* The slice (`twelfth_pass`, commit 6383a19's flow on run `eleventh_pass`'s
+  placement): SIGNOFF FAIL with 21 checks passing, setup +30.5 ps at SS,
+  hold +9.0 ps at FF, port-register skew 43.3 ps against 62.5 ps, clock pin
+  slew, DRC and LVS among them. Equivalence, the RTL check, gate-level
+  simulation, power and IR drop fail through the scan re-ordering fault
+  (DR-47), and the record check fails. Requirement 10 holds on this slice
+  (`make check-margins`). The functional fault makes these figures no
+  sign-off of the design.
 * The slice (`ninth_pass`): SIGNOFF FAIL with 27 checks passing, setup
   +15.8 ps at SS and hold +8.8 ps at FF among them. One register clock pin
   (`u_vmem.bank_ce[2]`) sees 64.8 ps of slew at TT against 60 ps, and the
