@@ -100,10 +100,11 @@ as committed with this paragraph.
   The slice's detailed route (DR-44) was the longest stage; with the
   column write gate one level earlier it took 1 h 26 min on 8 threads
   (`twelfth_pass`), against 4 h 8 min in `eleventh_pass`.
-* `signoff/pending` narrows the slice's clock row to its slew items and the
-  top's DRC row to rule M4.W.3, and `make own-checks` at the top now runs
-  `check-bank-pads`, which fails on a marker of any other rule; neither has
-  been judged in a whole run yet.
+* The slice's clock pin slew passed in `twelfth_pass`, so its pending row
+  is removed. `signoff/pending` narrows the top's DRC row to rule M4.W.3,
+  and `make own-checks` at the top now runs `check-bank-pads`, which fails
+  on a marker of any other rule; neither has been judged in a whole run
+  of the top yet.
 * Every check that a whole run did not pass stands in `signoff/pending`
   with its figure.
 
