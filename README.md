@@ -149,7 +149,7 @@ no top has been signed off on the current RTL.
 | IR drop | 1.6% top, 0.4% slice per rail | top 1.17% VDD, 1.39% VSS at 175.6 mW, fed at its bump pads (`eighth_pass`); slice 0.27% at 34.3 mW, fed at the top's via-stack landings (`ninth_pass`) | `ninth_pass`, `eighth_pass` |
 | DRC, LVS, antennas | clean | slice clean (DRC, LVS, no antenna rules in the kit; `ninth_pass`); top: LVS clean, no router violation, DRC in 164 windows only M4.W.3 (1,080, all on bank pins inside the slices, a `tool:` row; `eighth_pass`) | `ninth_pass`, `eighth_pass` |
 | layer RC fit (requirement 9) | within 10% on 90% of nets, WNS within 20 ps | missed: 72.0% of the slice's nets within 10%, WNS 10.5 ps apart; a third fit of another method reached 66.6% | `ninth_pass`, `runs/rc_fit.rst` |
-| stage margins (requirement 10) | each stage closes to its margin, and sign-off WNS is no worse than each stage's WNS minus its margin | slice: clock tree +87.0 (85), global route +26.4 (15), repair +15.9 (10) ps close, placement +167.1 ps misses its 170 ps by 2.9 ps; sign-off +15.8 ps holds every floor. Top: not judged on this flow | `ninth_pass` |
+| stage margins (requirement 10) | each stage closes to its margin, and sign-off WNS is no worse than each stage's WNS minus its margin | slice (`twelfth_pass`, netlist with the DR-47 fault): placement +175.6 (170), clock stage +89.0 (85), global route +35.6 (15), repair +30.0 (10) ps close, sign-off +30.5 ps holds every floor; slice (`ninth_pass`): placement missed its margin by 2.9 ps. Top: not judged on this flow | `twelfth_pass`, `ninth_pass` |
 | sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF FAIL, 27 checks pass, one clock pin's slew (64.8 ps at TT against 60) and the record fail (`ninth_pass`); top on the `eighth_pass` slice: SIGNOFF OPEN, 28 checks pass, only drc open (a `tool:` row) | `ninth_pass`, `eighth_pass` |
 
 ## Layout of the repository
