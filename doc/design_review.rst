@@ -540,9 +540,9 @@ them. Each row names the run and the check that cover the fix.
        drives nothing else. The clock stage's netlist of the earlier code
        failed the check with the same 187 registers, without the
        re-ordering it passed, and with the fix it passed, at the same 1,367 hold buffers.
-     - sign-off ``equiv`` (``--only``) on the clock-stage database of run
-       ``twelfth_pass``; a whole sign-off run of a layout with the fix is
-       not yet made
+     - sign-off ``equiv`` (``--only``) and ``scripts/scan_shift.sh`` on the
+       clock-stage database of run ``twelfth_pass``; a whole sign-off run
+       of a layout with the fix is not yet made
 
 5. Findings in the RTL after layout
 ===================================

@@ -215,9 +215,10 @@ The re-ordering now moves only the part of the scan-out path that drives
 nothing else (design review, DR-47). On the same placement, the clock
 stage with the fix (14 threads) ended at +90.4 ps setup and +7.0 ps hold
 at FF with the same 1,367 hold buffers and chain order, and its database
-passed the equivalence check (``--only equiv``, 6 of 6 items). No route,
-sign-off run or scan shift simulation of a layout with the fix was made,
-so the route figures of sections 2.2 and 2.3 belong to a netlist whose
+passed the equivalence check (``--only equiv``, 6 of 6 items), and its
+netlist (written from that database) shifted through all 16 chains in
+``scripts/scan_shift.sh``. No route or sign-off run of a layout with the
+fix was made, so the route figures of sections 2.2 and 2.3 belong to a netlist whose
 chain tails carry the fault.
 
 3. Top
