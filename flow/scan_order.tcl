@@ -113,6 +113,41 @@ proc scan_sweep_buffers {buffers} {
     return $removed
 }
 
+# True when the port's net has a load other than the port: a port that was
+# moved onto a flop's output net beside functional loads.
+proc scan_port_shares_net {bterm} {
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {![$iterm isOutputSignal]} { return 1 }
+    }
+    return 0
+}
+
+# A port moved onto the new last flop's output net beside functional loads
+# gets a buffer of its own, as place.tcl gives every logic port, placed at
+# the flop and legalized with the hold buffers. Without it the scan-out port
+# met logic directly, and sign-off's electrical check failed on 7 of the
+# slice's 16 scan-out ports (run thirteenth_pass).
+proc scan_port_buffer {bterm flop bit} {
+    global place
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $place(port_buffer)]
+    if {$master eq "NULL"} { error "scan_order: no master $place(port_buffer)" }
+    set buffer [odb::dbInst_create $block $master scan_out_buf_$bit]
+    set output [odb::dbNet_create $block scan_out_net_$bit]
+    if {$buffer eq "NULL" || $output eq "NULL"} { error "scan_order: cannot add the buffer of scan_out\[$bit\]" }
+    set input [$bterm getNet]
+    $bterm disconnect
+    foreach pin [$buffer getITerms] {
+        set mterm [$pin getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        if {[$mterm getIoType] eq "INPUT"} { $pin connect $input } else { $pin connect $output }
+    }
+    $bterm connect $output
+    lassign [$flop getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
 proc order_scan_chains {chains first step report} {
     set block [ord::get_db_block]
     set handle [open $report w]
@@ -120,6 +155,7 @@ proc order_scan_chains {chains first step report} {
                       "hops before" "hops after"]
     set sums {0 0 0 0 0}
     set removed 0
+    set port_buffers 0
     for {set chain 0} {$chain < $chains} {incr chain} {
         set bit [expr {$first + $chain}]
         set input [$block findBTerm "scan_in\[$bit\]"]
@@ -191,6 +227,10 @@ proc order_scan_chains {chains first step report} {
             set net [[$flop findITerm QN] getNet]
         }
         $load connect $net
+        if {$kind eq "bterm" && [scan_port_shares_net $load]} {
+            scan_port_buffer $load [lindex $ordered end] $bit
+            incr port_buffers
+        }
         incr removed [scan_sweep_buffers $buffers]
 
         set row [list [llength $flops] [dict size $leaves] [scan_later $flops $arrival $step] \
@@ -199,9 +239,10 @@ proc order_scan_chains {chains first step report} {
         set sums [lmap sum $sums value [lrange $row 1 end] { expr {$sum + $value} }]
     }
     puts $handle [format "%-6s %6s %7d %13d %13d %12.0f %12.0f" all "" {*}$sums]
-    puts $handle "hops to a flop clocked over $step ps after its predecessor; $removed buffers swept"
+    puts $handle "hops to a flop clocked over $step ps after its predecessor; $removed buffers swept;\
+        $port_buffers scan-out port buffers added"
     close $handle
     lassign $sums leaves before after hops_before hops_after
-    puts [format "scan_order: %d chains, %d leaves, later hops %d -> %d, hop length %.0f -> %.0f um" \
-              $chains $leaves $before $after $hops_before $hops_after]
+    puts [format "scan_order: %d chains, %d leaves, later hops %d -> %d, hop length %.0f -> %.0f um, %d port buffers" \
+              $chains $leaves $before $after $hops_before $hops_after $port_buffers]
 }
