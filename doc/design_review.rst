@@ -383,7 +383,7 @@ the plan, and what became of each, are listed below.
 
 The records of runs ``eighth_pass`` (DR-36 to DR-39), ``ninth_pass``
 (DR-40 to DR-43), ``tenth_pass`` (DR-44 and DR-45) and ``twelfth_pass``
-(DR-47) showed the following faults in the flow and the clock trees. The RTL was not changed for any of
+(DR-47) and ``thirteenth_pass`` (DR-48) showed the following faults in the flow and the clock trees. The RTL was not changed for any of
 them. Each row names the run and the check that cover the fix.
 
 .. list-table::
@@ -541,8 +541,27 @@ them. Each row names the run and the check that cover the fix.
        failed the check with the same 187 registers, without the
        re-ordering it passed, and with the fix it passed, at the same 1,367 hold buffers.
      - sign-off ``equiv`` (``--only``) and ``scripts/scan_shift.sh`` on the
-       clock-stage database of run ``twelfth_pass``; a whole sign-off run
-       of a layout with the fix is not yet made
+       clock-stage database of run ``twelfth_pass``; the whole sign-off run
+       of run ``thirteenth_pass`` on a slice routed with the fix: equivalence,
+       RTL check, gate-level simulation, power and IR drop pass
+   * - DR-48
+     - The slice of run ``thirteenth_pass``, built with the fix of DR-47,
+       failed sign-off's electrical check: 7 of its 16 scan-out ports met
+       logic with no buffer between. The placement stage's port buffer on
+       each scan-out port also drove functional loads, so the fix of DR-47
+       left that buffer on its flop and moved the port alone onto the new
+       last flop's output net, beside that flop's functional loads.
+     - moderate
+     - A scan-out port that the re-ordering moves onto a net with other
+       loads gets a buffer of its own (``place(port_buffer)``), placed at
+       the flop and legalized with the hold buffers. On the slice's
+       placement the clock stage added 16 such buffers (1,374 hold buffers,
+       +90.4 ps), each port's net then held only its buffer, and the
+       database passed equivalence and the scan shift of all 16 chains.
+     - sign-off ``equiv`` (``--only``) and ``scripts/scan_shift.sh`` on that
+       clock-stage database; sign-off's electrical check needs a routed
+       layout, and the whole run on a slice built with the fix is not yet
+       made
 
 5. Findings in the RTL after layout
 ===================================

@@ -570,6 +570,43 @@ Overflow comes from global routing and DRC from detailed routing.
      - clean
      - 14657
 
+   * - `thirteenth_pass`_
+     - mvu_slice
+     - clock stage and detailed route on the mended scan order (DR-47), 12 iterations in 1 h 31 min on 8 threads
+     - +30.6
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 14657
+   * - `thirteenth_pass`_
+     - mvu_slice
+     - post-route repair and ECO round; GDS and views
+     - +30.3 routed
+     - 0
+     - +9.8
+     - not run
+     - 0
+     - 14657
+   * - `thirteenth_pass`_
+     - mvu_slice
+     - sign-off, whole run: SIGNOFF FAIL, 26 passed; electrical (7 scan-out ports unbuffered, DR-48) and record fail
+     - +30.1
+     - 0
+     - +7.9
+     - not run
+     - clean
+     - 14657
+   * - `thirteenth_pass`_
+     - mvu
+     - detailed route on the slice's clock-stage views, 10 iterations in 2 h 17 min on 7 threads
+     - +31.9
+     - 0
+     - -34.9
+     - 0
+     - 0
+     - 77827
+
 .. _slice_placement: slice_placement.rst
 .. _top_placement: top_placement.rst
 .. _clean_placement: clean_placement.rst
@@ -586,3 +623,4 @@ Overflow comes from global routing and DRC from detailed routing.
 .. _tenth_pass: tenth_pass.rst
 .. _eleventh_pass: eleventh_pass.rst
 .. _twelfth_pass: twelfth_pass.rst
+.. _thirteenth_pass: thirteenth_pass.rst
