@@ -558,10 +558,10 @@ them. Each row names the run and the check that cover the fix.
        placement the clock stage added 16 such buffers (1,374 hold buffers,
        +90.4 ps), each port's net then held only its buffer, and the
        database passed equivalence and the scan shift of all 16 chains.
-     - sign-off ``equiv`` (``--only``) and ``scripts/scan_shift.sh`` on that
-       clock-stage database; sign-off's electrical check needs a routed
-       layout, and the whole run on a slice built with the fix is not yet
-       made
+     - sign-off's whole run on the routed slice of run ``fourteenth_pass``
+       (electrical 13 of 13 items, equivalence, RTL check and gate-level
+       simulation pass; SIGNOFF PASS), and ``scripts/scan_shift.sh`` on
+       its final netlist (16 chains)
 
 5. Findings in the RTL after layout
 ===================================

@@ -606,6 +606,33 @@ Overflow comes from global routing and DRC from detailed routing.
      - 0
      - 0
      - 77827
+   * - `fourteenth_pass`_
+     - mvu_slice
+     - clock stage with 16 scan-out port buffers (DR-48) and detailed route, 15 iterations in 1 h 44 min on 8 threads
+     - +46.6
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 14657
+   * - `fourteenth_pass`_
+     - mvu_slice
+     - post-route repair and ECO round; GDS and views
+     - +41.6 routed
+     - 0
+     - +10.1
+     - not run
+     - 0
+     - 14657
+   * - `fourteenth_pass`_
+     - mvu_slice
+     - sign-off, whole run: SIGNOFF FAIL, 27 passed, record fails (figures of eighth_pass); then with --record: SIGNOFF PASS, 27 passed
+     - +40.4
+     - 0
+     - +8.5
+     - not run
+     - clean
+     - 14657
 
 .. _slice_placement: slice_placement.rst
 .. _top_placement: top_placement.rst
@@ -624,3 +651,4 @@ Overflow comes from global routing and DRC from detailed routing.
 .. _eleventh_pass: eleventh_pass.rst
 .. _twelfth_pass: twelfth_pass.rst
 .. _thirteenth_pass: thirteenth_pass.rst
+.. _fourteenth_pass: fourteenth_pass.rst

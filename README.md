@@ -17,92 +17,72 @@ fills and drains and an AXI4-Lite slave.
 The routed top level of run `eighth_pass` (623.9 x 124.7 um): the four slices (orange, as
 abstracts) in mirrored pairs with 10 um channels, and the top's own area in
 the middle with the two constant-memory macros on its central spine. The
-routed slice of run `ninth_pass` is in `runs/slice_final.png`.
+routed slice of run `fourteenth_pass` is in `runs/slice_final.png`.
 
 ## Status
 
-The design is **not signed off**. The slice's latest sign-off run is that
-of run `thirteenth_pass` (`runs/thirteenth_pass.rst`, flow of commit
-3581f1a); the top's is that of run `eighth_pass` (`runs/eighth_pass.rst`),
-built on the RTL before commit 21469b0, which changed the top's own reset
-of the configuration path (DR-46), so the top's sign-off figures are not
-yet those of the current RTL. Run `twelfth_pass` found the cause of the
-slice's slow route (DR-44, a late column write gate, mended by commit
-9feeadb) and a fault of the clock stage's scan re-ordering that changed the
-netlist's function (DR-47, mended by commit 3581f1a). Run
-`thirteenth_pass` built the slice on that mend: its detailed route ended
-clean in 1 h 31 min, every stage closed to its margin, and its sign-off run
-passed 26 checks, among them equivalence, the RTL check, gate-level
-simulation, power, IR drop, DRC and LVS. It failed the electrical check, 7
-of the 16 scan-out ports meeting logic with no buffer (DR-48, a fault of
-the DR-47 mend, mended in the flow by commit 4e2de10 and checked at the
-clock stage only), and the record. The top routed clean on the slice's
-clock-stage views, and its repair stage ran only as a stopped trial. The
-figures in this section are those of `runs/thirteenth_pass.rst` as
-committed with this paragraph.
+The design is **not signed off** as a whole. The slice is signed off: run
+`fourteenth_pass` (`runs/fourteenth_pass.rst`) built both levels from a
+clean clone of commit 4e2de10, on the RTL frozen at commit 21469b0, and
+the slice's whole sign-off run passed every check but the record, whose
+figures were those of run `eighth_pass`; a second whole run on the same
+database with `--record` gave SIGNOFF PASS and wrote its figures to
+`runs/signoff.csv`. The top's latest sign-off run is that of run
+`eighth_pass` (`runs/eighth_pass.rst`), built on the RTL before commit
+21469b0, which changed the top's own reset of the configuration path
+(DR-46), so the top's sign-off figures are not yet those of the current
+RTL. In run `fourteenth_pass` the top was laid out again from the current
+RTL: it routed clean on the slice's clock-stage views, and its repair and
+ECO stages on the slice's final views had not ended when this paragraph
+was written. The figures in this section are those of
+`runs/fourteenth_pass.rst` and `runs/eighth_pass.rst` as committed with
+this paragraph.
 
 * Closed: specification, reference model, RTL of both levels, the
   self-checking testbench (12 sign-off runs, passing, with mutation and coverage
   checks, both in CI), constraints by level and mode, the four-state reset
   check. The RTL is frozen at commit 21469b0 (below).
-* The slice (`thirteenth_pass`, flow of commit 3581f1a, its build up to
-  placement copied from a build whose stamps match): SIGNOFF FAIL with 26
-  checks passing, setup +30.1 ps at SS, hold +7.9 ps at FF, power
-  34.3 mW, equivalence, RTL check, gate-level simulation, IR drop, clocks,
-  DRC and LVS among them. The electrical check fails on 7 scan-out ports
-  without a buffer (DR-48), and the record check on cell area (4,477.6 um2
-  against the recorded 4,698.4 of `eighth_pass`, band 94). Requirement 10
-  holds on this slice (`make check-margins`).
-* The slice (`ninth_pass`): SIGNOFF FAIL with 27 checks passing, setup
-  +15.8 ps at SS and hold +8.8 ps at FF among them. One register clock pin
-  (`u_vmem.bank_ce[2]`) sees 64.8 ps of slew at TT against 60 ps, and the
-  record check fails because cell area and wire length fell against the
-  recorded `eighth_pass` (the run was not repeated with `--record`). The
-  banks are now clocked from the root ahead of their write registers, which
-  took hold buffers from 4,832 to 3,201 and bank inputs to none, and global
-  route repairs on its own parasitics (+26.4 ps, where `eighth_pass` read
-  -99.1 ps).
-* The top (`eighth_pass`): SIGNOFF OPEN, 28 checks pass and only drc is
-  open: setup +8.1 ps at SS and hold +5.8 ps at FF in both modes,
-  port-register skew 30.6 ps against 62.5 ps, IR drop 1.17% (VDD) and 1.39%
-  (VSS) against 1.6%. Flat timing across both levels passed on
-  `eighth_pass`.
+* The slice (`fourteenth_pass`, flow of commit 4e2de10, its build up to
+  placement copied from a build whose stamps match): SIGNOFF PASS with
+  27 checks passing, setup +40.4 ps at SS, hold +8.5 ps at FF, power
+  34.3 mW, IR drop 0.25% on each rail, equivalence, RTL check, gate-level
+  simulation, electrical, clocks, DRC and LVS among them. The scan-out
+  ports each have a buffer of their own (DR-48 closed on a routed slice).
+* The top (`eighth_pass`, RTL before commit 21469b0): SIGNOFF OPEN, 28
+  checks pass and only drc is open: setup +8.1 ps at SS and hold +5.8 ps
+  at FF in both modes, port-register skew 30.6 ps against 62.5 ps, IR drop
+  1.17% (VDD) and 1.39% (VSS) against 1.6%. Flat timing across both levels
+  passed on `eighth_pass`.
 * The top's DRC finds only M4.W.3, 1,080 markers, each on a bank's M4
   supply pin inside a slice, where the slice grid's V4 landing pads stand.
   `signoff` draws the banks' LEF pins in the slice's own run but not inside
   the slice's GDS at the top. This is a `tool:` row in `signoff/pending`,
   and `scripts/check_bank_pads.py` (`make check-bank-pads`) stands in.
-* Requirement 10: at the slice of `thirteenth_pass` every stage closes to
-  its margin and sign-off holds every floor (in `ninth_pass` placement
-  ended 2.9 ps short of its 170 ps margin). The top's
-  margins were re-derived (constraints document, section 7) and are judged
-  only once its build reaches sign-off.
-* Requirement 9 is missed: 73.3% of the slice's nets within 10% on
-  capacitance against 90% (`thirteenth_pass`); three fits were made (`runs/rc_fit.rst`).
-* Own checks at the slice (`thirteenth_pass`): layout, scan shift and
-  stage margins pass; the input-port registers spread 72.9 ps at SS, 74 of
-  1,005 outside the 30 ps allowance, and layer RC fails (requirement 9).
+* Requirement 10: at the slice of `fourteenth_pass` every stage closes to
+  its margin and sign-off holds every floor. The top's margins were
+  re-derived (constraints document, section 7) and are judged only once
+  its build reaches sign-off.
+* Requirement 9 is missed: 73.0% of the slice's nets within 10% on
+  capacitance against 90% (`fourteenth_pass`); three fits were made
+  (`runs/rc_fit.rst`).
+* Own checks at the slice (`fourteenth_pass`): layout, scan shift and
+  stage margins pass; the input-port registers spread 84.8 ps at SS and
+  65.0 ps at FF, 74 and 73 of 1,005 outside the 30 ps allowance, and layer
+  RC fails (requirement 9).
 * `make handoff` writes the hand-off views of both levels with a manifest;
   it has not been run, since the top has no final database on this flow.
 * Build time: `make signoff` starts the top once the slice's clock stage
   has written its views, so the top's placement and routing run beside the
-  slice's. The top's first repair round now balances the slices' clock
-  pins again on the extracted wires (DR-45). In a trial on the clock-stage
-  views it put the slices at -31.2 to -16.6 ps from the top registers' mean
-  at SS and -6.3 to +5.5 ps at FF against the 30 ps allowance, where the
-  same trial without it read -61.0 ps. On views of a routed slice
-  (`twelfth_pass`, by the round's own measure) it left `u_slice2` at
-  -20.3 ps at SS and +8.8 ps at FF; on the final views of the
-  `thirteenth_pass` slice it put the slices at -13.2 to +30.2 ps, and the
-  stage was then stopped.
-  The slice's detailed route (DR-44) was the longest stage; with the
-  column write gate one level earlier it took 1 h 26 min on 8 threads
-  (`twelfth_pass`), against 4 h 8 min in `eleventh_pass`.
-* The slice's clock pin slew passed in `twelfth_pass`, so its pending row
-  is removed. `signoff/pending` narrows the top's DRC row to rule M4.W.3,
-  and `make own-checks` at the top now runs `check-bank-pads`, which fails
-  on a marker of any other rule; neither has been judged in a whole run
-  of the top yet.
+  slice's. The top's first repair round balances the slices' clock pins
+  again on the extracted wires (DR-45); on the final views of the
+  `fourteenth_pass` slice it put the slices at -12.6 to +24.1 ps from the
+  top registers' mean, by its own measure. The slice's detailed route
+  took 1 h 44 min on 8 threads in `fourteenth_pass`, the top's 2 h 58 min
+  on 7 threads beside it.
+* `signoff/pending` holds the top's DRC row to rule M4.W.3, and `make
+  own-checks` at the top runs `check-bank-pads`, which fails on a marker
+  of any other rule; neither has been judged in a whole run of the top on
+  this flow yet.
 * Every check that a whole run did not pass stands in `signoff/pending`
   with its figure.
 
@@ -129,26 +109,26 @@ no top has been signed off on the current RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clock | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C | slice, sign-off: +30.1 ps setup (`thirteenth_pass`, not signed off); top, sign-off: +8.1 ps; flat timing: +4.2 ps (`eighth_pass`) | `thirteenth_pass`, `eighth_pass` |
-| hold at FF | met | slice, sign-off: +7.9 ps (`thirteenth_pass`); top, sign-off: +5.8 ps, met in both modes at every corner; flat timing: +3.7 ps at FF, +6.6 ps out of the slices | `eighth_pass` |
+| clock | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C | slice, sign-off: +40.4 ps setup (`fourteenth_pass`, signed off); top, sign-off: +8.1 ps; flat timing: +4.2 ps (`eighth_pass`) | `fourteenth_pass`, `eighth_pass` |
+| hold at FF | met | slice, sign-off: +8.5 ps (`fourteenth_pass`); top, sign-off: +5.8 ps, met in both modes at every corner; flat timing: +3.7 ps at FF, +6.6 ps out of the slices (`eighth_pass`) | `fourteenth_pass`, `eighth_pass` |
 | sustained throughput | 8 complex MACs a cycle (`bench_cmac_per_cycle` >= 8.0) | 8.000, every stored result word checked | testbench `workload` run |
 | operand latency | a row or column read at the lanes 5 cycles after the bundle enters | 5 from the accepting edge; scalar result in the queue at n+14 | testbench `latency` run |
-| cells in each slice | 25,000 (at most 50,000 synthesized, locked) | 32,790 synthesized, 36,445 routed without taps and fill, 3,201 of them hold buffers | `ninth_pass` |
+| cells in each slice | 25,000 (at most 50,000 synthesized, locked) | 32,790 synthesized, 34,878 routed without taps and fill, 1,568 of them hold buffers | `fourteenth_pass` |
 | cells at the top | 13,000 (at most 26,000, locked) | 18,282 synthesized, 27,742 routed without taps and fill | `eighth_pass` |
 | SRAMs | 18 | 18 (16 fakeram_256x64, 2 fakeram7_256x256) | `second_pass` |
 | multipliers a lane | 2 to 4, 4 planned | 3 (nearest to the planned cell count) | first synthesis |
 | scan chains | 16 a slice, 12 at the top, none over 350 flops | slice 16 of 219, top 12 of 293 to 300; all 76 chains of the top and its slices shifted through at gate level | `eighth_pass` |
 | outline | 5:1, slices at 52% | 623.916 x 124.740 um (5.002:1); slice 117.504 x 124.740 um at 51.5% routed | `third_pass` |
 | channels between slices | at most 12 um | 9.99 um | `fifth_pass` |
-| SLVT share | at most 35% of cells | slice 10.3% (`thirteenth_pass`), top 7.4% (`eighth_pass`) routed | `thirteenth_pass`, `eighth_pass` |
+| SLVT share | at most 35% of cells | slice 10.3% (`fourteenth_pass`), top 7.4% (`eighth_pass`) routed | `fourteenth_pass`, `eighth_pass` |
 | testbench | 12 runs, mutants 85% all and 70% control | 12 sign-off runs passed, with the swap sweeps of DR-46 inside `reset_core` and `reset_cfg` (14 runs in `tb/run_bench.sh`); mutants 96.7% and 85.0% at the slice, 96.7% and 100% at the top, on the testbench of commit 2d80ef8; at the top, mutants, bench and coverage pass again on commit 9775275 | `seventh_pass`, `signoff run --only` |
 | coverage | 90% of lines and branches | slice 100% of lines and branches (`second_pass`); top 100% of lines and 99.7% of branches (`seventh_pass`) | `second_pass`, `seventh_pass` |
 | reset | no control output unknown after reset | passed for six release orders, fails as it must on an unknown reset | `scripts/reset_xcheck.sh` |
-| IR drop | 1.6% top, 0.4% slice per rail | top 1.17% VDD, 1.39% VSS at 175.6 mW, fed at its bump pads (`eighth_pass`); slice 0.26% VDD, 0.25% VSS at 34.3 mW, fed at the top's via-stack landings (`thirteenth_pass`) | `thirteenth_pass`, `eighth_pass` |
-| DRC, LVS, antennas | clean | slice clean (DRC, LVS, no antenna rules in the kit; `thirteenth_pass`); top: LVS clean, no router violation, DRC in 164 windows only M4.W.3 (1,080, all on bank pins inside the slices, a `tool:` row; `eighth_pass`) | `ninth_pass`, `eighth_pass` |
-| layer RC fit (requirement 9) | within 10% on 90% of nets, WNS within 20 ps | missed: 73.3% of the slice's nets within 10%, WNS 3.4 ps apart (`thirteenth_pass`); a third fit of another method reached 66.6% | `thirteenth_pass`, `runs/rc_fit.rst` |
-| stage margins (requirement 10) | each stage closes to its margin, and sign-off WNS is no worse than each stage's WNS minus its margin | slice (`thirteenth_pass`): placement +175.6 (170), clock stage +90.4 (85), global route +22.2 (15), repair +30.5 (10) ps close, sign-off +30.1 ps holds every floor; slice (`ninth_pass`): placement missed its margin by 2.9 ps. Top: not judged on this flow | `thirteenth_pass`, `ninth_pass` |
-| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF FAIL, 26 checks pass, electrical (7 scan-out ports without a buffer, DR-48) and the record fail (`thirteenth_pass`); top on the `eighth_pass` slice: SIGNOFF OPEN, 28 checks pass, only drc open (a `tool:` row) | `thirteenth_pass`, `eighth_pass` |
+| IR drop | 1.6% top, 0.4% slice per rail | top 1.17% VDD, 1.39% VSS at 175.6 mW, fed at its bump pads (`eighth_pass`); slice 0.25% VDD, 0.25% VSS at 34.3 mW, fed at the top's via-stack landings (`fourteenth_pass`) | `fourteenth_pass`, `eighth_pass` |
+| DRC, LVS, antennas | clean | slice clean (DRC, LVS, no antenna rules in the kit; `fourteenth_pass`); top: LVS clean, no router violation, DRC in 164 windows only M4.W.3 (1,080, all on bank pins inside the slices, a `tool:` row; `eighth_pass`) | `fourteenth_pass`, `eighth_pass` |
+| layer RC fit (requirement 9) | within 10% on 90% of nets, WNS within 20 ps | missed: 73.0% of the slice's nets within 10%, WNS 17.1 ps apart (`fourteenth_pass`); a third fit of another method reached 66.6% | `fourteenth_pass`, `runs/rc_fit.rst` |
+| stage margins (requirement 10) | each stage closes to its margin, and sign-off WNS is no worse than each stage's WNS minus its margin | slice (`fourteenth_pass`): placement +175.6 (170), clock stage +90.4 (85), global route +35.9 (15), repair +41.9 (10) ps close, sign-off +40.4 ps holds every floor. Top: not judged on this flow | `fourteenth_pass` |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 27 checks pass, figures recorded (`fourteenth_pass`); top on the `eighth_pass` slice and RTL: SIGNOFF OPEN, 28 checks pass, only drc open (a `tool:` row) | `fourteenth_pass`, `eighth_pass` |
 
 ## Layout of the repository
 
