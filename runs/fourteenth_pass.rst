@@ -183,7 +183,34 @@ so every slice lay within -12.6 and +24.1 ps of the top registers' mean.
 The round added 373 cells and removed the wires of 842 nets. Its first
 detailed route stopped at 15:11 on a pin without access point
 (``col_rd_in[30]$_DFF_P_/SE``, DRT-1231); ``flow/run_repair.sh`` started
-it again with that net's wires removed.
+it again with that net's wires removed, and the stage ended at 16:30.
+The ECO rounds followed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Stage
+     - Setup
+     - Hold
+     - Cells, nets, router
+   * - post-route repair
+     - +31.0 ps at SS
+     - -22.7 ps at FF
+     - 373 cells added, 843 nets routed afresh, 0 violations, 1 h 43 min
+       with one DRT-1231 restart
+   * - first ECO round (FF)
+     - +286.8 ps at FF
+     - -9.6 ps at FF
+     - 88 hold buffers, 165 nets, 0 violations, 37 min
+   * - second ECO round (SS)
+     - +31.3 ps at SS
+     - +15.4 ps at SS
+     - 113 cells, 223 nets, 0 violations, 55 min
+   * - third ECO round (FF)
+     - +287.9 ps at FF
+     - +6.0 ps at FF
+     - 37 hold buffers, 74 nets, 0 violations, 58 min
 
 4. Not run, open and failed
 ===========================
