@@ -383,7 +383,7 @@ the plan, and what became of each, are listed below.
 
 The records of runs ``eighth_pass`` (DR-36 to DR-39), ``ninth_pass``
 (DR-40 to DR-43), ``tenth_pass`` (DR-44 and DR-45) and ``twelfth_pass``
-(DR-47) and ``thirteenth_pass`` (DR-48) showed the following faults in the flow and the clock trees. The RTL was not changed for any of
+(DR-47), ``thirteenth_pass`` (DR-48) and ``fourteenth_pass`` (DR-49) showed the following faults in the flow and the clock trees. The RTL was not changed for any of
 them. Each row names the run and the check that cover the fix.
 
 .. list-table::
@@ -562,6 +562,27 @@ them. Each row names the run and the check that cover the fix.
        (electrical 13 of 13 items, equivalence, RTL check and gate-level
        simulation pass; SIGNOFF PASS), and ``scripts/scan_shift.sh`` on
        its final netlist (16 chains)
+   * - DR-49
+     - The top of run ``fourteenth_pass`` failed sign-off's structure,
+       equivalence, RTL and gate-level simulation checks. Two faults lie in
+       its clock stage; its placement database passes equivalence (6 of
+       6). First, where repair had put a buffer between the chain's last
+       flop and ``scan_out[0]``, the port's net kept the port's name after
+       the re-ordering moved the port off it. The written netlist then
+       names that net and the port alike and reads them as one net with
+       two drivers (structure) that reaches functional logic: 13 registers
+       of ``u_axi`` differ. Second, with that net renamed, outputs
+       ``s_axi_rdata[41]`` and ``s_axi_rid[0]`` and 6 macro inputs still
+       differ from the synthesized netlist on the clock-stage database and
+       on the final one; the cause is not yet found.
+     - critical
+     - The re-ordering renames a net that a port leaves when it bears the
+       port's name (``scan_port_net_rename`` in ``flow/scan_order.tcl``).
+       The second fault is open.
+     - first fault: the top's final database of ``fourteenth_pass`` with
+       that net renamed passes ``signoff run --only structure`` (7 of 7)
+       and the 13 registers pass equivalence; no layout has been built
+       with the change. Second fault: none yet
 
 5. Findings in the RTL after layout
 ===================================

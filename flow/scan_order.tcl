@@ -122,6 +122,20 @@ proc scan_port_shares_net {bterm} {
     return 0
 }
 
+# A net that a port leaves and that still bears the port's name, as the
+# port's net does where repair put a buffer between it and the port, is
+# renamed. Otherwise the written Verilog names that net and the port alike,
+# and reads them as one net with two drivers: in run fourteenth_pass the
+# top's scan_out[0] so failed sign-off's structure and equivalence checks.
+proc scan_port_net_rename {net bterm bit} {
+    if {$net eq "NULL" || [$net getName] ne [$bterm getName]} return
+    set block [ord::get_db_block]
+    set name scan_tail_net_$bit
+    if {[$block findNet $name] ne "NULL" || ![$net rename $name]} {
+        error "scan_order: cannot rename the net that [$bterm getName] left"
+    }
+}
+
 # A port moved onto the new last flop's output net beside functional loads
 # gets a buffer of its own, as place.tcl gives every logic port, placed at
 # the flop and legalized with the hold buffers. Without it the scan-out port
@@ -220,7 +234,9 @@ proc order_scan_chains {chains first step report} {
             $si disconnect
         }
         lassign $tail kind load
+        set old_net [$load getNet]
         $load disconnect
+        if {$kind eq "bterm"} { scan_port_net_rename $old_net $load $bit }
         set net $head_net
         foreach flop $ordered {
             [$flop findITerm SI] connect $net

@@ -15,8 +15,9 @@ each moved scan-out port a buffer of its own (DR-48), on the RTL of commit
 passed every check but the record, whose figures date from run
 ``eighth_pass`` (section 2.2); its figures were then recorded by a second
 whole run (section 2.3). The top was laid out again from the current
-RTL; its stages up to detailed routing ended clean (section 3), and its
-repair and ECO stages are recorded as far as they had run.
+RTL; every stage routed clean, but its sign-off run failed on its
+function: the clock stage's scan re-ordering changes the netlist (DR-49,
+section 3.3).
 
 Start times are UTC. The machine has 15 cores; the slice ran on 8 threads
 and the top's early stages on 7 beside it, as ``make signoff`` sets them,
@@ -211,14 +212,80 @@ The ECO rounds followed:
      - +287.9 ps at FF
      - +6.0 ps at FF
      - 37 hold buffers, 74 nets, 0 violations, 58 min
+   * - fourth ECO round (both)
+     - +33.8 ps at SS
+     - -5.3 ps at FF
+     - 25 slew buffers on 37 nets and 2 hold buffers (30 cells), 66
+       nets, 0 violations, 56 min
+   * - flavour swap
+     - +33.8 ps at SS
+     - -5.3 ps at FF
+     - no driver swapped, no routing
+
+The fourth round's slew repair left 2 endpoints short of hold at FF. The
+final database, its GDS and views followed at 19:58.
+
+3.3 Sign-off
+------------
+
+``signoff run signoff/mvu.toml`` on the final database, from 19:58, gave
+(excerpt, as far as it had run when this record was written)::
+
+    FAIL  structure    6 of 7 items passed, 84 s
+            fail drivers: 1 nets with drivers that can fight not listed under [[allow]] what = "drivers": scan_out[0]
+    PASS  electrical   13 of 13 items passed, 187 s
+    FAIL  slack        40 of 42 items passed, 188 s
+            fail hold/func/FF: -0.004937 ns (at least 0), scan_in[0] to col_wr_in[72]$_DFF_P_/SI; 2 of 10060 endpoints miss, by 0.008619 ns in all
+            fail hold/shift/FF: -0.004937 ns (at least 0), scan_in[0] to col_wr_in[72]$_DFF_P_/SI; 2 of 10060 endpoints miss, by 0.008619 ns in all
+    PASS  bench        15 of 15 items passed, 209 s
+    PASS  macros       11 of 11 items passed, 242 s
+    FAIL  equiv        3 of 6 items passed, 288 s
+            fail outputs: 2 of 382 outputs differ from the synthesised netlist: s_axi_rdata[41], s_axi_rid[0]
+            fail registers: 13 of 3603 registers' next states differ from the synthesised netlist: u_axi.w_addr[10], ...
+            fail macros: 6 of 2862 macro inputs differ from the synthesised netlist: u_slice3/vm_wdata[11], ...
+    FAIL  gatesim      12 of 24 items passed, 627 s
+            fail final/test=smoke: fails from seed1, seed2, seed3, ones: BENCH FAIL: result 0 mismatch ...
+            (every one of the 12 tests fails on the final netlist)
+    PASS  routing      6 of 6 items passed, 633 s
+    FAIL  clocks       13 of 16 items passed, 664 s
+            fail port_skew/func/SS/clk: 0.14579 ns (at most 0.0625), col_wr_in[171]$_DFF_P_/CLK at 0.6036, mean 0.4578; 3 of 1470 port registers over
+    PASS  mutants      2 of 2 items passed, 750 s
+    FAIL  rtl          3 of 6 items passed, 919 s
+    PASS  lvs          7 of 7 items passed, 1125 s
+
+Setup passes at every corner. The function of the top's layout netlist
+is not that of its RTL (DR-49): the written netlist joins the port
+``scan_out[0]`` to the net that the clock stage's re-ordering moved it off,
+which still bore the port's name, and a further difference on two AXI4
+outputs and six macro inputs remains with that net renamed.
+
+To find the cause, the databases were judged with
+``signoff run --only`` in scratch folders, with the net renamed by the
+procedure that ``flow/scan_order.tcl`` now has:
+
+* final database, net renamed: structure PASS (7 of 7); equivalence
+  FAIL, 4 of 6 items, registers now pass, outputs ``s_axi_rdata[41]``
+  and ``s_axi_rid[0]`` and 6 macro inputs still differ;
+* clock-stage database, net renamed: equivalence FAIL with the same 2
+  outputs and 6 macro inputs;
+* placement database: equivalence PASS, 6 of 6.
+
+The second difference thus arises in the top's clock stage, which the
+slice passes on the same code; its cause was not found in this run.
+Port-register skew fails on 3 of 1,470 registers (``col_wr_in[171]``,
+146 ps from the mean at SS), and hold at FF on 2 endpoints after the
+fourth ECO round's slew repair.
 
 4. Not run, open and failed
 ===========================
 
-* The top's repair stage, ECO rounds, GDS, sign-off run with
-  ``check-bank-pads``, flat timing and own checks, and the trial of the
-  ``tool:`` row for rule M4.W.3, were running or waiting when this record
-  was written.
+* The top does not sign off: structure, equivalence, RTL check,
+  gate-level simulation, hold at FF and port-register skew fail (section
+  3.3, DR-49). Power, IR drop and DRC, the own checks with
+  ``check-bank-pads`` and flat timing, and so the trial of the ``tool:``
+  row for rule M4.W.3, were still running when this record was written.
+* No top has been built with the rename of DR-49; the second fault of
+  DR-49 is not located.
 * The slice's port clocks (input-port registers) and layer RC fail the
   project's own checks.
 * ``make handoff``, the release run and its tag.

@@ -633,6 +633,33 @@ Overflow comes from global routing and DRC from detailed routing.
      - not run
      - clean
      - 14657
+   * - `fourteenth_pass`_
+     - mvu
+     - detailed route on the slice's clock-stage views, 20 iterations in 2 h 58 min on 7 threads
+     - +32.4
+     - 0
+     - -51.1
+     - 0
+     - 0
+     - 77827
+   * - `fourteenth_pass`_
+     - mvu
+     - repair and four ECO rounds on the slice's final views
+     - +33.8
+     - 0
+     - -5.3
+     - not run
+     - 0
+     - 77827
+   * - `fourteenth_pass`_
+     - mvu
+     - sign-off, whole run: fails structure, equivalence, RTL check, gate-level simulation (DR-49), hold at FF and port skew
+     - setup passes
+     - 0
+     - -4.9
+     - not run
+     - running
+     - 77827
 
 .. _slice_placement: slice_placement.rst
 .. _top_placement: top_placement.rst

@@ -32,9 +32,13 @@ database with `--record` gave SIGNOFF PASS and wrote its figures to
 21469b0, which changed the top's own reset of the configuration path
 (DR-46), so the top's sign-off figures are not yet those of the current
 RTL. In run `fourteenth_pass` the top was laid out again from the current
-RTL: it routed clean on the slice's clock-stage views, and its repair and
-ECO stages on the slice's final views had not ended when this paragraph
-was written. The figures in this section are those of
+RTL: every stage routed clean, and setup passes at every corner, but its
+sign-off run fails on structure, equivalence, the RTL check and
+gate-level simulation, because the clock stage's scan re-ordering changes
+the top's netlist (DR-49: a net named after the port it left, mended in
+the flow and not yet built, and a second difference not yet located), and
+on hold at FF (-4.9 ps, 2 endpoints) and port-register skew (3 of 1,470
+registers). The figures in this section are those of
 `runs/fourteenth_pass.rst` and `runs/eighth_pass.rst` as committed with
 this paragraph.
 
@@ -128,7 +132,7 @@ no top has been signed off on the current RTL.
 | DRC, LVS, antennas | clean | slice clean (DRC, LVS, no antenna rules in the kit; `fourteenth_pass`); top: LVS clean, no router violation, DRC in 164 windows only M4.W.3 (1,080, all on bank pins inside the slices, a `tool:` row; `eighth_pass`) | `fourteenth_pass`, `eighth_pass` |
 | layer RC fit (requirement 9) | within 10% on 90% of nets, WNS within 20 ps | missed: 73.0% of the slice's nets within 10%, WNS 17.1 ps apart (`fourteenth_pass`); a third fit of another method reached 66.6% | `fourteenth_pass`, `runs/rc_fit.rst` |
 | stage margins (requirement 10) | each stage closes to its margin, and sign-off WNS is no worse than each stage's WNS minus its margin | slice (`fourteenth_pass`): placement +175.6 (170), clock stage +90.4 (85), global route +35.9 (15), repair +41.9 (10) ps close, sign-off +40.4 ps holds every floor. Top: not judged on this flow | `fourteenth_pass` |
-| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 27 checks pass, figures recorded (`fourteenth_pass`); top on the `eighth_pass` slice and RTL: SIGNOFF OPEN, 28 checks pass, only drc open (a `tool:` row) | `fourteenth_pass`, `eighth_pass` |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 27 checks pass, figures recorded (`fourteenth_pass`); top on the current RTL (`fourteenth_pass`): fails structure, equivalence, RTL check and gate-level simulation (DR-49), hold at FF (-4.9 ps) and port skew; top on the `eighth_pass` slice and RTL: SIGNOFF OPEN, 28 checks pass, only drc open (a `tool:` row) | `fourteenth_pass`, `eighth_pass` |
 
 ## Layout of the repository
 
