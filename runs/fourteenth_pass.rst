@@ -229,7 +229,7 @@ final database, its GDS and views followed at 19:58.
 ------------
 
 ``signoff run signoff/mvu.toml`` on the final database, from 19:58, gave
-(excerpt, as far as it had run when this record was written)::
+(excerpt)::
 
     FAIL  structure    6 of 7 items passed, 84 s
             fail drivers: 1 nets with drivers that can fight not listed under [[allow]] what = "drivers": scan_out[0]
@@ -252,6 +252,18 @@ final database, its GDS and views followed at 19:58.
     PASS  mutants      2 of 2 items passed, 750 s
     FAIL  rtl          3 of 6 items passed, 919 s
     PASS  lvs          7 of 7 items passed, 1125 s
+    OPEN  drc          3 of 4 items passed, 2090 s
+            fail rule/M4.W.3: 1280 of 'M4 vertical width may not be an even integer multiple of its minimum width' ... [open: tool: ...]
+    FAIL  record       12 of 15 items passed, 0 s
+            fail measured: 1 recorded figures were not measured: power_mw
+            fail cell_area_um2: 3542.4, recorded as 3616.1 (within 72.3)
+            fail wire_length_um: 7.1272e+05, recorded as 7.2973e+05 (within 1.46e+04)
+    SIGNOFF FAIL mvu (not signed off): 19 passed; failed: gatesim, equiv, rtl, structure, power, ir, slack, clocks, record; open: drc; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Power and IR drop could not run: each simulates the workload on the final
+netlist, which fails (``the workload test=workload fails on the final
+netlist``). DRC found only rule M4.W.3, 1,280 markers, under the ``tool:``
+row, so that row, tried again with signoff 1.6d on this GDS, still stands.
 
 Setup passes at every corner. The function of the top's layout netlist
 is not that of its RTL (DR-49): the written netlist joins the port
@@ -272,6 +284,20 @@ procedure that ``flow/scan_order.tcl`` now has:
 
 The second difference thus arises in the top's clock stage, which the
 slice passes on the same code; its cause was not found in this run.
+The project's own checks (``make own-checks``) on the same database gave:
+
+* layout PASS: channels 9.99 um, SLVT 2,097 of 26,568 cells (7.9%),
+  2,969 hold buffers against a ceiling of 5,304;
+* port clocks FAIL at SS: 8 of 675 input-port and 5 of 815 output-port
+  registers outside the 30 ps allowance, and ``u_slice3`` 30.9 ps before
+  the top registers' mean; PASS at FF;
+* scan shift FAIL: the trace found 75 chains on 76 scan bits; in chain 0
+  (``scan_out[0]``) flop 144 fans out to 2 scan inputs in the written
+  netlist and 156 scan flops lie on no chain, so nothing was simulated.
+  The 13 registers of ``u_axi`` that differ lie behind the same net;
+  the two outputs that still differ once it is renamed are registers of
+  chains 6 and 7.
+
 Port-register skew fails on 3 of 1,470 registers (``col_wr_in[171]``,
 146 ps from the mean at SS), and hold at FF on 2 endpoints after the
 fourth ECO round's slew repair.
@@ -281,9 +307,9 @@ fourth ECO round's slew repair.
 
 * The top does not sign off: structure, equivalence, RTL check,
   gate-level simulation, hold at FF and port-register skew fail (section
-  3.3, DR-49). Power, IR drop and DRC, the own checks with
-  ``check-bank-pads`` and flat timing, and so the trial of the ``tool:``
-  row for rule M4.W.3, were still running when this record was written.
+  3.3, DR-49); power and IR drop cannot run on its netlist, and the
+  record fails. The own checks ``flat-timing`` and ``check-bank-pads``
+  were still running when this record was written.
 * No top has been built with the rename of DR-49; the second fault of
   DR-49 is not located.
 * The slice's port clocks (input-port registers) and layer RC fail the

@@ -64,8 +64,9 @@ this paragraph.
   and `scripts/check_bank_pads.py` (`make check-bank-pads`) stands in.
 * Requirement 10: at the slice of `fourteenth_pass` every stage closes to
   its margin and sign-off holds every floor. The top's margins were
-  re-derived (constraints document, section 7) and are judged only once
-  its build reaches sign-off.
+  re-derived (constraints document, section 7); on the top of
+  `fourteenth_pass` every stage closes to its margin and sign-off setup
+  (+31.9 ps) holds every floor, on a netlist that fails sign-off (DR-49).
 * Requirement 9 is missed: 73.0% of the slice's nets within 10% on
   capacitance against 90% (`fourteenth_pass`); three fits were made
   (`runs/rc_fit.rst`).
@@ -131,7 +132,7 @@ no top has been signed off on the current RTL.
 | IR drop | 1.6% top, 0.4% slice per rail | top 1.17% VDD, 1.39% VSS at 175.6 mW, fed at its bump pads (`eighth_pass`); slice 0.25% VDD, 0.25% VSS at 34.3 mW, fed at the top's via-stack landings (`fourteenth_pass`) | `fourteenth_pass`, `eighth_pass` |
 | DRC, LVS, antennas | clean | slice clean (DRC, LVS, no antenna rules in the kit; `fourteenth_pass`); top: LVS clean, no router violation, DRC in 164 windows only M4.W.3 (1,080, all on bank pins inside the slices, a `tool:` row; `eighth_pass`) | `fourteenth_pass`, `eighth_pass` |
 | layer RC fit (requirement 9) | within 10% on 90% of nets, WNS within 20 ps | missed: 73.0% of the slice's nets within 10%, WNS 17.1 ps apart (`fourteenth_pass`); a third fit of another method reached 66.6% | `fourteenth_pass`, `runs/rc_fit.rst` |
-| stage margins (requirement 10) | each stage closes to its margin, and sign-off WNS is no worse than each stage's WNS minus its margin | slice (`fourteenth_pass`): placement +175.6 (170), clock stage +90.4 (85), global route +35.9 (15), repair +41.9 (10) ps close, sign-off +40.4 ps holds every floor. Top: not judged on this flow | `fourteenth_pass` |
+| stage margins (requirement 10) | each stage closes to its margin, and sign-off WNS is no worse than each stage's WNS minus its margin | slice (`fourteenth_pass`): placement +175.6 (170), clock stage +90.4 (85), global route +35.9 (15), repair +41.9 (10) ps close, sign-off +40.4 ps holds every floor. Top (`fourteenth_pass`, a netlist with the faults of DR-49): placement +128.0 (125), clock stage +37.6 (30), global route +21.6 (15), repair +31.0 (15) ps close, sign-off setup +31.9 ps holds every floor | `fourteenth_pass` |
 | sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 27 checks pass, figures recorded (`fourteenth_pass`); top on the current RTL (`fourteenth_pass`): fails structure, equivalence, RTL check and gate-level simulation (DR-49), hold at FF (-4.9 ps) and port skew; top on the `eighth_pass` slice and RTL: SIGNOFF OPEN, 28 checks pass, only drc open (a `tool:` row) | `fourteenth_pass`, `eighth_pass` |
 
 ## Layout of the repository
