@@ -298,6 +298,18 @@ The project's own checks (``make own-checks``) on the same database gave:
   the two outputs that still differ once it is renamed are registers of
   chains 6 and 7.
 
+* flat timing FAIL in func mode at SS and FF: 1,667 drivers without
+  parasitics, among them ``scan_out_buf_0`` and the two drivers that the
+  written netlist joins on ``scan_out[0]``, whose names the top's SPEF
+  and netlist do not share; with that, setup +4.2 ps at SS and hold
+  +15.1 ps at SS and +5.0 ps at FF (out of the slices) pass.
+
+The final top (``scripts/layout_boxes.tcl`` and ``scripts/layout_image.py``
+on its ``final.odb``): the four slices as abstracts, the constant-memory
+macros in the middle.
+
+.. image:: fourteenth_top_final.png
+
 Port-register skew fails on 3 of 1,470 registers (``col_wr_in[171]``,
 146 ps from the mean at SS), and hold at FF on 2 endpoints after the
 fourth ECO round's slew repair.
@@ -308,8 +320,8 @@ fourth ECO round's slew repair.
 * The top does not sign off: structure, equivalence, RTL check,
   gate-level simulation, hold at FF and port-register skew fail (section
   3.3, DR-49); power and IR drop cannot run on its netlist, and the
-  record fails. The own checks ``flat-timing`` and ``check-bank-pads``
-  were still running when this record was written.
+  record fails. Flat timing in shift mode and ``check-bank-pads`` were
+  still running when this record was written.
 * No top has been built with the rename of DR-49; the second fault of
   DR-49 is not located.
 * The slice's port clocks (input-port registers) and layer RC fail the
