@@ -298,11 +298,14 @@ The project's own checks (``make own-checks``) on the same database gave:
   the two outputs that still differ once it is renamed are registers of
   chains 6 and 7.
 
-* flat timing FAIL in func mode at SS and FF: 1,667 drivers without
-  parasitics, among them ``scan_out_buf_0`` and the two drivers that the
-  written netlist joins on ``scan_out[0]``, whose names the top's SPEF
-  and netlist do not share; with that, setup +4.2 ps at SS and hold
-  +15.1 ps at SS and +5.0 ps at FF (out of the slices) pass.
+* flat timing FAIL in func mode at SS and FF on its parasitics rule:
+  1,667 drivers without parasitics and 2 partly without, 4 of them with
+  loads, the first ``scan_out_buf_0/Y``, ``load_slew11079/A`` and
+  ``wire11080/Y``, the cells around the net of DR-49; setup +4.2 ps at SS
+  and hold +15.1 ps at SS and +5.0 ps at FF pass.
+* bank pads FAIL: 1,280 M4.W.3 markers, all on bank M4 pins, and 145,149
+  markers of the 13 rules that sign-off leaves unjudged, which the check
+  reads as other rules (section 4).
 
 The final top (``scripts/layout_boxes.tcl`` and ``scripts/layout_image.py``
 on its ``final.odb``): the four slices as abstracts, the constant-memory
@@ -320,8 +323,13 @@ fourth ECO round's slew repair.
 * The top does not sign off: structure, equivalence, RTL check,
   gate-level simulation, hold at FF and port-register skew fail (section
   3.3, DR-49); power and IR drop cannot run on its netlist, and the
-  record fails. Flat timing in shift mode and ``check-bank-pads`` were
-  still running when this record was written.
+  record fails. Flat timing in shift mode fails on the same parasitics rule,
+  and ``check-bank-pads`` fails: all 1,280 M4.W.3 markers lie on bank M4
+  pins of the 16 banks, but the report also holds 145,149 markers of the
+  rules that sign-off does not judge because stock blocks break them too
+  (first GATE.ACTIVE.S.4), and the check, which now fails on a marker of
+  any other rule, counts those too. It must take only the rules that
+  sign-off judges; that change is not made.
 * No top has been built with the rename of DR-49; the second fault of
   DR-49 is not located.
 * The slice's port clocks (input-port registers) and layer RC fail the

@@ -85,9 +85,12 @@ this paragraph.
   took 1 h 44 min on 8 threads in `fourteenth_pass`, the top's 2 h 58 min
   on 7 threads beside it.
 * `signoff/pending` holds the top's DRC row to rule M4.W.3, and `make
-  own-checks` at the top runs `check-bank-pads`, which fails on a marker
-  of any other rule; neither has been judged in a whole run of the top on
-  this flow yet.
+  own-checks` at the top runs `check-bank-pads`. In `fourteenth_pass` the
+  top's DRC failed only M4.W.3 (1,280 markers, all on bank M4 pins), but
+  `check-bank-pads` failed, since it also counts the 145,149 markers of
+  the rules that sign-off leaves unjudged; the stand-in is therefore not
+  yet whole. The top's flat timing, scan shift and port clocks fail too
+  (DR-49 and `signoff/pending`).
 * Every check that a whole run did not pass stands in `signoff/pending`
   with its figure.
 
