@@ -38,9 +38,12 @@ proc scan_loads {net} {
 }
 
 # The load on a net that leads to the port, directly or behind buffers: the
-# port itself (a BTerm) or the input pin of the first buffer on the way that
-# drives nothing else. A buffer that also drives functional loads stays on
-# its flop, since moving it to another flop changes those loads' function.
+# port itself (a BTerm) or the input pin of the first buffer from which a
+# plain chain of buffers, each driving the next alone, reaches the port. A
+# buffer that also drives functional loads, directly or further down, stays
+# on its flop, since moving it to another flop changes those loads' function.
+# Moved from a buffer whose chain forked to a logic load two buffers down,
+# the top's scan-out path took that load along in run fourteenth_pass.
 proc scan_tail_load {net port} {
     foreach bterm [$net getBTerms] {
         if {$bterm eq $port} { return [list bterm $bterm] }
@@ -51,14 +54,46 @@ proc scan_tail_load {net port} {
         if {![string match BUF* [[$inst getMaster] getName]]} continue
         foreach out [$inst getITerms] {
             if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
-            set deeper [scan_tail_load [$out getNet] $port]
+            set out_net [$out getNet]
+            set deeper [scan_tail_load $out_net $port]
             if {![llength $deeper]} continue
-            set loads [llength [[$out getNet] getBTerms]]
-            foreach other [[$out getNet] getITerms] { if {![$other isOutputSignal]} { incr loads } }
-            return [expr {$loads == 1 ? [list iterm $iterm] : $deeper}]
+            set loads [llength [$out_net getBTerms]]
+            foreach other [$out_net getITerms] { if {![$other isOutputSignal]} { incr loads } }
+            set sole [expr {$loads == 1 && [[lindex $deeper 1] getNet] eq $out_net}]
+            return [expr {$sole ? [list iterm $iterm] : $deeper}]
         }
     }
     return {}
+}
+
+# Logic loads reached from the flops' outputs through buffers, each with the
+# flop that drives it: every input pin but a scan input and every port but a
+# scan-out port. The order may move scan inputs and the scan-out path alone.
+proc scan_logic_sources {flops} {
+    set sources [dict create]
+    foreach flop $flops {
+        set nets [list [[$flop findITerm QN] getNet]]
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            foreach bterm [$net getBTerms] {
+                if {![string match {scan_out\[*} [$bterm getName]]} { dict set sources [$bterm getName] [$flop getName] }
+            }
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                set pin [[$iterm getMTerm] getName]
+                if {[string match BUF* $master]} {
+                    foreach out [$inst getITerms] {
+                        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+                    }
+                } elseif {!([string match SDFH* $master] && $pin eq "SI")} {
+                    dict set sources "[$inst getName]/$pin" [$flop getName]
+                }
+            }
+        }
+    }
+    return $sources
 }
 
 # Clock arrival at a flop's clock pin, late and rising, over the corners
@@ -222,6 +257,7 @@ proc order_scan_chains {chains first step report} {
         }
 
         # Stitch again. Buffers that fed a scan input alone are swept.
+        set logic_before [scan_logic_sources $flops]
         set buffers {}
         foreach flop $flops {
             set si [$flop findITerm SI]
@@ -248,6 +284,15 @@ proc order_scan_chains {chains first step report} {
             incr port_buffers
         }
         incr removed [scan_sweep_buffers $buffers]
+        set logic_after [scan_logic_sources $ordered]
+        dict for {load flop} $logic_before {
+            if {![dict exists $logic_after $load] || [dict get $logic_after $load] ne $flop} {
+                error "scan_order: chain $bit moved logic load $load off $flop"
+            }
+        }
+        if {[dict size $logic_after] != [dict size $logic_before]} {
+            error "scan_order: chain $bit has [dict size $logic_after] logic loads, [dict size $logic_before] before"
+        }
 
         set row [list [llength $flops] [dict size $leaves] [scan_later $flops $arrival $step] \
                      [scan_later $ordered $arrival $step] [scan_hops $flops] [scan_hops $ordered]]
