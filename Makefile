@@ -337,9 +337,11 @@ check-margins:
 
 # Sign-off draws no pins for the banks nested in the slice, so the top's DRC
 # report flags the slice grid's V4 pads on them (M4.W.3). Each such marker must
-# lie on a bank M4 pin, and a marker of any other rule fails.
+# lie on a bank M4 pin, and a marker of any other rule that sign-off judges
+# fails. Markers of the stock rules, which it leaves unjudged, are counted and
+# must add up to its drc_stock_markers figure.
 check-bank-pads:
-	python3 scripts/check_bank_pads.py
+	python3 scripts/check_bank_pads.py --report build/signoff/mvu/report.json
 
 # Every own check of a finished level, each run even when another fails
 OWN_CHECKS_mvu_slice = check-layout check-port-clocks scan-shift check-rc check-margins
@@ -377,7 +379,8 @@ test-checks: build/mvu_slice/final.odb build/mvu/final.odb
 	tests/check_flat_timing.sh build/mvu_slice/clock.odb build/mvu/place.odb \
 	    build/mvu_slice/views/mvu_slice_slow.lib build/flat-test
 	tests/check_scan_shift.sh build/mvu_slice/final.v build/mvu/final.v build/scan-shift-test
-	tests/check_bank_pads.sh build/signoff/mvu/drc/violations.txt build/mvu/final.def build/mvu_slice/final.def
+	tests/check_bank_pads.sh build/signoff/mvu/drc/violations.txt build/mvu/final.def build/mvu_slice/final.def \
+	    build/signoff/mvu/report.json
 
 include flow/hold_classes.mk
 include flow/handoff.mk

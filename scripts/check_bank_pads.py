@@ -4,16 +4,21 @@
 # ------------------------------------------------------------------
 
 import argparse
+import collections
+import json
 import re
 import sys
 
 TOLERANCE    = 0.001
 SHOWN_FAULTS = 20
+SHOWN_RULES  = 5
+STOCK_FIGURE = "drc_stock_markers"
 
 NUMBER    = r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?"
 MARKER    = re.compile(rf"^(\S+)\s+({NUMBER})\s+({NUMBER})\s+({NUMBER})\s+({NUMBER})\s*$")
 PLACEMENT = re.compile(r"\+\s*(?:FIXED|PLACED|FIRM)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)")
 POINT     = re.compile(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+COUNT     = re.compile(r"^(\d+) of ")
 
 # DEF orientations, cell point to placed point
 ORIENTATIONS = {
@@ -169,12 +174,74 @@ def read_macro(path, macro):
     return size, rects, len(pins)
 
 
+def figure_value(figures):
+    if not isinstance(figures, dict) or STOCK_FIGURE not in figures:
+        return None
+    figure = figures[STOCK_FIGURE]
+
+    # A check keeps each figure as {value, recorded, scale}, the report's own
+    # figures table as the bare value.
+    if isinstance(figure, dict):
+        figure = figure.get("value")
+    return figure
+
+
+def read_report(path, faults):
+    try:
+        with open(path) as text:
+            report = json.load(text)
+    except OSError as error:
+        faults.append(f"cannot read {path} ({error.strerror})")
+        return None, None
+    except ValueError as error:
+        faults.append(f"{path} is not JSON ({error})")
+        return None, None
+
+    # DRC check
+    checks = report.get("checks") if isinstance(report, dict) else None
+    drc = checks.get("drc") if isinstance(checks, dict) else None
+    if not isinstance(drc, dict):
+        faults.append(f"{path} holds no drc check, so sign-off did not run it")
+        return None, None
+    items = drc.get("items")
+    if drc.get("status") not in ("pass", "fail", "open") or not isinstance(items, list):
+        notes = "".join(f": {note}" for note in drc.get("notes") or [])
+        faults.append(f"sign-off's drc in {path} judged nothing (status {drc.get('status')}){notes}")
+        return None, None
+    errors = [item for item in items if isinstance(item, dict) and item.get("status") == "error"]
+    for item in errors:
+        faults.append(f"sign-off's drc in {path} could not run: {item.get('name')}: {item.get('text')}")
+    if errors:
+        return None, None
+
+    # Judged rules
+    judged = {}
+    for item in items:
+        name = item.get("name") if isinstance(item, dict) else None
+        if isinstance(name, str) and name.startswith("rule/"):
+            judged[name[len("rule/"):]] = item
+
+    # Stock rule markers
+    stock = figure_value(drc.get("figures"))
+    if stock is None:
+        stock = figure_value(report.get("figures"))
+    if stock is None:
+        faults.append(f"{path} gives no {STOCK_FIGURE} figure, neither in checks.drc.figures nor in figures")
+    elif isinstance(stock, bool) or not isinstance(stock, (int, float)) or not float(stock).is_integer():
+        faults.append(f"{path} gives {STOCK_FIGURE} as {stock!r}, not a whole number")
+        stock = None
+    else:
+        stock = int(stock)
+    return judged, stock
+
+
 def main():
     parser = argparse.ArgumentParser(description="M4 width markers of the top lie on bank M4 pins")
     parser.add_argument("--markers",      default="build/signoff/mvu/drc/violations.txt")
     parser.add_argument("--top-def",      default="build/mvu/final.def")
     parser.add_argument("--slice-def",    default="build/mvu_slice/final.def")
     parser.add_argument("--bank-lef",     default="build/platform/lef/fakeram_256x64.lef")
+    parser.add_argument("--report",       default="build/signoff/mvu/report.json")
     parser.add_argument("--rule",         default="M4.W.3")
     parser.add_argument("--slice-master", default="mvu_slice")
     parser.add_argument("--bank-master",  default="fakeram_256x64")
@@ -226,11 +293,33 @@ def main():
           f"{arguments.slice_master}, {pin_count} pins with {len(bank_rects)} M4 shapes each")
 
     # ------------------------------------------------------------------
+    # Sign-off report
+    # ------------------------------------------------------------------
+
+    # Sign-off judges only the rules that stock blocks do not break, each as
+    # an item rule/NAME. The markers of the other rules stay in the marker
+    # file unjudged, and their total is its drc_stock_markers figure.
+    judged, stock = read_report(arguments.report, faults)
+    reported_markers = None
+    if judged is not None:
+        for name, item in sorted(judged.items()):
+            if name != arguments.rule and item.get("status") != "pass":
+                faults.append(f"sign-off fails rule {name}: {item.get('text')}")
+        if arguments.rule in judged:
+            text = str(judged[arguments.rule].get("text"))
+            match = COUNT.match(text)
+            if match:
+                reported_markers = int(match.group(1))
+            else:
+                faults.append(f"{arguments.report} gives no marker count for rule/{arguments.rule}: {text[:60]}")
+
+    # ------------------------------------------------------------------
     # Markers
     # ------------------------------------------------------------------
 
     markers = []
-    other_rules = 0
+    judged_markers = 0
+    unjudged = collections.Counter()
     try:
         with open(arguments.markers) as lines:
             for number, line in enumerate(lines, 1):
@@ -242,15 +331,29 @@ def main():
                 elif match.group(1) == arguments.rule:
                     x1, y1, x2, y2 = map(float, match.groups()[1:])
                     markers.append((number, (min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))))
-                else:
-                    other_rules += 1
+                elif judged is not None and match.group(1) in judged:
+                    judged_markers += 1
                     faults.append(f"line {number} of {arguments.markers} is a marker of rule {match.group(1)}, "
-                                  f"which this check does not stand in for")
+                                  f"which sign-off judges and this check does not stand in for")
+                else:
+                    unjudged[match.group(1)] += 1
     except OSError as error:
         faults.append(f"cannot read {arguments.markers} ({error.strerror})")
     else:
         if not markers:
             faults.append(f"{arguments.markers} lists no {arguments.rule} marker, nothing to show")
+
+        # Marker file against the report
+        if judged is not None:
+            if arguments.rule not in judged and markers:
+                faults.append(f"{arguments.report} has no item rule/{arguments.rule}, "
+                              f"but {arguments.markers} lists {len(markers)} of its markers")
+            elif reported_markers is not None and reported_markers != len(markers):
+                faults.append(f"{arguments.markers} lists {len(markers)} {arguments.rule} markers, "
+                              f"{arguments.report} counts {reported_markers}")
+        if stock is not None and stock != sum(unjudged.values()):
+            faults.append(f"{arguments.markers} lists {sum(unjudged.values())} markers of unjudged rules, "
+                          f"{arguments.report} counts {stock} as {STOCK_FIGURE}")
 
     # A pad that sign-off flags alone is accepted only where a bank M4 pin
     # covers it whole, because that pin is drawn in the memory's own layout.
@@ -268,12 +371,18 @@ def main():
     # Result
     # ------------------------------------------------------------------
 
+    for name, count in unjudged.most_common():
+        print(f"check_bank_pads unjudged {name:<20} {count:>8}")
     for fault in faults[:SHOWN_FAULTS]:
         print(f"check_bank_pads: FAIL, {fault}")
     if len(faults) > SHOWN_FAULTS:
         print(f"check_bank_pads: FAIL, {len(faults) - SHOWN_FAULTS} more not shown")
+    rules = ", ".join(f"{name} {count}" for name, count in unjudged.most_common(SHOWN_RULES))
+    if len(unjudged) > SHOWN_RULES:
+        rules += f" and {len(unjudged) - SHOWN_RULES} more"
     counts = (f"{len(markers)} {arguments.rule} markers, {on_pins} on bank M4 pins, "
-              f"{other_rules} of other rules, {len(bank_shapes)} banks")
+              f"{judged_markers} of other judged rules, {sum(unjudged.values())} unjudged "
+              f"in {len(unjudged)} rules{f' ({rules})' if rules else ''}, {len(bank_shapes)} banks")
     if faults:
         print(f"check_bank_pads: FAIL, {counts}")
         sys.exit(1)
