@@ -254,6 +254,7 @@ ci-function:
 
 ci-flow:
 	tests/run_repair.sh build/run-repair-test
+	$(MAKE) platform && tests/scan_order.sh
 	$(MAKE) place $(SLICE)
 	$(MAKE) early $(SLICE)
 	$(MAKE) check-floorplan test-check-floorplan $(SLICE) STAGE=place
