@@ -565,24 +565,31 @@ them. Each row names the run and the check that cover the fix.
    * - DR-49
      - The top of run ``fourteenth_pass`` failed sign-off's structure,
        equivalence, RTL and gate-level simulation checks. Two faults lie in
-       its clock stage; its placement database passes equivalence (6 of
-       6). First, where repair had put a buffer between the chain's last
-       flop and ``scan_out[0]``, the port's net kept the port's name after
-       the re-ordering moved the port off it. The written netlist then
-       names that net and the port alike and reads them as one net with
-       two drivers (structure) that reaches functional logic: 13 registers
-       of ``u_axi`` differ. Second, with that net renamed, outputs
-       ``s_axi_rdata[41]`` and ``s_axi_rid[0]`` and 6 macro inputs still
-       differ from the synthesized netlist on the clock-stage database and
-       on the final one; the cause is not yet found.
+       its clock stage's scan re-ordering; its placement database passes
+       equivalence (6 of 6). First, where repair had put a buffer between
+       the chain's last flop and ``scan_out[0]``, the port's net kept the
+       port's name after the re-ordering moved the port off it. The
+       written netlist then names that net and the port alike and reads
+       them as one net with two drivers (structure) that reaches 13
+       registers of ``u_axi``. Second, the re-ordering moved the scan-out
+       path from the input of the first buffer whose own output had one
+       load, even where a buffer further down also drove logic. In chains
+       3, 4, 6 and 7 the last flop reached its scan-out port through its
+       port buffer and one more buffer that also drove a gate, so that
+       gate moved to the chain's new last flop: outputs ``s_axi_rdata[41]``
+       and ``s_axi_rid[0]`` and 6 macro inputs differed.
      - critical
      - The re-ordering renames a net that a port leaves when it bears the
-       port's name (``scan_port_net_rename`` in ``flow/scan_order.tcl``).
-       The second fault is open.
-     - first fault: the top's final database of ``fourteenth_pass`` with
-       that net renamed passes ``signoff run --only structure`` (7 of 7)
-       and the 13 registers pass equivalence; no layout has been built
-       with the change. Second fault: none yet
+       port's name, and moves the scan-out path from a buffer only where
+       every buffer from there to the port drives the next alone
+       (``flow/scan_order.tcl``). It records the flop behind every logic
+       load of a chain before and after the new stitch and stops the stage
+       on any difference. All 16 chains of the slice end on the port
+       itself, so the slice's build is unchanged.
+     - ``tests/scan_order.sh``, which the earlier re-ordering fails; the
+       top's clock-stage database of run ``fifteenth_pass`` passes
+       ``signoff run --only equiv,structure``. No top has been routed and
+       signed off with the change
 
 5. Findings in the RTL after layout
 ===================================
