@@ -1,0 +1,133 @@
+.. ------------------------------------------------------------------
+.. fifteenth_pass.rst: fifteenth pass, both levels on the mended scan order
+.. ------------------------------------------------------------------
+
+==========================================
+Run record: fifteenth pass
+==========================================
+
+1. Result
+=========
+
+This run built both levels from an empty build folder, on the RTL of
+commit 21469b0 and the flow of commit fba2e59, whose clock stage no longer
+moves logic gates with a chain's scan-out path (DR-49). The top's
+clock-stage database passes sign-off's equivalence, structure, RTL and
+gate-level simulation checks, which the top of run ``fourteenth_pass``
+failed from its clock stage on. The later stages are recorded in sections
+3 and 4 as far as they ran.
+
+``make signoff SLICE_THREADS=8 TOP_EARLY_THREADS=7`` ran in a clean clone,
+after the slice's clock-stage views and the top's synthesis had been made
+by ``make views`` and ``make synth`` in the same clone from 17:52. Start
+times are UTC; the machine has 15 cores.
+
+2. Cause and mend
+=================
+
+The re-ordering moves each chain's scan-out path onto the chain's new last
+flop. It took the input of the first buffer on the way to the port whose
+output had one load, even where a buffer further down also drove logic.
+Traced on the top's placement database with the procedure before and after
+the mend (excerpt)::
+
+    chain 3 last mem_wdata[203]   old {iterm port_buf_88811043/A}  new {bterm scan_out[3]}
+       moved with old tail: {port scan_out[3]} _21977_/A
+    chain 4 last mem_wdata[252]   old {iterm port_buf_88911044/A}  new {bterm scan_out[4]}
+       moved with old tail: {port scan_out[4]} _21928_/A
+    chain 6 last s_axi_rid[0]     old {iterm port_buf_90111056/A}  new {bterm scan_out[6]}
+       moved with old tail: {port scan_out[6]} _22214_/A
+    chain 7 last s_axi_rdata[41]  old {iterm port_buf_90811063/A}  new {bterm scan_out[7]}
+       moved with old tail: {port scan_out[7]} _21884_/A
+
+In these four chains the last flop drives its logic port buffer, whose
+output reaches ``scan_out`` through one more buffer that also drives a
+gate, so the gate followed the path to the new last flop. The last flops
+are the registers behind the outputs and macro inputs that differed in run
+``fourteenth_pass``. The other eight chains of the top and all 16 of the
+slice end on the port itself, for which the old and new procedures agree.
+
+``scan_tail_load`` now moves a buffer only where every buffer from it to
+the port drives the next alone, and ``order_scan_chains`` compares the
+flop behind every logic load of a chain before and after the new stitch
+and stops the stage on a difference. ``tests/scan_order.sh`` re-orders a
+four-flop chain with that fork; the procedure of commit 5401b92 fails it
+(``logic_inverter_3/A flop_3 -> flop_0``), the mended one passes 8 of 8.
+
+3. Slice
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Stage
+     - ``fourteenth_pass``
+     - ``fifteenth_pass``
+   * - placement setup (margin 170 ps)
+     - +175.6 ps
+     - +175.6 ps
+   * - clock stage setup, hold at FF, hold buffers, port buffers
+     - +90.4 ps, +7.0 ps, 1,374, 16
+     - +90.4 ps, +7.0 ps, 1,374, 16
+   * - global route setup, hold at FF
+     - +35.9 ps, +10.0 ps
+     - +35.9 ps, +10.0 ps
+   * - detailed route, violations after each iteration
+     - 13,308, 2,501, 1,982, 306, 141, 58, 52, 33, 32, 32, 31, 12, 6,
+       6, 0
+     - 13,248, 2,473, 2,033, 200, 66, 53, 53, ... 0
+   * - detailed route time, setup, hold at FF
+     - 1 h 44 min, +46.6 ps, +7.0 ps
+     - 1 h 1 min, +46.6 ps, +8.0 ps
+
+The slice's stages up to global route gave the figures of run
+``fourteenth_pass``; the detailed router's iterations differ from there on.
+
+4. Top
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Stage
+     - ``fourteenth_pass``
+     - ``fifteenth_pass``
+   * - placement (margin 125 ps)
+     - +128.0 ps, hold -0.5 ps at FF
+     - +128.0 ps, hold -0.5 ps at FF
+   * - clock stage (margin 30 ps)
+     - +37.6 ps, hold -31.0 ps; 917 tree cells, 2,476 hold buffers, 8
+       scan-out port buffers
+     - +37.6 ps, hold -31.0 ps; 917 tree cells, 2,476 hold buffers, 12
+       scan-out port buffers
+   * - global route (margin 15 ps), overflow
+     - +21.6 ps, hold -1.1 ps at FF
+     - +23.6 ps, hold -11.1 ps at FF, no overflow
+
+The clock-stage database, judged as the final one in a scratch folder
+(``signoff run --only``), gave::
+
+    FAIL  equiv        6 of 7 items passed, 30 s
+            fail pending/*: nothing fails under the pending row mvu:equiv: remove the row
+    FAIL  structure    7 of 8 items passed, 30 s
+            fail pending/*: nothing fails under the pending row mvu:structure: remove the row
+    FAIL  rtl          6 of 7 items passed, 339 s
+            fail pending/*: nothing fails under the pending row mvu:rtl: remove the row
+    FAIL  gatesim      24 of 25 items passed, 357 s
+            fail pending/*: nothing fails under the pending row mvu:gatesim: remove the row
+
+Each check fails only on its pending row, which names the faults of run
+``fourteenth_pass``: 382 of 382 outputs, 3,624 registers and 2,862 macro
+inputs are proved equal to the RTL, and the 12 tests, ``reset_core`` and
+``reset_cfg`` among them, pass on the synthesized and the clock-stage
+netlists. The project's port-clock check on the same database, with
+placement parasitics, finds 8 of 675 input-port and 74 of 815 output-port
+registers outside the 30 ps allowance at SS (spread 47.2 ps) and
+``u_slice2`` 31.5 ps before the top registers' mean.
+
+5. Not run, open and failed
+===========================
+
+* The stages after the top's global route are not yet recorded here.
