@@ -76,13 +76,38 @@ four-flop chain with that fork; the procedure of commit 5401b92 fails it
    * - detailed route, violations after each iteration
      - 13,308, 2,501, 1,982, 306, 141, 58, 52, 33, 32, 32, 31, 12, 6,
        6, 0
-     - 13,248, 2,473, 2,033, 200, 66, 53, 53, ... 0
-   * - detailed route time, setup, hold at FF
+     - 13,248, 2,473, 2,033, 200, 66, 53, 53, ..., 0
+   * - detailed route time, setup (margin 10 ps), hold at FF
      - 1 h 44 min, +46.6 ps, +7.0 ps
      - 1 h 1 min, +46.6 ps, +8.0 ps
+   * - post-route repair
+     - 51 cells, +41.9 ps, +9.8 ps
+     - 43 cells, 90 nets routed afresh, +43.4 ps, +9.8 ps
+   * - ECO round
+     - 3 hold buffers, +41.6 ps, +10.1 ps
+     - 5 cells, 14 nets, +43.6 ps, +10.1 ps
 
 The slice's stages up to global route gave the figures of run
-``fourteenth_pass``; the detailed router's iterations differ from there on.
+``fourteenth_pass``; the detailed router's iterations differ from there on,
+so the slice was signed off again. Its route stage ended at 19:14, the
+repair at 19:43, the ECO round at 20:06 and its views at 20:10, each
+detailed route clean. ``signoff run signoff/mvu_slice.toml --record -j 3``
+ran from 20:11 beside the top's repair and gave (excerpt)::
+
+    PASS  equiv        6 of 6 items passed, 357 s
+    PASS  electrical   13 of 13 items passed, 674 s
+    PASS  slack        36 of 36 items passed, 676 s
+    PASS  ir           2 of 2 items passed, 1221 s
+    PASS  clocks       10 of 10 items passed, 1228 s
+    PASS  gatesim      24 of 24 items passed, 1320 s
+    PASS  drc          3 of 3 items passed, 1346 s
+    N/A   record       13 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS mvu_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Setup is +46.7 ps at SS and hold +8.6 ps at FF, power 34.27 mW, IR drop
+0.25% on each rail and port-register skew 44.1 ps; the 13 figures stand in
+``runs/signoff.csv``. This is the first slice built and signed off from an
+empty build folder on this flow.
 
 4. Top
 ======

@@ -14,15 +14,15 @@ mvu,synth_cells,18282
 mvu,timed_endpoints,21014
 mvu,wire_length_um,729728
 mvu_slice,bench_cmac_per_cycle,8
-mvu_slice,cell_area_um2,4482.24
+mvu_slice,cell_area_um2,4481.64
 mvu_slice,core_area_um2,14498.8
 mvu_slice,die_area_um2,14657.4
 mvu_slice,excepted_endpoints,0
 mvu_slice,exceptions,4
-mvu_slice,hold_slack_ns,0.008465
+mvu_slice,hold_slack_ns,0.00862
 mvu_slice,period_ns,1.25
-mvu_slice,power_mw,34.2687
-mvu_slice,setup_slack_ns,0.040432
+mvu_slice,power_mw,34.2673
+mvu_slice,setup_slack_ns,0.046692
 mvu_slice,synth_cells,32790
 mvu_slice,timed_endpoints,15674
-mvu_slice,wire_length_um,265256
+mvu_slice,wire_length_um,265098
