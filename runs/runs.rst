@@ -658,7 +658,43 @@ Overflow comes from global routing and DRC from detailed routing.
      - 0
      - -4.9
      - not run
-     - running
+     - only M4.W.3 (1,280, a tool: row)
+     - 77827
+   * - `fifteenth_pass`_
+     - mvu_slice
+     - from an empty build folder: detailed route in 1 h 1 min on 8 threads, repair and ECO round
+     - +43.6 routed
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 14657
+   * - `fifteenth_pass`_
+     - mvu_slice
+     - sign-off, whole run with --record: SIGNOFF PASS, 27 passed
+     - +46.7
+     - 0
+     - +8.6
+     - not run
+     - clean
+     - 14657
+   * - `fifteenth_pass`_
+     - mvu
+     - clock stage on the mended scan order (DR-49): equivalence, structure, RTL check and gate-level simulation pass
+     - +37.6
+     - 0
+     - -31.0
+     - not run
+     - not run
+     - 77827
+   * - `fifteenth_pass`_
+     - mvu
+     - detailed route on the slice's clock-stage views, 11 iterations in 1 h 15 min on 7 threads
+     - +37.3
+     - 0
+     - -48.4
+     - 0
+     - 0
      - 77827
 
 .. _slice_placement: slice_placement.rst
@@ -679,3 +715,4 @@ Overflow comes from global routing and DRC from detailed routing.
 .. _twelfth_pass: twelfth_pass.rst
 .. _thirteenth_pass: thirteenth_pass.rst
 .. _fourteenth_pass: fourteenth_pass.rst
+.. _fifteenth_pass: fifteenth_pass.rst

@@ -41,3 +41,14 @@ set clock(hold_margin)       6
 # on scan nets swept), hold buffers from 3,515 to 2,693, and the stage ended
 # at +47.5 ps setup where it had ended at +35.5 ps.
 set clock(scan_order) 5
+
+# Leaf clusters stay narrower than a channel, as in the slice. With the
+# builder's own diameter a leaf of the transpose write clock reached
+# col_wr_in registers on both sides of slice 3 from a buffer in the channel
+# beyond it, and those registers came up to 105 ps after the registers'
+# mean at the clock stage (run fifteenth_pass; 145.8 ps of
+# port-register skew and a hold miss at col_wr_in[72] at sign-off in run
+# fourteenth_pass). A leaf split beyond a macro is driven from the net
+# above its leaf buffer, so that its registers keep their depth.
+set clock(cluster_diameter)  15
+set clock(split_from_parent) 1
