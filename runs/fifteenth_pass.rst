@@ -152,6 +152,50 @@ placement parasitics, finds 8 of 675 input-port and 74 of 815 output-port
 registers outside the 30 ps allowance at SS (spread 47.2 ps) and
 ``u_slice2`` 31.5 ps before the top registers' mean.
 
+4.1 Port-register clocks
+------------------------
+
+Run ``fourteenth_pass`` failed sign-off's port-register skew on
+``col_wr_in[171]`` and hold at FF at the scan input of ``col_wr_in[72]``.
+Both registers are clocked by the transpose write clock
+(``u_xpose.u_write_gate.gclk``). On this run's route database, with
+extracted parasitics, the latest of them at SS and their clock drivers
+were (excerpt of a trace of each register's clock pin)::
+
+    630.7 ps  col_wr_in[171]  at (375.4, 46.7)
+              clkbuf_leaf_17_u_xpose.u_write_gate.gclk  at (498.6, 0.8), 6 loads
+              clkbuf_1_1_1_u_xpose.u_write_gate.gclk    at (375.9, 37.0)
+    588.2 ps  col_wr_in[254]  at (502.4, 43.7)  on the same leaf
+
+The leaf reaches registers on both sides of slice 3 from a buffer in the
+channel beyond it. The top sets no leaf diameter, where the slice bounds it
+at 15 um and drives the registers split off beyond a macro from the net
+above their leaf buffer. A clock-stage trial with both settings on this
+run's placement (3 threads, in a clone) gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Clock stage, placement parasitics
+     - ``fifteenth_pass``
+     - trial
+   * - setup at SS, hold at FF
+     - +37.6 ps, -31.0 ps
+     - +38.9 ps, -2.9 ps
+   * - tree cells, hold buffers
+     - 917, 2,476
+     - 560, 2,333
+   * - col_wr_in registers at SS (256), register mean
+     - 460.4 to 605.7 ps, 500.7 ps
+     - 453.0 to 523.0 ps, 495.4 ps
+   * - ``check_port_clocks`` at SS, input and output registers
+     - spread 47.2 and 47.2 ps, 8 and 74 outside 30 ps, u_slice2 -31.5 ps
+     - spread 21.8 and 40.1 ps, none outside, slices within -19.0 ps
+
+``flow/mvu/clock.tcl`` now holds both settings (commit 24488c5). The rest
+of this run was built on the flow before it.
+
 5. Not run, open and failed
 ===========================
 
