@@ -17,80 +17,54 @@ fills and drains and an AXI4-Lite slave.
 The routed top level of run `eighth_pass` (623.9 x 124.7 um): the four slices (orange, as
 abstracts) in mirrored pairs with 10 um channels, and the top's own area in
 the middle with the two constant-memory macros on its central spine. The
-routed slice of run `fourteenth_pass` is in `runs/slice_final.png`.
+routed slice of run `fifteenth_pass` is in `runs/fifteenth_slice_final.png`.
 
 ## Status
 
-The design is **not signed off** as a whole. The slice is signed off: run
-`fourteenth_pass` (`runs/fourteenth_pass.rst`) built both levels from a
-clean clone of commit 4e2de10, on the RTL frozen at commit 21469b0, and
-the slice's whole sign-off run passed every check but the record, whose
-figures were those of run `eighth_pass`; a second whole run on the same
-database with `--record` gave SIGNOFF PASS and wrote its figures to
-`runs/signoff.csv`. The top's latest sign-off run is that of run
-`eighth_pass` (`runs/eighth_pass.rst`), built on the RTL before commit
-21469b0, which changed the top's own reset of the configuration path
-(DR-46), so the top's sign-off figures are not yet those of the current
-RTL. In run `fourteenth_pass` the top was laid out again from the current
-RTL: every stage routed clean, and setup passes at every corner, but its
-sign-off run fails on structure, equivalence, the RTL check and
-gate-level simulation, because the clock stage's scan re-ordering changes
-the top's netlist (DR-49: a net named after the port it left, mended in
-the flow and not yet built, and a second difference not yet located), and
-on hold at FF (-4.9 ps, 2 endpoints) and port-register skew (3 of 1,470
-registers). The figures in this section are those of
-`runs/fourteenth_pass.rst` and `runs/eighth_pass.rst` as committed with
-this paragraph.
+The design is **not signed off** as a whole. The slice is signed off; the
+top on the current RTL is not.
 
+* Slice: run `fifteenth_pass` (`runs/fifteenth_pass.rst`) built it from an
+  empty build folder on the flow of commit fba2e59 and the RTL of commit
+  21469b0, and its whole sign-off run with `--record` gave SIGNOFF PASS
+  (27 checks): setup +46.7 ps at SS, hold +8.6 ps at FF, power 34.27 mW,
+  IR drop 0.25% on each rail. Its figures are in `runs/signoff.csv`.
+* Top, last layout that passes sign-off but for its M4.W.3 `tool:` row:
+  run `eighth_pass` (`runs/eighth_pass.rst`), built at commit db67ba7 on
+  the RTL before commit 21469b0. That RTL has the CBUF swap fault of
+  DR-46 (a swap accepted during a short core reset takes effect), so this
+  top is not the one to hand over.
+* Top, last finished layout on the current RTL: run `fourteenth_pass`
+  (flow of commit 4e2de10). It fails sign-off on structure, equivalence,
+  the RTL check and gate-level simulation, because the clock stage's scan
+  re-ordering renamed no net a port left and moved logic gates with four
+  chains' scan-out paths (DR-49), and on hold at FF (-4.9 ps) and
+  port-register skew (145.8 ps at `col_wr_in[171]`).
+* DR-49 is mended in `flow/scan_order.tcl` (commit 1e0e664), with its own
+  check in the stage and `tests/scan_order.sh`. In run `fifteenth_pass`
+  the top's clock-stage and route databases pass sign-off's equivalence
+  and structure checks, and the clock-stage netlist passes the RTL check
+  and all 12 gate-level tests, `reset_core` and `reset_cfg` among them.
+  That top is still in its ECO rounds (section 4 of its record).
+* The late `col_wr_in` clocks behind the skew and hold misses come from
+  top leaves that span a slice. `flow/mvu/clock.tcl` bounds the top's leaf
+  diameter and drives split leaves from the net above (commit 24488c5);
+  a clock-stage trial passes the port-clock rules at SS, but no top has
+  been routed on it.
+* `scripts/check_bank_pads.py` now judges only the rules that sign-off
+  judges, and its self-test passes on a synthetic case; it has not yet run
+  on a top's sign-off report.
 * Closed: specification, reference model, RTL of both levels, the
-  self-checking testbench (12 sign-off runs, passing, with mutation and coverage
-  checks, both in CI), constraints by level and mode, the four-state reset
-  check. The RTL is frozen at commit 21469b0 (below).
-* The slice (`fourteenth_pass`, flow of commit 4e2de10, its build up to
-  placement copied from a build whose stamps match): SIGNOFF PASS with
-  27 checks passing, setup +40.4 ps at SS, hold +8.5 ps at FF, power
-  34.3 mW, IR drop 0.25% on each rail, equivalence, RTL check, gate-level
-  simulation, electrical, clocks, DRC and LVS among them. The scan-out
-  ports each have a buffer of their own (DR-48 closed on a routed slice).
-* The top (`eighth_pass`, RTL before commit 21469b0): SIGNOFF OPEN, 28
-  checks pass and only drc is open: setup +8.1 ps at SS and hold +5.8 ps
-  at FF in both modes, port-register skew 30.6 ps against 62.5 ps, IR drop
-  1.17% (VDD) and 1.39% (VSS) against 1.6%. Flat timing across both levels
-  passed on `eighth_pass`.
-* The top's DRC finds only M4.W.3, 1,080 markers, each on a bank's M4
-  supply pin inside a slice, where the slice grid's V4 landing pads stand.
-  `signoff` draws the banks' LEF pins in the slice's own run but not inside
-  the slice's GDS at the top. This is a `tool:` row in `signoff/pending`,
-  and `scripts/check_bank_pads.py` (`make check-bank-pads`) stands in.
-* Requirement 10: at the slice of `fourteenth_pass` every stage closes to
-  its margin and sign-off holds every floor. The top's margins were
-  re-derived (constraints document, section 7); on the top of
-  `fourteenth_pass` every stage closes to its margin and sign-off setup
-  (+31.9 ps) holds every floor, on a netlist that fails sign-off (DR-49).
-* Requirement 9 is missed: 73.0% of the slice's nets within 10% on
-  capacitance against 90% (`fourteenth_pass`); three fits were made
-  (`runs/rc_fit.rst`).
-* Own checks at the slice (`fourteenth_pass`): layout, scan shift and
-  stage margins pass; the input-port registers spread 84.8 ps at SS and
-  65.0 ps at FF, 74 and 73 of 1,005 outside the 30 ps allowance, and layer
-  RC fails (requirement 9).
-* `make handoff` writes the hand-off views of both levels with a manifest;
-  it has not been run, since the top has no final database on this flow.
-* Build time: `make signoff` starts the top once the slice's clock stage
-  has written its views, so the top's placement and routing run beside the
-  slice's. The top's first repair round balances the slices' clock pins
-  again on the extracted wires (DR-45); on the final views of the
-  `fourteenth_pass` slice it put the slices at -12.6 to +24.1 ps from the
-  top registers' mean, by its own measure. The slice's detailed route
-  took 1 h 44 min on 8 threads in `fourteenth_pass`, the top's 2 h 58 min
-  on 7 threads beside it.
-* `signoff/pending` holds the top's DRC row to rule M4.W.3, and `make
-  own-checks` at the top runs `check-bank-pads`. In `fourteenth_pass` the
-  top's DRC failed only M4.W.3 (1,280 markers, all on bank M4 pins), but
-  `check-bank-pads` failed, since it also counts the 145,149 markers of
-  the rules that sign-off leaves unjudged; the stand-in is therefore not
-  yet whole. The top's flat timing, scan shift and port clocks fail too
-  (DR-49 and `signoff/pending`).
+  self-checking testbench (12 sign-off runs, passing, with mutation and
+  coverage checks, both in CI), constraints by level and mode, the
+  four-state reset check. The RTL is frozen at commit 21469b0 (below).
+* Slice own checks (`fifteenth_pass`): layout, scan shift and stage
+  margins (requirement 10) pass. Requirement 9 is missed: 72.2% of the
+  slice's nets within 10% on capacitance against 90% (`runs/rc_fit.rst`).
+  The input-port registers spread 82.6 ps at SS and 64.9 ps at FF, 74 and
+  73 of 1,005 outside the 30 ps allowance.
+* `make handoff` and the release run have not been run, since no top on
+  the current RTL has signed off.
 * Every check that a whole run did not pass stands in `signoff/pending`
   with its figure.
 
@@ -111,32 +85,33 @@ by ECO rounds, the top meets setup by 8.0 ps in the clean build of run
 ## Targets and results
 
 The following table compares each target with its measured figure. A figure
-names the run that made it; runs are recorded in `runs/`. The top's layout
-figures come from run `eighth_pass`, on the RTL before commit 21469b0, and
-no top has been signed off on the current RTL.
+names the run that made it; runs are recorded in `runs/`. The slice's
+figures come from run `fifteenth_pass` (flow of commit fba2e59). The top's
+layout figures come from run `eighth_pass` (commit db67ba7), on the RTL
+before commit 21469b0, and no top has been signed off on the current RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clock | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C | slice, sign-off: +40.4 ps setup (`fourteenth_pass`, signed off); top, sign-off: +8.1 ps; flat timing: +4.2 ps (`eighth_pass`) | `fourteenth_pass`, `eighth_pass` |
-| hold at FF | met | slice, sign-off: +8.5 ps (`fourteenth_pass`); top, sign-off: +5.8 ps, met in both modes at every corner; flat timing: +3.7 ps at FF, +6.6 ps out of the slices (`eighth_pass`) | `fourteenth_pass`, `eighth_pass` |
+| clock | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C | slice, sign-off: +46.7 ps setup (`fifteenth_pass`, signed off); top, sign-off: +8.1 ps; flat timing: +4.2 ps (`eighth_pass`) | `fifteenth_pass`, `eighth_pass` |
+| hold at FF | met | slice, sign-off: +8.6 ps (`fifteenth_pass`); top, sign-off: +5.8 ps, met in both modes at every corner; flat timing: +3.7 ps at FF, +6.6 ps out of the slices (`eighth_pass`) | `fourteenth_pass`, `eighth_pass` |
 | sustained throughput | 8 complex MACs a cycle (`bench_cmac_per_cycle` >= 8.0) | 8.000, every stored result word checked | testbench `workload` run |
 | operand latency | a row or column read at the lanes 5 cycles after the bundle enters | 5 from the accepting edge; scalar result in the queue at n+14 | testbench `latency` run |
-| cells in each slice | 25,000 (at most 50,000 synthesized, locked) | 32,790 synthesized, 34,878 routed without taps and fill, 1,568 of them hold buffers | `fourteenth_pass` |
+| cells in each slice | 25,000 (at most 50,000 synthesized, locked) | 32,790 synthesized, 34,872 routed without taps and fill, 1,560 of them hold buffers | `fifteenth_pass` |
 | cells at the top | 13,000 (at most 26,000, locked) | 18,282 synthesized, 27,742 routed without taps and fill | `eighth_pass` |
 | SRAMs | 18 | 18 (16 fakeram_256x64, 2 fakeram7_256x256) | `second_pass` |
 | multipliers a lane | 2 to 4, 4 planned | 3 (nearest to the planned cell count) | first synthesis |
 | scan chains | 16 a slice, 12 at the top, none over 350 flops | slice 16 of 219, top 12 of 293 to 300; all 76 chains of the top and its slices shifted through at gate level | `eighth_pass` |
 | outline | 5:1, slices at 52% | 623.916 x 124.740 um (5.002:1); slice 117.504 x 124.740 um at 51.5% routed | `third_pass` |
 | channels between slices | at most 12 um | 9.99 um | `fifth_pass` |
-| SLVT share | at most 35% of cells | slice 10.3% (`fourteenth_pass`), top 7.4% (`eighth_pass`) routed | `fourteenth_pass`, `eighth_pass` |
+| SLVT share | at most 35% of cells | slice 10.3% (`fifteenth_pass`), top 7.4% (`eighth_pass`) routed | `fifteenth_pass`, `eighth_pass` |
 | testbench | 12 runs, mutants 85% all and 70% control | 12 sign-off runs passed, with the swap sweeps of DR-46 inside `reset_core` and `reset_cfg` (14 runs in `tb/run_bench.sh`); mutants 96.7% and 85.0% at the slice, 96.7% and 100% at the top, on the testbench of commit 2d80ef8; at the top, mutants, bench and coverage pass again on commit 9775275 | `seventh_pass`, `signoff run --only` |
 | coverage | 90% of lines and branches | slice 100% of lines and branches (`second_pass`); top 100% of lines and 99.7% of branches (`seventh_pass`) | `second_pass`, `seventh_pass` |
 | reset | no control output unknown after reset | passed for six release orders, fails as it must on an unknown reset | `scripts/reset_xcheck.sh` |
-| IR drop | 1.6% top, 0.4% slice per rail | top 1.17% VDD, 1.39% VSS at 175.6 mW, fed at its bump pads (`eighth_pass`); slice 0.25% VDD, 0.25% VSS at 34.3 mW, fed at the top's via-stack landings (`fourteenth_pass`) | `fourteenth_pass`, `eighth_pass` |
-| DRC, LVS, antennas | clean | slice clean (DRC, LVS, no antenna rules in the kit; `fourteenth_pass`); top: LVS clean, no router violation, DRC in 164 windows only M4.W.3 (1,080, all on bank pins inside the slices, a `tool:` row; `eighth_pass`) | `fourteenth_pass`, `eighth_pass` |
-| layer RC fit (requirement 9) | within 10% on 90% of nets, WNS within 20 ps | missed: 73.0% of the slice's nets within 10%, WNS 17.1 ps apart (`fourteenth_pass`); a third fit of another method reached 66.6% | `fourteenth_pass`, `runs/rc_fit.rst` |
-| stage margins (requirement 10) | each stage closes to its margin, and sign-off WNS is no worse than each stage's WNS minus its margin | slice (`fourteenth_pass`): placement +175.6 (170), clock stage +90.4 (85), global route +35.9 (15), repair +41.9 (10) ps close, sign-off +40.4 ps holds every floor. Top (`fourteenth_pass`, a netlist with the faults of DR-49): placement +128.0 (125), clock stage +37.6 (30), global route +21.6 (15), repair +31.0 (15) ps close, sign-off setup +31.9 ps holds every floor | `fourteenth_pass` |
-| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 27 checks pass, figures recorded (`fourteenth_pass`); top on the current RTL (`fourteenth_pass`): fails structure, equivalence, RTL check and gate-level simulation (DR-49), hold at FF (-4.9 ps) and port skew; top on the `eighth_pass` slice and RTL: SIGNOFF OPEN, 28 checks pass, only drc open (a `tool:` row) | `fourteenth_pass`, `eighth_pass` |
+| IR drop | 1.6% top, 0.4% slice per rail | top 1.17% VDD, 1.39% VSS at 175.6 mW, fed at its bump pads (`eighth_pass`); slice 0.25% VDD, 0.25% VSS at 34.3 mW, fed at the top's via-stack landings (`fifteenth_pass`) | `fifteenth_pass`, `eighth_pass` |
+| DRC, LVS, antennas | clean | slice clean (DRC, LVS, no antenna rules in the kit; `fifteenth_pass`); top: LVS clean, no router violation, DRC in 164 windows only M4.W.3 (1,080, all on bank pins inside the slices, a `tool:` row; `eighth_pass`) | `fourteenth_pass`, `eighth_pass` |
+| layer RC fit (requirement 9) | within 10% on 90% of nets, WNS within 20 ps | missed: 72.2% of the slice's nets within 10%, WNS 17.1 ps apart (`fifteenth_pass`); a third fit of another method reached 66.6% | `fifteenth_pass`, `runs/rc_fit.rst` |
+| stage margins (requirement 10) | each stage closes to its margin, and sign-off WNS is no worse than each stage's WNS minus its margin | slice (`fifteenth_pass`): placement +175.6 (170), clock stage +90.4 (85), global route +35.9 (15), repair +43.4 (10) ps close, sign-off +46.7 ps holds every floor. Top (`fourteenth_pass`, a netlist with the faults of DR-49): placement +128.0 (125), clock stage +37.6 (30), global route +21.6 (15), repair +31.0 (15) ps close, sign-off setup +31.9 ps holds every floor | `fifteenth_pass`, `fourteenth_pass` |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 27 checks pass, figures recorded (`fifteenth_pass`, from an empty build folder); top on the current RTL (`fourteenth_pass`): fails structure, equivalence, RTL check and gate-level simulation (DR-49), hold at FF (-4.9 ps) and port skew; top on the `eighth_pass` slice and RTL: SIGNOFF OPEN, 28 checks pass, only drc open (a `tool:` row) | `fourteenth_pass`, `eighth_pass` |
 
 ## Layout of the repository
 
