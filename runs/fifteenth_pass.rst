@@ -14,8 +14,8 @@ commit 21469b0 and the flow of commit fba2e59, whose clock stage no longer
 moves logic gates with a chain's scan-out path (DR-49). The top's
 clock-stage database passes sign-off's equivalence, structure, RTL and
 gate-level simulation checks, which the top of run ``fourteenth_pass``
-failed from its clock stage on. The later stages are recorded in sections
-3 and 4 as far as they ran.
+failed from its clock stage on. The slice was signed off; the top was
+stopped after its first ECO round (section 4).
 
 ``make signoff SLICE_THREADS=8 TOP_EARLY_THREADS=7`` ran in a clean clone,
 after the slice's clock-stage views and the top's synthesis had been made
@@ -130,6 +130,25 @@ empty build folder on this flow.
    * - global route (margin 15 ps), overflow
      - +21.6 ps, hold -1.1 ps at FF
      - +23.6 ps, hold -11.1 ps at FF, no overflow
+   * - detailed route
+     - 0 violations after 20 iterations in 2 h 58 min on 7 threads,
+       +32.4 ps, hold -51.1 ps at FF
+     - 0 violations after 11 iterations (15,934, 3,403, 2,913, 292, 159,
+       57, 8, 1, 1, 9, 0) in 1 h 15 min on 7 threads, +37.3 ps, hold
+       -48.4 ps at FF
+   * - post-route repair (12 threads)
+     - 373 cells, +31.0 ps, -22.7 ps at FF
+     - 429 cells, 947 nets routed afresh, no restart, +27.9 ps, -21.8 ps
+       at FF
+   * - first ECO round (FF alone)
+     - 88 hold buffers, -9.6 ps at FF
+     - 102 cells, 180 nets, 0 violations, -6.1 ps at FF
+
+The top's route ended at 19:48, its repair (on the slice's final views)
+at 20:49 and its first ECO round at 21:24. The second round was stopped at
+21:34, because the trace of section 4.1 had found the cause of the
+port-register skew in the top's clock tree, which this layout keeps; the
+top was laid out again from its clock stage in run ``sixteenth_pass``.
 
 The clock-stage database, judged as the final one in a scratch folder
 (``signoff run --only``), gave::
@@ -147,10 +166,11 @@ Each check fails only on its pending row, which names the faults of run
 ``fourteenth_pass``: 382 of 382 outputs, 3,624 registers and 2,862 macro
 inputs are proved equal to the RTL, and the 12 tests, ``reset_core`` and
 ``reset_cfg`` among them, pass on the synthesized and the clock-stage
-netlists. The project's port-clock check on the same database, with
-placement parasitics, finds 8 of 675 input-port and 74 of 815 output-port
-registers outside the 30 ps allowance at SS (spread 47.2 ps) and
-``u_slice2`` 31.5 ps before the top registers' mean.
+netlists. The route database, judged the same way, passed equivalence and
+structure likewise. The project's port-clock check on the clock-stage
+database, with placement parasitics, finds 8 of 675 input-port and 74 of
+815 output-port registers outside the 30 ps allowance at SS (spread
+47.2 ps) and ``u_slice2`` 31.5 ps before the top registers' mean.
 
 4.1 Port-register clocks
 ------------------------
@@ -199,4 +219,11 @@ of this run was built on the flow before it.
 5. Not run, open and failed
 ===========================
 
-* The stages after the top's global route are not yet recorded here.
+* The top of this run was not finished: its second to fourth ECO rounds,
+  GDS, views, sign-off run and own checks did not run, since its clock
+  tree is the one that section 4.1 mends.
+* The slice's input-port registers (port clocks) and layer RC
+  (requirement 9, 72.2%) fail the project's own checks; layout, scan
+  shift and stage margins pass.
+* The port-clock trial of section 4.1 was judged at SS alone, on
+  placement parasitics.

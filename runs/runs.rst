@@ -696,6 +696,15 @@ Overflow comes from global routing and DRC from detailed routing.
      - 0
      - 0
      - 77827
+   * - `fifteenth_pass`_
+     - mvu
+     - repair and first ECO round on the slice's final views; stopped in the second round for the clock-tree mend
+     - +27.9
+     - 0
+     - -6.1
+     - not run
+     - 0
+     - 77827
 
 .. _slice_placement: slice_placement.rst
 .. _top_placement: top_placement.rst
