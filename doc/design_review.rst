@@ -383,7 +383,7 @@ the plan, and what became of each, are listed below.
 
 The records of runs ``eighth_pass`` (DR-36 to DR-39), ``ninth_pass``
 (DR-40 to DR-43), ``tenth_pass`` (DR-44 and DR-45) and ``twelfth_pass``
-(DR-47), ``thirteenth_pass`` (DR-48) and ``fourteenth_pass`` (DR-49) showed the following faults in the flow and the clock trees. The RTL was not changed for any of
+(DR-47), ``thirteenth_pass`` (DR-48), ``fourteenth_pass`` (DR-49) and ``fifteenth_pass`` (DR-50) showed the following faults in the flow and the clock trees. The RTL was not changed for any of
 them. Each row names the run and the check that cover the fix.
 
 .. list-table::
@@ -587,9 +587,28 @@ them. Each row names the run and the check that cover the fix.
        on any difference. All 16 chains of the slice end on the port
        itself, so the slice's build is unchanged.
      - ``tests/scan_order.sh``, which the earlier re-ordering fails; the
-       top's clock-stage database of run ``fifteenth_pass`` passes
-       ``signoff run --only equiv,structure``. No top has been routed and
-       signed off with the change
+       top's clock-stage and route databases of run ``fifteenth_pass`` pass
+       ``signoff run --only equiv,structure``, and its clock-stage netlist
+       the RTL check and gate-level simulation. No top has been signed off
+       with the change
+   * - DR-50
+     - The top of run ``fourteenth_pass`` failed sign-off's port-register
+       skew (145.8 ps at ``col_wr_in[171]`` against 62.5 ps) and hold at
+       FF (-4.9 ps at the scan input of ``col_wr_in[72]``). Both registers
+       are clocked by the transpose write clock, whose leaves at the top
+       reached ``col_wr_in`` registers on both sides of slice 3 from a
+       buffer in the channel beyond it. At the clock stage of run
+       ``fifteenth_pass`` those registers came up to 605.7 ps against a
+       register mean of 500.7 ps at SS.
+     - serious
+     - The top's tree bounds its leaf clusters at 15 um and drives the
+       registers split off beyond a macro from the net above their leaf
+       buffer, as the slice's does (``flow/mvu/clock.tcl``).
+     - the top's clock stage of run ``sixteenth_pass``: the ``col_wr_in``
+       registers at 453.0 to 523.0 ps against a mean of 495.4 ps, and
+       ``check_port_clocks`` passes at SS and FF; no top has been signed off
+       on it
+
 
 5. Findings in the RTL after layout
 ===================================
