@@ -1,0 +1,63 @@
+.. ------------------------------------------------------------------
+.. sixteenth_pass.rst: sixteenth pass, the top on bounded clock leaves
+.. ------------------------------------------------------------------
+
+==========================================
+Run record: sixteenth pass
+==========================================
+
+1. Result
+=========
+
+This run lays the top out again from its clock stage on the flow of commit
+5e9f107, whose top clock tree bounds its leaf clusters at 15 um and drives
+the registers split off beyond a macro from the net above their leaf
+buffer (DR-50). The slice, signed off in run ``fifteenth_pass``, and the
+top's synthesis, floorplan and placement were copied from that run into a
+clean clone, since their stamps match; make redid the top's clock stage
+and every stage after it. The clock and route stages ran on 14 threads and
+the later ones on 12, from 21:35 UTC.
+
+2. Clock stage
+==============
+
+The clock stage gave the figures of the trial in the record of run
+``fifteenth_pass``, section 4.1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Clock stage
+     - ``fifteenth_pass``
+     - ``sixteenth_pass``
+   * - setup at SS (margin 30 ps), hold at FF
+     - +37.6 ps, -31.0 ps
+     - +38.9 ps, -2.9 ps
+   * - tree cells, hold buffers, scan-out port buffers
+     - 917, 2,476, 12
+     - 560, 2,333, 12
+   * - leaves split beyond a macro
+     - 12
+     - 14, each driven from the net above its leaf buffer
+   * - col_wr_in registers at SS (256), register mean
+     - 460.4 to 605.7 ps, 500.7 ps
+     - 453.0 to 523.0 ps, 495.4 ps
+
+``check_port_clocks`` (placement parasitics) passes at both corners::
+
+    check_port_clocks inputs clk     pass  675 registers  min  453.8  mean  469.0  max  475.6  spread  21.8  worst  +15.6 ps from the mean  460.1
+    check_port_clocks outputs clk    pass  815 registers  min  446.9  mean  471.1  max  487.0  spread  40.1  worst  +26.9 ps from the mean  460.1
+    check_port_clocks slice u_slice2 pass pin  261.6 + view  179.5 =  441.1 ps,  -19.0 ps from the top's mean  460.1
+    check_port_clocks: PASS                                  (SS)
+    check_port_clocks slice u_slice2 pass pin  178.8 + view  115.2 =  294.0 ps,  +26.6 ps from the top's mean  267.4
+    check_port_clocks: PASS                                  (FF)
+
+``signoff run --only equiv,structure`` on the clock-stage database, in a
+scratch folder, fails only on the pending rows of run ``fourteenth_pass``
+(``nothing fails under the pending row``), as in run ``fifteenth_pass``.
+
+3. Later stages
+===============
+
+The global route had no overflow. The later stages are not recorded here.

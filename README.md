@@ -45,12 +45,15 @@ top on the current RTL is not.
   the top's clock-stage and route databases pass sign-off's equivalence
   and structure checks, and the clock-stage netlist passes the RTL check
   and all 12 gate-level tests, `reset_core` and `reset_cfg` among them.
-  That top is still in its ECO rounds (section 4 of its record).
-* The late `col_wr_in` clocks behind the skew and hold misses come from
-  top leaves that span a slice. `flow/mvu/clock.tcl` bounds the top's leaf
-  diameter and drives split leaves from the net above (commit 24488c5);
-  a clock-stage trial passes the port-clock rules at SS, but no top has
-  been routed on it.
+  That top was stopped after its first ECO round, because its clock tree
+  causes the skew and hold misses (DR-50).
+* DR-50: the late `col_wr_in` clocks came from top leaves that span a
+  slice. `flow/mvu/clock.tcl` bounds the top's leaf clusters at 15 um and
+  drives split leaves from the net above (commit 24488c5). Run
+  `sixteenth_pass` (`runs/sixteenth_pass.rst`) lays the top out again from
+  its clock stage at commit 5e9f107; its clock stage passes the port-clock
+  check at SS and FF and sign-off's equivalence and structure checks. Its
+  later stages had not finished when this was written (see its record).
 * `scripts/check_bank_pads.py` now judges only the rules that sign-off
   judges, and its self-test passes on a synthetic case; it has not yet run
   on a top's sign-off report.
