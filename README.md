@@ -37,9 +37,10 @@ top on the current RTL is not.
 * Top, last finished layout on the current RTL: run `fourteenth_pass`
   (flow of commit 4e2de10). It fails sign-off on structure, equivalence,
   the RTL check and gate-level simulation, because the clock stage's scan
-  re-ordering renamed no net a port left and moved logic gates with four
-  chains' scan-out paths (DR-49), and on hold at FF (-4.9 ps) and
-  port-register skew (145.8 ps at `col_wr_in[171]`).
+  re-ordering left the port's name on a net that `scan_out[0]` had left
+  and moved logic gates with four chains' scan-out paths (DR-49), and on
+  hold at FF (-4.9 ps) and port-register skew (145.8 ps at
+  `col_wr_in[171]`).
 * DR-49 is mended in `flow/scan_order.tcl` (commit 1e0e664), with its own
   check in the stage and `tests/scan_order.sh`. In run `fifteenth_pass`
   the top's clock-stage and route databases pass sign-off's equivalence
@@ -54,9 +55,16 @@ top on the current RTL is not.
   its clock stage at commit 5e9f107; its clock stage passes the port-clock
   check at SS and FF and sign-off's equivalence and structure checks. Its
   later stages had not finished when this was written (see its record).
-* `scripts/check_bank_pads.py` now judges only the rules that sign-off
-  judges, and its self-test passes on a synthetic case; it has not yet run
-  on a top's sign-off report.
+* The top's DRC finds only M4.W.3, each marker on a bank's M4 supply pin
+  inside a slice, where the slice grid's V4 landing pads stand (1,280 in
+  `fourteenth_pass`). `signoff` draws the banks' LEF pins in the slice's
+  own run but not inside the slice's GDS at the top. This is a `tool:`
+  row in `signoff/pending`, and `scripts/check_bank_pads.py` (`make
+  check-bank-pads`) stands in. That check now judges only the rules that
+  sign-off judges; its self-test passes on a synthetic case, and it has
+  not yet run on a top's sign-off report.
+* Requirement 10 holds on the top of `fourteenth_pass` (sign-off setup
+  +31.9 ps holds every stage's floor), a netlist with the faults of DR-49.
 * Closed: specification, reference model, RTL of both levels, the
   self-checking testbench (12 sign-off runs, passing, with mutation and
   coverage checks, both in CI), constraints by level and mode, the
@@ -70,6 +78,9 @@ top on the current RTL is not.
   the current RTL has signed off.
 * Every check that a whole run did not pass stands in `signoff/pending`
   with its figure.
+
+The figures in this section come from the records of runs `fifteenth_pass`,
+`sixteenth_pass`, `fourteenth_pass` and `eighth_pass` as committed with it.
 
 ### RTL freeze
 
