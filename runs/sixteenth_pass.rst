@@ -60,4 +60,15 @@ scratch folder, fails only on the pending rows of run ``fourteenth_pass``
 3. Later stages
 ===============
 
-The global route had no overflow. The later stages are not recorded here.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Stage
+     - ``fifteenth_pass``
+     - ``sixteenth_pass``
+   * - global route (margin 15 ps), overflow
+     - +23.6 ps, hold -11.1 ps at FF, none
+     - +48.8 ps, hold +2.4 ps at FF, none
+
+The later stages are not recorded here.
