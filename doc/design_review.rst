@@ -606,8 +606,10 @@ them. Each row names the run and the check that cover the fix.
        buffer, as the slice's does (``flow/mvu/clock.tcl``).
      - the top's clock stage of run ``sixteenth_pass``: the ``col_wr_in``
        registers at 453.0 to 523.0 ps against a mean of 495.4 ps, and
-       ``check_port_clocks`` passes at SS and FF; no top has been signed off
-       on it
+       ``check_port_clocks`` passes at SS and FF. On its extracted route
+       database they reach 520.1 ps against a mean of 450.2 ps, behind a
+       split buffer whose leaf still spans 126 um, so the fix is not yet
+       whole; no top has been signed off on it
 
 
 5. Findings in the RTL after layout

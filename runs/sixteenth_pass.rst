@@ -70,5 +70,25 @@ scratch folder, fails only on the pending rows of run ``fourteenth_pass``
    * - global route (margin 15 ps), overflow
      - +23.6 ps, hold -11.1 ps at FF, none
      - +48.8 ps, hold +2.4 ps at FF, none
+   * - detailed route
+     - 0 violations after 11 iterations in 1 h 15 min on 7 threads,
+       +37.3 ps, hold -48.4 ps at FF
+     - 0 violations after 10 iterations (15,911, 3,494, 2,961, 270, 62,
+       6, 5, 4, 4, 0) in 44 min on 14 threads, +22.0 ps, hold -7.0 ps at
+       FF
 
-The later stages are not recorded here.
+The route ended at 22:45. Its database passes ``signoff run --only
+equiv,structure`` but for the stale pending rows. With extracted
+parasitics and the slice's final views, ``check_port_clocks`` at SS finds
+the port registers within the allowance (spreads 29.5 and 45.1 ps about a
+register mean of 450.2 ps) and slices 1 and 2 at -36.3 and -70.3 ps, which
+the repair stage's slice balance then moves. The ``col_wr_in`` registers
+reach 520.1 ps, about 70 ps after that mean, which the check does not judge
+but sign-off's port-register skew (62.5 ps) may. The eight latest stand
+behind one split buffer (``clkbuf_split_clknet_leaf_11_u_xpose_u_write_gate_gclk``)
+that also drives a group of registers 126 um away: that leaf of the
+transpose write clock still reaches both sides of the top's own area,
+so the leaf bound of DR-50 does not hold for it.
+
+The repair stage started at 22:45 on 12 threads. The later stages are not
+recorded here.

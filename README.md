@@ -53,8 +53,11 @@ top on the current RTL is not.
   drives split leaves from the net above (commit 24488c5). Run
   `sixteenth_pass` (`runs/sixteenth_pass.rst`) lays the top out again from
   its clock stage at commit 5e9f107; its clock stage passes the port-clock
-  check at SS and FF and sign-off's equivalence and structure checks. Its
-  later stages had not finished when this was written (see its record).
+  check at SS and FF and sign-off's equivalence and structure checks, and
+  it routed clean. On the extracted route database the `col_wr_in`
+  registers still reach about 70 ps after the register mean, behind one
+  split leaf that spans 126 um, so the mend is not yet whole. Its repair
+  and ECO stages had not finished when this was written (see its record).
 * The top's DRC finds only M4.W.3, each marker on a bank's M4 supply pin
   inside a slice, where the slice grid's V4 landing pads stand (1,280 in
   `fourteenth_pass`). `signoff` draws the banks' LEF pins in the slice's
