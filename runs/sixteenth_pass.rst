@@ -90,5 +90,16 @@ that also drives a group of registers 126 um away: that leaf of the
 transpose write clock still reaches both sides of the top's own area,
 so the leaf bound of DR-50 does not hold for it.
 
-The repair stage started at 22:45 on 12 threads. The later stages are not
-recorded here.
+The repair stage started at 22:45 on 12 threads, on the slice's final
+views. Its balance of the slices' clock pins gave::
+
+    repair: slice u_slice0     -7.8 ps at SS and  +22.5 ps at FF before, 0 buffers,   -7.8 and  +22.5 ps after
+    repair: slice u_slice1    -36.3 ps at SS and   +0.5 ps at FF before, 1 buffers,   +3.0 and  +21.6 ps after
+    repair: slice u_slice2    -70.3 ps at SS and  -15.6 ps at FF before, 2 buffers,   -8.8 and  +18.6 ps after
+    repair: slice u_slice3     -7.1 ps at SS and  +21.7 ps at FF before, 0 buffers,   -7.1 and  +21.7 ps after
+
+It added 449 cells (10 leaf buffers for clock pins over 50 ps and 23 slew
+buffers among them). Its first detailed route stopped on a pin without
+access point (``col_wr_in[251]$_DFF_P_/SE``, DRT-1231), and
+``flow/run_repair.sh`` started it again with that net's wires removed at
+23:08. The stages after it had not run when this record was written.
