@@ -705,6 +705,24 @@ Overflow comes from global routing and DRC from detailed routing.
      - not run
      - 0
      - 77827
+   * - `sixteenth_pass`_
+     - mvu
+     - clock stage with leaves bounded at 15 um (DR-50), on the placement of fifteenth_pass
+     - +38.9
+     - 0
+     - -2.9
+     - not run
+     - not run
+     - 77827
+   * - `sixteenth_pass`_
+     - mvu
+     - detailed route on the slice's clock-stage views, 10 iterations in 44 min on 14 threads
+     - +22.0
+     - 0
+     - -7.0
+     - 0
+     - 0
+     - 77827
 
 .. _slice_placement: slice_placement.rst
 .. _top_placement: top_placement.rst
@@ -725,3 +743,4 @@ Overflow comes from global routing and DRC from detailed routing.
 .. _thirteenth_pass: thirteenth_pass.rst
 .. _fourteenth_pass: fourteenth_pass.rst
 .. _fifteenth_pass: fifteenth_pass.rst
+.. _sixteenth_pass: sixteenth_pass.rst

@@ -90,6 +90,13 @@ that also drives a group of registers 126 um away: that leaf of the
 transpose write clock still reaches both sides of the top's own area,
 so the leaf bound of DR-50 does not hold for it.
 
+The routed top (``scripts/layout_boxes.tcl`` and ``scripts/layout_image.py``
+on its route database): the slices as abstracts, the constant-memory
+macros in the top's own area, and the ``col_wr_in`` registers at its left
+and right edges, beside the inner slices' pins.
+
+.. image:: sixteenth_top_route.png
+
 The repair stage started at 22:45 on 12 threads, on the slice's final
 views. Its balance of the slices' clock pins gave::
 
