@@ -109,4 +109,26 @@ It added 449 cells (10 leaf buffers for clock pins over 50 ps and 23 slew
 buffers among them). Its first detailed route stopped on a pin without
 access point (``col_wr_in[251]$_DFF_P_/SE``, DRT-1231), and
 ``flow/run_repair.sh`` started it again with that net's wires removed at
-23:08. The stages after it had not run when this record was written.
+23:08, and the stage ended clean at 23:25 at +34.1 ps and -19.7 ps at FF
+(939 nets routed afresh). On its extracted database the latest
+``col_wr_in`` registers (``col_wr_in[167]`` and its neighbours at x =
+375 um) reach 576.1 ps at SS, later than at the route stage, against the
+repair's own mean of the port registers of 488.6 ps; which of the stage's
+cells moved them was not traced. The first ECO round started at 23:25;
+it and the stages after it had not finished when this record was written,
+and the session's runs end with it.
+
+4. Not run, open and failed
+===========================
+
+* The top of this run is not finished: its ECO rounds, GDS, views, whole
+  sign-off run and own checks (scan shift, flat timing, the bank-pad
+  check on a real report) have not run.
+* DR-50 is not yet whole. The leaf bound holds at the clock stage, but
+  the ``col_wr_in`` registers of one split leaf, which reaches both edges
+  of the top's own area, stand about 70 ps after the register mean on the
+  routed top and 88 ps after the port registers' mean after repair,
+  against sign-off's 62.5 ps. A split beyond a macro that gives each
+  group of far registers a buffer of its own, as the repair stage's
+  clock-leaf split does with its span, is the next step; it has not been
+  tried.

@@ -56,8 +56,10 @@ top on the current RTL is not.
   check at SS and FF and sign-off's equivalence and structure checks, and
   it routed clean. On the extracted route database the `col_wr_in`
   registers still reach about 70 ps after the register mean, behind one
-  split leaf that spans 126 um, so the mend is not yet whole. Its repair
-  and ECO stages had not finished when this was written (see its record).
+  split leaf that spans 126 um, and 88 ps after the port registers' mean
+  after repair, so the mend is not yet whole. Its repair ended clean at
+  +34.1 ps; its ECO rounds, GDS and sign-off run have not finished (see
+  its record).
 * The top's DRC finds only M4.W.3, each marker on a bank's M4 supply pin
   inside a slice, where the slice grid's V4 landing pads stand (1,280 in
   `fourteenth_pass`). `signoff` draws the banks' LEF pins in the slice's
