@@ -46,7 +46,7 @@ FUNC_SDC    = constraints/$(LEVEL).func.sdc
 
 .PHONY: all platform synth floorplan global_place place views clock route repair finish eco \
         timing ci ci-function ci-flow early check-floorplan test-check-floorplan image clean-level FORCE \
-        check-layout check-port-clocks flat-timing scan-shift power-sources test-checks \
+        check-layout check-port-clocks check-clock-leaves flat-timing scan-shift power-sources test-checks \
         fit-rc check-rc check-margins check-bank-pads own-checks signoff signoff-level hold-classes
 
 all: place
@@ -151,7 +151,7 @@ finish: $(BUILD_DIR)/final.odb
 CLOCK_BLOCKS_mvu = flow/clock_blocks.tcl
 
 $(STAMPS)/clock: $(BUILD_DIR)/place.odb FORCE
-	@$(STAMP) $@ flow/clock.tcl flow/scan_order.tcl $(CLOCK_BLOCKS_$(LEVEL)) flow/$(LEVEL)/clock.tcl $(FLOW_EARLY) $(FUNC_SDC) $<
+	@$(STAMP) $@ flow/clock.tcl flow/clock_leaves.tcl flow/scan_order.tcl $(CLOCK_BLOCKS_$(LEVEL)) flow/$(LEVEL)/clock.tcl $(FLOW_EARLY) $(FUNC_SDC) $<
 
 $(BUILD_DIR)/clock.odb: $(STAMPS)/clock
 	$(EARLY_ENV) $(OPENROAD) flow/clock.tcl > $(BUILD_DIR)/clock.log 2>&1 || (tail -20 $(BUILD_DIR)/clock.log; false)
@@ -254,7 +254,7 @@ ci-function:
 
 ci-flow:
 	tests/run_repair.sh build/run-repair-test
-	$(MAKE) platform && tests/scan_order.sh
+	$(MAKE) platform && tests/scan_order.sh && tests/clock_leaves.sh
 	$(MAKE) place $(SLICE)
 	$(MAKE) early $(SLICE)
 	$(MAKE) check-floorplan test-check-floorplan $(SLICE) STAGE=place
@@ -296,6 +296,12 @@ SCAN_NETLISTS_mvu       = $(BUILD_DIR)/final.v build/mvu_slice/final.v
 check-layout: $(BUILD_DIR)/$(LAYOUT_STAGE).odb
 	CHECK_DB=$< $(OPENROAD) scripts/check_layout.tcl > $(BUILD_DIR)/check_layout.log 2>&1; \
 	    status=$$?; grep "^check_layout" $(BUILD_DIR)/check_layout.log; exit $$status
+
+# No buffer of the clock stage's tree drives registers over the level's
+# leaf span (flow/clock_leaves.tcl); the stage itself stops on such a net.
+check-clock-leaves: $(BUILD_DIR)/clock.odb
+	CHECK_DB=$< $(EARLY_ENV) $(OPENROAD) scripts/check_clock_leaves.tcl > $(BUILD_DIR)/check_clock_leaves.log 2>&1; \
+	    status=$$?; grep "^check_clock_leaves" $(BUILD_DIR)/check_clock_leaves.log; exit $$status
 
 check-port-clocks: $(BUILD_DIR)/$(LAYOUT_STAGE).odb
 	status=0; for corner in ss ff; do \

@@ -50,10 +50,14 @@ before it and writes its own to ``build/LEVEL/``.
        second legalization where legalization left the stage below its
        margin.
    * - ``clock``
-     - ``clock.tcl``, ``clock_blocks.tcl``, ``scan_order.tcl``
+     - ``clock.tcl``, ``clock_blocks.tcl``, ``clock_leaves.tcl``,
+       ``scan_order.tcl``
      - Clock tree, macro clock pins on a branch from the root or on the
-       register tree, split leaves beyond macros (in the slice driven from
-       the net above the leaf's driver), named clock gates driven from the
+       register tree, split leaves beyond macros (driven from the net above
+       the leaf's driver), at the top each group of registers within the
+       leaf span on a wider leaf or split net given a buffer of its own
+       from the net above (the stage stops if a tree buffer still drives
+       registers over the span), named clock gates driven from the
        net above their leaf buffer (slice), hardened blocks and early pins
        driven from the tree (top), scan chains ordered by clock leaf,
        setup repair to the clock margin, hold repair with the hold buffers
@@ -257,7 +261,8 @@ by query, so a new level needs no change to them.
        power grid and pins.
    * - ``flow/LEVEL/clock.tcl``
      - Tree buffers, macro clock pins and their branch buffers, cluster
-       size, split masters and where split buffers are driven from, clock
+       size, split masters and where split buffers are driven from, the
+       leaf span (top), clock
        gates driven one level earlier, the scan order bin, hold buffers and hold margin, and at the top the block
        clock chains.
    * - ``flow/LEVEL/route.tcl``

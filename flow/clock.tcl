@@ -314,6 +314,25 @@ if {[info exists clock(split_masters)]} {
 close $split_report
 
 # ------------------------------------------------------------------
+# Leaves within a span
+# ------------------------------------------------------------------
+
+# Where a level bounds its leaves, each group of registers within the span
+# on a wider leaf or split net gets a buffer of its own, driven from the net
+# above (flow/clock_leaves.tcl). The stage stops if any tree buffer still
+# drives registers over the span.
+if {[info exists clock(leaf_span)]} {
+    source flow/clock_leaves.tcl
+    set tree_masters [concat $clock(buffers) $clock(root_buffer)]
+    set span_buffers [split_wide_clock_leaves $clock(leaf_span) $tree_masters $reports/clock.span.txt]
+    set wide [wide_clock_leaves $clock(leaf_span) $tree_masters]
+    if {[llength $wide]} {
+        error "clock: [llength $wide] tree nets still reach registers over $clock(leaf_span) um, such as [lindex $wide 0]"
+    }
+    puts "clock: $span_buffers buffers for leaves over $clock(leaf_span) um"
+}
+
+# ------------------------------------------------------------------
 # Early clock gates
 # ------------------------------------------------------------------
 

@@ -52,3 +52,13 @@ set clock(scan_order) 5
 # above its leaf buffer, so that its registers keep their depth.
 set clock(cluster_diameter)  15
 set clock(split_from_parent) 1
+
+# No tree buffer drives registers farther apart than the leaf bound: a leaf
+# cluster of 15 um diameter has clock pins within a box of 30 um
+# half-perimeter, and each group of registers within that span on a wider
+# leaf or split net gets a buffer of its own, driven from the net above
+# (flow/clock_leaves.tcl). The split beyond a macro had put one buffer at the
+# centre of all the far registers of a transpose write leaf, and its
+# col_wr_in registers at x = 248 and 374 um came 70 ps after the registers'
+# mean on the extracted routes (run sixteenth_pass).
+set clock(leaf_span) 30

@@ -112,7 +112,7 @@ before commit 21469b0, and no top has been signed off on the current RTL.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | clock | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C | slice, sign-off: +46.7 ps setup (`fifteenth_pass`, signed off); top, sign-off: +8.1 ps; flat timing: +4.2 ps (`eighth_pass`) | `fifteenth_pass`, `eighth_pass` |
-| hold at FF | met | slice, sign-off: +8.6 ps (`fifteenth_pass`); top, sign-off: +5.8 ps, met in both modes at every corner; flat timing: +3.7 ps at FF, +6.6 ps out of the slices (`eighth_pass`) | `fourteenth_pass`, `eighth_pass` |
+| hold at FF | met | slice, sign-off: +8.6 ps (`fifteenth_pass`); top, sign-off: +5.8 ps, met in both modes at every corner; flat timing: +3.7 ps at FF, +6.6 ps out of the slices (`eighth_pass`) | `fifteenth_pass`, `eighth_pass` |
 | sustained throughput | 8 complex MACs a cycle (`bench_cmac_per_cycle` >= 8.0) | 8.000, every stored result word checked | testbench `workload` run |
 | operand latency | a row or column read at the lanes 5 cycles after the bundle enters | 5 from the accepting edge; scalar result in the queue at n+14 | testbench `latency` run |
 | cells in each slice | 25,000 (at most 50,000 synthesized, locked) | 32,790 synthesized, 34,872 routed without taps and fill, 1,560 of them hold buffers | `fifteenth_pass` |
@@ -127,10 +127,10 @@ before commit 21469b0, and no top has been signed off on the current RTL.
 | coverage | 90% of lines and branches | slice 100% of lines and branches (`second_pass`); top 100% of lines and 99.7% of branches (`seventh_pass`) | `second_pass`, `seventh_pass` |
 | reset | no control output unknown after reset | passed for six release orders, fails as it must on an unknown reset | `scripts/reset_xcheck.sh` |
 | IR drop | 1.6% top, 0.4% slice per rail | top 1.17% VDD, 1.39% VSS at 175.6 mW, fed at its bump pads (`eighth_pass`); slice 0.25% VDD, 0.25% VSS at 34.3 mW, fed at the top's via-stack landings (`fifteenth_pass`) | `fifteenth_pass`, `eighth_pass` |
-| DRC, LVS, antennas | clean | slice clean (DRC, LVS, no antenna rules in the kit; `fifteenth_pass`); top: LVS clean, no router violation, DRC in 164 windows only M4.W.3 (1,080, all on bank pins inside the slices, a `tool:` row; `eighth_pass`) | `fourteenth_pass`, `eighth_pass` |
+| DRC, LVS, antennas | clean | slice clean (DRC, LVS, no antenna rules in the kit; `fifteenth_pass`); top: LVS clean, no router violation, DRC in 164 windows only M4.W.3 (1,080, all on bank pins inside the slices, a `tool:` row; `eighth_pass`) | `fifteenth_pass`, `eighth_pass` |
 | layer RC fit (requirement 9) | within 10% on 90% of nets, WNS within 20 ps | missed: 72.2% of the slice's nets within 10%, WNS 17.1 ps apart (`fifteenth_pass`); a third fit of another method reached 66.6% | `fifteenth_pass`, `runs/rc_fit.rst` |
 | stage margins (requirement 10) | each stage closes to its margin, and sign-off WNS is no worse than each stage's WNS minus its margin | slice (`fifteenth_pass`): placement +175.6 (170), clock stage +90.4 (85), global route +35.9 (15), repair +43.4 (10) ps close, sign-off +46.7 ps holds every floor. Top (`fourteenth_pass`, a netlist with the faults of DR-49): placement +128.0 (125), clock stage +37.6 (30), global route +21.6 (15), repair +31.0 (15) ps close, sign-off setup +31.9 ps holds every floor | `fifteenth_pass`, `fourteenth_pass` |
-| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 27 checks pass, figures recorded (`fifteenth_pass`, from an empty build folder); top on the current RTL (`fourteenth_pass`): fails structure, equivalence, RTL check and gate-level simulation (DR-49), hold at FF (-4.9 ps) and port skew; top on the `eighth_pass` slice and RTL: SIGNOFF OPEN, 28 checks pass, only drc open (a `tool:` row) | `fourteenth_pass`, `eighth_pass` |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 27 checks pass, figures recorded (`fifteenth_pass`, from an empty build folder); top on the current RTL (`fourteenth_pass`): fails structure, equivalence, RTL check and gate-level simulation (DR-49), hold at FF (-4.9 ps) and port skew; top on the `eighth_pass` slice and RTL: SIGNOFF OPEN, 28 checks pass, only drc open (a `tool:` row) | `fifteenth_pass`, `fourteenth_pass`, `eighth_pass` |
 
 ## Layout of the repository
 
