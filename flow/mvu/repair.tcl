@@ -46,9 +46,69 @@ proc worst_slice_error {errors} {
     return [expr {max(abs([dict get $errors ss]), abs([dict get $errors ff]))}]
 }
 
+# Registers clocked earlier than the mean of clk's registers at SS by more
+# than repair(early_port) get leaf buffers of their own, one after another
+# beside the register, until they come within it. The tree builder hung
+# u_reduce.pair_re[53] on the net above the leaf buffers of its gated clock,
+# one tree level early, and sign-off read it 76.1 ps before the registers'
+# mean of 452.6 ps at SS against 62.5 ps for a port register (the repair
+# stage of run seventeenth_pass, judged with signoff --only clocks); no other
+# register stood over 52 ps early. Every flip-flop is judged, since sign-off
+# counts the registers at the slices' pins as port registers too; clock
+# gates, which lead their own subtrees, are not.
+set repair(early_port)       55
+set repair(early_port_round) eco4
+set repair(early_port_pads)  3
+
+proc early_register_clock_pins {} {
+    sta::worst_slack_cmd max
+    set registers [dict create]
+    foreach cell [all_registers -edge_triggered -cells] {
+        if {[string match ICG* [get_property $cell ref_name]]} continue
+        set pin [get_pins -quiet [get_full_name $cell]/CLK]
+        if {$pin ne ""} { dict set registers [get_full_name $cell] $pin }
+    }
+    return $registers
+}
+
+proc slow_early_port_registers {} {
+    global block clock reports repair
+    set registers [early_register_clock_pins]
+    set mean [mean_clock_arrival clk ss]
+    set master [lindex $clock(buffers) 0]
+    set dbu [$block getDbUnitsPerMicron]
+    set report [open $reports/$::to.early_ports.txt w]
+    puts $report [format "%d registers, mean arrival of clk's registers %.1f ps at SS" [dict size $registers] $mean]
+    set count 0
+    dict for {name pin} $registers {
+        if {[catch {slice_arrival $pin ss} time]} continue
+        if {$mean - $time <= $repair(early_port)} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        set before $time
+        set pads 0
+        while {$pads < $repair(early_port_pads) && $mean - $time > $repair(early_port)} {
+            set location [lmap value [[$iterm getInst] getLocation] { expr {$value / double($dbu)} }]
+            insert_buffer -net [get_nets -of_objects $pin] -load_pins [list $pin] -buffer_cell [lindex [get_lib_cells $master] 0] \
+                -location $location -buffer_name clock_early_$count -net_name clock_early_net_$count
+            [$iterm getNet] setSigType CLOCK
+            set padded [slice_arrival $pin ss]
+            incr count
+            incr pads
+            if {$padded <= $time} { error "repair: a leaf buffer did not delay the clock of $name" }
+            set time $padded
+        }
+        puts $report [format "%-40s %.1f ps before, %d buffers, %.1f ps after (%+.1f from the mean)" \
+                          $name $before $pads $time [expr {$time - $mean}]]
+        puts [format "repair: early register %s %.1f -> %.1f ps, %d buffers" $name $before $time $pads]
+    }
+    close $report
+    puts "repair: $count leaf buffers for registers over $repair(early_port) ps before the mean at SS"
+}
+
 # Run by flow/repair.tcl once the incremental global route has started
 proc repair_level {} {
     global block clock floorplan block_views reports to repair
+    if {$to eq $repair(early_port_round)} { slow_early_port_registers }
     if {$to ne "repair"} return
     source flow/insertion.tcl
     set pad_master [[ord::get_db] findMaster $clock(block_buffer)]
