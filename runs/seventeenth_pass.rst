@@ -109,3 +109,72 @@ SS and 64.9 ps at FF against the 30 ps allowance), layer RC FAIL (72.2% of
 nets within 10%, requirement 9), and ``scripts/check_margins.py
 mvu_slice`` PASS on the new sign-off report (sign-off +46.7 ps holds every
 stage's floor).
+
+4. Top: route, repair and ECO rounds
+====================================
+
+The top's detailed route (7 threads, beside the slice) ran from 16:03 to
+17:39 UTC (1 h 37 min) and ended clean; on its extraction with the slice's
+clock-stage views it stood at -1.1 ps setup and -31.3 ps hold at FF. The
+repair stage (12 threads, the slice's final views) balanced the slices'
+clock pins::
+
+    u_slice0     -7.5 ps at SS and  +23.4 ps at FF before, 0 buffers,   -7.5 and  +23.4 ps after
+    u_slice1    -36.9 ps at SS and   +0.7 ps at FF before, 1 buffers,   +2.5 and  +21.8 ps after
+    u_slice2    -71.1 ps at SS and  -15.5 ps at FF before, 2 buffers,   -9.4 and  +18.8 ps after
+    u_slice3     -8.3 ps at SS and  +21.5 ps at FF before, 0 buffers,   -8.3 and  +21.5 ps after
+
+and added 445 cells, among them 4 leaf buffers for clock pins over 50 ps
+(10 in run ``sixteenth_pass``) and 20 slew buffers. Its detailed route
+stopped twice on pins without access point (``s_axi_rdata[113]$_DFF_P_/SE``
+and ``u_intake.g_result[0].entry[34]$_DFF_P_/SE``, DRT-1231), and its
+third attempt ended clean at 18:48: +4.9 ps setup at SS, against the
+repair stage's margin of 15 ps, and -22.2 ps hold at FF on the constant
+macro's inputs. Each ECO round then stopped once on the first of those
+pins before routing clean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 14 30
+
+   * - Round
+     - setup
+     - hold
+     - cells added
+     - ended (UTC)
+   * - ``eco`` (FF alone, hold)
+     - +276.7 ps at FF
+     - +4.4 ps at FF
+     - 47
+     - 19:20
+   * - ``eco2`` (SS alone)
+     - +15.7 ps at SS
+     - +22.3 ps at SS
+     - 126
+     - 19:51
+
+``signoff run signoff/mvu.toml --only clocks,slack`` in a scratch clone
+judged three of these databases on the slice's final views:
+
+* repair: hold failed at SS (-94.3 ps), TT and FF (-53.0 ps) from
+  ``u_clkrst.core_hold_n`` (clk) to ``u_clkrst.u_core_cfg_sync.stage1``
+  (cfg_clk), a path between the clock and its divided clock that the flow
+  leaves to its single-corner rounds; port-register skew failed at SS on
+  ``u_reduce.pair_re[53]`` alone, 76.1 ps before the registers' mean of
+  452.6 ps against 62.5 ps. That register hangs on the net above the leaf
+  buffers of the gated clock ``u_reduce.pair_clk``, a place the tree
+  builder gave it in the earlier flow's clock stage as well. No
+  ``col_wr_in`` register was over.
+* ``eco``: hold -0.6 ps at SS on ``scan_in[2]`` to the scan input of
+  ``s_axil_rdata[14]``, every other hold and setup check passed (setup
+  +8.4 ps).
+* ``eco2``: every slack check passed (setup +15.7 ps, hold +4.3 ps); port
+  skew failed on ``u_reduce.pair_re[53]`` alone (76.2 ps).
+
+The fourth round (``eco4``) therefore gives every flip-flop clocked more
+than 55 ps before clk's mean at SS a leaf buffer of its own
+(``flow/mvu/repair.tcl``, commit a01fae5). A trial of that step on the
+repair-stage database added one buffer, before ``u_reduce.pair_re[53]``,
+and moved it to 400.2 ps (52.4 ps before the mean). The make run took the
+change from its fourth round on; the step runs in that round alone, so the
+earlier rounds are as the flow now builds them.
