@@ -383,7 +383,7 @@ the plan, and what became of each, are listed below.
 
 The records of runs ``eighth_pass`` (DR-36 to DR-39), ``ninth_pass``
 (DR-40 to DR-43), ``tenth_pass`` (DR-44 and DR-45) and ``twelfth_pass``
-(DR-47), ``thirteenth_pass`` (DR-48), ``fourteenth_pass`` (DR-49) and ``fifteenth_pass`` (DR-50) showed the following faults in the flow and the clock trees. The RTL was not changed for any of
+(DR-47), ``thirteenth_pass`` (DR-48), ``fourteenth_pass`` (DR-49) and ``fifteenth_pass`` to ``seventeenth_pass`` (DR-50) showed the following faults in the flow and the clock trees. The RTL was not changed for any of
 them. Each row names the run and the check that cover the fix.
 
 .. list-table::
@@ -597,20 +597,28 @@ them. Each row names the run and the check that cover the fix.
        FF (-4.9 ps at the scan input of ``col_wr_in[72]``). Both registers
        are clocked by the transpose write clock, whose leaves at the top
        reached ``col_wr_in`` registers on both sides of slice 3 from a
-       buffer in the channel beyond it. At the clock stage of run
-       ``fifteenth_pass`` those registers came up to 605.7 ps against a
-       register mean of 500.7 ps at SS.
+       buffer in the channel beyond it. Bounding the leaf clusters at 15 um
+       (run ``sixteenth_pass``) left one split buffer beyond a macro that
+       drove 20 registers in two groups 126 um apart, since the split put
+       one buffer at the centre of all the far registers. On the
+       repair-stage database of run ``seventeenth_pass`` sign-off's port
+       skew then failed only on ``u_reduce.pair_re[53]``, 76.1 ps before
+       the registers' mean at SS, which the tree builder had hung on the
+       net above the leaf buffers of its gated clock, one tree level early.
      - serious
-     - The top's tree bounds its leaf clusters at 15 um and drives the
-       registers split off beyond a macro from the net above their leaf
-       buffer, as the slice's does (``flow/mvu/clock.tcl``).
-     - the top's clock stage of run ``sixteenth_pass``: the ``col_wr_in``
-       registers at 453.0 to 523.0 ps against a mean of 495.4 ps, and
-       ``check_port_clocks`` passes at SS and FF. On its extracted route
-       database they reach 520.1 ps against a mean of 450.2 ps, behind a
-       split buffer whose leaf still spans 126 um, so the fix is not yet
-       whole; no top has been signed off on it
-
+     - The top's tree bounds its leaf clusters at 15 um, and every tree net
+       whose registers span more than 30 um (the box of a 15 um cluster)
+       gives each group within that span a buffer of its own, driven from
+       the net above, so that every register keeps its depth; the clock
+       stage stops if a tree buffer still drives registers over the span
+       (``flow/clock_leaves.tcl``, ``flow/mvu/clock.tcl``). The fourth ECO
+       round gives each flip-flop clocked over 55 ps before the mean at SS
+       a leaf buffer of its own (``flow/mvu/repair.tcl``).
+     - ``tests/clock_leaves.sh``; ``make check-clock-leaves`` fails on the
+       clock tree of the earlier flow (7 of 285 tree nets over 30 um, the
+       widest 130.5 um) and passes on that of run ``seventeenth_pass``;
+       sign-off's clocks check on the databases of that run (see its
+       record)
 
 5. Findings in the RTL after layout
 ===================================
