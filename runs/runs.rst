@@ -723,6 +723,51 @@ Overflow comes from global routing and DRC from detailed routing.
      - 0
      - 0
      - 77827
+   * - `seventeenth_pass`_
+     - mvu_slice
+     - whole flow from an empty build folder, sign-off (SIGNOFF PASS, 28 checks), every figure as in fifteenth_pass
+     - +46.7
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 14499
+   * - `seventeenth_pass`_
+     - mvu
+     - clock stage with the 30 um leaf span (7 nets split)
+     - +38.1
+     - 0
+     - -4.0
+     - not run
+     - not run
+     - 77827
+   * - `seventeenth_pass`_
+     - mvu
+     - global route
+     - +17.5
+     - 0
+     - -0.3
+     - 0
+     - not run
+     - 77827
+   * - `seventeenth_pass`_
+     - mvu
+     - detailed route in 1 h 37 min on 7 threads, extracted on the slice's clock-stage views
+     - -1.1
+     - -1.1
+     - -31.3
+     - 0
+     - 0
+     - 77827
+   * - `seventeenth_pass`_
+     - mvu
+     - repair, four ECO rounds (the fourth with the early-register buffer), sign-off (SIGNOFF OPEN, only drc's M4.W.3 tool row)
+     - +15.2
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 77827
 
 .. _slice_placement: slice_placement.rst
 .. _top_placement: top_placement.rst
@@ -744,3 +789,4 @@ Overflow comes from global routing and DRC from detailed routing.
 .. _fourteenth_pass: fourteenth_pass.rst
 .. _fifteenth_pass: fifteenth_pass.rst
 .. _sixteenth_pass: sixteenth_pass.rst
+.. _seventeenth_pass: seventeenth_pass.rst

@@ -178,3 +178,87 @@ repair-stage database added one buffer, before ``u_reduce.pair_re[53]``,
 and moved it to 400.2 ps (52.4 ps before the mean). The make run took the
 change from its fourth round on; the step runs in that round alone, so the
 earlier rounds are as the flow now builds them.
+
+The third round (``eco3``, FF alone) ended at +6.5 ps hold at FF with 16
+cells, and the fourth (``eco4``, both corners, from 20:35) added the
+early-register buffer::
+
+    repair: early register u_reduce.pair_re[53]$_DFF_P_ 375.5 -> 399.2 ps, 1 buffers
+
+with 31 more cells, and ended clean without a restart at 21:00: +19.3 ps
+setup at SS, +5.4 ps hold at FF. ``vt_eco`` swapped no driver, and GDS
+and views were written by 21:06.
+
+.. image:: seventeenth_top_final.png
+
+5. Top sign-off and own checks
+==============================
+
+A first whole run was stopped after 3 minutes, since it failed on the
+pending rows that nothing failed under any more (structure, slack and
+equivalence). With the rows of the top that no check failed removed from
+``signoff/pending``, ``signoff run signoff/mvu.toml --record -j 10``
+(21:11 to 21:44) gave::
+
+    OPEN  drc          3 of 4 items passed, 1275 s
+            fail rule/M4.W.3: 1192 of 'M4 vertical width may not be an even integer multiple of its minimum width' ...
+            note: the deck ran on 164 of the die's 819 windows; --seed draws others
+            note: 146522 markers lie in 19 rules that stock blocks break too, and are not judged
+    figures: ... synth_cells=18278 cell_area_um2=3489.3 wire_length_um=7.1034e+05 power_mw=174.91
+             setup_slack_ns=0.01525 hold_slack_ns=0.006088 timed_endpoints=21022 ...
+    SIGNOFF OPEN mvu (not signed off): 28 passed; open: drc; not applicable: frozen, antenna, rebuilt, faults, record
+
+Among the 28: equivalence and the RTL check on the final netlist, clocks
+(port-register skew 52.5 ps at SS against 62.5 ps, at ``red_in[56]``; no
+``col_wr_in`` register is the worst), gate-level simulation (all 12 tests
+on the synthesized and the final netlist from three random starts and all
+ones, ``reset_core`` and ``reset_cfg`` among them), and IR drop (1.16% on
+VDD and 1.39% on VSS against 1.6%). The figures went to
+``runs/signoff.csv``.
+
+The own checks, run on the final database with make holding the final
+databases as they are (``make CHECK -o build/mvu/final.odb -o
+build/mvu_slice/final.odb``, 4 threads):
+
+* ``check-layout``: PASS (channels 9.99 um, SLVT 7.9%, 2,767 hold
+  buffers against a ceiling of 5,897).
+* ``check-port-clocks``: FAIL at SS, ``u_slice2`` 33.3 ps before the top
+  registers' mean against the 30 ps allowance (the other slices -21.5 to
+  -25.0 ps; port registers within it); PASS at FF.
+* ``scan-shift``: PASS, every chain of the top and its slices shifted
+  through at gate level (231 s).
+* ``flat-timing``: FAIL in functional mode at SS, setup -7.7 ps on one
+  endpoint, ``s_axi_wvalid`` to the enable of the clock gate
+  ``u_axi.u_rdata_gate``, whose clock reaches it at the root of its
+  subtree (through ``clkbuf_span_delaynet_14_clk_1``, a buffer of the new
+  leaf split) while the port's budget counts from the mean of both levels'
+  registers. Hold passes at SS (+22.3 ps) and FF (+6.1 ps), and shift mode
+  passes at both corners. The miss is listed in ``signoff/pending``; no
+  ECO for it has been written.
+* ``check-bank-pads``: PASS on this run's sign-off report, the first top
+  report it has read: 1,192 M4.W.3 markers, all on bank M4 pins of the 16
+  banks, no marker of another judged rule, and 146,522 unjudged markers in
+  19 rules, equal to sign-off's count.
+* ``scripts/check_margins.py mvu``: FAIL, the repair stage ended at +4.9
+  ps against its 15 ps margin; placement, clock stage and global route
+  close, and sign-off's +15.2 ps holds every stage's floor.
+
+6. Not run, open and failed
+===========================
+
+* Flat timing misses setup by 7.7 ps on one endpoint, and the repair
+  stage misses its setup margin by 10.1 ps (requirement 10), so the top
+  is not yet the one to hand over. ``make handoff``, the release run and
+  the tag have not been run.
+* The top's port-clock check fails at SS on ``u_slice2`` (33.3 ps against
+  its 30 ps allowance), and the slice's on its input-port registers, as
+  in run ``fifteenth_pass``.
+* The slice was built on the flow of commit 6f9bac2. The later flow
+  commits change no input of the slice's stages but the clock stage's list
+  of inputs (``flow/clock_leaves.tcl``, which the slice does not source),
+  so a build from the current commit builds the slice again to the same
+  result.
+* The top's build folder kept the stamps of the repair stage and the first
+  two ECO rounds from before ``flow/mvu/repair.tcl`` gained the fourth
+  round's step; those rounds do not run it. The own checks were therefore
+  run with make holding the final databases as they are.

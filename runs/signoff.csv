@@ -1,18 +1,18 @@
 name,figure,value
 mvu,bench_cmac_per_cycle,8
-mvu,cell_area_um2,3616.07
+mvu,cell_area_um2,3489.31
 mvu,core_area_um2,77827.3
 mvu,die_area_um2,77827.3
 mvu,excepted_endpoints,40
 mvu,exceptions,8
-mvu,hold_slack_ns,0.00581
+mvu,hold_slack_ns,0.006088
 mvu,max_delays_ns,1.25
 mvu,period_ns,1.25
-mvu,power_mw,175.577
-mvu,setup_slack_ns,0.008116
-mvu,synth_cells,18282
-mvu,timed_endpoints,21014
-mvu,wire_length_um,729728
+mvu,power_mw,174.914
+mvu,setup_slack_ns,0.01525
+mvu,synth_cells,18278
+mvu,timed_endpoints,21022
+mvu,wire_length_um,710335
 mvu_slice,bench_cmac_per_cycle,8
 mvu_slice,cell_area_um2,4481.64
 mvu_slice,core_area_um2,14498.8

@@ -12,80 +12,83 @@ a double-buffered constant memory of two 256x256 macros. The unit has a
 128-bit bundle port, a 64-bit scalar result port, a 256-bit AXI4 slave for
 fills and drains and an AXI4-Lite slave.
 
-![Routed top level](runs/top_final.png)
+![Routed top level](runs/seventeenth_top_final.png)
 
-The routed top level of run `eighth_pass` (623.9 x 124.7 um): the four slices (orange, as
+The routed top level of run `seventeenth_pass` (623.9 x 124.7 um): the four slices (orange, as
 abstracts) in mirrored pairs with 10 um channels, and the top's own area in
 the middle with the two constant-memory macros on its central spine. The
-routed slice of run `fifteenth_pass` is in `runs/fifteenth_slice_final.png`.
+routed slice of run `fifteenth_pass`, which run `seventeenth_pass` repeats, is in
+`runs/fifteenth_slice_final.png`.
 
 ## Status
 
-The design is **not signed off** as a whole. The slice is signed off; the
-top on the current RTL is not.
+The slice and the top of run `seventeenth_pass` were both built from an
+empty build folder on the RTL of commit 21469b0. The slice is signed off.
+The top's whole sign-off run is in the run record; its own checks miss
+flat timing by one endpoint, so the design is **not signed off** as a
+whole and the layout is not yet the one to hand over.
 
-* Slice: run `fifteenth_pass` (`runs/fifteenth_pass.rst`) built it from an
-  empty build folder on the flow of commit fba2e59 and the RTL of commit
-  21469b0, and its whole sign-off run with `--record` gave SIGNOFF PASS
-  (27 checks): setup +46.7 ps at SS, hold +8.6 ps at FF, power 34.27 mW,
-  IR drop 0.25% on each rail. Its figures are in `runs/signoff.csv`.
-* Top, last layout that passes sign-off but for its M4.W.3 `tool:` row:
-  run `eighth_pass` (`runs/eighth_pass.rst`), built at commit db67ba7 on
-  the RTL before commit 21469b0. That RTL has the CBUF swap fault of
-  DR-46 (a swap accepted during a short core reset takes effect), so this
-  top is not the one to hand over.
-* Top, last finished layout on the current RTL: run `fourteenth_pass`
-  (flow of commit 4e2de10). It fails sign-off on structure, equivalence,
-  the RTL check and gate-level simulation, because the clock stage's scan
-  re-ordering left the port's name on a net that `scan_out[0]` had left
-  and moved logic gates with four chains' scan-out paths (DR-49), and on
-  hold at FF (-4.9 ps) and port-register skew (145.8 ps at
-  `col_wr_in[171]`).
+* Slice: run `seventeenth_pass` (`runs/seventeenth_pass.rst`) built it on
+  the flow of commit 6f9bac2, and its whole sign-off run with `--record`
+  gave SIGNOFF PASS (28 checks): setup +46.7 ps at SS, hold +8.6 ps at FF,
+  power 34.27 mW, IR drop 0.25% on each rail, every figure equal to that
+  of run `fifteenth_pass`, so the slice's build repeats. Its figures are
+  in `runs/signoff.csv`.
+* Top: run `seventeenth_pass` built it on the flow of commit a01fae5
+  on the slice's views, and its whole sign-off run with `--record` gave
+  SIGNOFF OPEN: 28 checks pass, among them equivalence, the RTL check,
+  clocks (port-register skew within 62.5 ps) and gate-level simulation of
+  the final netlist (24 of 24, `reset_core` and `reset_cfg` among them,
+  which hold the CBUF swap sweeps of DR-46); only drc is open, on its
+  M4.W.3 `tool:` row. Setup +15.2 ps at SS, hold +6.1 ps at FF, power
+  174.9 mW. Its figures are in `runs/signoff.csv`.
+* Top own checks (`seventeenth_pass`): layout, scan shift (all 76 chains
+  of the top and its slices shifted through at gate level) and flat timing
+  in shift mode pass. Flat timing in functional mode misses setup at SS by
+  7.7 ps on one endpoint, `s_axi_wvalid` to the enable of the clock gate
+  `u_axi.u_rdata_gate` (hold passes at SS and FF, +22.3 and +6.1 ps). The
+  port-clock check passes at FF and fails at SS on `u_slice2`, 33.3 ps
+  before the top registers' mean against its 30 ps allowance.
+  `check_bank_pads` passes on the run's sign-off report: all 1,192 M4.W.3
+  markers lie on bank M4 pins, no other judged rule has a marker, and the
+  146,522 unjudged markers equal sign-off's count.
+* DR-50 (late `col_wr_in` clocks at the top) is mended: the clock stage
+  gives each group of registers within the 30 um leaf span its own buffer
+  from the net above, and stops if a tree buffer still drives registers
+  over the span (`flow/clock_leaves.tcl`, `tests/clock_leaves.sh`, `make
+  check-clock-leaves`, which fails on the earlier flow's tree). The fourth
+  ECO round pads flip-flops clocked over 55 ps before the mean
+  (`flow/mvu/repair.tcl`).
 * DR-49 is mended in `flow/scan_order.tcl` (commit 1e0e664), with its own
-  check in the stage and `tests/scan_order.sh`. In run `fifteenth_pass`
-  the top's clock-stage and route databases pass sign-off's equivalence
-  and structure checks, and the clock-stage netlist passes the RTL check
-  and all 12 gate-level tests, `reset_core` and `reset_cfg` among them.
-  That top was stopped after its first ECO round, because its clock tree
-  causes the skew and hold misses (DR-50).
-* DR-50: the late `col_wr_in` clocks came from top leaves that span a
-  slice. `flow/mvu/clock.tcl` bounds the top's leaf clusters at 15 um and
-  drives split leaves from the net above (commit 24488c5). Run
-  `sixteenth_pass` (`runs/sixteenth_pass.rst`) lays the top out again from
-  its clock stage at commit 5e9f107; its clock stage passes the port-clock
-  check at SS and FF and sign-off's equivalence and structure checks, and
-  it routed clean. On the extracted route database the `col_wr_in`
-  registers still reach about 70 ps after the register mean, behind one
-  split leaf that spans 126 um, and 88 ps after the port registers' mean
-  after repair, so the mend is not yet whole. Its repair ended clean at
-  +34.1 ps; its ECO rounds, GDS and sign-off run have not finished (see
-  its record).
-* The top's DRC finds only M4.W.3, each marker on a bank's M4 supply pin
-  inside a slice, where the slice grid's V4 landing pads stand (1,280 in
-  `fourteenth_pass`). `signoff` draws the banks' LEF pins in the slice's
-  own run but not inside the slice's GDS at the top. This is a `tool:`
-  row in `signoff/pending`, and `scripts/check_bank_pads.py` (`make
-  check-bank-pads`) stands in. That check now judges only the rules that
-  sign-off judges; its self-test passes on a synthetic case, and it has
-  not yet run on a top's sign-off report.
-* Requirement 10 holds on the top of `fourteenth_pass` (sign-off setup
-  +31.9 ps holds every stage's floor), a netlist with the faults of DR-49.
+  check in the stage and `tests/scan_order.sh`.
+* Last top that passed sign-off but for its M4.W.3 `tool:` row before this
+  run: run `eighth_pass` (commit db67ba7), on the RTL before commit
+  21469b0, which has the CBUF swap fault of DR-46.
+* The top's DRC finds M4.W.3 on bank M4 supply pins inside the slices,
+  where the slice grid's V4 landing pads stand. `signoff` draws the
+  banks' LEF pins in the slice's own run but not inside the slice's GDS
+  at the top. This is a `tool:` row in `signoff/pending`, and
+  `scripts/check_bank_pads.py` (`make check-bank-pads`) stands in.
+* Requirement 10 at the top: the repair stage ended at +4.9 ps against its
+  15 ps margin (`seventeenth_pass`), so it is missed there; placement,
+  clock stage and global route close, and sign-off setup +15.2 ps holds
+  every stage's floor.
 * Closed: specification, reference model, RTL of both levels, the
   self-checking testbench (12 sign-off runs, passing, with mutation and
   coverage checks, both in CI), constraints by level and mode, the
   four-state reset check. The RTL is frozen at commit 21469b0 (below).
-* Slice own checks (`fifteenth_pass`): layout, scan shift and stage
+* Slice own checks (`seventeenth_pass`): layout, scan shift and stage
   margins (requirement 10) pass. Requirement 9 is missed: 72.2% of the
   slice's nets within 10% on capacitance against 90% (`runs/rc_fit.rst`).
   The input-port registers spread 82.6 ps at SS and 64.9 ps at FF, 74 and
   73 of 1,005 outside the 30 ps allowance.
-* `make handoff` and the release run have not been run, since no top on
-  the current RTL has signed off.
+* `make handoff` and the release run have not been run, since the top's
+  own checks do not all pass.
 * Every check that a whole run did not pass stands in `signoff/pending`
   with its figure.
 
-The figures in this section come from the records of runs `fifteenth_pass`,
-`sixteenth_pass`, `fourteenth_pass` and `eighth_pass` as committed with it.
+The figures in this section come from the record of run `seventeenth_pass`
+and, for `eighth_pass`, from its own record, as committed with it.
 
 ### RTL freeze
 
@@ -104,33 +107,33 @@ by ECO rounds, the top meets setup by 8.0 ps in the clean build of run
 ## Targets and results
 
 The following table compares each target with its measured figure. A figure
-names the run that made it; runs are recorded in `runs/`. The slice's
-figures come from run `fifteenth_pass` (flow of commit fba2e59). The top's
-layout figures come from run `eighth_pass` (commit db67ba7), on the RTL
-before commit 21469b0, and no top has been signed off on the current RTL.
+names the run that made it; runs are recorded in `runs/`. The layout
+figures of both levels come from run `seventeenth_pass`, on the RTL of
+commit 21469b0: the slice's layout is of the flow of commit 6f9bac2 and
+the top's of commit a01fae5.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clock | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C | slice, sign-off: +46.7 ps setup (`fifteenth_pass`, signed off); top, sign-off: +8.1 ps; flat timing: +4.2 ps (`eighth_pass`) | `fifteenth_pass`, `eighth_pass` |
-| hold at FF | met | slice, sign-off: +8.6 ps (`fifteenth_pass`); top, sign-off: +5.8 ps, met in both modes at every corner; flat timing: +3.7 ps at FF, +6.6 ps out of the slices (`eighth_pass`) | `fifteenth_pass`, `eighth_pass` |
+| clock | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C | slice, sign-off: +46.7 ps setup; top, sign-off: +15.2 ps; flat timing: -7.7 ps at one clock-gate enable (`seventeenth_pass`, a listed miss) | `seventeenth_pass` |
+| hold at FF | met | slice, sign-off: +8.6 ps; top, sign-off: +6.1 ps, met in both modes at every corner; flat timing: +6.1 ps at FF, +7.7 ps out of the slices | `seventeenth_pass` |
 | sustained throughput | 8 complex MACs a cycle (`bench_cmac_per_cycle` >= 8.0) | 8.000, every stored result word checked | testbench `workload` run |
 | operand latency | a row or column read at the lanes 5 cycles after the bundle enters | 5 from the accepting edge; scalar result in the queue at n+14 | testbench `latency` run |
 | cells in each slice | 25,000 (at most 50,000 synthesized, locked) | 32,790 synthesized, 34,872 routed without taps and fill, 1,560 of them hold buffers | `fifteenth_pass` |
-| cells at the top | 13,000 (at most 26,000, locked) | 18,282 synthesized, 27,742 routed without taps and fill | `eighth_pass` |
+| cells at the top | 13,000 (at most 26,000, locked) | 18,278 synthesized, 26,031 routed without taps and fill, 2,767 of them hold buffers | `seventeenth_pass` |
 | SRAMs | 18 | 18 (16 fakeram_256x64, 2 fakeram7_256x256) | `second_pass` |
 | multipliers a lane | 2 to 4, 4 planned | 3 (nearest to the planned cell count) | first synthesis |
 | scan chains | 16 a slice, 12 at the top, none over 350 flops | slice 16 of 219, top 12 of 293 to 300; all 76 chains of the top and its slices shifted through at gate level | `eighth_pass` |
 | outline | 5:1, slices at 52% | 623.916 x 124.740 um (5.002:1); slice 117.504 x 124.740 um at 51.5% routed | `third_pass` |
 | channels between slices | at most 12 um | 9.99 um | `fifth_pass` |
-| SLVT share | at most 35% of cells | slice 10.3% (`fifteenth_pass`), top 7.4% (`eighth_pass`) routed | `fifteenth_pass`, `eighth_pass` |
+| SLVT share | at most 35% of cells | slice 10.3%, top 7.9% routed | `seventeenth_pass` |
 | testbench | 12 runs, mutants 85% all and 70% control | 12 sign-off runs passed, with the swap sweeps of DR-46 inside `reset_core` and `reset_cfg` (14 runs in `tb/run_bench.sh`); mutants 96.7% and 85.0% at the slice, 96.7% and 100% at the top, on the testbench of commit 2d80ef8; at the top, mutants, bench and coverage pass again on commit 9775275 | `seventh_pass`, `signoff run --only` |
 | coverage | 90% of lines and branches | slice 100% of lines and branches (`second_pass`); top 100% of lines and 99.7% of branches (`seventh_pass`) | `second_pass`, `seventh_pass` |
 | reset | no control output unknown after reset | passed for six release orders, fails as it must on an unknown reset | `scripts/reset_xcheck.sh` |
-| IR drop | 1.6% top, 0.4% slice per rail | top 1.17% VDD, 1.39% VSS at 175.6 mW, fed at its bump pads (`eighth_pass`); slice 0.25% VDD, 0.25% VSS at 34.3 mW, fed at the top's via-stack landings (`fifteenth_pass`) | `fifteenth_pass`, `eighth_pass` |
-| DRC, LVS, antennas | clean | slice clean (DRC, LVS, no antenna rules in the kit; `fifteenth_pass`); top: LVS clean, no router violation, DRC in 164 windows only M4.W.3 (1,080, all on bank pins inside the slices, a `tool:` row; `eighth_pass`) | `fifteenth_pass`, `eighth_pass` |
+| IR drop | 1.6% top, 0.4% slice per rail | top 1.16% VDD, 1.39% VSS at 174.9 mW, fed at its bump pads; slice 0.25% VDD, 0.25% VSS at 34.3 mW, fed at the top's via-stack landings | `seventeenth_pass` |
+| DRC, LVS, antennas | clean | slice clean (DRC, LVS, no antenna rules in the kit); top: LVS clean, no router violation, DRC in 164 windows only M4.W.3 (1,192, all on bank pins inside the slices, a `tool:` row, `check_bank_pads` PASS) | `seventeenth_pass` |
 | layer RC fit (requirement 9) | within 10% on 90% of nets, WNS within 20 ps | missed: 72.2% of the slice's nets within 10%, WNS 17.1 ps apart (`fifteenth_pass`); a third fit of another method reached 66.6% | `fifteenth_pass`, `runs/rc_fit.rst` |
-| stage margins (requirement 10) | each stage closes to its margin, and sign-off WNS is no worse than each stage's WNS minus its margin | slice (`fifteenth_pass`): placement +175.6 (170), clock stage +90.4 (85), global route +35.9 (15), repair +43.4 (10) ps close, sign-off +46.7 ps holds every floor. Top (`fourteenth_pass`, a netlist with the faults of DR-49): placement +128.0 (125), clock stage +37.6 (30), global route +21.6 (15), repair +31.0 (15) ps close, sign-off setup +31.9 ps holds every floor | `fifteenth_pass`, `fourteenth_pass` |
-| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 27 checks pass, figures recorded (`fifteenth_pass`, from an empty build folder); top on the current RTL (`fourteenth_pass`): fails structure, equivalence, RTL check and gate-level simulation (DR-49), hold at FF (-4.9 ps) and port skew; top on the `eighth_pass` slice and RTL: SIGNOFF OPEN, 28 checks pass, only drc open (a `tool:` row) | `fifteenth_pass`, `fourteenth_pass`, `eighth_pass` |
+| stage margins (requirement 10) | each stage closes to its margin, and sign-off WNS is no worse than each stage's WNS minus its margin | slice: placement +175.6 (170), clock stage +90.4 (85), global route +35.9 (15), repair +43.4 (10) ps close, sign-off +46.7 ps holds every floor. Top: placement +128.0 (125), clock stage +38.1 (30) and global route +17.5 (15) close; repair +4.9 ps misses its 15 ps margin; sign-off +15.2 ps holds every floor | `seventeenth_pass` |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 28 checks pass, figures recorded; top: SIGNOFF OPEN, 28 checks pass, only drc open (a `tool:` row), figures recorded; both from an empty build folder | `seventeenth_pass` |
 
 ## Layout of the repository
 
