@@ -599,8 +599,28 @@ def case_arith():
     for total, acc in zip(totals, case.model.accumulators):
         if acc != (mm.wrap(total[0], 40), mm.wrap(total[1], 40)):
             raise AssertionError("arith: accumulator differs from the wrapped sum")
+    # Lane write-back at shift 1 on values around +-2^17: the round carries a
+    # shifted value of 2^16 - 1 to 2^16 in lanes 0 and 1, which must saturate
+    # high; the other lanes sit one step either side and at the low end
+    case.set_scale(1, 12)
+    case.wait_idle()
+    carry_a = [mm.pack(256, 1), mm.pack(256, -1), mm.pack(256, 1), mm.pack(-256, 1),
+               mm.pack(-256, 1), mm.pack(-256, 0), mm.pack(256, 1), mm.pack(255, 1)]
+    carry_b = [mm.pack(512, 1), mm.pack(1, 512), mm.pack(512, 2), mm.pack(512, -1),
+               mm.pack(512, 1), mm.pack(512, 0), mm.pack(512, 3), mm.pack(257, 2)]
+    case.fill_vector(1, 202, [carry_a, carry_b])
+    case.wait_idle()
+    case.bundle(bundle_word(0, ld(1, 202, row_field(6)), ld(1, 203, row_field(7))))
+    carries = Dump(case, 1, 128)
+    for conj in (0, 1):
+        case.bundle(bundle_word(mac(clr=1, conj=conj, ra=6, src=row_field(7),
+                                    wr=mm.WR_LANES, rr=conj)))
+        carries.result_row(conj)
+    case.wait_idle()
+    carries.drain()
+
     for event in ("saturate_high_16", "saturate_low_16", "half_positive_16",
-                  "half_negative_16", "saturate_high_32", "saturate_low_32",
+                  "half_negative_16", "carry_out_16", "saturate_high_32", "saturate_low_32",
                   "half_positive_32", "half_negative_32"):
         if not case.model.round_events[event]:
             raise AssertionError("arith: no %s" % event)

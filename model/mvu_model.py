@@ -371,6 +371,9 @@ class Mvu:
             self.round_events["saturate_high_%d" % bits] += 1
         if unsaturated < -(1 << (bits - 1)):
             self.round_events["saturate_low_%d" % bits] += 1
+        if part >> shift == (1 << bits) - 1 and unsaturated == 1 << bits:
+            # the round carries the shifted value out of bits + 1 signed bits
+            self.round_events["carry_out_%d" % bits] += 1
         if shift > 0 and part & ((1 << shift) - 1) == 1 << (shift - 1):
             sign = "negative" if part < 0 else "positive"
             self.round_events["half_%s_%d" % (sign, bits)] += 1

@@ -80,6 +80,16 @@ def test_rnd16_edges():
     assert mm.rnd16(1 << 42, 31) == 2048
     assert mm.rnd32(-(1 << 42), 0) == -(1 << 31)
     assert mm.rnd32(3 << 30, 31) == 2
+    assert mm.rnd16(131071, 1) == 32767
+    assert mm.rnd16((65535 << 9) + 256, 9) == 32767
+
+
+def test_carry_out_event():
+    model = mm.Mvu()
+    for part, shift in ((131071, 1), ((65535 << 9) + 256, 9), (131070, 1), (131069, 1),
+                        (131072, 1), (-131073, 1), (65535, 0)):
+        model._round(part, shift, 16)
+    assert model.round_events["carry_out_16"] == 2
 
 
 def test_workload_one_bundle_a_cycle():
