@@ -59,6 +59,14 @@ whole and the layout is not yet the one to hand over.
   check-clock-leaves`, which fails on the earlier flow's tree). The fourth
   ECO round pads flip-flops clocked over 55 ps before the mean
   (`flow/mvu/repair.tcl`).
+* The `arith` case holds a lane round that carries a shifted 2^16 - 1 to
+  2^16 (commit a1c2688). With it, `arith` fails when the positive
+  saturation test of the lane write-back in `rtl/mvu_slice_ctl.sv` reads
+  `sum[16]` in place of `sum[17]`; the earlier case files passed that
+  change in all 14 runs. Bench, coverage and mutants pass on the new case
+  files at both levels (`make ci`). The gate-level simulations of run
+  `seventeenth_pass` ran on the earlier case files; none has been run on
+  the new `arith` case.
 * DR-49 is mended in `flow/scan_order.tcl` (commit 1e0e664), with its own
   check in the stage and `tests/scan_order.sh`.
 * Last top that passed sign-off but for its M4.W.3 `tool:` row before this
@@ -126,7 +134,7 @@ the top's of commit a01fae5.
 | outline | 5:1, slices at 52% | 623.916 x 124.740 um (5.002:1); slice 117.504 x 124.740 um at 51.5% routed | `third_pass` |
 | channels between slices | at most 12 um | 9.99 um | `fifth_pass` |
 | SLVT share | at most 35% of cells | slice 10.3%, top 7.9% routed | `seventeenth_pass` |
-| testbench | 12 runs, mutants 85% all and 70% control | 12 sign-off runs passed, with the swap sweeps of DR-46 inside `reset_core` and `reset_cfg` (14 runs in `tb/run_bench.sh`); mutants 96.7% and 85.0% at the slice, 96.7% and 100% at the top, on the testbench of commit 2d80ef8; at the top, mutants, bench and coverage pass again on commit 9775275 | `seventh_pass`, `signoff run --only` |
+| testbench | 12 runs, mutants 85% all and 70% control | 12 sign-off runs passed, with the swap sweeps of DR-46 inside `reset_core` and `reset_cfg` (14 runs in `tb/run_bench.sh`); on the case files of commit a1c2688, bench, coverage and mutants pass at both levels, mutants 96.7% and 85.0% at the slice, 96.7% and 100% at the top | `make ci` on commit a1c2688 |
 | coverage | 90% of lines and branches | slice 100% of lines and branches (`second_pass`); top 100% of lines and 99.7% of branches (`seventh_pass`) | `second_pass`, `seventh_pass` |
 | reset | no control output unknown after reset | passed for six release orders, fails as it must on an unknown reset | `scripts/reset_xcheck.sh` |
 | IR drop | 1.6% top, 0.4% slice per rail | top 1.16% VDD, 1.39% VSS at 174.9 mW, fed at its bump pads; slice 0.25% VDD, 0.25% VSS at 34.3 mW, fed at the top's via-stack landings | `seventeenth_pass` |
