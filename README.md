@@ -60,7 +60,7 @@ whole and the layout is not yet the one to hand over.
   ECO round pads flip-flops clocked over 55 ps before the mean
   (`flow/mvu/repair.tcl`).
 * The `arith` case holds a lane round that carries a shifted 2^16 - 1 to
-  2^16 (commit a1c2688). With it, `arith` fails when the positive
+  2^16 (commit e0df19a). With it, `arith` fails when the positive
   saturation test of the lane write-back in `rtl/mvu_slice_ctl.sv` reads
   `sum[16]` in place of `sum[17]`; the earlier case files passed that
   change in all 14 runs. Bench, coverage and mutants pass on the new case
@@ -134,7 +134,7 @@ the top's of commit a01fae5.
 | outline | 5:1, slices at 52% | 623.916 x 124.740 um (5.002:1); slice 117.504 x 124.740 um at 51.5% routed | `third_pass` |
 | channels between slices | at most 12 um | 9.99 um | `fifth_pass` |
 | SLVT share | at most 35% of cells | slice 10.3%, top 7.9% routed | `seventeenth_pass` |
-| testbench | 12 runs, mutants 85% all and 70% control | 12 sign-off runs passed, with the swap sweeps of DR-46 inside `reset_core` and `reset_cfg` (14 runs in `tb/run_bench.sh`); on the case files of commit a1c2688, bench, coverage and mutants pass at both levels, mutants 96.7% and 85.0% at the slice, 96.7% and 100% at the top | `make ci` on commit a1c2688 |
+| testbench | 12 runs, mutants 85% all and 70% control | 12 sign-off runs passed, with the swap sweeps of DR-46 inside `reset_core` and `reset_cfg` (14 runs in `tb/run_bench.sh`); on the case files of commit e0df19a, bench, coverage and mutants pass at both levels, mutants 96.7% and 85.0% at the slice, 96.7% and 100% at the top | `make ci` on commit e0df19a |
 | coverage | 90% of lines and branches | slice 100% of lines and branches (`second_pass`); top 100% of lines and 99.7% of branches (`seventh_pass`) | `second_pass`, `seventh_pass` |
 | reset | no control output unknown after reset | passed for six release orders, fails as it must on an unknown reset | `scripts/reset_xcheck.sh` |
 | IR drop | 1.6% top, 0.4% slice per rail | top 1.16% VDD, 1.39% VSS at 174.9 mW, fed at its bump pads; slice 0.25% VDD, 0.25% VSS at 34.3 mW, fed at the top's via-stack landings | `seventeenth_pass` |
