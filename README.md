@@ -64,9 +64,13 @@ whole and the layout is not yet the one to hand over.
   saturation test of the lane write-back in `rtl/mvu_slice_ctl.sv` reads
   `sum[16]` in place of `sum[17]`; the earlier case files passed that
   change in all 14 runs. Bench, coverage and mutants pass on the new case
-  files at both levels (`make ci`). The gate-level simulations of run
-  `seventeenth_pass` ran on the earlier case files; none has been run on
-  the new `arith` case.
+  files at both levels (`make ci`). The slice, built again from an empty
+  build folder at commit b2b18c7 (8 threads; repair +43.4 ps, ECO +43.6 ps
+  setup and +10.1 ps hold, the figures of run `seventeenth_pass`), passes
+  `signoff run --only gatesim` on the new case files, 24 of 24 on its
+  synthesized and final netlists. The top's gate-level simulation of run
+  `seventeenth_pass` ran on the earlier case files and has not been run
+  on the new `arith` case.
 * DR-49 is mended in `flow/scan_order.tcl` (commit 1e0e664), with its own
   check in the stage and `tests/scan_order.sh`.
 * Last top that passed sign-off but for its M4.W.3 `tool:` row before this
