@@ -10,7 +10,20 @@
 # bounding box of clock pins, in um.
 #
 # Registers are the sequential instances on a net other than hardened
-# blocks and macros, which a level's clock stage places on the tree itself.
+# blocks and macros, which a level's clock stage places on the tree itself,
+# and other than clock gates. A gate drives a clock net of its own and leads
+# a subtree whose latency the tree builder balanced through the gate's clock
+# pin, so a gate keeps the place in the tree that the builder gave it.
+
+# True when an instance drives a clock net, as a clock gate does
+proc clock_leaf_leads_subtree {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
 
 # Register clock pins of a net
 proc clock_leaf_registers {net} {
@@ -19,6 +32,7 @@ proc clock_leaf_registers {net} {
         if {![$iterm isInputSignal]} continue
         set master [[$iterm getInst] getMaster]
         if {[$master isBlock] || ![$master isSequential]} continue
+        if {[clock_leaf_leads_subtree [$iterm getInst]]} continue
         lappend registers $iterm
     }
     return $registers

@@ -6,8 +6,10 @@
 # Usage: tests/clock_leaves.sh [SCRIPT]
 # SCRIPT, or else $CLOCK_LEAVES, or else flow/clock_leaves.tcl, is run on
 # tests/cases/clock_leaves/leaf.v, where one leaf buffer drives two groups of
-# registers about 126 um apart. Its check must find that leaf, and its split
-# must leave every register within the span at its depth in the tree. Needs
+# registers about 126 um apart, and another drives two clock gates 110 um
+# apart. Its check must find the first leaf and not the second, whose gates
+# lead subtrees of their own; its split must leave every register within the
+# span at its depth in the tree, and the gates on their net. Needs
 # build/platform (make platform).
 
 set -u

@@ -24,7 +24,8 @@ set dbu   [$block getDbUnitsPerMicron]
 
 # Placement: flops 0 to 3 at the left edge and 4 to 7 about 126 um away, with
 # the leaf buffer between them, as the clock stage's split beyond a macro
-# placed it at the centre of all its registers.
+# placed it at the centre of all its registers. The two clock gates on
+# gate_leaf stand 110 um apart, and lead subtrees of their own.
 initialize_floorplan -die_area {0 0 140.4 1.08} -core_area {0 0 140.4 1.08} -site $platform(site)
 set orients [dict create]
 foreach row [$block getRows] {
@@ -41,6 +42,11 @@ set locations {
     flop_7       131.760  1
     root_buffer   66.960  2
     leaf_buffer   67.500  3
+    gate_buffer   70.200  2
+    gate_0        10.800  2
+    gate_1       120.960  2
+    gated_flop_0  10.800  3
+    gated_flop_1 120.960  3
 }
 foreach {name x row} $locations {
     set inst [$block findInst $name]
@@ -49,7 +55,7 @@ foreach {name x row} $locations {
     $inst setOrient [dict get $orients $y]
     $inst setPlacementStatus PLACED
 }
-foreach net {clock_root clock_leaf} { [$block findNet $net] setSigType CLOCK }
+foreach net {clock_root clock_leaf gate_leaf gated_clock[0] gated_clock[1]} { [$block findNet $net] setSigType CLOCK }
 
 # Timing on placement estimates
 create_clock -name core -period 1250 [get_ports clk]
@@ -93,6 +99,11 @@ expect "fixture: the check finds clock_leaf over $span um" \
 # Split and after
 # ------------------------------------------------------------------
 
+# A clock gate is no register of a leaf: the net that drives the two gates
+# holds none, and is not split.
+expect "the clock gates on gate_leaf are no registers of it" \
+    [expr {![llength [clock_leaf_registers [$block findNet gate_leaf]]]}]
+
 set status [catch { split_wide_clock_leaves $span $masters $build/report.txt } added]
 expect "split_wide_clock_leaves finishes" [expr {$status == 0}] $added
 expect "one buffer added" [expr {$status == 0 && $added == 1}] $added
@@ -118,6 +129,18 @@ expect "every flop keeps its depth, behind a BUFx4 on clock_root" [expr {![lleng
 set grouped [lsort [lmap {net members} $leaves { lsort $members }]]
 expect "two leaves, one a group" \
     [expr {$grouped eq [lsort {{flop_0 flop_1 flop_2 flop_3} {flop_4 flop_5 flop_6 flop_7}}]}] $leaves
+
+# Both gates stay on gate_leaf, behind gate_buffer.
+set moved {}
+foreach gate {gate_0 gate_1} {
+    set net [[[$block findInst $gate] findITerm CLK] getNet]
+    if {[$net getName] ne "gate_leaf"} { lappend moved "$gate on [$net getName]" }
+}
+set gate_drivers [lmap iterm [[$block findNet gate_leaf] getITerms] {
+    expr {[$iterm isOutputSignal] ? [[$iterm getInst] getName] : [continue]}
+}]
+expect "both clock gates stay on gate_leaf behind gate_buffer" \
+    [expr {![llength $moved] && $gate_drivers eq "gate_buffer"}] "$moved drivers $gate_drivers"
 
 # Each buffer stands among its registers.
 set far {}
