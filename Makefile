@@ -352,7 +352,7 @@ check-bank-pads:
 
 # Every own check of a finished level, each run even when another fails
 OWN_CHECKS_mvu_slice = check-layout check-port-clocks scan-shift check-rc check-margins
-OWN_CHECKS_mvu       = check-layout check-port-clocks scan-shift flat-timing check-bank-pads
+OWN_CHECKS_mvu       = check-layout check-port-clocks scan-shift flat-timing check-bank-pads check-margins
 
 own-checks: $(BUILD_DIR)/final.odb
 	status=0; for check in $(OWN_CHECKS_$(LEVEL)); do $(MAKE) $$check || status=1; done; exit $$status

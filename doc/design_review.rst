@@ -383,7 +383,7 @@ the plan, and what became of each, are listed below.
 
 The records of runs ``eighth_pass`` (DR-36 to DR-39), ``ninth_pass``
 (DR-40 to DR-43), ``tenth_pass`` (DR-44 and DR-45) and ``twelfth_pass``
-(DR-47), ``thirteenth_pass`` (DR-48), ``fourteenth_pass`` (DR-49) and ``fifteenth_pass`` to ``seventeenth_pass`` (DR-50) showed the following faults in the flow and the clock trees. The RTL was not changed for any of
+(DR-47), ``thirteenth_pass`` (DR-48), ``fourteenth_pass`` (DR-49), ``fifteenth_pass`` to ``seventeenth_pass`` (DR-50) and ``eighteenth_pass`` (DR-51) showed the following faults in the flow and the clock trees. The RTL was not changed for any of
 them. Each row names the run and the check that cover the fix.
 
 .. list-table::
@@ -619,6 +619,26 @@ them. Each row names the run and the check that cover the fix.
        widest 130.5 um) and passes on that of run ``seventeenth_pass``;
        sign-off's clocks check on the databases of that run (see its
        record)
+   * - DR-51
+     - In run ``seventeenth_pass`` the top's leaf split also took
+       ``delaynet_14_clk``, a delay buffer's net to two clock gates 67 um
+       apart, and gave the read-data gate ``u_axi.u_rdata_gate`` a buffer
+       of its own. The gate's clock came 4.3 ps later on global routes, and
+       the path from ``s_axi_wvalid`` to its enable, the top's worst at
+       every stage, stood at +17.5 ps, above the 15 ps margin, so the
+       global route's repair left it. The route stage ended at -1.1 ps, the
+       repair stage at +4.9 ps against its 15 ps margin (requirement 10),
+       and flat timing missed setup on that path by 7.7 ps.
+     - serious
+     - A clock gate leads a subtree that the tree builder balanced through
+       the gate's clock pin, so it is no register of a leaf: a sink that
+       drives a clock net stays where the builder put it, and the span
+       check leaves it out (``flow/clock_leaves.tcl``). On the same
+       placement the path stands at +13.5 ps on global routes, and the
+       stage's repair takes it to +48.4 ps by moving 13 of the 15 loads of
+       an inverter on it behind a buffer.
+     - ``tests/clock_leaves.sh``, which the earlier split fails; run
+       ``eighteenth_pass``
 
 5. Findings in the RTL after layout
 ===================================

@@ -56,8 +56,9 @@ before it and writes its own to ``build/LEVEL/``.
        register tree, split leaves beyond macros (driven from the net above
        the leaf's driver), at the top each group of registers within the
        leaf span on a wider leaf or split net given a buffer of its own
-       from the net above (the stage stops if a tree buffer still drives
-       registers over the span), named clock gates driven from the
+       from the net above, clock gates left where the tree builder put
+       them (the stage stops if a tree buffer still drives registers over
+       the span), named clock gates driven from the
        net above their leaf buffer (slice), hardened blocks and early pins
        driven from the tree (top), scan chains ordered by clock leaf,
        setup repair to the clock margin, hold repair with the hold buffers
