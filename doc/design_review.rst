@@ -623,7 +623,7 @@ them. Each row names the run and the check that cover the fix.
      - In run ``seventeenth_pass`` the top's leaf split also took
        ``delaynet_14_clk``, a delay buffer's net to two clock gates 67 um
        apart, and gave the read-data gate ``u_axi.u_rdata_gate`` a buffer
-       of its own. The gate's clock came 4.3 ps later on global routes, and
+       of its own. The gate's clock came 4.4 ps later on global routes, and
        the path from ``s_axi_wvalid`` to its enable, the top's worst at
        every stage, stood at +17.5 ps, above the 15 ps margin, so the
        global route's repair left it. The route stage ended at -1.1 ps, the

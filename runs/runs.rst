@@ -768,6 +768,42 @@ Overflow comes from global routing and DRC from detailed routing.
      - 0
      - 0
      - 77827
+   * - `eighteenth_pass`_
+     - mvu
+     - clock stage, clock gates left out of the leaf split (6 nets split)
+     - +38.9
+     - 0
+     - -2.9
+     - not run
+     - not run
+     - 77827
+   * - `eighteenth_pass`_
+     - mvu
+     - global route
+     - +48.4
+     - 0
+     - -2.6
+     - 0
+     - not run
+     - 77827
+   * - `eighteenth_pass`_
+     - mvu
+     - detailed route in 1 h 36 min on 12 threads, on the slice's clock-stage views
+     - +12.8
+     - 0
+     - -19.3
+     - 0
+     - 0
+     - 77827
+   * - `eighteenth_pass`_
+     - mvu
+     - repair stage, its detailed route stopped three times (DRT-1231) and not finished
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - 77827
 
 .. _slice_placement: slice_placement.rst
 .. _top_placement: top_placement.rst
@@ -790,3 +826,4 @@ Overflow comes from global routing and DRC from detailed routing.
 .. _fifteenth_pass: fifteenth_pass.rst
 .. _sixteenth_pass: sixteenth_pass.rst
 .. _seventeenth_pass: seventeenth_pass.rst
+.. _eighteenth_pass: eighteenth_pass.rst

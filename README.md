@@ -22,69 +22,65 @@ routed slice of run `fifteenth_pass`, which run `seventeenth_pass` repeats, is i
 
 ## Status
 
-The slice and the top of run `seventeenth_pass` were both built from an
-empty build folder on the RTL of commit 21469b0. The slice is signed off.
-The top's whole sign-off run is in the run record; its own checks miss
-flat timing by one endpoint, so the design is **not signed off** as a
-whole and the layout is not yet the one to hand over.
+The slice is signed off. The top is **not signed off**: the last finished
+top misses flat timing by 7.7 ps and its repair stage's margin, and the top
+of the mended flow has not been finished. The design is not yet the one to
+hand over.
 
-* Slice: run `seventeenth_pass` (`runs/seventeenth_pass.rst`) built it on
-  the flow of commit 6f9bac2, and its whole sign-off run with `--record`
-  gave SIGNOFF PASS (28 checks): setup +46.7 ps at SS, hold +8.6 ps at FF,
+* Slice: run `seventeenth_pass` (`runs/seventeenth_pass.rst`) built it from
+  an empty build folder, and its whole sign-off run with `--record` gave
+  SIGNOFF PASS (28 checks): setup +46.7 ps at SS, hold +8.6 ps at FF,
   power 34.27 mW, IR drop 0.25% on each rail, every figure equal to that
-  of run `fifteenth_pass`, so the slice's build repeats. Its figures are
-  in `runs/signoff.csv`.
-* Top: run `seventeenth_pass` built it on the flow of commit a01fae5
-  on the slice's views, and its whole sign-off run with `--record` gave
-  SIGNOFF OPEN: 28 checks pass, among them equivalence, the RTL check,
-  clocks (port-register skew within 62.5 ps) and gate-level simulation of
-  the final netlist (24 of 24, `reset_core` and `reset_cfg` among them,
-  which hold the CBUF swap sweeps of DR-46); only drc is open, on its
-  M4.W.3 `tool:` row. Setup +15.2 ps at SS, hold +6.1 ps at FF, power
-  174.9 mW. Its figures are in `runs/signoff.csv`.
-* Top own checks (`seventeenth_pass`): layout, scan shift (all 76 chains
-  of the top and its slices shifted through at gate level) and flat timing
-  in shift mode pass. Flat timing in functional mode misses setup at SS by
-  7.7 ps on one endpoint, `s_axi_wvalid` to the enable of the clock gate
-  `u_axi.u_rdata_gate` (hold passes at SS and FF, +22.3 and +6.1 ps). The
-  port-clock check passes at FF and fails at SS on `u_slice2`, 33.3 ps
-  before the top registers' mean against its 30 ps allowance.
-  `check_bank_pads` passes on the run's sign-off report: all 1,192 M4.W.3
-  markers lie on bank M4 pins, no other judged rule has a marker, and the
-  146,522 unjudged markers equal sign-off's count.
-* DR-50 (late `col_wr_in` clocks at the top) is mended: the clock stage
-  gives each group of registers within the 30 um leaf span its own buffer
-  from the net above, and stops if a tree buffer still drives registers
-  over the span (`flow/clock_leaves.tcl`, `tests/clock_leaves.sh`, `make
-  check-clock-leaves`, which fails on the earlier flow's tree). The fourth
-  ECO round pads flip-flops clocked over 55 ps before the mean
-  (`flow/mvu/repair.tcl`).
-* The `arith` case holds a lane round that carries a shifted 2^16 - 1 to
-  2^16 (commit e0df19a). With it, `arith` fails when the positive
-  saturation test of the lane write-back in `rtl/mvu_slice_ctl.sv` reads
-  `sum[16]` in place of `sum[17]`; the earlier case files passed that
-  change in all 14 runs. Bench, coverage and mutants pass on the new case
-  files at both levels (`make ci`). The slice, built again from an empty
-  build folder at commit b2b18c7 (8 threads; repair +43.4 ps, ECO +43.6 ps
-  setup and +10.1 ps hold, the figures of run `seventeenth_pass`), passes
-  `signoff run --only gatesim` on the new case files, 24 of 24 on its
-  synthesized and final netlists. The top's gate-level simulation of run
-  `seventeenth_pass` ran on the earlier case files and has not been run
-  on the new `arith` case.
+  of run `fifteenth_pass`. The slice built again from an empty build
+  folder at commit b2b18c7 repeats those stage figures (repair +43.4 ps,
+  ECO +43.6 ps setup and +10.1 ps hold) and passes
+  `signoff run --only gatesim` on the current case files, 24 of 24 on its
+  synthesized and final netlists. At the current commit make finds that
+  slice current: the one changed input of its stages,
+  `flow/clock_leaves.tcl`, is listed by its clock stage but not read, and
+  that stage run again wrote an identical database (run
+  `eighteenth_pass`).
+* Last finished top: run `seventeenth_pass`, on the RTL of commit 21469b0
+  (with the DR-46 mend) and the flow of commit a01fae5. Its whole sign-off
+  run gave SIGNOFF OPEN, 28 checks passing (gate-level simulation 24 of 24
+  on the case files before commit e0df19a) and drc open only on its M4.W.3
+  `tool:` row; setup +15.2 ps, hold +6.1 ps, 174.9 mW. Its own checks fail
+  flat timing (setup -7.7 ps at SS from `s_axi_wvalid` to the enable of
+  the clock gate `u_axi.u_rdata_gate`), the repair stage's margin (+4.9 ps
+  against 15 ps, requirement 10) and the port-clock check at SS
+  (`u_slice2` 33.3 ps before the top registers' mean against 30 ps); layout,
+  scan shift and the bank-pad check pass.
+* Last top whose own checks and sign-off both passed but for the M4.W.3
+  `tool:` row: run `eighth_pass` (commit db67ba7). Its RTL predates commit
+  21469b0 and has the CBUF swap fault of DR-46.
+* DR-51 is mended (commit 2d131eb): a clock gate is no register of a clock
+  leaf, so the leaf split no longer moves a gate, and the top's worst path,
+  from `s_axi_wvalid` to the read-data gate's enable, is repaired at
+  global route (+13.5 ps before and +48.4 ps after the stage's repair,
+  against +17.5 ps left unrepaired with the split). `tests/clock_leaves.sh`
+  holds two gates on one buffer and fails on the earlier split.
+* Top of run `eighteenth_pass` (`runs/eighteenth_pass.rst`), built by make
+  from an empty build folder at commit 2d131eb: placement +128.0 ps
+  (margin 125), clock stage +38.9 ps (30), global route +48.4 ps (15),
+  detailed route clean at +12.8 ps on the slice's clock-stage views and
+  +53.7 ps extracted on its final views. Its repair stage did not finish:
+  its detailed route stopped three times on pins without access point
+  (DRT-1231), and the run was stopped during the fourth attempt. Flat timing on the
+  routed top and the final slice reads setup +38.8 ps at SS on the
+  gate path (the route stage, before the repair and ECO rounds that mend
+  hold). Its ECO rounds, GDS, sign-off run and own checks have not run.
+* The `arith` case covers a lane round that carries a shifted 2^16 - 1 to
+  2^16, which must saturate to 0x7fff (commit e0df19a). Bench, coverage and
+  mutants pass on the current case files at both levels (`make ci`). The
+  top's gate-level simulation has not been run on them.
 * DR-49 is mended in `flow/scan_order.tcl` (commit 1e0e664), with its own
   check in the stage and `tests/scan_order.sh`.
-* Last top that passed sign-off but for its M4.W.3 `tool:` row before this
-  run: run `eighth_pass` (commit db67ba7), on the RTL before commit
-  21469b0, which has the CBUF swap fault of DR-46.
 * The top's DRC finds M4.W.3 on bank M4 supply pins inside the slices,
   where the slice grid's V4 landing pads stand. `signoff` draws the
   banks' LEF pins in the slice's own run but not inside the slice's GDS
   at the top. This is a `tool:` row in `signoff/pending`, and
-  `scripts/check_bank_pads.py` (`make check-bank-pads`) stands in.
-* Requirement 10 at the top: the repair stage ended at +4.9 ps against its
-  15 ps margin (`seventeenth_pass`), so it is missed there; placement,
-  clock stage and global route close, and sign-off setup +15.2 ps holds
-  every stage's floor.
+  `scripts/check_bank_pads.py` (`make check-bank-pads`) stands in. It was
+  not tried again in this run, which did not reach the top's GDS.
 * Closed: specification, reference model, RTL of both levels, the
   self-checking testbench (12 sign-off runs, passing, with mutation and
   coverage checks, both in CI), constraints by level and mode, the
@@ -99,8 +95,9 @@ whole and the layout is not yet the one to hand over.
 * Every check that a whole run did not pass stands in `signoff/pending`
   with its figure.
 
-The figures in this section come from the record of run `seventeenth_pass`
-and, for `eighth_pass`, from its own record, as committed with it.
+The figures in this section come from the records of runs
+`seventeenth_pass` and `eighteenth_pass` and, for `eighth_pass`, from its
+own record, as committed with each.
 
 ### RTL freeze
 
@@ -120,9 +117,11 @@ by ECO rounds, the top meets setup by 8.0 ps in the clean build of run
 
 The following table compares each target with its measured figure. A figure
 names the run that made it; runs are recorded in `runs/`. The layout
-figures of both levels come from run `seventeenth_pass`, on the RTL of
-commit 21469b0: the slice's layout is of the flow of commit 6f9bac2 and
-the top's of commit a01fae5.
+figures of both levels come from the last finished layouts, those of run
+`seventeenth_pass`, on the RTL of commit 21469b0: the slice's layout is of
+the flow of commit 6f9bac2, which builds the same slice as the current
+commit, and the top's of commit a01fae5. The unfinished top of run
+`eighteenth_pass` is in the status above.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -181,7 +180,7 @@ and is not committed.
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
 | `make signoff` | both levels from a clean checkout to GDS and views, each level's whole `signoff` run and its own checks (hours) |
 | `make finish LEVEL=mvu_slice` | one level through a stage (`synth`, `floorplan`, `global_place`, `place`, `clock`, `route`, `repair`, `eco`, `finish`); `eco` runs the post-route ECO rounds (one round, `eco`, at the slice, to `eco4` and the flavour swap `vt_eco` at the top); `make views` writes a finished level's LEF and Liberty, one corner a session |
-| `make own-checks LEVEL=mvu_slice` | the project's own checks of a finished level (layout, port clocks, scan shift, and at the slice the layer RC and stage margins, at the top flat timing) |
+| `make own-checks LEVEL=mvu_slice` | the project's own checks of a finished level (layout, port clocks, scan shift and stage margins, at the slice the layer RC, at the top flat timing and the bank-pad check) |
 | `make handoff RUN=name` | the hand-off views of both finished levels (GDS, abstract, Liberty and SPEF at SS and FF, netlist, mode SDCs) in `build/handoff/` with a manifest of run and commit |
 | `make hold-classes LEVEL=mvu_slice STAGE=final` | hold buffers by the class of endpoint they serve |
 | `make power-sources LEVEL=mvu_slice` | the feed points for sign-off's IR drop |
