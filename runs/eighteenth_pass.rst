@@ -59,9 +59,13 @@ worst path, from ``s_axi_wvalid`` to the enable of the read-data clock gate
 the slice's final views. Flat timing of the routed top with the final
 slice reads +38.8 ps at SS on that path, where the final top of run
 ``seventeenth_pass`` missed by 7.7 ps. The repair stage's detailed route
-stopped three times on pins without access point, and the run was stopped
-before the stage ended, so this top has no ECO rounds, GDS, sign-off run
-or own checks, and the repair stage's margin is not judged.
+stopped three times on pins without access point; its fourth attempt
+ended clean at +29.0 ps against its 15 ps margin, and the run was stopped
+during the first ECO round. Flat
+timing on the repair stage's database reads only +0.4 ps on the gate path,
+since the slices' clock balance moves the flat mean later while the top's
+flow counts the budget from its own registers. This top has no ECO rounds,
+GDS, sign-off run or own checks.
 
 2. Clock stage and global route
 ===============================
@@ -141,10 +145,34 @@ among them), which left 1,053 nets to route again.
 
 Its detailed route stopped three times on a pin without access point
 (DRT-1231, section 5), and ``flow/run_repair.sh`` started the stage again
-each time with those pins' nets routed afresh. The fourth attempt started
-at 18:54 UTC and had ended its first iteration with 8,816 violations when
-the run was stopped at 20:15, so the repair stage has no figure of its
-own: whether it closes to its 15 ps margin (requirement 10) is not known.
+each time with those pins' nets routed afresh. The fourth attempt, from
+18:54 UTC, routed clean after 7 iterations and ended at 20:01::
+
+    repair         setup slack    29.0 ps  TNS       0.0 ps (ss)  hold slack   -49.1 ps (ff)
+    repair         router violations 0, cells added 511, nets rerouted 1056
+
+The repair stage thus closes to its 15 ps margin (requirement 10), where
+that of run ``seventeenth_pass`` ended at +4.9 ps; its worst path is the
+gate path again. The hold misses at FF are left to the ECO rounds, as in
+the earlier runs. The first ECO round had started when the run was
+stopped.
+
+Flat timing on the repair stage's database (netlist from ``repair.odb``,
+the stage's SPEF, the final slice) reads much less on the same path::
+
+    flat_timing mean_arrival              clk 480.7 ps over the registers and banks of both levels
+    flat_timing setup top                 worst      0.4 ps  TNS        0.0 ps      0 of  7314 endpoints failing, s_axi_wvalid to u_axi.u_rdata_gate.u_cell/ENA
+
+The top alone counts the port's budget from the mean of its own
+registers, and flat timing from the mean of both levels' registers. The
+repair stage's slice balance added three buffers ahead of slices 1 and 2,
+which moved the slices' registers, and with them the flat mean, later:
+from 467.6 ps on the route stage's database to 480.7 ps. The gate's clock
+does not follow, so from the route stage's extraction to the repair stage
+the path lost 38.4 ps in flat timing against 24.7 ps alone, the difference
+close to the 13.1 ps by which the flat mean moved. The flow judges only the top alone, so it cannot see that
+loss; this is the standing cause of the flat-timing miss, and it has not
+been mended.
 
 .. image:: eighteenth_top_route.png
 
@@ -184,8 +212,7 @@ SS and FF. These figures are of an unfinished top and judge nothing.
   ``--record`` and own checks (layout, port clocks, scan shift, flat
   timing, the bank-pad check and the stage margins) have not run on this
   top, and its gate-level simulation has not run on the case files of
-  commit e0df19a. The run was stopped during the repair stage's
-  detailed route.
+  commit e0df19a. The run was stopped during the first ECO round.
 * The repair stage's detailed route stopped three times on a pin without
   access point (DRT-1231), each on the scan input of a register of the
   top (``s_axi_rdata[230]``, ``s_axi_rdata[48]``, ``u_reduce.pair_re[57]``),

@@ -797,12 +797,12 @@ Overflow comes from global routing and DRC from detailed routing.
      - 77827
    * - `eighteenth_pass`_
      - mvu
-     - repair stage, its detailed route stopped three times (DRT-1231) and not finished
-     - not run
-     - not run
-     - not run
+     - repair stage on the slice's final views, its detailed route clean after three DRT-1231 restarts; ECO rounds not run
+     - +29.0
      - 0
-     - not run
+     - -49.1
+     - 0
+     - 0
      - 77827
 
 .. _slice_placement: slice_placement.rst

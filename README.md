@@ -24,7 +24,7 @@ routed slice of run `fifteenth_pass`, which run `seventeenth_pass` repeats, is i
 
 The slice is signed off. The top is **not signed off**: the last finished
 top misses flat timing by 7.7 ps and its repair stage's margin, and the top
-of the mended flow has not been finished. The design is not yet the one to
+of the mended flow has been built through its repair stage only. The design is not yet the one to
 hand over.
 
 * Slice: run `seventeenth_pass` (`runs/seventeenth_pass.rst`) built it from
@@ -63,12 +63,18 @@ hand over.
   from an empty build folder at commit 2d131eb: placement +128.0 ps
   (margin 125), clock stage +38.9 ps (30), global route +48.4 ps (15),
   detailed route clean at +12.8 ps on the slice's clock-stage views and
-  +53.7 ps extracted on its final views. Its repair stage did not finish:
-  its detailed route stopped three times on pins without access point
-  (DRT-1231), and the run was stopped during the fourth attempt. Flat timing on the
-  routed top and the final slice reads setup +38.8 ps at SS on the
-  gate path (the route stage, before the repair and ECO rounds that mend
-  hold). Its ECO rounds, GDS, sign-off run and own checks have not run.
+  +53.7 ps extracted on its final views. Its repair stage, after three
+  restarts of its detailed route on pins without access point (DRT-1231),
+  ended clean at +29.0 ps setup against its 15 ps margin (requirement 10)
+  and -49.1 ps hold at FF, which the ECO rounds mend. Its ECO rounds, GDS,
+  sign-off run and own checks have not run.
+* Flat timing is still at risk on the gate path. Run by hand on the
+  repair stage's database of run `eighteenth_pass` with the final slice,
+  it reads +0.4 ps at SS there (+38.8 ps on the route stage's database):
+  the repair stage's balance of the slices' clock pins moves the flat mean
+  of both levels' registers 13.1 ps later, and the top's flow counts the
+  port's budget from its own registers' mean, so it does not see the
+  loss. This cause is not mended.
 * The `arith` case covers a lane round that carries a shifted 2^16 - 1 to
   2^16, which must saturate to 0x7fff (commit e0df19a). Bench, coverage and
   mutants pass on the current case files at both levels (`make ci`). The
